@@ -1,0 +1,494 @@
+=========================
+Jarafuel-TSU interface
+=========================
+
+This is what the block shows at its ports and registers. Word formats, the ring and the
+bank pipeline are described in *Jarafuel-TSU specification*. Every transfer is a
+valid/ready handshake that completes at a rising edge where both are sampled high. In
+the tables, N runs from 0 to 15.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 8 52
+
+   * - name
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges aligned with every other
+       ``clk`` edge
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - core reset, synchronous, active low
+   * - ``aresetn``
+     - in
+     - 1
+     - aclk
+     - AXI reset, synchronous, active low
+   * - ``uN_task_valid``
+     - out
+     - 1
+     - clk
+     - unit N task port, a task is offered
+   * - ``uN_task_data``
+     - out
+     - 64
+     - clk
+     - task record, delivered unchanged
+   * - ``uN_task_ready``
+     - in
+     - 1
+     - clk
+     - unit N takes the task
+   * - ``uN_cpl_valid``
+     - in
+     - 1
+     - clk
+     - unit N completion port, a completion is offered
+   * - ``uN_cpl_data``
+     - in
+     - 32
+     - clk
+     - completion word
+   * - ``uN_cpl_ready``
+     - out
+     - 1
+     - clk
+     - the block takes the completion
+   * - ``sub_valid``
+     - in
+     - 1
+     - clk
+     - submission port, a command is offered
+   * - ``sub_data``
+     - in
+     - 128
+     - clk
+     - submission command
+   * - ``sub_ready``
+     - out
+     - 1
+     - clk
+     - the block takes the command
+   * - ``axi_awvalid``, ``axi_awaddr``
+     - in
+     - 1, 12
+     - aclk
+     - write address
+   * - ``axi_awready``
+     - out
+     - 1
+     - aclk
+     -
+   * - ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``
+     - in
+     - 1, 32, 4
+     - aclk
+     - write data and byte strobes
+   * - ``axi_wready``
+     - out
+     - 1
+     - aclk
+     -
+   * - ``axi_bvalid``, ``axi_bresp``
+     - out
+     - 1, 2
+     - aclk
+     - write response, OKAY (2'b00) or SLVERR (2'b10)
+   * - ``axi_bready``
+     - in
+     - 1
+     - aclk
+     -
+   * - ``axi_arvalid``, ``axi_araddr``
+     - in
+     - 1, 12
+     - aclk
+     - read address
+   * - ``axi_arready``
+     - out
+     - 1
+     - aclk
+     -
+   * - ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``
+     - out
+     - 1, 32, 2
+     - aclk
+     - read data and response
+   * - ``axi_rready``
+     - in
+     - 1
+     - aclk
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, held low in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - chain outputs
+
+Every output comes straight from a flop. The AXI4-Lite port has no PROT signals.
+
+Unit ports
+----------
+
+A task port offers at most one task at a time from its two-entry output buffer. Once
+``uN_task_valid`` is high, it and ``uN_task_data`` hold until the unit takes the task. Tasks
+for one unit leave in the order in which its station ejected them.
+
+``uN_cpl_ready`` is a register. It is high while the port's skid buffer can take one
+more completion and the core is ready. A completion with reserved bits set is
+taken, counted in ERR_COMMAND and dropped. Completions to an invalid context or from the
+wrong producer, and decrements of a counter already at zero, are taken, counted and
+change nothing, as the specification describes in the section Dependency banks.
+
+Submission port
+---------------
+
+``sub_ready`` is a register, high while the input buffer has room and the core is
+ready. A command with opcode 2'b00 or 2'b11, or a context command whose consumer
+count is above 4, is taken, counted in ERR_COMMAND and has no other effect. Commands take
+effect in submission order across both banks (specification, section Submission and
+ordering).
+
+AXI4-Lite port and registers
+----------------------------
+
+The slave serves one transaction at a time. It may take AW and W on the same edge or on
+different edges and gives the B response after both. It takes no new request until the
+response of the previous one has been accepted, and it gives that response no later than
+the fourth ``aclk`` edge after the last request handshake of the transaction. The low two
+address bits are ignored. Bytes whose strobe is low are not written, and bits outside a
+register's fields read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 12 50
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CONTROL
+     - rw
+     - 0x3
+     - [0] I0 inject enable, [1] I1 inject enable
+   * - 0x004
+     - THRESHOLD
+     - rw
+     - 0x30
+     - [6:0] steering threshold, used from the next snapshot
+   * - 0x008
+     - STATUS
+     - ro
+     - reads 0x54530001
+     - [0] core ready (1 whenever a read is taken), [31:16] 0x5453
+   * - 0x010 to 0x01C
+     - OCCUPANCY0 to 3
+     - ro
+     - 0
+     - byte k of OCCUPANCYj, bits [6:0], holds unit 4j + k at the last snapshot
+   * - 0x020
+     - INJECTIONS
+     - ro
+     - 0
+     - new flits inserted by either injector
+   * - 0x024
+     - EJECTIONS
+     - ro
+     - 0
+     - flits written into an eject queue
+   * - 0x028
+     - RETARGETS
+     - ro
+     - 0
+     - flits given a new destination by an injector
+   * - 0x02C
+     - DECREMENTS
+     - ro
+     - 0
+     - counter decrements written back
+   * - 0x030
+     - ERR_CONTEXT
+     - ro
+     - 0
+     - completions to an invalid context
+   * - 0x034
+     - ERR_PRODUCER
+     - ro
+     - 0
+     - completions whose producer does not match
+   * - 0x038
+     - ERR_COUNTER
+     - ro
+     - 0
+     - decrements of a counter already at zero
+   * - 0x03C
+     - ERR_COMMAND
+     - ro
+     - 0
+     - bad opcodes, context words with more than four consumers, completions with
+       reserved bits set
+
+Counters are 32 bits wide, wrap, and are cleared only by the core reset. Writes to CONTROL
+and THRESHOLD answer OKAY, as do reads of mapped offsets. A write to a read-only or
+unmapped offset answers SLVERR and changes nothing. A read of an unmapped offset returns
+0 with SLVERR.
+
+Clearing an inject enable stops that injector from inserting new flits. Flits on the
+ring still travel, eject and are retargeted, and completions are still taken, so ready
+tasks collect in the ready queues and then in the pending map.
+
+Ring entry
+==========
+
+The testbench cannot see the ring, so it takes a flit's ring entry from the task port. A
+flit that an injector inserts at edge E is ejected at edge E + h, where h is the number of
+hops from the injector to the unit's station. When that station's queue and output buffer
+are empty, the eject latency is 2, so ``uN_task_valid`` is loaded high at edge E + h + 2
+and is first sampled high at edge E + h + 3. A fresh flit always comes from the injector
+of its arc. The other injector's count applies to a flit that has gone round.
+
+.. list-table:: Hops h from each injector
+   :header-rows: 1
+   :widths: 20 15 20 20 25
+
+   * - unit
+     - arc
+     - from I0
+     - from I1
+     - own injector
+   * - U0
+     - 1
+     - 14
+     - 5
+     - I1
+   * - U1
+     - 1
+     - 15
+     - 6
+     - I1
+   * - U2
+     - 1
+     - 16
+     - 7
+     - I1
+   * - U3
+     - 1
+     - 17
+     - 8
+     - I1
+   * - U4
+     - 0
+     - 1
+     - 10
+     - I0
+   * - U5
+     - 0
+     - 2
+     - 11
+     - I0
+   * - U6
+     - 0
+     - 3
+     - 12
+     - I0
+   * - U7
+     - 0
+     - 4
+     - 13
+     - I0
+   * - U8
+     - 1
+     - 13
+     - 4
+     - I1
+   * - U9
+     - 1
+     - 12
+     - 3
+     - I1
+   * - U10
+     - 1
+     - 11
+     - 2
+     - I1
+   * - U11
+     - 1
+     - 10
+     - 1
+     - I1
+   * - U12
+     - 0
+     - 8
+     - 17
+     - I0
+   * - U13
+     - 0
+     - 7
+     - 16
+     - I0
+   * - U14
+     - 0
+     - 6
+     - 15
+     - I0
+   * - U15
+     - 0
+     - 5
+     - 14
+     - I0
+
+For example, a completion taken on U7 at edge 0 whose context's first consumer is
+targeted at U5 enters the ring at edge 6, and ``u5_task_valid`` is loaded high at edge
+6 + 2 + 2 = 10.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two completions on one context
+     - They apply in issue order. Between ports that reach the bank in the same cycle
+       the order is free. The first one with the matching producer consumes the context
+       and clears its valid bit, and any later one counts ERR_CONTEXT. One with the wrong
+       producer counts ERR_PRODUCER and leaves the context valid.
+   * - two completions on one counter word or byte
+     - They apply one after the other in issue order, with forwarding, so the counts are
+       as if sequential and a task becomes ready exactly once. Which of two completions
+       brings a count to zero is free. A decrement below zero counts ERR_COUNTER.
+   * - task or context command against a completion in one bank
+     - They apply in issue order. A completion that follows from the command, or from a
+       later command, issues after it. For any other pair the order is free (a
+       completion that issues before a context command finds the context invalid).
+   * - commands to both banks
+     - A command for one bank waits until every earlier command to the other bank has
+       issued, so they take effect in submission order.
+   * - two flits for one eject queue
+     - Cannot occur. The ring brings at most one flit to a station in a cycle, and the
+       queue writes one entry and reads one entry per cycle on separate ports.
+   * - flit for a full eject queue
+     - The flit passes and goes round. An untargeted flit is retargeted within one
+       circuit, and a targeted flit comes back every 18 cycles until there is room.
+   * - new flit against a flit on the ring at an injector
+     - The flit on the ring wins, and the new flit waits.
+   * - both banks offering a task to one injector
+     - The injector alternates between the banks.
+   * - both banks choosing port N's head on one edge
+     - Each bank returns its own credit on its own wire, and both are counted.
+   * - record store: task write, ready read and pending drain
+     - Q holds one operation per cycle, so a task write and a ready read never share
+       a cycle. A drain read uses only a store that Q leaves free. Nothing is visible at
+       the ports.
+   * - context store: context write and completion read
+     - One operation per cycle reaches C, so they never meet.
+   * - several untargeted assignments and retargets in one cycle
+     - Each spends its unit's allowance by its cost tag plus one, and an allowance never
+       goes below zero.
+   * - AXI write to CONTROL or THRESHOLD against the core
+     - The core uses the new value by the edge at which the B response is offered.
+       THRESHOLD is applied at the next snapshot.
+   * - AXI read of a counter or occupancy against core events
+     - The value lies between the counts at the AR and the R handshakes. Exact counts
+       are compared only while the block is idle.
+   * - AXI read and write waiting together
+     - The order in which they are served is free. A read taken after a write's B
+       response returns the written value.
+
+Resets
+======
+
+Each reset is sampled at a rising edge of its own clock and must be sampled low on at
+least one edge. Either may be asserted alone, and at power-up both are asserted and may
+be released in either order.
+
+.. list-table:: Reset timing (r, q: the ``clk`` edges at which ``rst_n`` is first sampled
+   low and then high, and a, b the same for ``aresetn`` on ``aclk``)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - edge
+   * - core logic in reset
+     - from r + 3 up to q + 2
+   * - ``uN_cpl_ready`` and ``sub_ready``
+     - sampled low at every edge from r + 3 until the sweep ends
+   * - ``uN_task_valid``
+     - sampled low at every edge from r + 4 until the sweep ends
+   * - counter sweep
+     - 64 consecutive edges from q + 3
+   * - ``uN_cpl_ready``, ``sub_ready``
+     - sampled low at every edge up to q + 67, and high at q + 72 when there is room
+   * - AXI ready outputs after a core reset
+     - sampled low at every ``aclk`` edge from r + 7 to q + 67, and able to rise from the
+       first ``aclk`` edge after q + 72
+   * - AXI logic in reset
+     - from ``aclk`` edge a + 3 up to b + 2
+   * - CONTROL and THRESHOLD at reset values
+     - from ``aclk`` edge a + 3
+   * - AXI ready outputs
+     - sampled low at every ``aclk`` edge from a + 2 to b + 3
+   * - ``bvalid`` and ``rvalid``
+     - sampled low at every ``aclk`` edge from a + 4 to b + 3
+
+No port takes a transfer while the logic behind it is in reset or sweeping. A completion
+or command taken at an edge from r to r + 2 is lost with the rest of the core's state, and
+an AXI write taken at ``aclk`` edge a or a + 1 may be lost with the AXI registers. A
+task handshaken on a task port at any edge has been delivered.
+
+.. list-table:: Outcome of a reset of one domain alone
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - state
+     - ``rst_n`` alone
+     - ``aresetn`` alone
+   * - CONTROL, THRESHOLD
+     - kept
+     - 0x3 and 0x30, and the core runs on with them
+   * - counters
+     - 0
+     - kept
+   * - OCCUPANCY0 to 3
+     - 0 (the first snapshot after reset sees empty queues)
+     - kept
+   * - contexts, counters, pending map, ready queues, ring, eject queues, credits
+     - cleared or invalid, counter store swept to zero
+     - kept, the core keeps running
+   * - AXI transaction in flight
+     - completes, and a read of a core value returns the value from before or after the
+       reset (free). No new request is taken until the core is ready again
+     - abandoned without a response
+   * - unit and submission ports
+     - not ready until the sweep ends
+     - unaffected

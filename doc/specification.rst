@@ -1,0 +1,866 @@
+=============================
+Jarafuel-TSU specification
+=============================
+
+Jarafuel-TSU (block ``tsu``) is the task scheduler of one compute cluster of the
+molecular-dynamics accelerator. It sits in the strip between the cluster's two rows of
+eight execution units. The cluster's control core submits tasks and data-version
+contexts to it, two dependency banks count down each task's inputs as the units report
+completions, and tasks that become ready travel to the units on a bufferless ring of 18
+stations. The block is one flat ASAP7 design with 24 SRAM macros, clocked at 850 MHz at
+the SS corner (0.63 V, 100 C).
+
+The scheme comes from the FPGA prototype described in the reference paper on a
+hardware-assisted multi-producer multi-consumer task queue for molecular dynamics on an
+FPGA with a hard-core CPU. We keep its bufferless ring, the recirculation mark and the
+occupancy sampling, and we move dependency tracking from software into the two banks.
+
+Operation
+=========
+
+A task is submitted as a 64-bit record with an initial count, the number of
+completions it waits for. A context names a producer task and up to four consumer
+tasks. When a unit finishes a task it sends a completion naming the context that the
+task produced. The bank checks that the context is valid and that the completion comes
+from its producer, then decrements the counter of each consumer. A consumer whose
+counter reaches zero has its record read from the record store and joins a ready queue
+with its destination unit fixed. An injector puts it on the ring, and the station of
+the destination unit ejects it into that unit's eject queue, from which the unit takes
+it on its task port.
+
+A task is named by a 10-bit task ID and a context by a 9-bit context ID. The top bit of
+each selects the bank. A context's consumers always lie in the context's own bank, so
+the banks never pass decrements to each other. The control core places tasks and
+contexts to respect this.
+
+Formats
+=======
+
+.. list-table:: Identifiers and addresses
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - item
+     - bits
+     - use
+   * - task ID
+     - [9] bank, [8:0] slot
+     - 512 tasks in each bank
+   * - context ID
+     - [8] bank, [7:0] index
+     - 256 contexts in each bank
+   * - counter of slot s
+     - word s[8:3], byte s[2:0]
+     - eight 8-bit counters in each 64-bit word
+   * - record of slot s
+     - even store if s[0] is 0, odd store if 1, address s[8:1]
+     - one 64-bit record in each word
+
+.. list-table:: Task record (64 bits, delivered to the unit unchanged)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - bits
+     - field
+     - meaning
+   * - [63]
+     - targeted
+     - set when the task must run on the unit in [62:59]
+   * - [62:59]
+     - unit
+     - destination of a targeted task
+   * - [58:57]
+     - cost tag
+     - relative cost 0 to 3, used by steering
+   * - [56:0]
+     - free
+     - for the units
+
+.. list-table:: Flit (72 bits, one ring slot)
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - bits
+     - field
+     - meaning
+   * - [71]
+     - valid
+     - the slot holds a task
+   * - [70]
+     - recirculation
+     - set when the flit passes an injector
+   * - [69:68]
+     - cost tag
+     - copy of record [58:57]
+   * - [67:64]
+     - destination
+     - unit 0 to 15
+   * - [63:0]
+     - record
+     -
+
+.. list-table:: Completion word (``uN_cpl_data``, 32 bits)
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - bits
+     - field
+     - meaning
+   * - [8:0]
+     - context ID
+     - the context that the finished task produced
+   * - [18:9]
+     - producer task ID
+     - the finished task
+   * - [31:19]
+     - reserved
+     - must be zero
+
+.. list-table:: Submission command (``sub_data``, 128 bits)
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - bits
+     - task command (opcode 01)
+     - context command (opcode 10)
+   * - [127:126]
+     - opcode 2'b01
+     - opcode 2'b10
+   * - [63:0]
+     - task record
+     - context word
+   * - [73:64]
+     - task ID
+     - [72:64] context ID, [73] ignored
+   * - [81:74]
+     - initial count, 0 to 255
+     - ignored
+   * - [125:82]
+     - ignored
+     - ignored
+
+Opcodes 2'b00 and 2'b11 are rejected. A task command with count 0 makes the task ready
+at once.
+
+.. list-table:: Context word (64 bits)
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - bits
+     - field
+     - meaning
+   * - [9:0]
+     - producer task ID
+     - the only task whose completion is accepted
+   * - [18:10], [27:19], [36:28], [45:37]
+     - consumer 0 to 3
+     - slots in the context's bank
+   * - [48:46]
+     - consumer count
+     - 0 to 4 (a word with 5 to 7 is rejected)
+   * - [63:49]
+     - ignored
+     -
+
+A ready-queue entry holds 70 bits: destination [69:66], cost tag [65:64] and the record
+[63:0].
+
+Ring
+====
+
+The 18 stations form one clockwise loop, and every hop is a register, so a circuit is
+exactly 18 cycles. Unit N of the north row and unit N+8 of the south row share
+column N of the floorplan. The two injectors sit in the middle of the strip, between
+columns 3 and 4.
+
+.. code-block:: text
+
+      column:   0      1      2      3             4      5      6      7
+   north     U0 --> U1 --> U2 --> U3 --> I0 --> U4 --> U5 --> U6 --> U7
+              ^                                                       |
+              |                                                       v
+   south     U8 <-- U9 <-- U10 <- U11 <-- I1 <-- U12 <- U13 <- U14 <- U15
+
+.. list-table:: Ring order
+   :header-rows: 1
+   :widths: 12 14 14 14 46
+
+   * - index
+     - station
+     - side
+     - column
+     - arc
+   * - 0 to 3
+     - U0 to U3
+     - north
+     - 0 to 3
+     - 1
+   * - 4
+     - I0
+     - north
+     - 3/4
+     - heads arc 0
+   * - 5 to 8
+     - U4 to U7
+     - north
+     - 4 to 7
+     - 0
+   * - 9 to 12
+     - U15 to U12
+     - south
+     - 7 to 4
+     - 0
+   * - 13
+     - I1
+     - south
+     - 4/3
+     - heads arc 1
+   * - 14 to 17
+     - U11 to U8
+     - south
+     - 3 to 0
+     - 1
+
+Arc 0 holds units 4 to 7 and 12 to 15 (unit bit 2 set) and is served by I0. Arc 1
+holds units 0 to 3 and 8 to 11 and is served by I1. Each station's slot register feeds
+the next station.
+
+A unit station ejects a valid flit whose destination is its own unit when its eject
+queue has a free entry, and the slot travels on empty. Otherwise the flit passes
+unchanged. An injector first handles the flit that arrives. With the recirculation bit
+clear it sets the bit. With the bit set, an untargeted flit is retargeted to a unit of
+the injector's arc and the bit is cleared, while a targeted flit passes unchanged and
+keeps its unit. The injector inserts a new flit only into an empty slot, so a flit
+already on the ring always wins.
+
+Each injector takes only tasks of its own arc, the oldest in either bank's queue for
+that arc, alternating between the banks when both have one. A fresh flit therefore
+leaves the ring before it reaches the other injector. A flit that missed its unit has
+its bit set at the other injector and is retargeted when it comes back to its own,
+within one circuit.
+
+An injector keeps at most 10 flits of its arc on the ring. It counts its insertions
+and the eject pulses of its arc's eight stations and inserts only while the difference
+is below 10. The farthest unit of an arc is 8 hops away and its eject pulse is counted
+one edge after the ejection, so a stream of fresh flits to that unit holds the count
+at 9 and keeps one insertion per cycle. Flits that recirculate because their unit is
+full can therefore take at most 10 of the 18 slots, and at least 8 slots in every
+circuit stay free of them for the other injector. Note that targeted flits for a unit that
+has stopped taking tasks keep circulating, and ten of them hold their arc's injector at
+the limit until that unit drains.
+
+Steering
+========
+
+A task's destination is fixed when it enters a ready queue. A targeted task goes to
+the unit in its record. An untargeted task gets its arc and unit from the sampler.
+
+Every 1,024 cycles the sampler takes a snapshot of the 16 eject-queue occupancies
+(0 to 64 entries). The first snapshot is taken on the first cycle after the core leaves
+reset. At each snapshot every unit gets an allowance of THRESHOLD minus its occupancy,
+or none when its occupancy is at or above THRESHOLD. For each arc the sampler offers a
+candidate unit, chosen round-robin over the units of the arc that have allowance left,
+and plain round-robin over the arc when none has. Where possible the two banks are
+offered different candidates. Each assignment spends the cost tag plus one from the
+chosen unit's allowance, never going below zero.
+
+For example, with THRESHOLD at its reset value of 48, a unit that holds 40 tasks at a
+snapshot has an allowance of 8. It then receives at most eight cost-0 tasks, or two
+cost-3 tasks, through steering before the next snapshot, however stale the sample
+becomes.
+
+A bank places an untargeted record in an arc whose queue has room, preferring an arc
+whose candidate still has allowance. Which of two such arcs it picks is free.
+
+A retarget never picks the unit that the flit just missed. The injector takes the
+sampler's first choice for its arc, or the alternate when the first choice is the
+missed unit. The missed unit loses its whole allowance until the next snapshot, and the
+chosen unit's allowance is spent by the cost tag plus one, as for a bank assignment.
+
+Dependency banks
+================
+
+Each bank holds a context store, a counter store and an even and an odd record store,
+together with 16 receive buffers of two entries, a four-entry command queue, a
+256-bit context-valid map, a 512-bit pending map and two ready queues in flops.
+
+Operation pipeline
+------------------
+
+Each bank runs one ordered operation pipeline. An operation is a completion, a task
+command or a context command, and exactly one operation issues per cycle. From the
+issue point on, operations keep their order, so a task's initial count passes the same
+write-back register and forwarding as the decrements. The stages are named C (context),
+R (counter read), W (counter write), Q (record store) and F (ready queue). The table
+counts edges from the rising edge at which a completion handshake completes (edge 0)
+with no other traffic.
+
+.. list-table:: Bank pipeline
+   :header-rows: 1
+   :widths: 8 8 42 42
+
+   * - edge
+     - stage
+     - completion
+     - command
+   * - 0
+     -
+     - word captured in the port register at the unit's column
+     -
+   * - 1
+     -
+     - captured in the bank's receive buffer for that port
+     - waits in the command queue
+   * - 2
+     - C
+     - round-robin winner's context address captured by the context store
+     - context command: context word written
+   * - 3
+     - R
+     - consumer 0's counter word address captured, straight from the context store output.
+       Producer and context-valid checks registered, and the valid bit cleared when both
+       pass
+     - context command: valid bit set
+   * - 4
+     - W
+     - decrement, zero test and byte-masked write-back captured by the write port. The
+       write is squashed when a check failed or the counter was already zero
+     - task command: initial count written through the same write-back register
+   * - 5
+     - Q
+     - record address captured by the even or odd record store (ready read)
+     - task command: record written into the even or odd record store
+   * - 6
+     - F
+     - record into the ready queue, or straight into the injector's slot when the queue
+       is empty and the injector takes it
+     - task command with count 0: record from the pipeline into the ready path, no read
+
+A command reaches the bank's command queue one edge after it leaves the submission
+unit, and its stages then follow its own issue edge in the same way.
+
+A completion whose context has several consumers starts one consumer per cycle, and
+consumer k (counting from 0) runs R, W, Q and F at edges 3 + k to 6 + k. The issue of
+the next operation waits until the last consumer has started, so a completion takes
+one issue slot for each consumer, and one when the context has none.
+
+Completions have priority at the issue point, with a round-robin arbiter over the
+heads of the 16 receive buffers. A command that has waited three cycles at the head of
+the command queue takes the next issue slot. Because a completion's later consumers are
+not interrupted, the longest wait is six cycles, when the completion that issues on the
+third cycle has four consumers.
+
+A completion is dropped, and counted, in these cases: its reserved bits are not zero
+(ERR_COMMAND), its context is not valid (ERR_CONTEXT), or its producer does not match the
+context word (ERR_PRODUCER). An invalid context is counted as ERR_CONTEXT only, whatever
+the producer. A consumer whose counter is already zero has its write squashed and is
+counted in ERR_COUNTER, while the other consumers of the same completion go ahead.
+
+Forwarding
+----------
+
+The counter store returns the old word when one edge reads and writes the same
+address. An operation in W therefore compares its word and byte with the previous
+cycle's write-back and, when both match, takes the written byte instead of the byte
+read. Every write uses the byte mask, so a counter write never carries a neighbour's
+stale byte. One stage of forwarding is enough, because a write completed one edge
+before a read is seen by that read.
+
+Two decrements of one byte on consecutive cycles. Task 37 of bank 0 (word 4, byte 5)
+waits for two contexts, 12 and 13, and its count is 2. The completions for 12 and 13
+issue on consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - completion on context 12
+     - completion on context 13
+   * - 2
+     - C
+     -
+   * - 3
+     - R, reads word 4 (byte 5 is 2)
+     - C
+   * - 4
+     - W, writes byte 5 = 1
+     - R, reads word 4 on the same edge and gets the old byte 2
+   * - 5
+     -
+     - W, byte matches the previous write-back, so it takes 1, writes 0 and tests zero
+   * - 6
+     -
+     - Q, record of task 37 read
+   * - 7
+     -
+     - F, task 37 enters the ready path
+
+A count write followed by a decrement. Context 12 (producer task 40, consumer 37) is
+already valid. Task 37 is submitted with count 1, and the completion of task 40 on context
+12 issues in the next cycle. The task command's W
+at edge n writes byte 5 = 1, while the completion's R at the same edge reads the old
+byte. At edge n + 1 the completion's W matches the previous write-back, takes 1, writes
+0 and sends task 37 to Q, so the decrement is never lost to a stale zero.
+
+Ready path, pending map and context-valid map
+---------------------------------------------
+
+A counter that reaches zero sends its task straight to a record read at Q when the
+pending map is empty and at least one of the bank's two arc queues has a free entry,
+counting reads in flight. Otherwise the task's bit is set in the 512-bit pending map.
+While the map holds any task, new zeros join it. The map drains through a rotating
+pointer that finds the next set bit. A drain read uses a record store in any cycle in
+which Q does not use that store, outside the issue arbitration, and only when an arc
+queue has room. A task therefore waits at most 512 drains once its arc queue has room.
+
+When the record arrives at F its destination is fixed as described in the section
+Steering. If a targeted record's arc queue is full by then, its pending bit is set again.
+A task command with count 0 follows the same rule, so it may go to the pending map and be
+read later from the record store.
+
+The counter pipeline never waits for the ring. Completions are accepted even when every
+eject queue is full, and units hold their completions only while the port says not ready.
+
+The context-valid map has one bit per context. A context command sets it at R, the
+completion that consumes the context clears it at R, and a core reset clears them all.
+
+Ready queues and ``READY_DEPTH``
+--------------------------------
+
+Each bank has one ready queue per arc, so a task for one arc never waits behind a task
+for the other. Queues are FIFOs in flops with a bypass, so that an entry arriving at F
+into an empty queue can be taken by the injector on the same edge. ``READY_DEPTH`` is
+the number of entries of one bank, split evenly between its two queues. It is the
+block's sizing parameter, planned at 16 and allowed from 8 to 24 in steps of 2, at about
+4,000 cells for each step of eight. It is set once the first synthesis has counted cells. The
+rates and the latency bound hold at every allowed depth.
+
+Submission and ordering
+=======================
+
+The submission unit takes one 128-bit command per cycle into a four-entry input
+buffer, decodes it and sends it to the bank named by the ID's top bit. Commands to one
+bank go back to back. A command for bank b leaves only when every earlier command to
+the other bank has issued, so commands issue in submission order across both banks.
+
+A completion is applied against the state left by every operation that issued before
+it in its bank. With commands issued in submission order, a completion that follows
+from a command (because that command made its producer ready) always sees every command
+submitted before that one. This is why the control core must submit a context before
+the task command of its producer. A context submitted after its producer's task may
+lose the race with the producer's completion, which is then dropped as ERR_CONTEXT.
+
+For example, the core submits context 12 (bank 0, producer task 600) and then task 600
+(bank 1) with count 0. Task 600 leaves the submission unit only after context 12 has
+issued in bank 0, so its completion on context 12 cannot reach bank 0 first, however
+busy bank 0 is.
+
+Each change of bank in the command stream costs the port about three cycles, the time
+for the last command to the old bank to issue and report it. The control core should
+group its commands by bank. When every command changes bank, the port carries one
+command in four cycles.
+
+Rates
+=====
+
+Each bank retires one decrement per cycle and each injector inserts one flit per cycle
+while completions and ready tasks supply them and the submission port is idle. The
+workload run that shows these rates preloads the tables, then drains them through the
+units' completions over a window of at least 400 cycles. The goals are 2.0 injections
+and 2.0 decrements per cycle for the block.
+
+With concurrent submission the limits are lower. In steady state every task costs:
+
+- Two commands on the port, its task command and the context that its completion names.
+- Two issue slots for those commands, plus one for each consumer of its context (n).
+- Two record-store accesses, one write at its task command's Q and one ready read. With
+  the even and odd stores these are single accesses, and Q makes at most one per cycle.
+
+Per bank, the issue slots give at most 1/(2 + n) tasks per cycle, and the port, shared
+by both banks, at most 1/4. The record stores allow 1/2 and never bind. Injections per
+cycle for the block are twice the per-bank task rate, and decrements are n times that.
+
+.. list-table:: Steady-state limits with concurrent submission (tasks spread evenly over
+   both banks, commands grouped by bank)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - consumers per context (n)
+     - tasks per cycle per bank
+     - bound by
+     - injections per cycle
+     - decrements per cycle
+   * - 1
+     - 1/4
+     - port
+     - 0.50
+     - 0.50
+   * - 2
+     - 1/4
+     - port and issue
+     - 0.50
+     - 1.00
+   * - 3
+     - 1/5
+     - issue
+     - 0.40
+     - 1.20
+   * - 4
+     - 1/6
+     - issue
+     - 0.33
+     - 1.33
+
+The one-slot-in-four rule binds only when completions are backlogged. Commands then get
+exactly one slot in four in each bank, which is 1/2 command per cycle for the block, or
+1/4 task per cycle. The mixed run reports the rate with concurrent submission as a
+figure of its own.
+
+Each port holds two credits for each bank, and a credit takes three cycles to come back
+into use, so one port can feed one bank with about two completions every three cycles.
+The block's rates need several ports and are not limited by this.
+
+Latency bound
+=============
+
+From a completion handshake to the dependent task's flit on the ring takes at most 12
+cycles without contention, registered ports and SRAM reads included. The pipeline table
+in the section Dependency banks gives edge 6 for consumer 0. Consumer k reaches the ring
+at edge 6 + k, so the fourth consumer of a context arrives at edge 9, from any port and
+in either bank. That leaves three cycles for stages added during timing closure. The
+bound counts every dependent, the fourth consumer included.
+
+Contention adds to this: other completions in the same bank's arbitration, commands
+given their slot, a full ready queue or a non-empty pending map, and a ring flit in the
+injector's slot. The latency run measures the uncontended case from U0, U7, U8 and U15
+to both banks with the dependent as first and fourth consumer. The testbench finds the
+ring entry from the task port using the eject latency and hop counts given in
+*Jarafuel-TSU interface*, section Ring entry.
+
+Resets and the sweep
+====================
+
+Resets are synchronous and active low, ``rst_n`` for the core on ``clk`` and
+``aresetn`` for the AXI4-Lite slave on ``aclk``. Each is registered at the west edge and
+spread through a register tree of equal depth, so every region leaves reset on the same
+edge. Both trees are three registers deep. The sampled stage of the core tree also drops
+the ports' ready registers ahead of the leaves, so that no port takes a transfer on the
+edge at which its logic enters reset.
+
+A core reset clears the valid bits, pointers, maps, queues, ring slots, credits and
+counters. The SRAMs keep their contents, but nothing stale can be reached. Every context
+must be rewritten before it is valid again, and a record is only read after a task
+command has rewritten it and its count has reached zero. The counter store is the
+exception, because a context may name a consumer slot whose task was not resubmitted. After
+the core leaves reset, each bank writes zero into its 64 counter words, one per cycle,
+so such a decrement finds zero and is counted as ERR_COUNTER instead of releasing a
+stale record. The core's ports stay not ready until both banks have finished.
+
+A reset of one domain alone leaves the other running. The port-level outcome of each
+reset and its timing in edges are given in *Jarafuel-TSU interface*, section Resets.
+
+Clocks, modes and test
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - clock
+     - period
+     - modes
+     - use
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - func
+     - core, every macro
+   * - ``aclk``
+     - 2.352 ns (425 MHz)
+     - func
+     - AXI4-Lite slave and its registers
+   * - both pins
+     - 10 ns (100 MHz)
+     - shift
+     - scan shift
+
+``aclk`` is divided from the core clock in the cluster's clock controller, with rising
+edges aligned, so the two clocks are timed together and no synchronizer is needed. The
+core reads CONTROL and THRESHOLD straight from their ``aclk`` registers, and the AXI slave
+loads counters and snapshots straight into its read-data register.
+
+The block has two modes, ``func`` and ``shift``. Scan is full scan with ``scan_en``,
+``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by location after the first global
+placement. Chains stay within one clock domain and are balanced in length, one chain
+holding the ``aclk`` domain. ASAP7's scan flop has only an inverted output, so the chains
+invert. No flop has an asynchronous reset. Register groups of at least 16 bits that share
+a write enable are clocked through ``tsu_clock_gate``, a wrapper around the kit's
+integrated clock gate with its test enable on ``scan_en``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 20 22
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - ports
+   * - eject queue
+     - ``fakeregfile_64x64``
+     - 16
+     - 8.36 x 28.0
+     - 1R1W, both on ``clk``
+   * - counter store
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - 1R1W, bit mask
+   * - context store
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 1RW
+   * - record store, even and odd
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 1RW
+
+Each record store is a pair of 256x64 macros, one for even and one for odd slots, in
+place of one 256x128. The 256x128 is 16.72 x 84.0 um. Upright it is taller than the 73 um
+strip derived in the section Floorplan. Rotated by 90 degrees it would lie along the strip,
+but in a FinFET process the fins and gates of a macro must run the same way as those of
+the cells, so only the orientations R0, MX, MY and R180 are legal, whatever the LEF's
+symmetry says. A strip tall enough for the upright 256x128 with 2 um halos (88 um) would
+be 528 um long at 6:1, and the design would fill only 34% of it. Two upright 256x64 fit,
+have the same bits and area, and turn a task write into a plain write, since the 256x128
+has no write mask.
+
+Every macro has its signal pins along one 42 um (or 28 um) side on M4 and blocks M1 to
+M4 over its area. The kit's Liberty for these macros is a typical view, so we carry a 10%
+derate on it, which makes the 218 ps access 240 ps. Figures that rest on it are estimates.
+The shipped register-file simulation model has the wrong ports, so the project keeps its
+own. A read and a write of the same register-file address on one edge return the old word.
+The eject queue never does this, because its read and write addresses meet only when it
+is empty or full.
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - quantity
+     - value
+     - basis
+   * - macro area
+     - 8,426.88 um2
+     - 16 x 234.08 + 2 x 234.08 + 6 x 702.24
+   * - cell area
+     - 7,500 um2, estimate
+     - about 47,000 cells at 0.16 um2 (table below), to be replaced by the first synthesis
+   * - core area at 50%
+     - 31,854 um2
+     - (macros + cells) / 0.5
+   * - height
+     - 72.9 um
+     - square root of area / 6, rounded to 270 rows of 0.27 um
+   * - length
+     - 440 um
+     - 6 x height, rounded to eight 55 um unit columns
+   * - central band
+     - 16.9 um
+     - height less two 28 um eject queues
+   * - free length beside an eject queue
+     - 46.6 um
+     - 55 less 8.36
+
+.. list-table:: Cell estimate at ``READY_DEPTH`` = 16 (estimates)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - flops
+     - cells
+   * - ring slots (18 x 72)
+     - 1,300
+     - 5,000
+   * - stations (queue control, output buffers)
+     - 2,300
+     - 8,000
+   * - completion ports and transport
+     - 1,700
+     - 6,000
+   * - banks without the ready queues
+     - 2,600
+     - 13,000
+   * - ready queues
+     - 2,300
+     - 8,000
+   * - submission, sampler, AXI and counters
+     - 1,500
+     - 7,000
+   * - total
+     - 11,700
+     - 47,000
+
+Regions
+-------
+
+Each unit column is 55 um wide, and the unit's pins sit inside it. Every eject queue
+lies flush with the north edge (units 0 to 7) or the south edge (units 8 to 15), under
+its unit's pins, with its pin side facing downstream on the ring. The queues of the units
+whose columns fall on the bank region (U2 to U5 and U10 to U13) move to the nearer end of
+that region in unit order, and those units' pins are reached over the bank macros on M5
+and M7. The ring turns run across the central band at the two ends, U7 to U15 in column 7
+and U8 to U0 in column 0.
+
+.. list-table:: Regions (x from the west edge, estimates until the first synthesis)
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - region
+     - x (um)
+     - contents
+   * - west end
+     - 0 to 30
+     - reset registers, submission input buffer and decoder, AXI4-Lite slave
+   * - west stations
+     - 0 to 100
+     - stations of U0, U1, U8 and U9, sharing column 0 with the west end
+   * - bank region
+     - 100 to 340
+     - both banks, injectors, sampler and counters in the middle 190 um, with the moved
+       eject queues and stations of U2, U3, U10 and U11 at its west end and of U4, U5,
+       U12 and U13 at its east end
+   * - east stations
+     - 340 to 440
+     - stations of U6, U7, U14 and U15
+
+Completion ports sit in their unit's column. The injectors, both banks' receive
+buffers, arbiters and issue logic, the ready queues, the sampler and the event counters
+lie around the centre line at x = 220, so no completion travels more than about 220 um.
+
+Two 42 um macros are taller together than the strip, so the bank macros form four pairs
+that alternate between the north row (bank 0) and the south row (bank 1). From west to
+east they are bank 0's context and counter stores, bank 1's record stores, bank 0's
+record stores and bank 1's context and counter stores. The two macros of a pair stand
+14 um apart and are mirrored so that their pin sides face that gap, and the pairs are
+6 um apart. Each bank's logic fills the 31 um room across from the other bank's pairs.
+Every macro is upright (R0, MX, MY or R180) with a 2 um halo.
+
+The four pairs take about 191 um of the strip. That leaves about 9,240 um2 beside the
+bank macros, or about 7,500 um2 after the halos, for the bank logic, ready queues,
+injectors and sampler (about 23,000 cells, 3,750 um2), which is about 50% dense. The
+rest of the strip sits near 20%. These are estimates, and the floorplan script reports
+density for each region.
+
+Pins and layers
+---------------
+
+Unit ports go on the north edge for units 0 to 7 and on the south edge for units 8 to
+15, in unit order from west to east, on M5 and M7. Submission, AXI4-Lite, clocks, resets
+and scan take the west edge on M4 and M6. The east edge has no pins. The order of the pins
+and their counts are given in *Jarafuel-TSU integration notes*, section Pins.
+
+Signals route on M1 to M7. Long runs along the strip use M6, and M4 where no macro lies
+below. The turns and the crossings of the central band use M5. M8 and M9 carry only power.
+The routes, layers and budgets of the long buses are in *Jarafuel-TSU bus plan*.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and an M8 and M9
+mesh. M7 holds only the vias where the mesh meets the M6 straps. The macros' M4 power
+pins connect to the M5 straps that cross them.
+
+Static IR drop is limited to 3% of 0.63 V, 18.9 mV, on each rail. We judge it with the
+supply fed where the cluster's bumps would land, each rail on its own 50 um grid over the
+block (two rows of nine sites on this strip), and with the macro powers fixed at 1.5 mW
+for each 64x64 and 2 mW for each 256x64. The macros draw 39 mW. The cells' power comes from
+the workload run's activity. Before that run we estimate it at 10 mW, which puts the block
+near 50 mW and 80 mA, about 4.4 mA for each bump site.
+
+Clocking
+--------
+
+The core clock enters at the middle of the west edge and runs as a balanced trunk along
+the strip's centre line, with buffers in the gaps between macros and one branch to each
+unit column. Port registers must sit within 30 ps of the mean clock arrival. The
+``aclk`` tree is small and lies at the west end, and it is built to the core tree's mean
+insertion delay within the same 30 ps, so the crossings between the two domains see no
+more than the uncertainty.
+
+Timing budgets at the ports
+===========================
+
+Unit ports and the AXI4-Lite port are registered at the pins. An input keeps the period
+less the outside delay, the 35 ps setup uncertainty and the flop's setup, budgeted at
+20 ps (the kit's LVT flop at SS needs less at the slews seen at port registers). An output
+keeps the period less the outside delay and the uncertainty, which must cover the clock
+insertion delay and the clock-to-output. The path inside also carries the 5% OCV derate,
+shown in the last two columns. Hold uses 8 ps of uncertainty and is met at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 12 12 12 13 13
+
+   * - ports
+     - clock
+     - period (ps)
+     - outside (ps)
+     - input inside (ps)
+     - output inside (ps)
+     - input derated (ps)
+     - output derated (ps)
+   * - ``uN_*``
+     - clk
+     - 1,176
+     - 470
+     - 651
+     - 671
+     - 620
+     - 639
+   * - ``sub_*``
+     - clk
+     - 1,176
+     - 590
+     - 531
+     - 551
+     - 506
+     - 525
+   * - ``axi_*``
+     - aclk
+     - 2,352
+     - 1,290
+     - 1,007
+     - 1,027
+     - 959
+     - 978
+   * - ``rst_n``, ``scan_en``, ``scan_out``
+     - clk
+     - 1,176
+     - 588 (half)
+     - 533
+     - 553
+     - 508
+     - 527
+   * - ``aresetn``
+     - aclk
+     - 2,352
+     - 1,176 (half)
+     - 1,121
+     -
+     - 1,068
+     -
+
+SLVT cells are used on critical paths only and make up at most 25% of cells. LVT is the
+base.
