@@ -1,0 +1,218 @@
+// Occupancy sampler and steering for untargeted tasks.
+//
+// Every 1,024 cycles we capture the 16 eject-queue occupancies and give each unit below the threshold an allowance
+// of the threshold minus its occupancy. Each arc offers a first unit (bank 0, retarget) and a second unit (bank 1,
+// retarget alternate), and the offer moves on by two units with allowance every cycle, or round the whole arc when
+// none has any. Every assignment spends cost tag + 1 of its unit's allowance, and a retarget also zeroes the
+// allowance of the unit that the flit missed until the next snapshot.
+module tsu_sampler (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic [15:0][6:0]     occupancy,
+  input  logic [6:0]           threshold,
+  output logic [15:0][6:0]     snapshot,
+  output logic [1:0][1:0][3:0] steer_unit,
+  output logic [1:0][1:0]      steer_allowed,
+  input  logic [1:0]           steer_take,
+  input  logic [1:0]           steer_take_arc,
+  input  logic [1:0][1:0]      steer_take_cost,
+  output logic [1:0][3:0]      retarget_unit,
+  output logic [1:0][3:0]      retarget_alternate,
+  input  logic [1:0]           retarget_take,
+  input  logic [1:0][3:0]      retarget_missed,
+  input  logic [1:0][3:0]      retarget_chosen,
+  input  logic [1:0][1:0]      retarget_cost
+);
+
+  // Position k of arc a is unit {k[2], ~a, k[1:0]}, so arc 0 holds units 4..7 and 12..15.
+  function automatic logic [3:0] unit_at(input int arc, input logic [2:0] position);
+    unit_at = {position[2], arc == 0, position[1:0]};
+  endfunction
+
+  // First and second live position at or after start, going round the arc.
+  // Returns {first_ok, second_ok, first[2:0], second[2:0]}. With nothing live, first is start itself; with one
+  // live, second is the position after first, so the two always differ.
+  function automatic logic [7:0] pick(input logic [2:0] start, input logic [7:0] live);
+    logic [7:0] rotated;
+    logic [7:0] rest;
+    logic [7:0] first_onehot;
+    logic [2:0] first;
+    logic [2:0] second;
+    logic       first_ok;
+    logic       second_ok;
+    for (int i = 0; i < 8; i++) begin
+      rotated[i] = live[start + 3'(i)];
+    end
+    first = start;
+    first_onehot = 8'd0;
+    first_ok = 1'b0;
+    for (int i = 7; i >= 0; i--) begin
+      if (rotated[i]) begin
+        first = start + 3'(i);
+        first_onehot = 8'd1 << i;
+        first_ok = 1'b1;
+      end
+    end
+    rest = rotated & ~first_onehot;
+    second = first + 3'd1;
+    second_ok = 1'b0;
+    for (int i = 7; i >= 0; i--) begin
+      if (rest[i]) begin
+        second = start + 3'(i);
+        second_ok = 1'b1;
+      end
+    end
+    pick = {first_ok, second_ok, first, second};
+  endfunction
+
+  logic [9:0]       epoch;
+  logic             snapshot_edge;
+  logic             allowance_edge;
+  logic [15:0][6:0] allowance;
+  logic [15:0][6:0] allowance_next;
+  logic [15:0]      offered;
+  logic [15:0]      missed_now;
+  logic [15:0]      room;
+  logic [15:0]      room_next;
+  logic [15:0]      room_again;
+  logic [15:0]      room_again_next;
+  logic [15:0]      live;
+
+  logic [1:0][2:0]  first_position;
+  logic [1:0][2:0]  second_position;
+  logic [1:0]       first_ok;
+  logic [1:0]       second_ok;
+  logic [1:0][1:0][3:0] previous_unit;
+
+  // sampling period
+  assign snapshot_edge = epoch == 10'd0;
+  assign allowance_edge = epoch == 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      epoch <= 10'd0;
+    end else begin
+      epoch <= epoch + 10'd1;
+    end
+  end
+
+  // The occupancy bus crosses the strip, so it goes straight into the snapshot and the allowances follow an edge
+  // later. The first snapshot is taken on the first edge after reset.
+  always_ff @(posedge clk) begin
+    if (snapshot_edge) begin
+      snapshot <= occupancy;
+    end
+  end
+
+  // offered units
+  always_comb begin
+    for (int arc = 0; arc < 2; arc++) begin
+      retarget_unit[arc] = unit_at(arc, first_position[arc]);
+      retarget_alternate[arc] = unit_at(arc, second_position[arc]);
+      steer_unit[0][arc] = unit_at(arc, first_position[arc]);
+      steer_unit[1][arc] = unit_at(arc, second_position[arc]);
+      steer_allowed[0][arc] = first_ok[arc];
+      steer_allowed[1][arc] = second_ok[arc];
+    end
+  end
+
+  // The banks register steer_take, so a take names the unit offered in the cycle before it.
+  always_ff @(posedge clk) begin
+    previous_unit <= steer_unit;
+  end
+
+  // allowances
+  always_comb begin
+    for (int unit = 0; unit < 16; unit++) begin
+      logic [3:0] spend;
+      logic       arc;
+      arc = ~unit[2];
+      spend = 4'd0;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (steer_take[bank] && steer_take_arc[bank] == arc && previous_unit[bank][arc] == 4'(unit)) begin
+          spend = spend + {2'd0, steer_take_cost[bank]} + 4'd1;
+        end
+      end
+      if (retarget_take[arc] && retarget_chosen[arc] == 4'(unit)) begin
+        spend = spend + {2'd0, retarget_cost[arc]} + 4'd1;
+      end
+      missed_now[unit] = retarget_take[arc] & (retarget_missed[arc] == 4'(unit));
+
+      if (allowance_edge) begin
+        allowance_next[unit] = (snapshot[unit] < threshold) ? threshold - snapshot[unit] : 7'd0;
+      end else if (missed_now[unit] || allowance[unit] <= {3'd0, spend}) begin
+        allowance_next[unit] = 7'd0;
+      end else begin
+        allowance_next[unit] = allowance[unit] - {3'd0, spend};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      allowance <= '0;
+    end else begin
+      allowance <= allowance_next;
+    end
+  end
+
+  // live units
+  // A unit is offered with allowance only if it keeps some after every take that may still be on its way. Each
+  // take spends at most 4, and a bank take of an offer is only seen in the next cycle, with or without allowance.
+  // So the flags are set a cycle ahead from the known allowance, less 4 when a bank is offered the unit now, and
+  // a unit offered twice in a row also needs 8 more for the bank and retarget takes of the cycle between.
+  always_comb begin
+    offered = '0;
+    for (int arc = 0; arc < 2; arc++) begin
+      offered[unit_at(arc, first_position[arc])] = 1'b1;
+      offered[unit_at(arc, second_position[arc])] = 1'b1;
+    end
+    for (int unit = 0; unit < 16; unit++) begin
+      if (offered[unit]) begin
+        room_next[unit] = allowance_next[unit] >= 7'd5;
+        room_again_next[unit] = allowance_next[unit] >= 7'd13;
+      end else begin
+        room_next[unit] = allowance_next[unit] >= 7'd1;
+        room_again_next[unit] = allowance_next[unit] >= 7'd9;
+      end
+      live[unit] = ~missed_now[unit] & (offered[unit] ? room_again[unit] : room[unit]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      room <= '0;
+      room_again <= '0;
+    end else begin
+      room <= room_next;
+      room_again <= room_again_next;
+    end
+  end
+
+  // next offer
+  for (genvar arc = 0; arc < 2; arc++) begin : g_offer
+    logic [7:0] arc_live;
+    logic [7:0] next_offer;
+
+    for (genvar position = 0; position < 8; position++) begin : g_live
+      assign arc_live[position] = live[unit_at(arc, 3'(position))];
+    end
+
+    assign next_offer = pick(second_position[arc] + 3'd1, arc_live);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        first_ok[arc] <= 1'b0;
+        second_ok[arc] <= 1'b0;
+        first_position[arc] <= 3'd0;
+        second_position[arc] <= 3'd1;
+      end else begin
+        first_ok[arc] <= next_offer[7];
+        second_ok[arc] <= next_offer[6];
+        first_position[arc] <= next_offer[5:3];
+        second_position[arc] <= next_offer[2:0];
+      end
+    end
+  end
+
+endmodule
