@@ -6,7 +6,7 @@
 // and task port. The sampler steers untargeted tasks from the eject-queue occupancies, and the AXI slave on aclk
 // holds the configuration and reads the event counters.
 module tsu #(
-  parameter int READY_DEPTH = 16
+  parameter int READY_DEPTH = 24
 ) (
   input  logic          clk,
   input  logic          aclk,

@@ -429,6 +429,8 @@ module tsu_bank #(
   logic             q_valid;
   logic             bounce;
   logic [8:0]       q_slot;
+  logic             bounce_held;
+  logic [8:0]       bounce_slot_held;
 
   // Room for one more read, counting the record already on its way to F.
   // It is registered, and the late inputs (takes, the arrival at F and this
@@ -462,13 +464,27 @@ module tsu_bank #(
   assign drain_odd = drain_odd_ok && (!drain_even_ok || pending_odd_slot[2:1] < pending_even_slot[2:1]);
   assign drain_slot = drain_odd ? pending_odd_slot : pending_even_slot;
 
+  // A bounced record returns to the map one edge late, which keeps the record
+  // store's output out of the map and its group summary.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bounce_held <= 1'b0;
+    end else begin
+      bounce_held <= bounce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bounce_slot_held <= q_slot;
+  end
+
   tsu_bank_pending u_pending (
     .clk         (clk),
     .reset_n     (reset_n),
     .zero_set    (w_ready && !direct),
     .zero_slot   (w_slot),
-    .bounce_set  (bounce),
-    .bounce_slot (q_slot),
+    .bounce_set  (bounce_held),
+    .bounce_slot (bounce_slot_held),
     .drain       (drain_fire),
     .drain_odd   (drain_odd),
     .any         (pending_any),

@@ -59,7 +59,20 @@ module tsu_ready_queue #(
   // pointers and count
   assign pop = ready_take && !empty;
   assign push = accept && !(empty && ready_take);
-  assign next_count = count + 5'(push) - 5'(pop);
+
+  // The count moves by one at most, so the three outcomes are prepared from
+  // registers and the late push and pop (record data, injector take) only
+  // select one of them.
+  logic [4:0] count_up;
+  logic [4:0] count_down;
+  logic       step_up;
+  logic       step_down;
+
+  assign count_up = count + 5'd1;
+  assign count_down = count - 5'd1;
+  assign step_up = push && !pop;
+  assign step_down = pop && !push;
+  assign next_count = step_up ? count_up : (step_down ? count_down : count);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -76,8 +89,8 @@ module tsu_ready_queue #(
         tail <= (tail == 4'(DEPTH - 1)) ? '0 : tail + 4'd1;
       end
       count <= next_count;
-      empty <= next_count == '0;
-      full <= next_count == 5'(DEPTH);
+      empty <= step_up ? 1'b0 : (step_down ? count == 5'd1 : empty);
+      full <= step_up ? count == 5'(DEPTH - 1) : (step_down ? 1'b0 : full);
     end
   end
 

@@ -1,0 +1,91 @@
+{
+  "top": "tsu",
+  "files": [
+    "rtl/tsu_clock_gate.sv",
+    "rtl/tsu_sram_64x64.sv",
+    "rtl/tsu_sram_256x64.sv",
+    "rtl/tsu_reset.sv",
+    "rtl/tsu_cpl_port.sv",
+    "rtl/tsu_submit.sv",
+    "rtl/tsu_bank_fifo.sv",
+    "rtl/tsu_bank_arbiter.sv",
+    "rtl/tsu_bank_pending.sv",
+    "rtl/tsu_ready_queue.sv",
+    "rtl/tsu_bank.sv",
+    "rtl/tsu_station.sv",
+    "rtl/tsu_injector.sv",
+    "rtl/tsu_sampler.sv",
+    "rtl/tsu_counters.sv",
+    "rtl/tsu_axi.sv",
+    "rtl/tsu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tsu_tb",
+    "files": [
+      "tb/tsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=order",
+      "+test=targeted",
+      "+test=steering",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=axi",
+      "+test=pending",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=mixed"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tsu_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_injections_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
