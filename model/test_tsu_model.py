@@ -1,0 +1,384 @@
+import pytest
+
+from tsu_model import (
+    Tsu, arc_of, completion_word, context_command, context_word, task_command, task_record,
+)
+
+
+def task_id(bank, slot):
+    return (bank << 9) | slot
+
+
+def context_id(bank, index):
+    return (bank << 8) | index
+
+
+def payload(record):
+    return record & 0xFFFF
+
+
+class Core:
+    """Plays the control core and the units: a delivered task completes at once."""
+
+    def __init__(self, tsu):
+        self.tsu = tsu
+        self.produces = {}
+        self.seen = 0
+
+    def context(self, bank, index, producer, consumers):
+        self.produces.setdefault(producer, []).append(context_id(bank, index))
+        self.tsu.submit(context_command(context_id(bank, index), context_word(producer, consumers)))
+
+    def task(self, bank, slot, count, **fields):
+        ident = task_id(bank, slot)
+        self.tsu.submit(task_command(ident, count, task_record(payload=ident, **fields)))
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.tsu.step()
+            for delivery in self.tsu.deliveries[self.seen:]:
+                for context in self.produces.get(payload(delivery.record), []):
+                    self.tsu.complete(delivery.unit, completion_word(context, payload(delivery.record)))
+            self.seen = len(self.tsu.deliveries)
+
+    def order(self):
+        return [payload(delivery.record) for delivery in self.tsu.deliveries]
+
+
+@pytest.fixture
+def tsu():
+    block = Tsu()
+    block.run_until_ready()
+    return block
+
+
+def test_dependency_chain(tsu):
+    core = Core(tsu)
+    core.context(0, 1, task_id(0, 10), [11])
+    core.context(0, 2, task_id(0, 11), [12])
+    core.task(0, 11, 1)
+    core.task(0, 12, 1)
+    core.task(0, 10, 0)
+    core.run(300)
+
+    assert core.order() == [task_id(0, 10), task_id(0, 11), task_id(0, 12)]
+    assert tsu.events["DECREMENTS"] == 2
+    assert tsu.events["INJECTIONS"] == 3
+    assert tsu.events["EJECTIONS"] == 3
+    assert all(tsu.events[name] == 0 for name in ("ERR_CONTEXT", "ERR_PRODUCER", "ERR_COUNTER", "ERR_COMMAND"))
+    assert tsu.quiet()
+
+
+def test_four_consumers_meet_the_latency_bound(tsu):
+    core = Core(tsu)
+    consumers = [20, 21, 22, 23]
+    core.context(1, 5, task_id(1, 40), consumers)
+    for slot in consumers:
+        core.task(1, slot, 1, targeted=True, unit=15)
+    core.task(1, 40, 0, targeted=True, unit=7)
+    core.run(300)
+
+    delivered = {payload(delivery.record): delivery for delivery in tsu.deliveries}
+    assert set(delivered) == {task_id(1, slot) for slot in consumers + [40]}
+    handshake = tsu.accepted_completions[0][0]
+    ring_entry = sorted(delivered[task_id(1, slot)].ejected - tsu.hops(15) - handshake for slot in consumers)
+    assert ring_entry == [6, 7, 8, 9]
+    assert max(ring_entry) <= 12
+    for slot in consumers:
+        delivery = delivered[task_id(1, slot)]
+        assert delivery.valid == delivery.ejected + 2
+
+
+def test_back_to_back_decrements_of_one_counter(tsu):
+    core = Core(tsu)
+    core.context(0, 3, task_id(0, 1), [30])
+    core.context(0, 4, task_id(0, 2), [30])
+    core.task(0, 30, 2)
+    core.run(20)
+    tsu.complete(4, completion_word(context_id(0, 3), task_id(0, 1)))
+    tsu.complete(5, completion_word(context_id(0, 4), task_id(0, 2)))
+    core.run(100)
+
+    assert core.order() == [task_id(0, 30)]
+    assert tsu.events["DECREMENTS"] == 2
+    assert tsu.events["ERR_COUNTER"] == 0
+
+
+# a gap of 2 issues the completion on the cycle after the count write
+@pytest.mark.parametrize("gap", range(2, 9))
+def test_count_write_then_completion(tsu, gap):
+    core = Core(tsu)
+    core.context(0, 9, task_id(0, 2), [33])
+    core.run(20)
+    core.task(0, 33, 1)
+    core.run(gap)
+    tsu.complete(6, completion_word(context_id(0, 9), task_id(0, 2)))
+    core.run(100)
+
+    assert core.order() == [task_id(0, 33)]
+    assert tsu.events["ERR_COUNTER"] == 0
+    assert tsu.events["ERR_CONTEXT"] == 0
+
+
+def test_completion_to_invalid_context(tsu):
+    tsu.complete(0, completion_word(context_id(0, 7), task_id(0, 1)))
+    tsu.run(30)
+    assert tsu.events["ERR_CONTEXT"] == 1
+    assert tsu.events["DECREMENTS"] == 0
+
+
+def test_context_is_consumed_once(tsu):
+    core = Core(tsu)
+    core.context(0, 7, task_id(0, 1), [50])
+    core.task(0, 50, 2)
+    core.run(20)
+    for _ in range(2):
+        tsu.complete(0, completion_word(context_id(0, 7), task_id(0, 1)))
+    core.run(40)
+    assert tsu.events["DECREMENTS"] == 1
+    assert tsu.events["ERR_CONTEXT"] == 1
+    assert tsu.banks[0].counter[50] == 1
+
+
+def test_producer_mismatch(tsu):
+    core = Core(tsu)
+    core.context(0, 7, task_id(0, 1), [50])
+    core.task(0, 50, 1)
+    core.run(20)
+    tsu.complete(0, completion_word(context_id(0, 7), task_id(0, 2)))
+    core.run(40)
+    assert tsu.events["ERR_PRODUCER"] == 1
+    assert tsu.events["DECREMENTS"] == 0
+    assert tsu.banks[0].context_valid[7]
+    assert tsu.deliveries == []
+
+
+def test_decrement_of_zero_counter(tsu):
+    core = Core(tsu)
+    core.context(0, 7, task_id(0, 1), [50, 51])
+    core.task(0, 51, 1)
+    core.run(20)
+    tsu.complete(0, completion_word(context_id(0, 7), task_id(0, 1)))
+    core.run(60)
+    assert tsu.events["ERR_COUNTER"] == 1
+    assert tsu.events["DECREMENTS"] == 1
+    assert core.order() == [task_id(0, 51)]
+
+
+@pytest.mark.parametrize("command", [
+    (0b00 << 126),
+    (0b11 << 126) | task_command(task_id(0, 3), 0, 0),
+    context_command(context_id(0, 1), context_word(task_id(0, 1), [1]) | (5 << 46)),
+])
+def test_rejected_commands(tsu, command):
+    tsu.submit(command)
+    tsu.run(30)
+    assert tsu.events["ERR_COMMAND"] == 1
+    assert tsu.issue_log == []
+    assert not any(tsu.banks[0].context_valid)
+
+
+def test_reserved_completion_bits(tsu):
+    core = Core(tsu)
+    core.context(0, 7, task_id(0, 1), [50])
+    core.task(0, 50, 1)
+    core.run(20)
+    tsu.complete(3, completion_word(context_id(0, 7), task_id(0, 1)) | (1 << 25))
+    core.run(40)
+    assert tsu.events["ERR_COMMAND"] == 1
+    assert tsu.events["DECREMENTS"] == 0
+    assert tsu.banks[0].context_valid[7]
+
+
+def test_submission_order_across_banks(tsu):
+    # bank 0 is kept busy by completions to an unwritten context, so its commands
+    # issue one in four cycles while bank 1 is idle
+    core = Core(tsu)
+    flood = 0
+    for unit in range(16):
+        for _ in range(6):
+            tsu.complete(unit, completion_word(context_id(0, 200), task_id(0, 0)))
+            flood += 1
+    tsu.run(4)
+    for slot in range(60, 63):
+        core.task(0, slot, 5)
+    core.context(0, 12, task_id(1, 7), [37])
+    core.task(0, 37, 1)
+    core.task(1, 7, 0)
+    core.run(400)
+
+    issued = {(bank, kind, ident): cycle for cycle, bank, kind, ident in tsu.issue_log}
+    assert issued[(0, "context", 12)] < issued[(1, "task", 7)]
+    assert issued[(0, "task", 37)] < issued[(1, "task", 7)]
+    assert core.order() == [task_id(1, 7), task_id(0, 37)]
+    assert tsu.events["ERR_CONTEXT"] == flood
+    assert tsu.events["DECREMENTS"] == 1
+
+
+def test_recirculation_and_retarget():
+    tsu = Tsu(eject_depth=1)
+    tsu.run_until_ready()
+    tsu.write_register(0x004, 1)
+    tsu.run(1)
+    tsu.sampler.timer = 0
+    tsu.run(1)
+    tsu.unit_ready[4] = False
+    core = Core(tsu)
+    for slot in range(6):
+        core.task(0, slot, 0, targeted=True, unit=4)
+    core.run(40)
+    core.task(0, 100, 0)
+    core.run(120)
+
+    untargeted = [delivery for delivery in tsu.deliveries if payload(delivery.record) == task_id(0, 100)]
+    assert len(untargeted) == 1
+    assert untargeted[0].unit != 4
+    assert arc_of(untargeted[0].unit) == arc_of(4)
+    assert tsu.events["RETARGETS"] == 1
+    cycle, arc, missed, chosen = tsu.retargets[0]
+    assert (missed, chosen) == (4, untargeted[0].unit)
+    assert tsu.sampler.allowance[4] == 0
+    assert any(flit is not None and flit.recirculation for flit in tsu.slots)
+
+    tsu.unit_ready[4] = True
+    core.run(300)
+    assert sorted(payload(record) for record in tsu.delivered_to(4)) == [task_id(0, slot) for slot in range(6)]
+    assert tsu.events["RETARGETS"] == 1
+    assert tsu.quiet()
+
+
+def test_arc_limit():
+    tsu = Tsu(eject_depth=1)
+    tsu.run_until_ready()
+    tsu.unit_ready[5] = False
+    core = Core(tsu)
+    for slot in range(16):
+        core.task(0, slot, 0, targeted=True, unit=5)
+    core.run(200)
+    on_ring = [flit for flit in tsu.slots if flit is not None]
+    assert len(on_ring) == 10
+    assert all(flit.destination == 5 for flit in on_ring)
+
+    core.task(1, 3, 0, targeted=True, unit=0)
+    core.run(60)
+    assert [payload(delivery.record) for delivery in tsu.deliveries] == [task_id(1, 3)]
+
+    tsu.unit_ready[5] = True
+    core.run(400)
+    assert len(tsu.delivered_to(5)) == 16
+    assert tsu.quiet()
+
+
+def test_allowances_bound_a_stale_snapshot():
+    tsu = Tsu(eject_depth=2)
+    tsu.run_until_ready()
+    tsu.write_register(0x004, 2)
+    tsu.sampler.timer = 0
+    tsu.run(1)
+    assert tsu.sampler.allowance[4] == 2
+    tsu.unit_ready[4] = False
+    core = Core(tsu)
+    for slot in range(8):
+        core.task(1, slot, 0, targeted=True, unit=4)
+    core.run(60)
+    tsu.sampler.assignments.clear()
+    for slot in range(100, 132):
+        core.task(1, slot, 0, cost=0)
+    core.run(400)
+
+    # unit 4 is full but its stale allowance of 2 is spent first, and after that it is
+    # chosen again only by the plain round-robin once its whole arc has none left
+    steered_to_full = [entry for entry in tsu.sampler.assignments if entry[0] == 4]
+    assert len([entry for entry in steered_to_full if entry[2] > 0]) == 2
+    assert all(allowance > 0 or not arc_has_any for _, _, allowance, arc_has_any in steered_to_full)
+    untargeted = [delivery for delivery in tsu.deliveries if payload(delivery.record) >= task_id(1, 100)]
+    assert len(untargeted) == 32
+    assert tsu.events["RETARGETS"] >= 2
+
+
+def test_cost_tag_spends_allowance():
+    tsu = Tsu()
+    tsu.run_until_ready()
+    tsu.write_register(0x004, 4)
+    tsu.sampler.timer = 0
+    tsu.run(1)
+    tsu.sampler.take(4, 3)
+    assert tsu.sampler.allowance[4] == 0
+    assert tsu.sampler.assignments[-1] == (4, 3, 4, True)
+    tsu.sampler.take(5, 1)
+    assert tsu.sampler.allowance[5] == 2
+    assert tsu.sampler.choices(0)[0] == 6
+
+
+def test_pending_map_drains_every_task():
+    tsu = Tsu(ready_depth=8)
+    tsu.run_until_ready()
+    tsu.write_register(0x000, 0)
+    core = Core(tsu)
+    for slot in range(20):
+        core.task(0, slot, 0, targeted=True, unit=slot % 16)
+    core.run(150)
+    assert sum(tsu.banks[0].pending) > 0
+    assert all(len(queue) <= 4 for queue in tsu.banks[0].ready)
+    assert tsu.deliveries == []
+
+    tsu.write_register(0x000, 3)
+    core.run(300)
+    assert sorted(core.order()) == [task_id(0, slot) for slot in range(20)]
+    assert tsu.quiet()
+
+
+def test_registers():
+    tsu = Tsu()
+    assert tsu.read_register(0x008) == (0x54530000, 0)
+    tsu.run_until_ready()
+    assert tsu.read_register(0x008) == (0x54530001, 0)
+    assert tsu.write_register(0x020, 5) == 0b10
+    assert tsu.read_register(0x040) == (0, 0b10)
+    assert tsu.write_register(0x004, 0x1234, strobe=0x1) == 0
+    assert tsu.read_register(0x004) == (0x34, 0)
+    tsu.reset_axi()
+    assert tsu.read_register(0x004) == (0x30, 0)
+
+
+def test_core_reset_clears_state_and_keeps_registers(tsu):
+    core = Core(tsu)
+    core.context(0, 1, task_id(0, 10), [11])
+    core.task(0, 11, 1)
+    core.run(30)
+    tsu.write_register(0x004, 9)
+    tsu.reset_core()
+    assert not tsu.core_ready
+    tsu.run(64)
+    assert not tsu.core_ready
+    tsu.run_until_ready()
+    assert tsu.read_register(0x004) == (9, 0)
+    tsu.complete(2, completion_word(context_id(0, 1), task_id(0, 10)))
+    tsu.run(30)
+    assert tsu.events["ERR_CONTEXT"] == 1
+    assert tsu.deliveries == []
+
+
+def test_same_consumer_twice_in_one_context(tsu):
+    core = Core(tsu)
+    core.context(0, 8, task_id(0, 1), [44, 44])
+    core.task(0, 44, 1)
+    core.run(20)
+    tsu.complete(9, completion_word(context_id(0, 8), task_id(0, 1)))
+    core.run(60)
+    assert core.order() == [task_id(0, 44)]
+    assert tsu.events["DECREMENTS"] == 1
+    assert tsu.events["ERR_COUNTER"] == 1
+
+
+def test_slot_rewritten_behind_its_zeroing_completion(tsu):
+    core = Core(tsu)
+    core.context(0, 0, task_id(0, 1), [0])
+    tsu.submit(task_command(task_id(0, 0), 1, task_record(payload=0xA)))
+    tsu.run(20)
+    tsu.complete(2, completion_word(context_id(0, 0), task_id(0, 1)))
+    tsu.submit(task_command(task_id(0, 0), 0, task_record(payload=0xB)))
+    tsu.run(60)
+    assert [payload(delivery.record) for delivery in tsu.deliveries] == [0xA, 0xB]
+    assert tsu.events["DECREMENTS"] == 1
+    assert all(tsu.events[name] == 0 for name in ("ERR_CONTEXT", "ERR_PRODUCER", "ERR_COUNTER"))
