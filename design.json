@@ -75,7 +75,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/layout.cfg",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -1,0 +1,76 @@
+# Jarafuel-TSU build
+
+TOP := tsu
+THREADS ?= 8
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR := $(BUILD)/equiv
+LAYOUT_DIR := $(BUILD)/layout
+PLACED_DEF := $(LAYOUT_DIR)/place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/place.v
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv equiv-synth equiv-place bench early early-synth model layout-place clean FORCE
+
+all:
+
+include tools/tools.mk
+
+ifneq ($(LAYOUT_RULES),)
+all: layout-place
+else
+all: synth
+endif
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns when an input's content
+# changes and not when its date does. Each stage lists its files in NAME_inputs and its settings in NAME_values.
+$(STAMPS)/%.hash: FORCE
+	@python3 flow/stamp.py $@ $(foreach value,$($*_values),--value '$(value)') $($*_inputs)
+
+FORCE:
+
+# Stages
+synth: $(SYNTH_NETLIST)
+
+layout-place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+ifeq ($(LAYOUT_RULES),)
+$(PLACED_DEF) $(PLACED_NETLIST):
+	@echo "no layout rules yet: $@ cannot be built" >&2
+	@exit 1
+endif
+
+# Equivalence of the last netlist of the flow
+equiv-synth: $(EQUIV_DIR)/synth/passed
+equiv-place: $(EQUIV_DIR)/place/passed
+
+ifneq ($(LAYOUT_RULES),)
+equiv: equiv-place
+else
+equiv: equiv-synth
+endif
+
+# Sign-off checks, which always run
+bench:
+	signoff run signoff/$(TOP).toml --only design,bench --out $(BUILD)/signoff-bench
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+
+# Protocol models
+model:
+	@test -f formal/Makefile || { echo "model: formal/Makefile is missing" >&2; exit 1; }
+	$(MAKE) -C formal
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff-early-synth
