@@ -1,0 +1,87 @@
+# Tool commands and their recipes, included by the root Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBERTY := $(NLDM)/fakeregfile_64x64.lib $(NLDM)/fakeram_256x64.lib
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Commands
+SYNTHESIS := gatesyn
+LAYOUT = laypnr -exit -no_init -threads $(THREADS)
+SIMULATE = poppy sim --threads $(THREADS)
+EQUIVALENCE := eqcheck
+
+SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version)
+EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version)
+
+# Synthesis
+SYNTH_PARAMETERS ?=
+synth_inputs = $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+synth_values = $(SYNTHESIS_VERSION) $(SYNTH_PARAMETERS)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	env TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+	    SYNTH_SDC=constraints/func.sdc SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	    $(TIME) $(SYNTH_DIR)/time.txt $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-04[0-2]\|SDC-00" $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/summary.txt $(SYNTH_DIR)/time.txt
+
+# Equivalence
+# The reference is the RTL without scan_out, which the RTL ties low and the layout stitches, and the netlist
+# copy loses the same port. scan_en is held at 0, so the scan flops compare in their functional state.
+# Where the reference holds x (reads past the end of an array, for example), any value of the netlist may
+# stand for it there, so the job then takes golden_x: dont_care.
+EQUIV_BUDGET ?= 3600
+EQUIV_LIBERTY := $(foreach vt,LVT SLVT RVT, \
+    $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) $(MACRO_LIBERTY)
+EQUIV_LIBERTY_LIST := $(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIBERTY))))
+REFERENCE_LIBERTY := $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(MACRO_LIBERTY)
+equivalence_values = $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(EQUIV_BUDGET)
+equiv-synth_inputs = $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml.in tools/remove_ports.py
+equiv-synth_values = $(equivalence_values)
+equiv-place_inputs = $(PLACED_NETLIST) $(RTL_FILES) tools/equiv.yaml.in tools/remove_ports.py
+equiv-place_values = $(equivalence_values)
+
+# The checker refuses paths through links and inputs in its own folder, so each job runs in the real folder
+# with its inputs in in/. Only exit 0 is a pass.
+define equivalence_recipe
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/in
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(REFERENCE_LIBERTY)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/$(1)/in/ref.findings -o $(EQUIV_DIR)/$(1)/in/ref.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { cat $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
+	python3 tools/remove_ports.py $(2) $(EQUIV_DIR)/$(1)/in/netlist.v --top $(TOP) --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	grep -v "^wire\|^memory\|^module\|^file\|^box" $(EQUIV_DIR)/$(1)/in/ref.findings || true
+	if grep -q "^\(x\|undriven\|full_case\|parallel_case\) " $(EQUIV_DIR)/$(1)/in/ref.findings; \
+	    then echo dont_care; else echo free; fi > $(EQUIV_DIR)/$(1)/golden_x
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+	    -e "s|@GOLDEN_X@|$$(cat $(EQUIV_DIR)/$(1)/golden_x)|" -e "s|@HINTS@|'in/stages'|" \
+	    -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" tools/equiv.yaml.in > $(EQUIV_DIR)/$(1)/job.yaml
+	cd $$(readlink -f $(EQUIV_DIR)/$(1)) && $(TIME) time.txt $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict\|ERROR\|error" run.log | tail -n 5; cat time.txt; exit $$status
+	touch $@
+endef
+
+$(STAMPS)/equiv-synth.hash: $(SYNTH_NETLIST)
+$(EQUIV_DIR)/synth/passed: $(STAMPS)/equiv-synth.hash
+	$(call equivalence_recipe,synth,$(SYNTH_NETLIST))
+
+$(STAMPS)/equiv-place.hash: $(PLACED_NETLIST)
+$(EQUIV_DIR)/place/passed: $(STAMPS)/equiv-place.hash $(SYNTH_NETLIST)
+	$(call equivalence_recipe,place,$(PLACED_NETLIST))
+
+# Layout
+# The layout's own rules build $(PLACED_DEF) and $(PLACED_NETLIST) with $(LAYOUT).
+-include tools/layout.mk
+LAYOUT_RULES := $(wildcard tools/layout.mk)
