@@ -34,13 +34,16 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count $report_path_count -fields {slew cap fanout} \
   -digits 1 > $report_dir/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/place_hold.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/place_failing.tsv
 report_wns -digits 1
 report_tns -digits 1
 report_wns -digits 1 > $report_dir/place_summary.rpt
 report_tns -digits 1 >> $report_dir/place_summary.rpt
 report_design_area >> $report_dir/place_summary.rpt
-check_routability -report_file $report_dir/place_congestion.rpt
+
+# Reports of the layout tool's own, from the hook that its make include names
+if {[info exists ::env(PLACE_REPORT_HOOK)]} {
+  source $::env(PLACE_REPORT_HOOK)
+}
 
 source flow/region_density.tcl
 

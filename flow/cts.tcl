@@ -1,0 +1,337 @@
+# Clock trees, timing repair at the slow and fast corners, legal placement
+
+source flow/layout.cfg
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+read_db $layout_dir/stitch.odb
+
+# Corners
+# Setup is repaired at SS, hold at SS and FF. The macros have a typical view only, which
+# serves both corners.
+define_corners ss ff
+set lib_dir $platform_dir/lib/NLDM
+foreach {corner suffix} {ss SS ff FF} {
+  foreach flavor $vt_flavors {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}VT_${suffix}_nldm_*.lib*]] {
+      if {![string match *FAKE* $lib]} {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
+}
+
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Port buffers
+# Every port that switches gets a buffer of its own at its pin, the scan ports included, so the
+# block's edge sees one known cell whatever the logic behind it.
+buffer_ports
+detailed_placement
+
+# Clock wires are priced on M5, where the trunks run, instead of the platform's average of
+# 51 ohm/um, which makes the tree buffer far more often than it needs to.
+set_wire_rc -clock -layer M5
+
+# Macro clock pins off the tree
+# The tree builder would give the SRAMs a tree of their own, clocked well before the flops.
+# Their clock pins are taken off here and joined to the register tree once it is built.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend pins $iterm
+      $iterm disconnect
+    }
+  }
+  if {[llength $pins]} {
+    lappend macro_clocks [list $inst $pins]
+  }
+}
+puts "cts: [llength $macro_clocks] macros off the clock tree"
+
+# Trees for clk and aclk
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 \
+  -apply_ndr half
+
+# aclk root delay
+# aclk is divided from clk outside the block with its edges aligned, and its registers exchange
+# data with the core's directly, so its small tree is delayed at the root to the core tree's mean
+# latency. Each buffer goes in right behind the port, and the chain stops within half a buffer.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_latency [mean_clock_arrival clk ss]
+set aclk_box [[[$block findBTerm aclk] getBPins] getBBox]
+set aclk_location [list [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}] \
+  [expr {double([$aclk_box yMin] + [$aclk_box yMax]) / 2 / [$block getDbUnitsPerMicron]}]]
+set gap [expr {$core_latency - [mean_clock_arrival aclk ss]}]
+set step 0.0
+set delay_buffers 0
+while {$gap > $step / 2} {
+  if {$delay_buffers >= 40} {
+    error "aclk still [format %.1f $gap] ps ahead of clk after $delay_buffers buffers"
+  }
+  insert_buffer -net aclk -buffer_cell BUFx4_ASAP7_75t_L -buffer_name aclk_delay -net_name aclk_delay \
+    -location $aclk_location
+  incr delay_buffers
+  set next [expr {$core_latency - [mean_clock_arrival aclk ss]}]
+  set step [expr {$gap - $next}]
+  set gap $next
+}
+puts [format "cts: aclk delayed by %d buffers, mean latency %.1f ps against %.1f ps on clk" $delay_buffers \
+  [mean_clock_arrival aclk ss] $core_latency]
+
+# Macros onto the register tree
+# Each macro gets a copy of a driver on the ungated core tree near it, so it is clocked with the
+# flops beside it. The copy is taken two levels above the leaf, which clocks the macro 10 to 50 ps
+# ahead of its neighbours. The macros' hold times come from a typical view that binds at the fast
+# corner too, and the early clock pays part of that hold out of setup slack into the macros.
+set macro_clock_lead 2
+proc location_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set next [$output getNet]
+        lappend pending $next
+        foreach load [$next getITerms] {
+          if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            lappend leaves [list $inst $net [location_of $inst]]
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "cts: [llength $leaves] leaf drivers on the ungated core tree"
+
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry macro pins
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf driver input location
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best driver input
+  for {set level 0} {$level < $macro_clock_lead} {incr level} {
+    set upper ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq ""} {
+      break
+    }
+    set driver $upper
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clock_macro_$index]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      set output [odb::dbNet_create $block clock_macro_$index]
+      $output setSigType CLOCK
+      $iterm connect $output
+    }
+  }
+  foreach pin $pins {
+    $pin connect $output
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+
+# Scan chains by clock leaf
+# The chains were laid out by location before the tree existed. The flops of each leaf cluster are
+# now brought together where the chain first meets the cluster, so most shift paths start and end
+# on one leaf driver and need no hold buffer. The chain list is written again in the new order.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Up the tree to the clock port, through buffers and the clock pins of gates
+proc clock_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set source [[driver_of $net] getInst]
+    set input [$source findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [lindex [lmap iterm [$source getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc next_in_chain {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set lines [list "# chain clock position instance" \
+  "# Each flop's QN drives the next SI, so a bit leaving a chain of L flops is inverted L times."]
+set chain_count [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  # Walk the chain from its input port, past the port buffer
+  set head [[$block findBTerm scan_in\[$chain\]] getNet]
+  while {[next_in_chain $head] eq ""} {
+    set load [lindex [$head getITerms] 0]
+    set head [[lindex [lmap iterm [[$load getInst] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  set flops {}
+  set net $head
+  while {[set flop [next_in_chain $net]] ne ""} {
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set tail_port [$block findBTerm scan_out\[$chain\]]
+  set tail_net [$tail_port getNet]
+  set tail_load ""
+  while {[[driver_of $tail_net] getInst] ni $flops} {
+    set tail_load [lindex [lmap iterm [[[driver_of $tail_net] getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    set tail_net [$tail_load getNet]
+  }
+
+  # New order: clusters in the order the chain first meets them
+  set rank [dict create]
+  set keyed {}
+  set position 0
+  foreach flop $flops {
+    set leaf [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+    if {![dict exists $rank $leaf]} {
+      dict set rank $leaf [dict size $rank]
+    }
+    lappend keyed [list [dict get $rank $leaf] $position $flop]
+    incr position
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+
+  # Stitch again
+  foreach flop $flops {
+    [$flop findITerm SI] disconnect
+  }
+  set previous $head
+  set position 0
+  set clock [clock_of [lindex $flops 0]]
+  foreach flop $ordered {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    lappend lines "$chain $clock $position [$flop getName]"
+    incr position
+  }
+  if {$tail_load ne ""} {
+    $tail_load disconnect
+    $tail_load connect $previous
+  } else {
+    $tail_port disconnect
+    $tail_port connect $previous
+  }
+  puts "cts: chain $chain, [llength $flops] flops on [dict size $rank] clock leaves"
+}
+set chain_file [open $layout_dir/scan_chains.txt w]
+puts $chain_file [join $lines \n]
+close $chain_file
+
+# Constraints again, with the tree
+# Port delays now count from the registers' mean clock arrival. The functional constraints hold
+# scan_en at 0, which leaves the shift paths into SI untimed, so the flow frees it for hold repair.
+# Its own setup matters only at the shift rate, so it is left out here.
+read_sdc $sdc_file
+unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
+estimate_parasitics -placement
+
+report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
+puts "cts: tree built"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Timing repair
+repair_design
+repair_timing -setup
+# The SRAMs' hold times come from a typical view that serves the fast corner too, so every macro
+# input needs about 50 ps of hold padding there. The delay cells, barred with the other fractional
+# drives, halve the hold buffers, so they are freed for hold repair alone.
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
+detailed_placement
+check_placement -report_file_name $report_dir/cts_legality.rpt
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew -digits 1 >> $report_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count $report_path_count -fields {slew cap fanout} -digits 1 \
+  > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count $report_path_count -scenes ff -digits 1 \
+  > $report_dir/cts_hold.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/cts_electrical.rpt
+set summary [open $report_dir/cts_summary.rpt w]
+foreach {corner side} {ss max ss min ff min} {
+  set line [format "%s %s wns %.1f tns %.1f" $corner $side [worst_slack -$side -corner $corner] \
+    [total_negative_slack -$side -corner $corner]]
+  puts $summary $line
+  puts "cts: $line"
+}
+close $summary
+
+write_db $layout_dir/cts.odb
+write_def $layout_dir/cts.def
