@@ -15,7 +15,7 @@ layout-picture: $(LAYOUT_DIR)/place.png
 # $(call layout_stage,NAME,SCRIPT)
 define layout_stage
 	mkdir -p $(LAYOUT_LOGS)
-	env FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	env FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) PLACE_REPORT_HOOK=tools/place_reports.tcl \
 	    $(TIME) $(LAYOUT_LOGS)/$(1).time $(LAYOUT) $(2) > $(LAYOUT_LOGS)/$(1).log 2>&1 \
 	    || { grep -h "ERROR\|^Error" $(LAYOUT_LOGS)/$(1).log | head -n 20; tail -n 5 $(LAYOUT_LOGS)/$(1).log; exit 1; }
 	@echo "$(1): $$(cat $(LAYOUT_LOGS)/$(1).time)"
@@ -46,7 +46,7 @@ $(LAYOUT_DIR)/scan.odb $(LAYOUT_DIR)/scan.def &: $(STAMPS)/layout-scan.hash
 
 # Placement, timing and density reports
 layout-place_inputs = $(LAYOUT_DIR)/scan.odb $(layout_common) flow/place.tcl flow/region_density.tcl \
-    constraints/func.sdc
+    constraints/func.sdc tools/place_reports.tcl
 layout-place_values = $(LAYOUT_VERSION)
 $(STAMPS)/layout-place.hash: $(LAYOUT_DIR)/scan.odb
 $(LAYOUT_DIR)/place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/layout-place.hash
@@ -65,3 +65,24 @@ layout-check: $(PLACED_DEF) $(LAYOUT_DIR)/floorplan.def
 
 layout-check-cases:
 	env FLOW_HOME=$(FLOW_HOME) python3 flow/check_floorplan.py --self-test tests/cases/floorplan
+
+# Constraint coverage of the stitched design
+# The timer warns of unconstrained endpoints, objects that a constraint names and that do not exist,
+# and clock problems; any such warning fails the stage, as does a mode it did not reach.
+layout-constraints_inputs = $(LAYOUT_DIR)/stitch.odb $(layout_common) flow/check_constraints.tcl \
+    constraints/func.sdc constraints/shift.sdc
+layout-constraints_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-constraints.hash: $(LAYOUT_DIR)/stitch.odb
+$(LAYOUT_DIR)/stitch.v: $(STAMPS)/layout-constraints.hash
+	mkdir -p $(LAYOUT_LOGS)
+	for mode in func shift; do \
+	    env FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(LAYOUT_DIR) MODE=$$mode $(LAYOUT) flow/check_constraints.tcl \
+	        > $(LAYOUT_LOGS)/constraints_$$mode.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/constraints_$$mode.log; exit 1; }; \
+	    grep -q "^constraints: mode $$mode checked" $(LAYOUT_LOGS)/constraints_$$mode.log \
+	        || { echo "constraints: mode $$mode was not checked" >&2; exit 1; }; \
+	    if grep -h "unconstrained endpoints\|not found\|STA-0[0-9]*\] .*no clock\|combinational loop\|multiple clocks" \
+	        $(LAYOUT_LOGS)/constraints_$$mode.log; then \
+	        echo "constraints: mode $$mode fails, see $(LAYOUT_LOGS)/constraints_$$mode.log" >&2; rm -f $@; exit 1; fi; \
+	done
+	test -s $@
+	@echo "constraints: both modes clean, $@ written"

@@ -49,7 +49,7 @@ REFERENCE_LIBERTY := $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(MACRO_LIBE
 equivalence_values = $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(EQUIV_BUDGET)
 equiv-synth_inputs = $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml.in tools/remove_ports.py
 equiv-synth_values = $(equivalence_values)
-equiv-place_inputs = $(PLACED_NETLIST) $(RTL_FILES) tools/equiv.yaml.in tools/remove_ports.py
+equiv-place_inputs = $(STITCHED_NETLIST) $(RTL_FILES) tools/equiv.yaml.in tools/remove_ports.py
 equiv-place_values = $(equivalence_values)
 
 # The checker refuses paths through links and inputs in its own folder, so each job runs in the real folder
@@ -77,11 +77,19 @@ $(STAMPS)/equiv-synth.hash: $(SYNTH_NETLIST)
 $(EQUIV_DIR)/synth/passed: $(STAMPS)/equiv-synth.hash
 	$(call equivalence_recipe,synth,$(SYNTH_NETLIST))
 
-$(STAMPS)/equiv-place.hash: $(PLACED_NETLIST)
+$(STAMPS)/equiv-place.hash: $(STITCHED_NETLIST)
 $(EQUIV_DIR)/place/passed: $(STAMPS)/equiv-place.hash $(SYNTH_NETLIST)
-	$(call equivalence_recipe,place,$(PLACED_NETLIST))
+	$(call equivalence_recipe,place,$(STITCHED_NETLIST))
 
 # Layout
 # The layout's own rules build $(PLACED_DEF) and $(PLACED_NETLIST) with $(LAYOUT).
 -include tools/layout.mk
 LAYOUT_RULES := $(wildcard tools/layout.mk)
+-include tools/backend.mk
+-include tools/checks.mk
+
+# The tools named here, which continuous integration needs on the machine
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTHESIS) laypnr poppy $(EQUIVALENCE); do \
+	    command -v $$tool >/dev/null || { echo "tools-check: $$tool is not installed" >&2; exit 1; }; done

@@ -1,0 +1,63 @@
+# Layout stages from placement to GDS, run with laypnr and KLayout; included from tools/tools.mk
+# Each stage reads the previous stage's database and writes its own .odb and DEF.
+
+.PHONY: layout-stitch layout-cts layout-route layout-gds layout-final layout-route-pictures
+
+layout-stitch: $(LAYOUT_DIR)/stitch.odb
+layout-cts: $(LAYOUT_DIR)/cts.odb
+layout-route: $(LAYOUT_DIR)/final.def
+layout-gds: $(LAYOUT_DIR)/final.gds
+layout-final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
+layout-route-pictures: $(LAYOUT_DIR)/groute.png $(LAYOUT_DIR)/final.png
+
+# $(call backend_stage,NAME,SCRIPT,SETTINGS)
+define backend_stage
+	mkdir -p $(LAYOUT_LOGS)
+	env LAYOUT_DIR=$(LAYOUT_DIR) $(3) $(TIME) $(LAYOUT_LOGS)/$(1).time $(LAYOUT) $(2) > $(LAYOUT_LOGS)/$(1).log 2>&1 \
+	    || { grep -h "ERROR\|^Error" $(LAYOUT_LOGS)/$(1).log | head -n 20; tail -n 5 $(LAYOUT_LOGS)/$(1).log; exit 1; }
+	@echo "$(1): $$(cat $(LAYOUT_LOGS)/$(1).time)"
+endef
+
+# Scan chains by location
+layout-stitch_inputs = $(LAYOUT_DIR)/place.odb $(layout_common) flow/scan_stitch.tcl
+layout-stitch_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-stitch.hash: $(LAYOUT_DIR)/place.odb
+$(LAYOUT_DIR)/stitch.odb $(LAYOUT_DIR)/stitch.def $(LAYOUT_DIR)/scan_chains.txt &: $(STAMPS)/layout-stitch.hash
+	$(call backend_stage,stitch,flow/scan_stitch.tcl)
+	grep -h "^scan:" $(LAYOUT_LOGS)/stitch.log
+
+# Clock trees and repair at both corners
+layout-cts_inputs = $(LAYOUT_DIR)/stitch.odb $(layout_common) flow/cts.tcl constraints/func.sdc
+layout-cts_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-cts.hash: $(LAYOUT_DIR)/stitch.odb
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(STAMPS)/layout-cts.hash
+	$(call backend_stage,cts,flow/cts.tcl)
+	grep -h "^cts:\|CTS-0901\|RSZ-0032" $(LAYOUT_LOGS)/cts.log
+
+# Global and detailed routing, fill and the final views
+# The hook repairs timing on the extracted wires with the router's own command.
+ROUTE_REPAIR := tools/route_repair.tcl
+layout-route_inputs = $(LAYOUT_DIR)/cts.odb $(layout_common) flow/route.tcl constraints/func.sdc $(ROUTE_REPAIR)
+layout-route_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-route.hash: $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/groute.def &: $(STAMPS)/layout-route.hash
+	$(call backend_stage,route,flow/route.tcl,ROUTE_REPAIR=$(ROUTE_REPAIR))
+	grep -h "^groute:\|^final:\|GRT-9012\|DRT-0199\|ANT-0002" $(LAYOUT_LOGS)/route.log
+
+# GDS merge, by KLayout
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py flow/layout.cfg
+	env FLOW_HOME=$(FLOW_HOME) $(TIME) $(LAYOUT_LOGS)/gds.time klayout -zz -r flow/gds.py \
+	    -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ > $(LAYOUT_LOGS)/gds.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_LOGS)/gds.log; exit 1; }
+	grep -h "^gds:" $(LAYOUT_LOGS)/gds.log
+
+# Pictures, drawn by open OpenROAD from the DEF
+$(LAYOUT_DIR)/groute.png: $(LAYOUT_DIR)/groute.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LAYOUT_LOGS)/groute_picture.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_LOGS)/groute_picture.log; exit 1; }
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LAYOUT_LOGS)/final_picture.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_LOGS)/final_picture.log; exit 1; }
