@@ -11,12 +11,14 @@ EQUIV_DIR := $(BUILD)/equiv
 LAYOUT_DIR := $(BUILD)/layout
 PLACED_DEF := $(LAYOUT_DIR)/place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/place.v
+STITCHED_NETLIST := $(LAYOUT_DIR)/stitch.v
+STITCHED_DEF := $(LAYOUT_DIR)/stitch.def
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-synth equiv-place bench early early-synth model layout-place clean FORCE
+.PHONY: all synth equiv equiv-synth equiv-place bench early early-synth model layout-place layout-constraints ci signoff clean FORCE
 
 all:
 
@@ -61,11 +63,40 @@ endif
 bench:
 	signoff run signoff/$(TOP).toml --only design,bench --out $(BUILD)/signoff-bench
 
-early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+early: $(STITCHED_DEF)
+	signoff run signoff/$(TOP).toml --early $(STITCHED_DEF) --out $(BUILD)/signoff-early
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+
+# Continuous integration
+# The flow runs through global placement and scan stitching, then every check that needs no routing.
+ci:
+	python3 -m pytest model -q
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) layout-constraints
+	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-reset
+	@echo "ci: every step passed"
+
+layout-constraints: $(STITCHED_NETLIST)
+
+# Own checks that name no tool
+check-cells: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/floorplan.def
+	python3 flow/check_cells.py --netlist $(LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/floorplan.def
+
+check-cells-cases:
+	python3 flow/check_cells.py --self-test tests/cases/cells
+
+check-bus-plan-cases:
+	python3 flow/check_bus_plan.py --self-test tests/cases/bus_plan
+
+# Sign-off of the whole block from a clean checkout, and the project's own checks
+signoff: layout-final
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check
 
 # Protocol models
 model:

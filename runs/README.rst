@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner with the func
+constraints, 5% derates and 35 ps setup uncertainty; after placement the clocks are ideal.
+Hold before the clock tree is only indicative. Area is standard-cell area from synthesis,
+and the utilization after placement counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - synth-depth16
+     - 9b4bf2c + bank
+     - synthesis
+     - -21
+     - 
+     - 
+     - 
+     - 
+     - 41,535
+     - 6,341
+   * - place-depth16
+     - 1f5d0a2
+     - detailed placement
+     - +36
+     - 0
+     - -7.7
+     - 0.0985
+     - 
+     - 41,888
+     - 16,258 (55%)
+   * - synth-depth24
+     - 1f5d0a2
+     - synthesis
+     - -128
+     - 
+     - 
+     - 
+     - 
+     - 43,466
+     - 6,777
+   * - place-depth24
+     - 245593c
+     - detailed placement
+     - +104
+     - 0
+     - -7.7
+     - 0.0999
+     - 
+     - 43,353
+     - 16,764 (55%)
+   * - route-depth24
+     - 245593c
+     - detailed route, GDS
+     - +109
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 53,862
+     - 57.0%
