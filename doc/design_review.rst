@@ -12,8 +12,10 @@ The first review also recomputed and found consistent the macro area, the pin co
 each edge, the wires at the widest cut against the free M6 tracks, the inside budgets of
 the ports, the counter loop at SS, and the cell total.
 
-The last column names the testbench run (``+test=`` name) or the flow run that covers
-each row.
+The last column names the testbench run (``+test=`` name), the model of the make model
+run, or the flow run or check that covers each row. It says which test covers a finding,
+not that the test passes. Runs that do not pass yet are listed with their figures among
+the open items of the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,8 @@ each row.
      - One ordered operation pipeline per bank. Task and context commands issue as
        operations, and the initial count passes the write-back register and its
        forwarding.
-     - order
+     - order (task command and completion 1, 2 and 3 cycles apart in each bank), and the
+       bank model
    * - R3
      - Bank 0 fed only I0. A bank-0 task targeted at U0 passed U4 to U12, reached I1 still
        valid, took I1's slot and was marked before reaching its unit. Uniform targets gave
@@ -62,7 +65,8 @@ each row.
      - Each light unit gets an allowance of the threshold less its occupancy, spent by
        cost. A retarget never picks the unit just missed, which loses its allowance until
        the next snapshot.
-     - steering
+     - steering (one light unit at a snapshot, and a unit that fills after it), and the
+       ring model
    * - R5
      - Decrements issue one per cycle, so the fourth consumer of a context from U0 or U7
        reached the ring at edge 12, exactly the bound, and any stage added for timing
@@ -101,9 +105,9 @@ each row.
        1,230 macro pins and every completion wire, while the rest of the strip sat near
        21%.
      - moderate
-     - The bank macros spread over about 190 um in the middle of the strip, which holds
-       their logic near 50%, and the floorplan script reports density for each region.
-     - placement run, density report for each region
+     - The bank macros spread over 191 um in the middle of the strip, which holds their
+       logic near 50%, and the floorplan script reports density for each region.
+     - run place-depth24, density for each region
    * - S1
      - The core submits context 12 for bank 0 and then task 600 for bank 1 with count 0.
        Bank 0 is busy with completions, so task 600 issues, runs and completes on context
@@ -128,7 +132,7 @@ each row.
      - serious
      - Each injector keeps at most 10 flits of its arc on the ring, so at least 8 slots
        in every circuit stay free of them for the other injector.
-     - steering
+     - steering (arc 0 held full of targeted work while arc 1 is served)
    * - S4
      - The plan placed both 256x128 record stores rotated along the strip. In a FinFET
        process a macro's fins and gates must run the same way as the cells', so a rotated
@@ -136,4 +140,4 @@ each row.
      - serious
      - Each record store is a pair of upright 256x64 macros for even and odd slots, 24
        macros in all. A task write is then a plain write.
-     - floorplan check script (macro orientation)
+     - floorplan check (``make layout-check``), macro orientation

@@ -3,44 +3,56 @@ Jarafuel-TSU integration notes
 ================================
 
 ``tsu`` is a flat ASAP7 hard block that sits in the strip between a cluster's two rows of
-eight execution units. Its 6:1 outline is derived in *Jarafuel-TSU specification*, section
-Floorplan, and stays an estimate until the first synthesis fixes the cell area and the
-outline is frozen. Ports, registers and reset behaviour are specified in *Jarafuel-TSU
-interface*.
+eight execution units. The die is 435.19 x 72.36 um, with a core of 433.03 x 70.20 um
+(260 rows) inside a 1.08 um margin. The outline is derived from the synthesized area in
+*Jarafuel-TSU specification*, section Floorplan, and run route-depth24 was laid out on it.
+Ports, registers and reset behaviour are specified in *Jarafuel-TSU interface*.
 
 Views
 =====
 
-The Makefile builds every view from the final routed block.
+``make layout-final`` builds the routed block with its GDS and netlist under
+``build/layout/``, and its routing stage also writes the SPEF. The LEF abstract and the
+Liberty model have no Makefile target yet and are not built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 58 30
 
    * - view
      - content
+     - built by
    * - GDS
      - full layout, merged with the kit's cells and the 24 SRAM macros
+     - ``make layout-final`` (``final.gds``)
+   * - netlist
+     - Verilog of the routed block, scan chains stitched, taps and fillers left out
+     - ``make layout-final`` (``final.v``)
+   * - SPEF
+     - parasitics of the routed block, one set for both corners
+     - routing stage of ``make layout-final`` (``final.spef``)
+   * - SDC
+     - one file for each mode, ``func`` and ``shift``, with the clocks and port budgets
+       below
+     - kept as written under ``constraints/``
    * - LEF
      - abstract with the outline, signal pins on their edges, the VDD and VSS pins on M9,
        and obstructions over every layer outside the pins
+     - not built yet
    * - Liberty
      - timing model of the block's ports at SS (0.63 V, 100 C) and FF, functional mode.
-       Arcs through the SRAMs rest on the kit's typical macro model with a 10% derate, so
-       they are estimates
-   * - netlist
-     - Verilog of the routed block, scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``, with the clocks and port budgets below
+       Arcs through the SRAMs will rest on the kit's typical macro model with a 10%
+       derate, so they will be estimates
+     - not built yet
 
 Pins
 ====
 
-Sides and layers follow *Jarafuel-TSU specification*, section Pins and layers. Unit N
-of the north row and unit N + 8 of the south row share unit column N, counted from the
-west. Each unit's 100 pins lie inside its column, 2 um clear of the column's ends, as one
+Unit pins are on M5 and M7 on the long edges, and the west edge pins are on M4 and M6.
+In run route-depth24 the units of columns 0 to 3 came out on M7 and those of columns 4 to
+7 on M5, and the west edge had 159 pins on M4 and 114 on M6. Unit N of the north row and
+unit N + 8 of the south row share unit column N, 54.13 um wide and counted from the west.
+Each unit's 100 pins lie inside its column, 2 um clear of the column's ends, as one
 ordered group:
 
 #. ``uN_task_valid``
@@ -84,13 +96,14 @@ must wait for ready.
 Power
 =====
 
-VDD and VSS are the block's M9 straps of its M8 and M9 mesh, and M8 and M9 carry no
-signals. The block's static IR drop is judged with ideal sources where the cluster's bumps
-would land, on the grid assumed in *Jarafuel-TSU specification*, section Power grid, which
-also gives the limit, the macro powers and the block's estimated power. The cluster's grid
-must feed the M9 straps at those sites. If the cluster's own grid drops part of the supply
-before it reaches them, the limit has to be shared between the two levels, and the block
-then needs a smaller one.
+VDD and VSS are the block's M9 straps, which run across the strip, 1.6 um wide, with one
+VDD and VSS pair every 25 um (18 straps of each net). They belong to the block's M8 and
+M9 mesh, and M8 and M9 carry no signals. The block's static IR drop is judged with ideal
+sources where the cluster's bumps would land, on the grid assumed in *Jarafuel-TSU
+specification*, section Power grid, which also gives the limit, the macro powers and the
+block's estimated power. The cluster's grid must feed the M9 straps at those sites. If
+the cluster's own grid drops part of the supply before it reaches them, the limit has to
+be shared between the two levels, and the block then needs a smaller one.
 
 Timing at the ports
 ===================

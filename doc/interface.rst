@@ -162,7 +162,8 @@ for one unit leave in the order in which its station ejected them.
 
 ``uN_cpl_ready`` is a register. It is high while the port's skid buffer can take one
 more completion and the core is ready. A completion with reserved bits set is
-taken, counted in ERR_COMMAND and dropped. Completions to an invalid context or from the
+taken, counted in ERR_COMMAND and has no other effect (its bank pops it and returns its
+credit). Completions to an invalid context or from the
 wrong producer, and decrements of a counter already at zero, are taken, counted and
 change nothing, as the specification describes in the section Dependency banks.
 
@@ -178,12 +179,37 @@ ordering).
 AXI4-Lite port and registers
 ----------------------------
 
-The slave serves one transaction at a time. It may take AW and W on the same edge or on
-different edges and gives the B response after both. It takes no new request until the
-response of the previous one has been accepted, and it gives that response no later than
-the fourth ``aclk`` edge after the last request handshake of the transaction. The low two
-address bits are ignored. Bytes whose strobe is low are not written, and bits outside a
-register's fields read as zero and ignore writes.
+The slave serves one transaction at a time. A write is accepted only when AW and W are
+valid together, and the slave then raises ``axi_awready`` and ``axi_wready`` together for
+one cycle. A read raises ``axi_arready`` for one cycle. When a read and a write wait
+together they are served alternately, the write first after an AXI reset. The response is
+raised on the edge of the request handshake and held until it is taken, and no new
+request is taken before that.
+
+.. list-table:: One transaction (``aclk`` edges, slave idle and request valid before
+   edge k)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - edge
+     - write
+     - read
+   * - k
+     - ``axi_awready`` and ``axi_wready`` raised
+     - ``axi_arready`` raised
+   * - k + 1
+     - handshake, register written, ``axi_bvalid`` raised
+     - handshake, ``axi_rdata`` loaded, ``axi_rvalid`` raised
+   * - k + 2
+     - earliest B handshake
+     - earliest R handshake
+   * - k + 3
+     - earliest ready for the next request
+     - earliest ready for the next request
+
+A transaction therefore takes at least three ``aclk`` cycles. Registers are decoded by
+word, so address bits 1:0 are ignored. Bytes whose strobe is low are not written, and
+bits outside a register's fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +233,8 @@ register's fields read as zero and ignore writes.
    * - 0x008
      - STATUS
      - ro
-     - reads 0x54530001
-     - [0] core ready (1 whenever a read is taken), [31:16] 0x5453
+     -
+     - [0] ``core_ready`` as it is at the read handshake, [31:16] 0x5453
    * - 0x010 to 0x01C
      - OCCUPANCY0 to 3
      - ro
@@ -256,10 +282,13 @@ register's fields read as zero and ignore writes.
      - bad opcodes, context words with more than four consumers, completions with
        reserved bits set
 
-Counters are 32 bits wide, wrap, and are cleared only by the core reset. Writes to CONTROL
-and THRESHOLD answer OKAY, as do reads of mapped offsets. A write to a read-only or
-unmapped offset answers SLVERR and changes nothing. A read of an unmapped offset returns
-0 with SLVERR.
+Counters are 32 bits wide, wrap, and are cleared only by the core reset. A counter shows
+an event two ``clk`` edges after the event's pulse, and a read returns the value at the
+edge of its AR handshake. No access is taken while ``core_ready`` is low, so STATUS[0]
+reads 0 only for a read whose handshake comes just as a core reset begins. Writes to
+CONTROL and THRESHOLD answer OKAY, as do reads of mapped offsets. A write to a read-only
+or unmapped offset answers SLVERR and changes nothing. A read of an unmapped offset
+returns 0 with SLVERR.
 
 Clearing an inject enable stops that injector from inserting new flits. Flits on the
 ring still travel, eject and are retargeted, and completions are still taken, so ready
@@ -419,52 +448,79 @@ Where requests meet
      - The core uses the new value by the edge at which the B response is offered.
        THRESHOLD is applied at the next snapshot.
    * - AXI read of a counter or occupancy against core events
-     - The value lies between the counts at the AR and the R handshakes. Exact counts
-       are compared only while the block is idle.
+     - The read returns the value at its AR handshake, which counts every event whose
+       pulse came at least two ``clk`` edges before it. Exact counts are compared only
+       while the block is idle.
    * - AXI read and write waiting together
-     - The order in which they are served is free. A read taken after a write's B
-       response returns the written value.
+     - They are served alternately, the write first after an AXI reset. A read taken after a
+       write's B response returns the written value.
 
 Resets
 ======
 
 Each reset is sampled at a rising edge of its own clock and must be sampled low on at
 least one edge. Either may be asserted alone, and at power-up both are asserted and may
-be released in either order.
+be released in either order. Each reset passes a tree three registers deep, the core's
+on ``clk`` and the AXI slave's on ``aclk``. The first (sampled) stage already drops the
+ports' ready registers, so that they are low before the logic behind them is reset.
 
-.. list-table:: Reset timing (r, q: the ``clk`` edges at which ``rst_n`` is first sampled
-   low and then high, and a, b the same for ``aresetn`` on ``aclk``)
+In the tables, E and Q are the ``clk`` edges at which ``rst_n`` is first sampled low and
+then high, and A and B the ``aclk`` edges at which ``aresetn`` is first sampled low and
+then high. An output that changes at edge X is still sampled with its old value at X, so
+a ready that falls at X still completes a handshake at X.
+
+.. list-table:: Core reset
    :header-rows: 1
-   :widths: 40 60
+   :widths: 45 55
 
    * - event
-     - edge
+     - ``clk`` edge
+   * - ``core_ready`` falls
+     - E + 1
+   * - ``uN_cpl_ready`` and ``sub_ready`` fall
+     - E + 2, so a transfer can still complete at E + 1 and E + 2
    * - core logic in reset
-     - from r + 3 up to q + 2
-   * - ``uN_cpl_ready`` and ``sub_ready``
-     - sampled low at every edge from r + 3 until the sweep ends
-   * - ``uN_task_valid``
-     - sampled low at every edge from r + 4 until the sweep ends
+     - from E + 3 to Q + 2
+   * - ``uN_task_valid`` falls
+     - E + 3
+   * - core leaves reset and starts the counter sweep
+     - Q + 3
    * - counter sweep
-     - 64 consecutive edges from q + 3
-   * - ``uN_cpl_ready``, ``sub_ready``
-     - sampled low at every edge up to q + 67, and high at q + 72 when there is room
-   * - AXI ready outputs after a core reset
-     - sampled low at every ``aclk`` edge from r + 7 to q + 67, and able to rise from the
-       first ``aclk`` edge after q + 72
-   * - AXI logic in reset
-     - from ``aclk`` edge a + 3 up to b + 2
-   * - CONTROL and THRESHOLD at reset values
-     - from ``aclk`` edge a + 3
-   * - AXI ready outputs
-     - sampled low at every ``aclk`` edge from a + 2 to b + 3
-   * - ``bvalid`` and ``rvalid``
-     - sampled low at every ``aclk`` edge from a + 4 to b + 3
+     - Q + 3 to Q + 66, one word per edge
+   * - ``core_ready`` rises
+     - Q + 67
+   * - ``uN_cpl_ready`` and ``sub_ready`` rise, when there is room
+     - Q + 68, so the first transfer completes at Q + 69
+   * - AXI ready outputs fall
+     - first ``aclk`` edge after E
+   * - AXI ready outputs may rise
+     - first ``aclk`` edge after Q + 67
 
-No port takes a transfer while the logic behind it is in reset or sweeping. A completion
-or command taken at an edge from r to r + 2 is lost with the rest of the core's state, and
-an AXI write taken at ``aclk`` edge a or a + 1 may be lost with the AXI registers. A
-task handshaken on a task port at any edge has been delivered.
+A completion or command taken at E + 1 or E + 2 is discarded when the core resets at
+E + 3, as is all work still in flight then, so a transfer taken earlier can be lost too.
+A task handshaken on a task port at any edge, E + 3 included, has been delivered, and a
+task not taken by E + 3 is lost with the core's state.
+
+.. list-table:: AXI reset
+   :header-rows: 1
+   :widths: 45 55
+
+   * - event
+     - ``aclk`` edge
+   * - ready outputs fall
+     - A + 1, so a request whose ready rose at A still completes at A + 1
+   * - AXI logic in reset, every valid and ready output low
+     - from A + 3 (the fourth ``aclk`` edge after ``aresetn`` falls) to B + 2
+   * - CONTROL and THRESHOLD at 0x3 and 0x30
+     - from A + 3
+   * - ready raised for a request waiting when ``aresetn`` rises
+     - B + 3 (the fourth ``aclk`` edge after ``aresetn`` rises), handshake at B + 4
+
+A write that completes at A or A + 1 is overwritten by the reset values at A + 3. A
+response that has not been taken by A + 2 is abandoned.
+
+No port takes a transfer while the logic behind it is in reset or, for the core, while
+it sweeps.
 
 .. list-table:: Outcome of a reset of one domain alone
    :header-rows: 1
@@ -487,8 +543,8 @@ task handshaken on a task port at any edge has been delivered.
      - kept, the core keeps running
    * - AXI transaction in flight
      - completes, and a read of a core value returns the value from before or after the
-       reset (free). No new request is taken until the core is ready again
-     - abandoned without a response
+       reset (free). No new request is taken until ``core_ready`` is high again
+     - abandoned unless its response is taken by A + 2
    * - unit and submission ports
      - not ready until the sweep ends
      - unaffected

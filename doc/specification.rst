@@ -245,9 +245,17 @@ is below 10. The farthest unit of an arc is 8 hops away and its eject pulse is c
 one edge after the ejection, so a stream of fresh flits to that unit holds the count
 at 9 and keeps one insertion per cycle. Flits that recirculate because their unit is
 full can therefore take at most 10 of the 18 slots, and at least 8 slots in every
-circuit stay free of them for the other injector. Note that targeted flits for a unit that
-has stopped taking tasks keep circulating, and ten of them hold their arc's injector at
-the limit until that unit drains.
+circuit stay free of them for the other injector.
+
+While an arc is at its limit and its flits are all for units that stay full, its
+injector inserts nothing, even for units of the arc that have room, until one of those
+units takes a task. This is a stall and not a deadlock, because the flits keep moving
+and the first task taken frees a place. Targeted flits for a unit that has stopped
+taking tasks can hold their arc in this state for as long as the unit stays full.
+
+The ring keeps order only between flits from one injector for one unit, as long as none
+of them has missed that unit. A flit that missed can be overtaken by a later flit for
+the same unit.
 
 Steering
 ========
@@ -258,11 +266,18 @@ the unit in its record. An untargeted task gets its arc and unit from the sample
 Every 1,024 cycles the sampler takes a snapshot of the 16 eject-queue occupancies
 (0 to 64 entries). The first snapshot is taken on the first cycle after the core leaves
 reset. At each snapshot every unit gets an allowance of THRESHOLD minus its occupancy,
-or none when its occupancy is at or above THRESHOLD. For each arc the sampler offers a
-candidate unit, chosen round-robin over the units of the arc that have allowance left,
-and plain round-robin over the arc when none has. Where possible the two banks are
-offered different candidates. Each assignment spends the cost tag plus one from the
-chosen unit's allowance, never going below zero.
+or none when its occupancy is at or above THRESHOLD. For each arc the sampler offers two
+different units, chosen round-robin over the units of the arc that have allowance left,
+and plain round-robin over the arc when none has. Bank 0 is offered the first unit and
+bank 1 the second, so bank 1 is never offered bank 0's unit. The offers are registers,
+computed a cycle ahead, and they move on every cycle. Each assignment spends the cost
+tag plus one from the chosen unit's allowance, never going below zero.
+
+A bank registers its take before it reports it, so the sampler charges a take when that
+registered pulse arrives, one cycle after the record was placed, against the unit offered
+in the cycle before. A unit is offered as having allowance only while its allowance also
+covers every take that may still be on its way. A unit can therefore receive a few tasks
+fewer than its allowance, but never more.
 
 For example, with THRESHOLD at its reset value of 48, a unit that holds 40 tasks at a
 snapshot has an allowance of 8. It then receives at most eight cost-0 tasks, or two
@@ -324,7 +339,8 @@ with no other traffic.
    * - 4
      - W
      - decrement, zero test and byte-masked write-back captured by the write port. The
-       write is squashed when a check failed or the counter was already zero
+       write is squashed when a check failed, and a counter already at zero has zero
+       written back
      - task command: initial count written through the same write-back register
    * - 5
      - Q
@@ -344,6 +360,18 @@ consumer k (counting from 0) runs R, W, Q and F at edges 3 + k to 6 + k. The iss
 the next operation waits until the last consumer has started, so a completion takes
 one issue slot for each consumer, and one when the context has none.
 
+The producer and context-valid checks are made once for each completion, at its first
+consumer's R stage, and the later consumers reuse the result. They must not test the
+valid bit again, because the first consumer has already cleared it. A completion to an
+invalid context takes exactly one issue slot, and the consumer count of an invalid
+context is never used, since its word may be stale or, after power-up, unknown. A
+completion whose producer does not match a valid context still steps through its
+consumers with every write squashed, which keeps the producer compare out of the issue
+hold for timing. It takes one slot per consumer and changes no state.
+
+A context command sets its valid bit at its R edge. The bit is read straight from its
+register, so a completion issued on the next edge already sees the context as valid.
+
 Completions have priority at the issue point, with a round-robin arbiter over the
 heads of the 16 receive buffers. A command that has waited three cycles at the head of
 the command queue takes the next issue slot. Because a completion's later consumers are
@@ -353,8 +381,12 @@ third cycle has four consumers.
 A completion is dropped, and counted, in these cases: its reserved bits are not zero
 (ERR_COMMAND), its context is not valid (ERR_CONTEXT), or its producer does not match the
 context word (ERR_PRODUCER). An invalid context is counted as ERR_CONTEXT only, whatever
-the producer. A consumer whose counter is already zero has its write squashed and is
-counted in ERR_COUNTER, while the other consumers of the same completion go ahead.
+the producer. A completion with reserved bits set wins arbitration like any other, takes
+one issue slot, is popped from its receive buffer with its credit returned, and is
+counted. Nothing else happens, and its context is not read. A consumer whose counter is
+already zero has zero written back and is counted in ERR_COUNTER, while the other
+consumers of the same completion go ahead. Writing zero back keeps the write enable
+independent of the read data.
 
 Forwarding
 ----------
@@ -397,27 +429,35 @@ issue on consecutive cycles.
      - F, task 37 enters the ready path
 
 A count write followed by a decrement. Context 12 (producer task 40, consumer 37) is
-already valid. Task 37 is submitted with count 1, and the completion of task 40 on context
-12 issues in the next cycle. The task command's W
-at edge n writes byte 5 = 1, while the completion's R at the same edge reads the old
-byte. At edge n + 1 the completion's W matches the previous write-back, takes 1, writes
-0 and sends task 37 to Q, so the decrement is never lost to a stale zero.
+already valid. Task 37 is submitted with count 1, and the completion of task 40 on
+context 12 issues in the next cycle. The task command's W at edge n writes byte 5 = 1,
+while the completion's R at the same edge reads the old byte. At edge n + 1 the
+completion's W matches the previous write-back, takes 1, writes 0 and sends task 37 to
+Q, so the decrement is never lost to a stale zero.
 
 Ready path, pending map and context-valid map
 ---------------------------------------------
 
 A counter that reaches zero sends its task straight to a record read at Q when the
-pending map is empty and at least one of the bank's two arc queues has a free entry,
-counting reads in flight. Otherwise the task's bit is set in the 512-bit pending map.
-While the map holds any task, new zeros join it. The map drains through a rotating
-pointer that finds the next set bit. A drain read uses a record store in any cycle in
-which Q does not use that store, outside the issue arbitration, and only when an arc
-queue has room. A task therefore waits at most 512 drains once its arc queue has room.
+pending map is empty and the ready queues have room. Otherwise the task's bit is set in
+the 512-bit pending map. While the map holds any task, new zeros join it. The map drains
+through a rotating pointer that finds the next set bit. A drain read uses a record store
+in any cycle in which Q does not use that store, outside the issue arbitration, and only
+when the ready queues have room. A task therefore waits at most 512 drains once its arc
+queue has room.
+
+A record read, direct or drain, starts only when some arc queue has more free entries
+than there are records landing on the same edge. Since a record read takes one cycle, an
+untargeted record always finds a queue with room at F. The direct path needs an empty
+map and a drain a non-empty one, so the two never land a record on the same edge, and
+each ready queue needs only one write port.
 
 When the record arrives at F its destination is fixed as described in the section
-Steering. If a targeted record's arc queue is full by then, its pending bit is set again.
-A task command with count 0 follows the same rule, so it may go to the pending map and be
-read later from the record store.
+Steering. If a targeted record's arc queue is full by then, the record bounces, and its
+slot returns to the pending map one edge after it arrived at F. The slot comes from a
+register, which keeps the record store's output out of the map's logic. A task command
+with count 0 follows the same rule, so it may go to the pending map and be read later
+from the record store.
 
 The counter pipeline never waits for the ring. Completions are accepted even when every
 eject queue is full, and units hold their completions only while the port says not ready.
@@ -432,9 +472,9 @@ Each bank has one ready queue per arc, so a task for one arc never waits behind 
 for the other. Queues are FIFOs in flops with a bypass, so that an entry arriving at F
 into an empty queue can be taken by the injector on the same edge. ``READY_DEPTH`` is
 the number of entries of one bank, split evenly between its two queues. It is the
-block's sizing parameter, planned at 16 and allowed from 8 to 24 in steps of 2, at about
-4,000 cells for each step of eight. It is set once the first synthesis has counted cells. The
-rates and the latency bound hold at every allowed depth.
+block's sizing parameter, allowed from 8 to 24 in steps of 2, and the rates and the
+latency bound hold at every allowed depth. It is set to 24, 12 entries for each arc, as
+derived in the section Floorplan.
 
 Submission and ordering
 =======================
@@ -456,10 +496,17 @@ For example, the core submits context 12 (bank 0, producer task 600) and then ta
 issued in bank 0, so its completion on context 12 cannot reach bank 0 first, however
 busy bank 0 is.
 
-Each change of bank in the command stream costs the port about three cycles, the time
-for the last command to the old bank to issue and report it. The control core should
-group its commands by bank. When every command changes bank, the port carries one
-command in four cycles.
+The order rule has a cost. Each time consecutive commands change bank, the port needs
+about four cycles for the change instead of one, the time for the last command to the
+old bank to issue and report back. When every command changes bank, the port carries
+one command in four cycles. The control core should therefore group its commands by
+bank.
+
+The control core writes a task slot again only after the slot's task has reached a ready
+queue, which is certainly the case once the task has been delivered. From then on the
+record store no longer holds anything that the old task needs. The bank model (section
+Model checking) checks the pipeline under this rule, and a rewrite of a slot whose task
+still waits for its count was not model-checked.
 
 Rates
 =====
@@ -544,9 +591,8 @@ Resets and the sweep
 Resets are synchronous and active low, ``rst_n`` for the core on ``clk`` and
 ``aresetn`` for the AXI4-Lite slave on ``aclk``. Each is registered at the west edge and
 spread through a register tree of equal depth, so every region leaves reset on the same
-edge. Both trees are three registers deep. The sampled stage of the core tree also drops
-the ports' ready registers ahead of the leaves, so that no port takes a transfer on the
-edge at which its logic enters reset.
+edge. The depth of the trees and the edges that follow from it are given in
+*Jarafuel-TSU interface*, section Resets.
 
 A core reset clears the valid bits, pointers, maps, queues, ring slots, credits and
 counters. The SRAMs keep their contents, but nothing stale can be reached. Every context
@@ -557,8 +603,61 @@ the core leaves reset, each bank writes zero into its 64 counter words, one per 
 so such a decrement finds zero and is counted as ERR_COUNTER instead of releasing a
 stale record. The core's ports stay not ready until both banks have finished.
 
-A reset of one domain alone leaves the other running. The port-level outcome of each
-reset and its timing in edges are given in *Jarafuel-TSU interface*, section Resets.
+A reset of one domain alone leaves the other running, with the outcome given in the same
+section.
+
+Model checking
+==============
+
+The ring and the bank pipeline are model-checked in Murphi, each at the smallest size at
+which requests collide. The make model run translates each model with Rumur, compiles it
+with ``-O2 -mcx16`` and runs it on four threads with a limit of five minutes. It passes
+only when the verifier finds no error and every cover is reached. It runs outside
+continuous integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 14 16 12
+
+   * - model
+     - size
+     - states
+     - rules fired
+     - time (s)
+   * - ring
+     - six stations (I0, U0, U1, I1, U2, U3), four tasks, one-entry eject queues,
+       threshold 1, at most 2 flits of an arc on the ring
+     - 1,980,771
+     - 7,229,542
+     - 85
+   * - bank
+     - 2 contexts, 3 slots in one counter word, counts up to 2, up to 2 consumers,
+       one-entry arc queues, 4 operations
+     - 4,294,088
+     - 13,224,157
+     - 112
+
+The ring model checks that every task is delivered exactly once, inside its arc and to
+its own unit when targeted, that only the flit's own injector retargets it and never to
+the unit just missed, the order rule and the arc limit of the section Ring, and that no
+state deadlocks or livelocks while units stall. The bank model runs the pipeline edge by
+edge, with the store that returns the old word and the forwarding, against a reference
+that applies each operation whole at issue. It checks the counters, the decrement and
+error events and the context-valid map against that reference, that every task becomes
+ready exactly once and never with a stale record, that no queue overflows and no pending
+bit is set twice, and that the bank can always become quiet.
+
+Neither model found a fault of the design. The rules that had to be settled to write
+them are stated in the sections Ring, Operation pipeline, Ready path, pending map and
+context-valid map, and Submission and ordering. One difference is left: the bank model
+gives any completion that fails a check one issue slot, while the RTL steps a producer
+mismatch through its consumers with the writes squashed. That changes only issue
+timing.
+
+The models leave out the bank alternation at the injectors, cost tags, the one-edge
+delay of the eject pulses, the output buffers, the sweep and reset, the receive buffers,
+third and fourth consumers, the 512-drain bound of the pending map, and steering inside
+the bank. These are left to the testbench.
 
 Clocks, modes and test
 ======================
@@ -631,12 +730,12 @@ Memories
      - 1RW
 
 Each record store is a pair of 256x64 macros, one for even and one for odd slots, in
-place of one 256x128. The 256x128 is 16.72 x 84.0 um. Upright it is taller than the 73 um
-strip derived in the section Floorplan. Rotated by 90 degrees it would lie along the strip,
+place of one 256x128. The 256x128 is 16.72 x 84.0 um. Upright it is taller than the 70.2 um
+core derived in the section Floorplan. Rotated by 90 degrees it would lie along the strip,
 but in a FinFET process the fins and gates of a macro must run the same way as those of
 the cells, so only the orientations R0, MX, MY and R180 are legal, whatever the LEF's
 symmetry says. A strip tall enough for the upright 256x128 with 2 um halos (88 um) would
-be 528 um long at 6:1, and the design would fill only 34% of it. Two upright 256x64 fit,
+be 528 um long at 6:1, and the design would fill only 33% of it. Two upright 256x64 fit,
 have the same bits and area, and turn a task write into a plain write, since the 256x128
 has no write mask.
 
@@ -654,6 +753,11 @@ Floorplan
 Area and outline
 ----------------
 
+The outline comes from the synthesized area. The die is 6:1, and the core inside its
+1.08 um margin holds cells and macros at the starting utilization of 50%. The figures
+below are those of the netlist laid out in run route-depth24, as the floorplan step
+reported them.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 25 45
@@ -661,107 +765,110 @@ Area and outline
    * - quantity
      - value
      - basis
-   * - macro area
-     - 8,426.88 um2
-     - 16 x 234.08 + 2 x 234.08 + 6 x 702.24
    * - cell area
-     - 7,500 um2, estimate
-     - about 47,000 cells at 0.16 um2 (table below), to be replaced by the first synthesis
+     - 6,772.9 um2
+     - standard cells of the synthesized netlist at ``READY_DEPTH`` = 24
+   * - macro area
+     - 8,426.9 um2
+     - 16 x 234.08 + 2 x 234.08 + 6 x 702.24, from the LEF
    * - core area at 50%
-     - 31,854 um2
-     - (macros + cells) / 0.5
-   * - height
-     - 72.9 um
-     - square root of area / 6, rounded to 270 rows of 0.27 um
-   * - length
-     - 440 um
-     - 6 x height, rounded to eight 55 um unit columns
+     - 30,399.6 um2
+     - (cells + macros) / 0.5
+   * - core height
+     - 70.20 um
+     - (6 h + 10 x 1.08) h = core area gives h = 70.29, rounded to 260 rows of 0.27 um
+   * - core length
+     - 433.03 um
+     - core area / height, on the 0.054 um site
+   * - die
+     - 435.19 x 72.36 um
+     - core plus the margin, aspect 6.01, utilization 0.500
+   * - unit column
+     - 54.13 um
+     - core length / 8
    * - central band
-     - 16.9 um
-     - height less two 28 um eject queues
+     - 14.2 um
+     - core height less two 28 um eject queues
    * - free length beside an eject queue
-     - 46.6 um
-     - 55 less 8.36
+     - 45.8 um
+     - 54.13 less 8.36
 
-.. list-table:: Cell estimate at ``READY_DEPTH`` = 16 (estimates)
+.. list-table:: Synthesized block at ``READY_DEPTH`` = 24 (runs synth-depth24 and
+   route-depth24)
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 60 40
 
-   * - part
-     - flops
-     - cells
-   * - ring slots (18 x 72)
-     - 1,300
-     - 5,000
-   * - stations (queue control, output buffers)
-     - 2,300
-     - 8,000
-   * - completion ports and transport
-     - 1,700
-     - 6,000
-   * - banks without the ready queues
-     - 2,600
-     - 13,000
-   * - ready queues
-     - 2,300
-     - 8,000
-   * - submission, sampler, AXI and counters
-     - 1,500
-     - 7,000
-   * - total
-     - 11,700
-     - 47,000
+   * - figure
+     - value
+   * - cells, the 24 macros included
+     - 43,379
+   * - flops
+     - 13,586
+   * - clock gates
+     - 198
+   * - standard-cell area (Liberty)
+     - 6,772.9 um2
+   * - macro area (LEF)
+     - 8,426.9 um2
+
+``READY_DEPTH`` is 24, the top of its range. The first synthesis at 16 (run
+synth-depth16) came out well under the planned 48,000 cells, and the step to 24 showed
+that eight entries cost about 1,350 cells and not the 4,000 that the plan assumed (run
+synth-depth24). At 24 the block is about 10% under the planned size. No logic was added
+to reach a size. After routing the block holds 53,862 cells, because clock trees, about
+3,600 hold buffers and about 1,800 port buffers are added (run route-depth24).
 
 Regions
 -------
 
-Each unit column is 55 um wide, and the unit's pins sit inside it. Every eject queue
+Each unit column is 54.13 um wide, and the unit's pins sit inside it. Every eject queue
 lies flush with the north edge (units 0 to 7) or the south edge (units 8 to 15), under
 its unit's pins, with its pin side facing downstream on the ring. The queues of the units
-whose columns fall on the bank region (U2 to U5 and U10 to U13) move to the nearer end of
-that region in unit order, and those units' pins are reached over the bank macros on M5
-and M7. The ring turns run across the central band at the two ends, U7 to U15 in column 7
-and U8 to U0 in column 0.
+whose columns fall on the bank region move to the nearer end of that region in unit
+order. Those are eject queues 2, 3, 10 and 11 at the west end and 4, 5, 12 and 13 at the
+east end, and the pins of these units are reached over the bank macros on M5 and M7. The
+ring turns run across the central band at the two ends, U7 to U15 in column 7 and U8 to
+U0 in column 0.
 
-.. list-table:: Regions (x from the west edge, estimates until the first synthesis)
+.. list-table:: Regions (x from the west edge of the die, from the floorplan of run
+   route-depth24)
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 22 20 58
 
    * - region
      - x (um)
      - contents
    * - west end
-     - 0 to 30
+     - 1 to 26
      - reset registers, submission input buffer and decoder, AXI4-Lite slave
    * - west stations
-     - 0 to 100
+     - 1 to 97
      - stations of U0, U1, U8 and U9, sharing column 0 with the west end
    * - bank region
-     - 100 to 340
-     - both banks, injectors, sampler and counters in the middle 190 um, with the moved
-       eject queues and stations of U2, U3, U10 and U11 at its west end and of U4, U5,
-       U12 and U13 at its east end
+     - 97.35 to 337.83
+     - bank macros from 122.07 to 313.11 with both banks, injectors, sampler and counters
+       among them, the moved eject queues of U2, U3, U10 and U11 from 97.35 to 118.07, and
+       those of U4, U5, U12 and U13 from 317.11 to 337.83
    * - east stations
-     - 340 to 440
+     - 337.83 to 434.11
      - stations of U6, U7, U14 and U15
 
 Completion ports sit in their unit's column. The injectors, both banks' receive
 buffers, arbiters and issue logic, the ready queues, the sampler and the event counters
-lie around the centre line at x = 220, so no completion travels more than about 220 um.
+lie around the centre line at x = 217.6, so no completion travels more than about 217 um.
 
 Two 42 um macros are taller together than the strip, so the bank macros form four pairs
 that alternate between the north row (bank 0) and the south row (bank 1). From west to
 east they are bank 0's context and counter stores, bank 1's record stores, bank 0's
 record stores and bank 1's context and counter stores. The two macros of a pair stand
 14 um apart and are mirrored so that their pin sides face that gap, and the pairs are
-6 um apart. Each bank's logic fills the 31 um room across from the other bank's pairs.
+6 um apart. Each bank's logic fills the 28 um room across from the other bank's pairs.
 Every macro is upright (R0, MX, MY or R180) with a 2 um halo.
 
-The four pairs take about 191 um of the strip. That leaves about 9,240 um2 beside the
-bank macros, or about 7,500 um2 after the halos, for the bank logic, ready queues,
-injectors and sampler (about 23,000 cells, 3,750 um2), which is about 50% dense. The
-rest of the strip sits near 20%. These are estimates, and the floorplan script reports
-density for each region.
+The four pairs take 191.04 um of the strip, centred on it. The floorplan script reports
+density for each region after placement. In run place-depth24 the cells between the bank
+macros (x from 122.07 to 313.11 um) were 48.2% dense and the unit columns between 38.8%
+and 53.4%, within the 55% that the design review asks for the bank band.
 
 Pins and layers
 ---------------
@@ -780,7 +887,8 @@ Power grid
 
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and an M8 and M9
 mesh. M7 holds only the vias where the mesh meets the M6 straps. The macros' M4 power
-pins connect to the M5 straps that cross them.
+pins connect to the M5 straps that cross them. The M9 straps, 1.6 um wide with one VDD
+and VSS pair every 25 um, are the block's supply pins.
 
 Static IR drop is limited to 3% of 0.63 V, 18.9 mV, on each rail. We judge it with the
 supply fed where the cluster's bumps would land, each rail on its own 50 um grid over the
