@@ -170,7 +170,7 @@ foreach entry $macro_clocks {
       }
     }
   }
-  set buffer [odb::dbInst_create $block [$driver getMaster] clock_macro_$index]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clock_macro_driver_$index]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $input

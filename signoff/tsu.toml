@@ -2,10 +2,13 @@ include = "signoff/tsu.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/tsu.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/tsu.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
