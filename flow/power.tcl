@@ -17,6 +17,9 @@ proc add_straps {grid layer strap} {
 # Rails, straps and M9
 # The block's supply pins are the M9 straps, where the cluster's bumps land. M6 reaches M9 by via
 # stacks where the two cross, so M7 carries only their landing pads.
+# The deck allows M7 no wider than 0.64 um across, so each stack is held to a few columns of
+# square cuts. The wide M7_M6 bar vias are left out because pdngen spaces them 34 nm apart, under
+# the deck's 45 nm for V6.
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -26,7 +29,8 @@ add_straps core M9 $m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $mesh_cut_pitch
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $mesh_cut_pitch -max_columns $stack_columns \
+  -dont_use_vias {M7_M6widePWR.*}
 
 # M8 of the mesh
 # pdngen stacks no via through a layer that has straps in the same grid, so M8 has a grid of its own.
