@@ -14,8 +14,9 @@ foreach master $macro_masters {
 }
 read_def $def_file
 
-# Cells and macros without wiring
-save_image -resolution 0.2 \
+# Cells and macros without wiring, at 0.2 um a pixel unless asked otherwise
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution \
   -display_option {Layers/* false} \
   -display_option {Misc/Instances/Names false} \
   -display_option {Instances/Physical/* false} \
