@@ -69,3 +69,23 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 53,862
      - 57.0%
+   * - signoff-first
+     - 8fb4bc1
+     - whole sign-off
+     - +109
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 1,313
+     - 54,568
+     - 57.2%
+   * - signoff-final
+     - 6b83df5
+     - whole sign-off
+     - +67
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 54,047
+     - 57.0%
