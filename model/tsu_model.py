@@ -659,7 +659,7 @@ class Tsu:
         self.banks[bank].take(arc)
         return Flit(entry["record"], entry["destination"], entry["cost"], inserted=self.cycle)
 
-    # helpers for scenarios
+    # scenario building blocks
 
     def run(self, cycles):
         for _ in range(cycles):
