@@ -1054,6 +1054,7 @@ module tsu_tb;
     worst_wait = 0;
     untargeted_percent = 0;
     ready_task_count = 0;
+    ready_task_bank = -1;
     monitor_on = 1'b0;
     axi_monitor_on = 1'b0;
     axi_held_b = 1'b0;
@@ -1574,13 +1575,14 @@ module tsu_tb;
   endtask
 
   int ready_task_count;
+  int ready_task_bank;
 
   // Runs of eight per bank, because a command for the other bank waits until the earlier ones have issued.
   function automatic void queue_ready_task(int unit, int cost, bit tag);
     int bank;
     int slot;
     logic [63:0] record;
-    bank = (ready_task_count / 8) % 2;
+    bank = ready_task_bank >= 0 ? ready_task_bank : (ready_task_count / 8) % 2;
     ready_task_count++;
     if (free_slots[bank].size() == 0) bank = 1 - bank;
     slot = free_slots[bank].pop_front();
@@ -1655,7 +1657,9 @@ module tsu_tb;
 
     // Every unit empty at the snapshot has an allowance of 8, so exactly that many untargeted
     // tasks spend it all. Eight tasks leave six in each eject queue and an allowance of 2,
-    // which one cost-1 task per unit then spends.
+    // which one cost-1 task per unit then spends. One bank takes them all, because two
+    // assignments in one cycle may both spend a unit's last allowance.
+    ready_task_bank = 0;
     ready_percent = '{default: 0};
     wait_past_snapshot();
     watched.delete();
