@@ -64,9 +64,11 @@ the open items of the sign-off configuration.
      - serious
      - Each light unit gets an allowance of the threshold less its occupancy, spent by
        cost. A retarget never picks the unit just missed, which loses its allowance until
-       the next snapshot.
-     - steering (one light unit at a snapshot, and a unit that fills after it), and the
-       ring model
+       the next snapshot. A bank falls back to plain round-robin only once the arcs it can
+       use have no allowance left, so no unit is sent more than its allowance while
+       another still has some.
+     - steering (one light unit at a snapshot, a unit that fills after it, and exact
+       allowance counts with one bank assigning), and the ring model
    * - R5
      - Decrements issue one per cycle, so the fourth consumer of a context from U0 or U7
        reached the ring at edge 12, exactly the bound, and any stage added for timing

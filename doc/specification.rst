@@ -284,8 +284,19 @@ snapshot has an allowance of 8. It then receives at most eight cost-0 tasks, or 
 cost-3 tasks, through steering before the next snapshot, however stale the sample
 becomes.
 
-A bank places an untargeted record in an arc whose queue has room, preferring an arc
-whose candidate still has allowance. Which of two such arcs it picks is free.
+Each arc also has a spent flag, set when no unit of the arc has allowance left after
+the takes seen so far. A take still on its way can make the flag a cycle late, never
+early. A bank places an untargeted record in an arc whose queue has room and whose
+candidate still has allowance. When neither arc offers one, it falls back to the plain
+round-robin candidate of a spent arc, but only if the other arc is spent as well or has
+no room. Otherwise the record bounces to the pending map and is read again, so the
+allowances of a snapshot are spent before any unit gets a task beyond its own. Which of
+two usable arcs the bank picks is free.
+
+For example, with one bank assigning 128 cost-0 tasks after a snapshot at which all 16
+units were empty and THRESHOLD was 8, every unit receives exactly eight. Without the
+spent flags, the tasks placed while every remaining allowance was still covering a take
+on its way went round-robin, and units received between 8 and 11.
 
 A retarget never picks the unit that the flit just missed. The injector takes the
 sampler's first choice for its arc, or the alternate when the first choice is the
@@ -448,7 +459,8 @@ queue has room.
 
 A record read, direct or drain, starts only when some arc queue has more free entries
 than there are records landing on the same edge. Since a record read takes one cycle, an
-untargeted record always finds a queue with room at F. The direct path needs an empty
+untargeted record always finds a queue with room at F, although steering can still hold
+it back for allowance that is on its way, as described in the section Steering. The direct path needs an empty
 map and a drain a non-empty one, so the two never land a record on the same edge, and
 each ready queue needs only one write port.
 

@@ -160,6 +160,7 @@ module tsu #(
 
   logic [1:0][1:0][3:0]  steer_unit;
   logic [1:0][1:0]       steer_allowed;
+  logic [1:0]            steer_spent;
   logic [1:0]            steer_take;
   logic [1:0]            steer_take_arc;
   logic [1:0][1:0]       steer_take_cost;
@@ -701,6 +702,7 @@ module tsu #(
     .ready_take           (bank_ready_take[0]),
     .steer_unit           (steer_unit[0]),
     .steer_allowed        (steer_allowed[0]),
+    .steer_spent          (steer_spent),
     .steer_take           (steer_take[0]),
     .steer_take_arc       (steer_take_arc[0]),
     .steer_take_cost      (steer_take_cost[0]),
@@ -730,6 +732,7 @@ module tsu #(
     .ready_take           (bank_ready_take[1]),
     .steer_unit           (steer_unit[1]),
     .steer_allowed        (steer_allowed[1]),
+    .steer_spent          (steer_spent),
     .steer_take           (steer_take[1]),
     .steer_take_arc       (steer_take_arc[1]),
     .steer_take_cost      (steer_take_cost[1]),
@@ -807,6 +810,7 @@ module tsu #(
     .snapshot           (snapshot),
     .steer_unit         (steer_unit),
     .steer_allowed      (steer_allowed),
+    .steer_spent        (steer_spent),
     .steer_take         (steer_take),
     .steer_take_arc     (steer_take_arc),
     .steer_take_cost    (steer_take_cost),

@@ -27,6 +27,7 @@ module tsu_bank #(
 
   input  logic [1:0][3:0]   steer_unit,
   input  logic [1:0]        steer_allowed,
+  input  logic [1:0]        steer_spent,
   output logic              steer_take,
   output logic              steer_take_arc,
   output logic [1:0]        steer_take_cost,
@@ -550,6 +551,8 @@ module tsu_bank #(
 
   // destination, F stage
   logic [1:0]  arc_room;
+  logic [1:0]  arc_held;
+  logic [1:0]  arc_usable;
   logic        untargeted_arc;
   logic        steer_toggle;
   logic [63:0] record;
@@ -560,12 +563,18 @@ module tsu_bank #(
   logic [69:0] arrival_entry;
 
   // The untargeted arc is chosen from registers and the sampler's outputs
-  // alone, so the record data only steers a few muxes on its way out.
+  // alone, so the record data only steers a few muxes on its way out. An arc
+  // takes an untargeted record only with room, and either with an offer that
+  // has allowance, or with no allowance left in the arc while the other arc
+  // has none left or no room. With neither arc usable the record bounces to
+  // the pending map.
   assign arc_room = ~queue_full;
+  assign arc_held = arc_room & ~steer_spent;
+  assign arc_usable = arc_room & (steer_allowed | (steer_spent & ~{arc_held[0], arc_held[1]}));
 
   always_comb begin
-    if (arc_room[0] != arc_room[1]) begin
-      untargeted_arc = arc_room[1];
+    if (arc_usable[0] != arc_usable[1]) begin
+      untargeted_arc = arc_usable[1];
     end else if (steer_allowed[0] != steer_allowed[1]) begin
       untargeted_arc = steer_allowed[1];
     end else if (queue_count[0] != queue_count[1]) begin
@@ -578,7 +587,7 @@ module tsu_bank #(
   assign record = q_from_pipeline ? q_data : (q_odd ? odd_read_data : even_read_data);
   assign targeted = record[63];
   assign arrival_arc = targeted ? !record[61] : untargeted_arc;
-  assign arrival_room = arrival_arc ? arc_room[1] : arc_room[0];
+  assign arrival_room = targeted ? arc_room[arrival_arc] : arc_usable[arrival_arc];
   assign accept = q_valid && arrival_room;
   assign bounce = q_valid && !arrival_room;
   assign destination = targeted ? record[62:59] : steer_unit[untargeted_arc];

@@ -4,7 +4,9 @@
 // of the threshold minus its occupancy. Each arc offers a first unit (bank 0, retarget) and a second unit (bank 1,
 // retarget alternate), and the offer moves on by two units with allowance every cycle, or round the whole arc when
 // none has any. Every assignment spends cost tag + 1 of its unit's allowance, and a retarget also zeroes the
-// allowance of the unit that the flit missed until the next snapshot.
+// allowance of the unit that the flit missed until the next snapshot. A bank falls back to the plain round-robin
+// offer of an arc only when steer_spent says that no unit of the arc has allowance left; while some unit still has
+// allowance that takes on their way may spend, the arc holds untargeted records.
 module tsu_sampler (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -13,6 +15,7 @@ module tsu_sampler (
   output logic [15:0][6:0]     snapshot,
   output logic [1:0][1:0][3:0] steer_unit,
   output logic [1:0][1:0]      steer_allowed,
+  output logic [1:0]           steer_spent,
   input  logic [1:0]           steer_take,
   input  logic [1:0]           steer_take_arc,
   input  logic [1:0][1:0]      steer_take_cost,
@@ -77,6 +80,7 @@ module tsu_sampler (
   logic [15:0]      room_again;
   logic [15:0]      room_again_next;
   logic [15:0]      live;
+  logic [15:0]      left;
 
   logic [1:0][2:0]  first_position;
   logic [1:0][2:0]  second_position;
@@ -176,6 +180,23 @@ module tsu_sampler (
         room_again_next[unit] = allowance_next[unit] >= 7'd9;
       end
       live[unit] = ~missed_now[unit] & (offered[unit] ? room_again[unit] : room[unit]);
+    end
+  end
+
+  // An arc is spent when no unit of it has allowance left after the takes seen so far. A bank take still on its
+  // way may spend a unit's last allowance, so the flag can come a cycle late, never early.
+  always_comb begin
+    for (int unit = 0; unit < 16; unit++) begin
+      left[unit] = allowance_next[unit] != 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      steer_spent <= 2'b11;
+    end else begin
+      steer_spent[0] <= ~|{left[15:12], left[7:4]};
+      steer_spent[1] <= ~|{left[11:8], left[3:0]};
     end
   end
 
