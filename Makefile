@@ -18,7 +18,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-synth equiv-place bench early early-synth model layout-place layout-constraints ci signoff readme-picture clean FORCE
+.PHONY: all synth equiv equiv-synth equiv-place bench early early-synth model layout-place layout-constraints ci signoff handoff \
+    check-views-cases readme-picture clean FORCE
 
 all:
 
@@ -73,9 +74,9 @@ early-synth: $(SYNTH_NETLIST)
 # The flow runs through global placement and scan stitching, then every check that needs no routing.
 ci:
 	python3 -m pytest model -q
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) layout-constraints
-	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases
+	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases check-views-cases
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-reset
@@ -93,8 +94,14 @@ check-cells-cases:
 check-bus-plan-cases:
 	python3 flow/check_bus_plan.py --self-test tests/cases/bus_plan
 
+check-views-cases:
+	python3 flow/check_views.py --self-test tests/cases/views
+
+# Views for chip integration: GDS, abstract, Liberty by corner, netlist, SPEF and SDC by mode
+handoff: layout-final views
+
 # Sign-off of the whole block from a clean checkout, and the project's own checks
-signoff: layout-final
+signoff: handoff
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check
 
