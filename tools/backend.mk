@@ -1,7 +1,7 @@
 # Layout stages from placement to GDS, run with laypnr and KLayout; included from tools/tools.mk
 # Each stage reads the previous stage's database and writes its own .odb and DEF.
 
-.PHONY: layout-stitch layout-cts layout-route layout-gds layout-final layout-route-pictures
+.PHONY: layout-stitch layout-cts layout-route layout-gds layout-final layout-route-pictures views
 
 layout-stitch: $(LAYOUT_DIR)/stitch.odb
 layout-cts: $(LAYOUT_DIR)/cts.odb
@@ -40,7 +40,8 @@ ROUTE_REPAIR := tools/route_repair.tcl
 layout-route_inputs = $(LAYOUT_DIR)/cts.odb $(layout_common) flow/route.tcl constraints/func.sdc $(ROUTE_REPAIR)
 layout-route_values = $(LAYOUT_VERSION)
 $(STAMPS)/layout-route.hash: $(LAYOUT_DIR)/cts.odb
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/groute.def &: $(STAMPS)/layout-route.hash
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
+    $(LAYOUT_DIR)/groute.def &: $(STAMPS)/layout-route.hash
 	$(call backend_stage,route,flow/route.tcl,ROUTE_REPAIR=$(ROUTE_REPAIR))
 	grep -h "^groute:\|^final:\|GRT-9012\|DRT-0199\|ANT-0002" $(LAYOUT_LOGS)/route.log
 
@@ -61,3 +62,26 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LAYOUT_LOGS)/final_picture.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_LOGS)/final_picture.log; exit 1; }
+
+# Hand-off views: abstract, Liberty for each corner, SDC for each mode
+# The timer is given one corner a session, because with several loaded every view takes the slow
+# clock-to-output. The slow session also writes the abstract, and each mode's SDC has a session of its own.
+VIEW_SDC := $(LAYOUT_DIR)/$(TOP)_func.sdc $(LAYOUT_DIR)/$(TOP)_shift.sdc
+VIEW_FILES := $(LAYOUT_DIR)/$(TOP).lef $(LAYOUT_DIR)/$(TOP)_ss.lib $(LAYOUT_DIR)/$(TOP)_tt.lib \
+    $(LAYOUT_DIR)/$(TOP)_ff.lib $(VIEW_SDC)
+layout-views_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(layout_common) flow/views.tcl \
+    constraints/func.sdc constraints/shift.sdc
+layout-views_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-views.hash: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+
+views: $(VIEW_FILES) $(LAYOUT_DIR)/final.v
+	python3 flow/check_views.py --views $(LAYOUT_DIR) --top $(TOP) --netlist $(LAYOUT_DIR)/final.v
+
+$(LAYOUT_DIR)/$(TOP)_ss.lib $(LAYOUT_DIR)/$(TOP).lef &: $(STAMPS)/layout-views.hash
+	$(call backend_stage,views_ss,flow/views.tcl,FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=SS ABSTRACT=1)
+
+$(LAYOUT_DIR)/$(TOP)_tt.lib $(LAYOUT_DIR)/$(TOP)_ff.lib: $(LAYOUT_DIR)/$(TOP)_%.lib: $(STAMPS)/layout-views.hash
+	$(call backend_stage,views_$*,flow/views.tcl,FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=$*)
+
+$(VIEW_SDC): $(LAYOUT_DIR)/$(TOP)_%.sdc: $(STAMPS)/layout-views.hash
+	$(call backend_stage,views_$*,flow/views.tcl,FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=SS SDC_MODE=$*)
