@@ -704,7 +704,9 @@ The block has two modes, ``func`` and ``shift``. Scan is full scan with ``scan_e
 ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by location after the first global
 placement. Chains stay within one clock domain and are balanced in length, one chain
 holding the ``aclk`` domain. ASAP7's scan flop has only an inverted output, so the chains
-invert. No flop has an asynchronous reset. Register groups of at least 16 bits that share
+invert. Every chain ends on a flop that the reset makes known and that samples no input
+port or flop of the other clock, so ``scan_out`` is defined after a reset in functional
+mode (the last flops are listed in the stitch log). No flop has an asynchronous reset. Register groups of at least 16 bits that share
 a write enable are clocked through ``tsu_clock_gate``, a wrapper around the kit's
 integrated clock gate with its test enable on ``scan_en``.
 

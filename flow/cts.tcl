@@ -251,10 +251,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # New order: clusters in the order the chain first meets them
+  # The last flop keeps its place, because stitching ended the chain on a flop that the reset makes known.
   set rank [dict create]
   set keyed {}
   set position 0
-  foreach flop $flops {
+  foreach flop [lrange $flops 0 end-1] {
     set leaf [[driver_of [[$flop findITerm CLK] getNet]] getInst]
     if {![dict exists $rank $leaf]} {
       dict set rank $leaf [dict size $rank]
@@ -263,6 +264,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
   set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  lappend ordered [lindex $flops end]
 
   # Stitch again
   foreach flop $flops {
