@@ -160,151 +160,151 @@ column centres 27.5 + 55 i um and the centre line at 220 um.
      - M5, M6
      - 600
      - 114
-     -
+     - 247
    * - completion, U1 U6 U9 U14
      - 170
      - M5, M6
      - 600
      - 84
-     -
+     - 232
    * - completion, U2 U5 U10 U13
      - 120
      - M5, M6
      - 600
      - 64
-     -
+     - 180
    * - completion, U3 U4 U11 U12
      - 60
      - M5, M6
      - 600
      - 45
-     -
+     - 146
    * - credit, U0 U7 U8 U15
      - 230
      - M5, M6
      - 600
      - 109
-     -
+     - 25
    * - credit, U1 U6 U9 U14
      - 170
      - M5, M6
      - 600
      - 80
-     -
+     - 30
    * - credit, U2 U5 U10 U13
      - 120
      - M5, M6
      - 600
      - 60
-     -
+     - 68
    * - credit, U3 U4 U11 U12
      - 60
      - M5, M6
      - 600
      - 42
-     -
+     - 67
    * - submission
      - 215
      - M4, M6
      - 600
      - 103
-     -
+     - 293
    * - sampler, U0 U7 U8 U15
      - 220
      - M6
      - 600
      - 103
-     -
+     - 441
    * - sampler, U1 U6 U9 U14
      - 160
      - M6
      - 600
      - 76
-     -
+     - 439
    * - sampler, U2 U5 U10 U13
      - 110
      - M6
      - 600
      - 58
-     -
+     - 350
    * - sampler, U3 U4 U11 U12
      - 50
      - M6
      - 600
      - 40
-     -
+     - 244
    * - eject pulse, U0 U7 U8 U15
      - 220
      - M6
      - 600
      - 103
-     -
+     - 75
    * - eject pulse, U1 U6 U9 U14
      - 160
      - M6
      - 600
      - 76
-     -
+     - 107
    * - eject pulse, U2 U5 U10 U13
      - 110
      - M6
      - 600
      - 58
-     -
+     - 353
    * - eject pulse, U3 U4 U11 U12
      - 50
      - M6
      - 600
      - 40
-     -
+     - 70
    * - ready
      - 40
      - M4, M6
      - 600
      - 38
-     -
+     - 282
    * - record read
      - 130
      - M5, M6
      - 500
      - 67
-     -
+     - 268
    * - ring turn, U7 to U15 and U8 to U0
      - 45
      - M5
      - 600
      - 39
-     -
+     - 357
    * - ring hop along a row
      - 55
      - M6
      - 600
      - 42
-     -
+     - 378
    * - ring hop across the bank region (U3 to I0 to U4, U12 to I1 to U11)
      - 110
      - M6
      - 600
      - 58
-     -
+     - 573
    * - task port of a moved station (U2 to U5, U10 to U13), output buffer to pins
      - 90
      - M5, M6, M7
      - output budget, less clock insertion
      - 58
-     -
+     - 208
    * - control
      - 210
      - M6
      - 600
      - 100
-     -
+     - 542
    * - register read
      - 210
      - M6
      - 600
      - 98
-     -
+     - 362
 
 Widest cut
 ==========
