@@ -1,4 +1,4 @@
-# Global route, repair, antennas, detailed route, fill and the final views
+# Global route, repair, antennas, detailed route, fill and the routed views
 
 source flow/layout.cfg
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
@@ -109,24 +109,24 @@ foreach flavor $vt_flavors {
 }
 filler_placement $fillers
 global_connect
-check_placement -report_file_name $report_dir/final_legality.rpt
+check_placement -report_file_name $report_dir/routed_legality.rpt
 
-# Final views
+# Routed views
 # They are written before extraction, which drops the router's patches from the database.
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells {TAPCELL_* FILLER*} $layout_dir/final.v
+write_db $layout_dir/routed.odb
+write_def $layout_dir/routed.def
+write_verilog -remove_cells {TAPCELL_* FILLER*} $layout_dir/routed.v
 
 # Timing on extracted wires
 # The kit has one set of extraction rules, so both corners read the same SPEF, each for itself.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/final.spef
-read_spef -corner ss $layout_dir/final.spef
-read_spef -corner ff $layout_dir/final.spef
+write_spef $layout_dir/routed.spef
+read_spef -corner ss $layout_dir/routed.spef
+read_spef -corner ff $layout_dir/routed.spef
 report_checks -path_delay max -group_path_count $report_path_count -fields {slew cap fanout} -digits 1 \
-  > $report_dir/final_setup.rpt
+  > $report_dir/routed_setup.rpt
 report_checks -path_delay min -group_path_count $report_path_count -scenes ff -digits 1 \
-  > $report_dir/final_hold.rpt
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/final_electrical.rpt
-report_clock_skew -digits 1 > $report_dir/final_skew.rpt
-report_stage final
+  > $report_dir/routed_hold.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/routed_electrical.rpt
+report_clock_skew -digits 1 > $report_dir/routed_skew.rpt
+report_stage routed
