@@ -1,11 +1,12 @@
 # Layout stages from placement to GDS, run with laypnr and KLayout; included from tools/tools.mk
 # Each stage reads the previous stage's database and writes its own .odb and DEF.
 
-.PHONY: layout-stitch layout-cts layout-route layout-gds layout-final layout-route-pictures views
+.PHONY: layout-stitch layout-cts layout-route layout-eco layout-gds layout-final layout-route-pictures views
 
 layout-stitch: $(LAYOUT_DIR)/stitch.odb
 layout-cts: $(LAYOUT_DIR)/cts.odb
-layout-route: $(LAYOUT_DIR)/final.def
+layout-route: $(LAYOUT_DIR)/routed.def
+layout-eco: $(LAYOUT_DIR)/final.def
 layout-gds: $(LAYOUT_DIR)/final.gds
 layout-final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
 layout-route-pictures: $(LAYOUT_DIR)/groute.png $(LAYOUT_DIR)/final.png
@@ -34,16 +35,24 @@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(STAMPS)/layout-cts.hash
 	$(call backend_stage,cts,flow/cts.tcl)
 	grep -h "^cts:\|CTS-0901\|RSZ-0032" $(LAYOUT_LOGS)/cts.log
 
-# Global and detailed routing, fill and the final views
+# Global and detailed routing, fill and the routed views
 # The hook repairs timing on the extracted wires with the router's own command.
 ROUTE_REPAIR := tools/route_repair.tcl
 layout-route_inputs = $(LAYOUT_DIR)/cts.odb $(layout_common) flow/route.tcl constraints/func.sdc $(ROUTE_REPAIR)
 layout-route_values = $(LAYOUT_VERSION)
 $(STAMPS)/layout-route.hash: $(LAYOUT_DIR)/cts.odb
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def $(LAYOUT_DIR)/routed.v $(LAYOUT_DIR)/routed.spef \
     $(LAYOUT_DIR)/groute.def &: $(STAMPS)/layout-route.hash
 	$(call backend_stage,route,flow/route.tcl,ROUTE_REPAIR=$(ROUTE_REPAIR))
-	grep -h "^groute:\|^final:\|GRT-9012\|DRT-0199\|ANT-0002" $(LAYOUT_LOGS)/route.log
+	grep -h "^groute:\|^routed:\|GRT-9012\|DRT-0199\|ANT-0002" $(LAYOUT_LOGS)/route.log
+
+# ECO on the routed database: hold at the fast corner in a session of its own
+layout-eco_inputs = $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef $(layout_common) flow/eco.tcl constraints/func.sdc
+layout-eco_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-eco.hash: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(STAMPS)/layout-eco.hash
+	$(call backend_stage,eco,flow/eco.tcl,FLOW_HOME=$(FLOW_HOME))
+	grep -h "^eco:\|DRT-0199" $(LAYOUT_LOGS)/eco.log | tail -n 4
 
 # GDS merge, by KLayout
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py flow/layout.cfg
