@@ -3,17 +3,18 @@ Jarafuel-TSU integration notes
 ================================
 
 ``tsu`` is a flat ASAP7 hard block that sits in the strip between a cluster's two rows of
-eight execution units. The die is 435.19 x 72.36 um, with a core of 433.03 x 70.20 um
-(260 rows) inside a 1.08 um margin. The outline is derived from the synthesized area in
-*Jarafuel-TSU specification*, section Floorplan, and run route-depth24 was laid out on it.
+eight execution units. The die is 435.29 x 72.36 um, with a core of 433.13 x 70.20 um
+(260 rows) inside a 1.08 um margin. The outline is derived from the synthesized area at RTL
+freeze in *Jarafuel-TSU specification*, section Floorplan, and run signoff-freeze was laid
+out on it.
 Ports, registers and reset behaviour are specified in *Jarafuel-TSU interface*.
 
 Views
 =====
 
-``make layout-final`` builds the routed block with its GDS and netlist under
-``build/layout/``, and its routing stage also writes the SPEF. The LEF abstract and the
-Liberty model have no Makefile target yet and are not built.
+``make handoff`` builds every view of the routed block under ``build/layout/``. The
+timing models are written one corner a session, from the ``func`` constraints without
+their driving cells, so the integrating level applies its own drivers.
 
 .. list-table::
    :header-rows: 1
@@ -21,37 +22,43 @@ Liberty model have no Makefile target yet and are not built.
 
    * - view
      - content
-     - built by
+     - file
    * - GDS
      - full layout, merged with the kit's cells and the 24 SRAM macros
-     - ``make layout-final`` (``final.gds``)
+     - ``final.gds``
    * - netlist
      - Verilog of the routed block, scan chains stitched, taps and fillers left out
-     - ``make layout-final`` (``final.v``)
+     - ``final.v``
    * - SPEF
-     - parasitics of the routed block, one set for both corners
-     - routing stage of ``make layout-final`` (``final.spef``)
+     - parasitics of the routed block. The kit has one set of extraction rules, so the
+       same file serves every corner
+     - ``final.spef``
    * - SDC
-     - one file for each mode, ``func`` and ``shift``, with the clocks and port budgets
-       below
-     - kept as written under ``constraints/``
+     - one file for each mode, ``func`` and ``shift``, as the timer holds the constraints
+       of ``constraints/`` on the routed block, with every port budget tied to the clock
+       reference pin that it resolved there
+     - ``tsu_func.sdc``, ``tsu_shift.sdc``
    * - LEF
      - abstract with the outline, signal pins on their edges, the VDD and VSS pins on M9,
-       and obstructions over every layer outside the pins
-     - not built yet
+       and obstructions over every layer that the block uses
+     - ``tsu.lef``
    * - Liberty
-     - timing model of the block's ports at SS (0.63 V, 100 C) and FF, functional mode.
-       Arcs through the SRAMs will rest on the kit's typical macro model with a 10%
-       derate, so they will be estimates
-     - not built yet
+     - timing model of the ports in the ``func`` mode at SS, TT and FF. The SRAMs have
+       only the kit's typical model, so arcs through them are the same estimate in every
+       corner. The model carries no OCV derate on its clock-to-output arcs
+     - ``tsu_ss.lib``, ``tsu_tt.lib``, ``tsu_ff.lib``
+
+``flow/check_views.py`` checks the views against each other on every build: pin edges,
+the netlist's ports, every port in every Liberty file, setup and hold arcs for both
+clocks, and the corner order of the clock-to-output delays.
 
 Pins
 ====
 
 Unit pins are on M5 and M7 on the long edges, and the west edge pins are on M4 and M6.
-In run route-depth24 the units of columns 0 to 3 came out on M7 and those of columns 4 to
-7 on M5, and the west edge had 159 pins on M4 and 114 on M6. Unit N of the north row and
-unit N + 8 of the south row share unit column N, 54.13 um wide and counted from the west.
+In run signoff-freeze the units of columns 0 to 3 came out on M7 and those of columns 4 to
+7 on M5, and the west edge had 155 pins on M4 and 118 on M6. Unit N of the north row and
+unit N + 8 of the south row share unit column N, 54.14 um wide and counted from the west.
 Each unit's 100 pins lie inside its column, 2 um clear of the column's ends, as one
 ordered group:
 
@@ -97,10 +104,10 @@ Power
 =====
 
 VDD and VSS are the block's M9 straps, which run across the strip, 1.6 um wide, with one
-VDD and VSS pair every 25 um (18 straps of each net). They belong to the block's M8 and
-M9 mesh, and M8 and M9 carry no signals. The block's static IR drop is judged with ideal
-sources where the cluster's bumps would land, on the grid assumed in *Jarafuel-TSU
-specification*, section Power grid, which also gives the limit, the macro powers and the
+VDD and VSS pair every 25 um (19 straps of each net in the abstract). They belong to the
+block's M8 and M9 mesh, and M8 and M9 carry no signals. The block's static IR drop is
+judged with ideal sources where the cluster's bumps would land, on the grid assumed in
+*Jarafuel-TSU specification*, section Power grid, which also gives the limit, the macro powers and the
 block's estimated power. The cluster's grid must feed the M9 straps at those sites. If
 the cluster's own grid drops part of the supply before it reaches them, the limit has to
 be shared between the two levels, and the block then needs a smaller one.

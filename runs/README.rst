@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is at the SS corner with the func
 constraints, 5% derates and 35 ps setup uncertainty; after placement the clocks are ideal.
-Hold before the clock tree is only indicative. Area is standard-cell area from synthesis,
+Hold before the clock tree is only indicative. The testbench's steering failure and its fix
+are recorded in bench-steering, which is a run of the function checks only. Area is standard-cell area from synthesis,
 and the utilization after placement counts cells, taps and macros over the core.
 
 .. list-table::
@@ -89,3 +90,23 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 54,047
      - 57.0%
+   * - signoff-rebuilt
+     - df1ed76
+     - whole sign-off
+     - +174
+     - 0
+     - -0.8 (FF)
+     - 0
+     - 0
+     - 55,310
+     - 57.3%
+   * - signoff-freeze
+     - 3f66253
+     - whole sign-off, after the ECO stage
+     - +177
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 55,353
+     - 57.3%
