@@ -1591,12 +1591,18 @@ module tsu_tb;
     if (tag) watched[record] = 1;
   endfunction
 
+  // units held at the threshold in the last steering case
+  function automatic bit without_allowance(int unit);
+    return arc_of(unit) == 0 ? unit[0] : unit[1:0] != 2'd3;
+  endfunction
+
   // a full arc, a light unit at the snapshot, and a unit that fills after it
   task automatic test_steering();
     logic [31:0] snapshot [4];
     int arc0_count;
     int light_count;
     int bound;
+    int start;
     watchdog_cycles = 12000;
 
     // arc 0 full of targeted work while arc 1 has its own
@@ -1675,6 +1681,29 @@ module tsu_tb;
       if (count_tagged_at(unit) != 9)
         fail($sformatf("unit %0d received %0d untargeted tasks, its allowances allow exactly 9", unit,
                        count_tagged_at(unit)));
+
+    // Only six units have allowance at the snapshot: every other unit of arc 0, and units 3 and
+    // 11 of arc 1. The other ten hold 12 tasks each in their eject queues, at the threshold, and
+    // both banks then assign the 72 allowances. The units without allowance must get none of
+    // these tasks, from this snapshot or from the next one if some are still waiting.
+    write_register(THRESHOLD, 32'd12);
+    ready_task_bank = -1;
+    for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = without_allowance(unit) ? 0 : 100;
+    for (int count = 0; count < 14; count++)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (without_allowance(unit)) queue_ready_task(unit, 0, 1'b0);
+    wait_submissions();
+    snapshot = '{32'h000c0c0c, 32'h0c000c00, 32'h000c0c0c, 32'h0c000c00};
+    wait_snapshot(snapshot, 1300, "six units with allowance");
+    watched.delete();
+    for (int count = 0; count < 72; count++) queue_ready_task(-1, 0, 1'b1);
+    start = cycle;
+    while (count_tagged_delivered() < watched.size() && cycle - start < 2200) steps(4);
+    ready_percent = '{default: 100};
+    wait_drained(800, "six units with allowance");
+    for (int unit = 0; unit < UNITS; unit++)
+      if (without_allowance(unit) && count_tagged_at(unit) != 0)
+        fail($sformatf("unit %0d had no allowance and received %0d untargeted tasks", unit, count_tagged_at(unit)));
     finish_bench(RETARGETS_SOME);
   endtask
 
@@ -2022,12 +2051,104 @@ module tsu_tb;
   localparam int BLOCK_CYCLES = 20;
   localparam int PENDING_BOUND = BLOCK_CYCLES + 2 * SLOTS + 40;
 
+  // Four consumers of one completion, all for one unit, must arrive in consumer order while both
+  // injectors drain their bank. The bank holds 11 ready tasks for each arc behind disabled
+  // injectors, so the pending map is empty, both queues have room and every consumer takes the
+  // direct path. Each trial offers the completion at another distance from the enabling write,
+  // so that in some trial the consumers meet the first takes of both injectors.
+  task automatic drain_order_trial(input int bank, input int delay);
+    int word;
+    int index;
+    int producer;
+    int port;
+    int unit;
+    int start;
+    int slot;
+    int slots [4];
+    logic [63:0] consumers [4];
+    word = 40 + delay;
+    unit = 9;
+    port = (3 + delay) % UNITS;
+    producer = random_below(1024);
+    index = free_contexts[bank].pop_front();
+    write_register(CONTROL, 32'h0);
+
+    // descending slots of one counter word, which a drain in slot order would reverse
+    for (int consumer = 0; consumer < 4; consumer++) begin
+      slots[consumer] = 8 * word + 6 - 2 * consumer;
+      claim_slot(bank, slots[consumer]);
+      consumers[consumer] = make_record(bank, slots[consumer], unit, 0);
+      queue_task(bank, slots[consumer], consumers[consumer], 1);
+    end
+    queue_context(bank, index, context_word(producer, slots[0], slots[1], slots[2], slots[3], 4));
+    for (int count = 0; count < 22; count++) begin
+      slot = free_slots[bank].pop_front();
+      queue_task(bank, slot, make_record(bank, slot, arc_unit(count % 2, count / 2), 0), 0);
+    end
+    wait_submissions();
+
+    start = cycle;
+    queue_completion(port, completion_word(bank, index, producer), start + delay);
+    write_register(CONTROL, 32'h3);
+    wait_drained(400, $sformatf("bank %0d drained with a completion %0d cycles after the enable", bank, delay));
+    for (int consumer = 1; consumer < 4; consumer++)
+      if (delivered_at.exists(consumers[consumer]) && delivered_at.exists(consumers[consumer - 1]) &&
+          delivered_at[consumers[consumer]] <= delivered_at[consumers[consumer - 1]])
+        fail($sformatf("bank %0d: consumer %0d reached unit %0d at edge %0d, before consumer %0d at edge %0d",
+                       bank, consumer, unit, delivered_at[consumers[consumer]], consumer - 1,
+                       delivered_at[consumers[consumer - 1]]));
+  endtask
+
+  // Both injectors are disabled while each bank takes 12 tasks for one arc, which fill that
+  // arc's queue, and then five for the other arc, which arrive while it is full. Over the two
+  // calls of a round each queue takes 17 entries, five more than its depth, so in twelve rounds
+  // it fills with its newest entry at every place in turn.
+  task automatic full_queue_round(input int full_arc);
+    int slot;
+    int arc;
+    write_register(CONTROL, 32'h0);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int count = 0; count < 17; count++) begin
+        slot = free_slots[bank].pop_front();
+        arc = count < 12 ? full_arc : 1 - full_arc;
+        queue_task(bank, slot, make_record(bank, slot, arc_unit(arc, count + bank), random_below(4)), 0);
+      end
+    end
+    wait_submissions();
+    write_register(CONTROL, 32'h3);
+    wait_drained(300, $sformatf("arc %0d queues filled with injectors disabled", full_arc));
+  endtask
+
+  // With injector 1 disabled, arc 1's queues fill and every later arc-1 record bounces back to
+  // the pending map, while injector 0 keeps the other queues empty. In each bank one slot of
+  // every counter word bounces, and its place in the word runs through all eight.
+  task automatic bounce_every_word();
+    int slot;
+    write_register(CONTROL, 32'h1);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int count = 0; count < 12; count++) begin
+        slot = 8 * count + (count + 4) % 8;
+        claim_slot(bank, slot);
+        queue_task(bank, slot, make_record(bank, slot, arc_unit(1, count), 0), 0);
+      end
+      for (int word = 0; word < 64; word++) begin
+        slot = 8 * word + word % 8;
+        claim_slot(bank, slot);
+        queue_task(bank, slot, make_record(bank, slot, arc_unit(1, word + bank), random_below(4)), 0);
+      end
+    end
+    wait_submissions();
+    steps(300);
+    write_register(CONTROL, 32'h3);
+    wait_drained(600, "bounced records");
+  endtask
+
   task automatic test_pending();
     int blocked_from;
     int blocked_until;
     int late;
     int worst;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 12000;
     preload_pairs(0, 256, 0, 1);
     preload_pairs(1, 256, 1, 0);
     wait_submissions();
@@ -2056,6 +2177,16 @@ module tsu_tb;
     if (worst_wait > PENDING_BOUND)
       fail($sformatf("a task waited %0d cycles from its last decrement to its unit, bound %0d", worst_wait,
                      PENDING_BOUND));
+
+    // ready path with the injectors held
+    for (int bank = 0; bank < 2; bank++)
+      for (int delay = 0; delay < 8; delay++)
+        drain_order_trial(bank, delay);
+    for (int round = 0; round < 12; round++) begin
+      full_queue_round(0);
+      full_queue_round(1);
+    end
+    bounce_every_word();
     finish_bench(RETARGETS_NONE);
   endtask
 
