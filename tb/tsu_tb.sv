@@ -1603,6 +1603,9 @@ module tsu_tb;
     int light_count;
     int bound;
     int start;
+    int taken;
+    int latest;
+    int on_time;
     watchdog_cycles = 12000;
 
     // arc 0 full of targeted work while arc 1 has its own
@@ -1685,7 +1688,9 @@ module tsu_tb;
     // Only six units have allowance at the snapshot: every other unit of arc 0, and units 3 and
     // 11 of arc 1. The other ten hold 12 tasks each in their eject queues, at the threshold, and
     // both banks then assign the 72 allowances. The units without allowance must get none of
-    // these tasks, from this snapshot or from the next one if some are still waiting.
+    // these tasks, from this snapshot or from the next one if some are still waiting. Every task
+    // must also reach its unit within 300 cycles of being queued, so none may wait for the next
+    // snapshot.
     write_register(THRESHOLD, 32'd12);
     ready_task_bank = -1;
     for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = without_allowance(unit) ? 0 : 100;
@@ -1699,6 +1704,22 @@ module tsu_tb;
     for (int count = 0; count < 72; count++) queue_ready_task(-1, 0, 1'b1);
     start = cycle;
     while (count_tagged_delivered() < watched.size() && cycle - start < 2200) steps(4);
+
+    // delivery time of the batch
+    bound = 300;
+    latest = 0;
+    on_time = 0;
+    foreach (watched[record]) begin
+      taken = delivered_at.exists(record) ? delivered_at[record] - start : cycle - start;
+      if (taken > latest) latest = taken;
+      if (taken <= bound) on_time++;
+    end
+    $display("steering: %0d of %0d untargeted tasks delivered, the last %0d cycles after queueing",
+             count_tagged_delivered(), watched.size(), latest);
+    if (on_time < watched.size())
+      fail($sformatf("untargeted tasks took %0d cycles to reach their units, %0d of %0d delivered, %0d within %0d",
+                     latest, count_tagged_delivered(), watched.size(), on_time, bound));
+
     ready_percent = '{default: 100};
     wait_drained(800, "six units with allowance");
     for (int unit = 0; unit < UNITS; unit++)
