@@ -67,8 +67,9 @@ the open items of the sign-off configuration.
        the next snapshot. A bank falls back to plain round-robin only once the arcs it can
        use have no allowance left, so no unit is sent more than its allowance while
        another still has some.
-     - steering (one light unit at a snapshot, a unit that fills after it, and exact
-       allowance counts with one bank assigning), and the ring model
+     - steering (one light unit at a snapshot, a unit that fills after it, exact
+       allowance counts with one bank assigning, and six units with allowance under
+       both banks, served within 300 cycles), and the ring model
    * - R5
      - Decrements issue one per cycle, so the fourth consumer of a context from U0 or U7
        reached the ring at edge 12, exactly the bound, and any stage added for timing

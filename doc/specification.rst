@@ -267,17 +267,23 @@ Every 1,024 cycles the sampler takes a snapshot of the 16 eject-queue occupancie
 (0 to 64 entries). The first snapshot is taken on the first cycle after the core leaves
 reset. At each snapshot every unit gets an allowance of THRESHOLD minus its occupancy,
 or none when its occupancy is at or above THRESHOLD. For each arc the sampler offers two
-different units, chosen round-robin over the units of the arc that have allowance left,
-and plain round-robin over the arc when none has. Bank 0 is offered the first unit and
-bank 1 the second, so bank 1 is never offered bank 0's unit. The offers are registers,
-computed a cycle ahead, and they move on every cycle. Each assignment spends the cost
-tag plus one from the chosen unit's allowance, never going below zero.
+units, chosen round-robin over the units of the arc that have allowance left. Bank 0 is
+offered the first unit and bank 1 the second. When only one unit of the arc can be
+offered with allowance, both banks are offered it. When none can, the offers carry no
+allowance and move on by one unit a cycle, so that a bank placing alone still meets
+every unit of the arc. The offers are registers, computed a cycle ahead, and they move on
+every cycle. Each assignment spends the cost tag plus one from the chosen unit's
+allowance, never going below zero.
 
 A bank registers its take before it reports it, so the sampler charges a take when that
 registered pulse arrives, one cycle after the record was placed, against the unit offered
 in the cycle before. A unit is offered as having allowance only while its allowance also
-covers every take that may still be on its way. A unit can therefore receive a few tasks
-fewer than its allowance, but never more.
+covers every take that may still be on its way, which is a take of up to 4 by each bank
+that is offered the unit and has a record at F in that cycle. Takes in the same cycle
+can together spend the last of an allowance (both banks, or a bank and a retarget), so a
+unit can receive one task more than its allowance in that cycle. Apart from that it
+receives at most its allowance, and a few tasks fewer only where a take it could have
+had was held back for one that was still on its way.
 
 For example, with THRESHOLD at its reset value of 48, a unit that holds 40 tasks at a
 snapshot has an allowance of 8. It then receives at most eight cost-0 tasks, or two
@@ -297,6 +303,14 @@ For example, with one bank assigning 128 cost-0 tasks after a snapshot at which 
 units were empty and THRESHOLD was 8, every unit receives exactly eight. Without the
 spent flags, the tasks placed while every remaining allowance was still covering a take
 on its way went round-robin, and units received between 8 and 11.
+
+A record is held back only for takes that are on their way, which are charged a cycle
+later, so steering never holds untargeted records until the next snapshot. For example,
+with THRESHOLD at 12, six units empty and the other ten at 12 entries at a snapshot, and
+both banks assigning 72 cost-0 untargeted tasks, every task reaches its unit within 300
+cycles. An earlier sampler, which held a unit back whenever it had been offered in the
+cycle before, kept six of those tasks bouncing until the next snapshot, the last reaching
+its unit 970 cycles after it was queued.
 
 A retarget never picks the unit that the flit just missed. The injector takes the
 sampler's first choice for its arc, or the alternate when the first choice is the

@@ -161,6 +161,7 @@ module tsu #(
   logic [1:0][1:0][3:0]  steer_unit;
   logic [1:0][1:0]       steer_allowed;
   logic [1:0]            steer_spent;
+  logic [1:0]            steer_ready;
   logic [1:0]            steer_take;
   logic [1:0]            steer_take_arc;
   logic [1:0][1:0]       steer_take_cost;
@@ -703,6 +704,7 @@ module tsu #(
     .steer_unit           (steer_unit[0]),
     .steer_allowed        (steer_allowed[0]),
     .steer_spent          (steer_spent),
+    .steer_ready          (steer_ready[0]),
     .steer_take           (steer_take[0]),
     .steer_take_arc       (steer_take_arc[0]),
     .steer_take_cost      (steer_take_cost[0]),
@@ -733,6 +735,7 @@ module tsu #(
     .steer_unit           (steer_unit[1]),
     .steer_allowed        (steer_allowed[1]),
     .steer_spent          (steer_spent),
+    .steer_ready          (steer_ready[1]),
     .steer_take           (steer_take[1]),
     .steer_take_arc       (steer_take_arc[1]),
     .steer_take_cost      (steer_take_cost[1]),
@@ -810,6 +813,7 @@ module tsu #(
     .snapshot           (snapshot),
     .steer_unit         (steer_unit),
     .steer_allowed      (steer_allowed),
+    .steer_ready        (steer_ready),
     .steer_spent        (steer_spent),
     .steer_take         (steer_take),
     .steer_take_arc     (steer_take_arc),

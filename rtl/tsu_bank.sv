@@ -28,6 +28,7 @@ module tsu_bank #(
   input  logic [1:0][3:0]   steer_unit,
   input  logic [1:0]        steer_allowed,
   input  logic [1:0]        steer_spent,
+  output logic              steer_ready,
   output logic              steer_take,
   output logic              steer_take_arc,
   output logic [1:0]        steer_take_cost,
@@ -589,6 +590,7 @@ module tsu_bank #(
   assign arrival_arc = targeted ? !record[61] : untargeted_arc;
   assign arrival_room = targeted ? arc_room[arrival_arc] : arc_usable[arrival_arc];
   assign accept = q_valid && arrival_room;
+  assign steer_ready = q_valid;
   assign bounce = q_valid && !arrival_room;
   assign destination = targeted ? record[62:59] : steer_unit[untargeted_arc];
   assign arrival_entry = {destination, record[58:57], record};

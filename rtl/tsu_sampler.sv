@@ -2,11 +2,12 @@
 //
 // Every 1,024 cycles we capture the 16 eject-queue occupancies and give each unit below the threshold an allowance
 // of the threshold minus its occupancy. Each arc offers a first unit (bank 0, retarget) and a second unit (bank 1,
-// retarget alternate), and the offer moves on by two units with allowance every cycle, or round the whole arc when
-// none has any. Every assignment spends cost tag + 1 of its unit's allowance, and a retarget also zeroes the
-// allowance of the unit that the flit missed until the next snapshot. A bank falls back to the plain round-robin
-// offer of an arc only when steer_spent says that no unit of the arc has allowance left; while some unit still has
-// allowance that takes on their way may spend, the arc holds untargeted records.
+// retarget alternate). The offers move on by two units with allowance every cycle, both banks get the first when it
+// is the only one, and with none the offers step round the whole arc one unit a cycle. Every assignment spends cost
+// tag + 1 of its unit's allowance, and a retarget also zeroes the allowance of the unit that the flit missed until
+// the next snapshot. A bank falls back to the plain round-robin offer of an arc only when steer_spent says that no
+// unit of the arc has allowance left; while some unit still has allowance that takes on their way may spend, the
+// arc holds untargeted records.
 module tsu_sampler (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -16,6 +17,7 @@ module tsu_sampler (
   output logic [1:0][1:0][3:0] steer_unit,
   output logic [1:0][1:0]      steer_allowed,
   output logic [1:0]           steer_spent,
+  input  logic [1:0]           steer_ready,
   input  logic [1:0]           steer_take,
   input  logic [1:0]           steer_take_arc,
   input  logic [1:0][1:0]      steer_take_cost,
@@ -73,12 +75,8 @@ module tsu_sampler (
   logic             allowance_edge;
   logic [15:0][6:0] allowance;
   logic [15:0][6:0] allowance_next;
-  logic [15:0]      offered;
   logic [15:0]      missed_now;
-  logic [15:0]      room;
-  logic [15:0]      room_next;
-  logic [15:0]      room_again;
-  logic [15:0]      room_again_next;
+  logic [15:0][1:0] in_flight;
   logic [15:0]      live;
   logic [15:0]      left;
 
@@ -86,6 +84,7 @@ module tsu_sampler (
   logic [1:0][2:0]  second_position;
   logic [1:0]       first_ok;
   logic [1:0]       second_ok;
+  logic [1:0]       second_shared;
   logic [1:0][1:0][3:0] previous_unit;
 
   // sampling period
@@ -114,9 +113,9 @@ module tsu_sampler (
       retarget_unit[arc] = unit_at(arc, first_position[arc]);
       retarget_alternate[arc] = unit_at(arc, second_position[arc]);
       steer_unit[0][arc] = unit_at(arc, first_position[arc]);
-      steer_unit[1][arc] = unit_at(arc, second_position[arc]);
+      steer_unit[1][arc] = unit_at(arc, second_shared[arc] ? first_position[arc] : second_position[arc]);
       steer_allowed[0][arc] = first_ok[arc];
-      steer_allowed[1][arc] = second_ok[arc];
+      steer_allowed[1][arc] = second_ok[arc] | second_shared[arc];
     end
   end
 
@@ -161,25 +160,20 @@ module tsu_sampler (
   end
 
   // live units
-  // A unit is offered with allowance only if it keeps some after every take that may still be on its way. Each
-  // take spends at most 4, and a bank take of an offer is only seen in the next cycle, with or without allowance.
-  // So the flags are set a cycle ahead from the known allowance, less 4 when a bank is offered the unit now, and
-  // a unit offered twice in a row also needs 8 more for the bank and retarget takes of the cycle between.
+  // A unit is offered with allowance only if it keeps some after every take that may still be on its way. The
+  // allowance seen here holds every take up to this cycle's retargets, and a bank that has a record at F now may
+  // take the unit it is offered, at a cost of up to 4, which is only reported in the next cycle.
   always_comb begin
-    offered = '0;
-    for (int arc = 0; arc < 2; arc++) begin
-      offered[unit_at(arc, first_position[arc])] = 1'b1;
-      offered[unit_at(arc, second_position[arc])] = 1'b1;
-    end
     for (int unit = 0; unit < 16; unit++) begin
-      if (offered[unit]) begin
-        room_next[unit] = allowance_next[unit] >= 7'd5;
-        room_again_next[unit] = allowance_next[unit] >= 7'd13;
-      end else begin
-        room_next[unit] = allowance_next[unit] >= 7'd1;
-        room_again_next[unit] = allowance_next[unit] >= 7'd9;
+      in_flight[unit] = 2'd0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int arc = 0; arc < 2; arc++) begin
+          if (steer_ready[bank] && steer_unit[bank][arc] == 4'(unit)) begin
+            in_flight[unit] = in_flight[unit] + 2'd1;
+          end
+        end
       end
-      live[unit] = ~missed_now[unit] & (offered[unit] ? room_again[unit] : room[unit]);
+      live[unit] = ~missed_now[unit] & (allowance_next[unit] > {3'd0, in_flight[unit], 2'd0});
     end
   end
 
@@ -200,16 +194,6 @@ module tsu_sampler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      room <= '0;
-      room_again <= '0;
-    end else begin
-      room <= room_next;
-      room_again <= room_again_next;
-    end
-  end
-
   // next offer
   for (genvar arc = 0; arc < 2; arc++) begin : g_offer
     logic [7:0] arc_live;
@@ -219,17 +203,22 @@ module tsu_sampler (
       assign arc_live[position] = live[unit_at(arc, 3'(position))];
     end
 
-    assign next_offer = pick(second_position[arc] + 3'd1, arc_live);
+    // With nothing live the offers move on by one unit a cycle, so that a bank placing alone still meets every
+    // unit of the arc.
+    assign next_offer = pick(first_ok[arc] ? second_position[arc] + 3'd1 : first_position[arc] + 3'd1, arc_live);
 
+    // With one unit live, bank 1 is offered bank 0's unit too.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         first_ok[arc] <= 1'b0;
         second_ok[arc] <= 1'b0;
+        second_shared[arc] <= 1'b0;
         first_position[arc] <= 3'd0;
         second_position[arc] <= 3'd1;
       end else begin
         first_ok[arc] <= next_offer[7];
         second_ok[arc] <= next_offer[6];
+        second_shared[arc] <= next_offer[7] & ~next_offer[6];
         first_position[arc] <= next_offer[5:3];
         second_position[arc] <= next_offer[2:0];
       end
