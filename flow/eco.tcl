@@ -43,6 +43,38 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Port buffers
+# Timing repair can take an input port's buffer out again, so every input whose net reaches logic other
+# than buffers, delay cells or inverters gets one here, beside its pin. The clock ports keep their trees.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk aclk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set logic_loads 0
+  foreach load $loads {
+    if {![regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
+      incr logic_loads
+    }
+  }
+  if {$logic_loads == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+  puts "eco: buffer for [$bterm getName], $logic_loads loads"
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location $location \
+    -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered"
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 set delay_cell HB1xp67_ASAP7_75t_L
 set new_cells {}
