@@ -160,25 +160,25 @@ column centres 27.5 + 55 i um and the centre line at 220 um.
      - M5, M6
      - 600
      - 114
-     - 247
+     - 155
    * - completion, U1 U6 U9 U14
      - 170
      - M5, M6
      - 600
      - 84
-     - 232
+     - 91
    * - completion, U2 U5 U10 U13
      - 120
      - M5, M6
      - 600
      - 64
-     - 180
+     - 112
    * - completion, U3 U4 U11 U12
      - 60
      - M5, M6
      - 600
      - 45
-     - 146
+     - 131
    * - credit, U0 U7 U8 U15
      - 230
      - M5, M6
@@ -190,97 +190,97 @@ column centres 27.5 + 55 i um and the centre line at 220 um.
      - M5, M6
      - 600
      - 80
-     - 30
+     - 25
    * - credit, U2 U5 U10 U13
      - 120
      - M5, M6
      - 600
      - 60
-     - 68
+     - 25
    * - credit, U3 U4 U11 U12
      - 60
      - M5, M6
      - 600
      - 42
-     - 67
+     - 27
    * - submission
      - 215
      - M4, M6
      - 600
      - 103
-     - 293
+     - 168
    * - sampler, U0 U7 U8 U15
      - 220
      - M6
      - 600
      - 103
-     - 441
+     - 293
    * - sampler, U1 U6 U9 U14
      - 160
      - M6
      - 600
      - 76
-     - 439
+     - 102
    * - sampler, U2 U5 U10 U13
      - 110
      - M6
      - 600
      - 58
-     - 350
+     - 325
    * - sampler, U3 U4 U11 U12
      - 50
      - M6
      - 600
      - 40
-     - 244
+     - 243
    * - eject pulse, U0 U7 U8 U15
      - 220
      - M6
      - 600
      - 103
-     - 75
+     - 34
    * - eject pulse, U1 U6 U9 U14
      - 160
      - M6
      - 600
      - 76
-     - 107
+     - 91
    * - eject pulse, U2 U5 U10 U13
      - 110
      - M6
      - 600
      - 58
-     - 353
+     - 104
    * - eject pulse, U3 U4 U11 U12
      - 50
      - M6
      - 600
      - 40
-     - 70
+     - 112
    * - ready
      - 40
      - M4, M6
      - 600
      - 38
-     - 282
+     - 301
    * - record read
      - 130
      - M5, M6
      - 500
      - 67
-     - 268
+     - 278
    * - ring turn, U7 to U15 and U8 to U0
      - 45
      - M5
      - 600
      - 39
-     - 357
+     - 238
    * - ring hop along a row
      - 55
      - M6
      - 600
      - 42
-     - 378
+     - 542
    * - ring hop across the bank region (U3 to I0 to U4, U12 to I1 to U11)
      - 110
      - M6
@@ -292,19 +292,19 @@ column centres 27.5 + 55 i um and the centre line at 220 um.
      - M5, M6, M7
      - output budget, less clock insertion
      - 58
-     - 208
+     - 243
    * - control
      - 210
      - M6
      - 600
      - 100
-     - 542
+     - 531
    * - register read
      - 210
      - M6
      - 600
      - 98
-     - 362
+     - 111
 
 Widest cut
 ==========

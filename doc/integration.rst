@@ -3,10 +3,10 @@ Jarafuel-TSU integration notes
 ================================
 
 ``tsu`` is a flat ASAP7 hard block that sits in the strip between a cluster's two rows of
-eight execution units. The die is 435.29 x 72.36 um, with a core of 433.13 x 70.20 um
-(260 rows) inside a 1.08 um margin. The outline is derived from the synthesized area at RTL
-freeze in *Jarafuel-TSU specification*, section Floorplan, and run signoff-freeze was laid
-out on it.
+eight execution units. The die is 435.40 x 72.63 um, with a core of 433.24 x 70.47 um
+(261 rows) inside a 1.08 um margin. The outline is derived from the synthesized area in
+*Jarafuel-TSU specification*, section Floorplan, and run signoff-sampler was laid out on
+it.
 Ports, registers and reset behaviour are specified in *Jarafuel-TSU interface*.
 
 Views
@@ -56,9 +56,9 @@ Pins
 ====
 
 Unit pins are on M5 and M7 on the long edges, and the west edge pins are on M4 and M6.
-In run signoff-freeze the units of columns 0 to 3 came out on M7 and those of columns 4 to
-7 on M5, and the west edge had 155 pins on M4 and 118 on M6. Unit N of the north row and
-unit N + 8 of the south row share unit column N, 54.14 um wide and counted from the west.
+In run signoff-sampler the units of columns 0 to 3 came out on M7 and those of columns 4 to
+7 on M5, and the west edge had 159 pins on M4 and 114 on M6. Unit N of the north row and
+unit N + 8 of the south row share unit column N, 54.16 um wide and counted from the west.
 Each unit's 100 pins lie inside its column, 2 um clear of the column's ends, as one
 ordered group:
 

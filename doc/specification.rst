@@ -783,8 +783,8 @@ Area and outline
 
 The outline comes from the synthesized area. The die is 6:1, and the core inside its
 1.08 um margin holds cells and macros at the starting utilization of 50%. The figures
-below are those of the netlist at RTL freeze, laid out in run signoff-freeze, as the
-floorplan step reported them.
+below are those of the current netlist (RTL freeze and the later sampler change), laid
+out in run signoff-sampler, as the floorplan step reported them.
 
 .. list-table::
    :header-rows: 1
@@ -794,48 +794,47 @@ floorplan step reported them.
      - value
      - basis
    * - cell area
-     - 6,776.0 um2
+     - 6,838.5 um2
      - standard cells of the synthesized netlist at ``READY_DEPTH`` = 24
    * - macro area
      - 8,426.9 um2
      - 16 x 234.08 + 2 x 234.08 + 6 x 702.24, from the LEF
    * - core area at 50%
-     - 30,405.8 um2
+     - 30,530.8 um2
      - (cells + macros) / 0.5
    * - core height
-     - 70.20 um
-     - (6 h + 10 x 1.08) h = core area gives h = 70.29, rounded to 260 rows of 0.27 um
+     - 70.47 um
+     - (6 h + 10 x 1.08) h = core area gives h = 70.44, rounded to 261 rows of 0.27 um
    * - core length
-     - 433.13 um
+     - 433.24 um
      - core area / height, on the 0.054 um site
    * - die
-     - 435.29 x 72.36 um
-     - core plus the margin, aspect 6.02, utilization 0.500
+     - 435.40 x 72.63 um
+     - core plus the margin, aspect 5.99, utilization 0.500
    * - unit column
-     - 54.14 um
+     - 54.16 um
      - core length / 8
    * - central band
-     - 14.2 um
+     - 14.5 um
      - core height less two 28 um eject queues
    * - free length beside an eject queue
      - 45.8 um
-     - 54.14 less 8.36
+     - 54.16 less 8.36
 
-.. list-table:: Synthesized block at ``READY_DEPTH`` = 24, at RTL freeze (run
-   signoff-freeze)
+.. list-table:: Synthesized block at ``READY_DEPTH`` = 24 (run signoff-sampler)
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - cells, the 24 macros included
-     - 43,464
+     - 44,265
    * - flops
-     - 13,588
+     - 13,558
    * - clock gates
      - 198
    * - standard-cell area (Liberty)
-     - 6,776.0 um2
+     - 6,838.5 um2
    * - macro area (LEF)
      - 8,426.9 um2
 
@@ -843,13 +842,13 @@ floorplan step reported them.
 synth-depth16) came out well under the planned 48,000 cells, and the step to 24 showed
 that eight entries cost about 1,350 cells and not the 4,000 that the plan assumed (run
 synth-depth24). At 24 the block is about 10% under the planned size. No logic was added
-to reach a size. After routing the block holds 55,353 cells, because the clock trees and
-the hold and port buffers are added (run signoff-freeze).
+to reach a size. After routing the block holds 55,490 cells, because the clock trees and
+the hold and port buffers are added (run signoff-sampler).
 
 Regions
 -------
 
-Each unit column is 54.14 um wide, and the unit's pins sit inside it. Every eject queue
+Each unit column is 54.16 um wide, and the unit's pins sit inside it. Every eject queue
 lies flush with the north edge (units 0 to 7) or the south edge (units 8 to 15), under
 its unit's pins, with its pin side facing downstream on the ring. The queues of the units
 whose columns fall on the bank region move to the nearer end of that region in unit

@@ -110,3 +110,23 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 55,353
      - 57.3%
+   * - signoff-sampler, first run
+     - f0c3cec
+     - whole sign-off
+     - +38
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 55,490
+     - 57.1%
+   * - signoff-sampler
+     - 11035de
+     - whole sign-off, after the ECO stage
+     - +38
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 55,490
+     - 57.1%
