@@ -1596,6 +1596,52 @@ module tsu_tb;
     return arc_of(unit) == 0 ? unit[0] : unit[1:0] != 2'd3;
   endfunction
 
+  // Each unit holds threshold minus its allowance in its eject queue at a fresh snapshot. The
+  // output buffer keeps two tasks out of that count, so a held unit is sent two more.
+  task automatic set_allowances(input int threshold, input int allowance [UNITS], input string when);
+    logic [31:0] snapshot [4];
+    int occupancy;
+    write_register(THRESHOLD, 32'(threshold));
+    ready_task_bank = -1;
+    ready_percent = '{default: 0};
+    snapshot = '{default: 32'h0};
+    for (int unit = 0; unit < UNITS; unit++) begin
+      occupancy = threshold - allowance[unit];
+      snapshot[unit / 4][8 * (unit % 4) +: 8] = 8'(occupancy);
+      if (occupancy > 0)
+        for (int count = 0; count < occupancy + 2; count++) queue_ready_task(unit, 0, 1'b0);
+    end
+    wait_submissions();
+    wait_past_snapshot();
+    wait_snapshot(snapshot, 100, when);
+  endtask
+
+  // A batch must be placed on the allowances of the snapshot it started after, so every task
+  // has to reach its unit before the next snapshot, with a few cycles for the ring.
+  task automatic steer_batch(input int bank, input int count, input int cost, input string when);
+    int boundary;
+    ready_task_bank = bank;
+    watched.delete();
+    for (int index = 0; index < count; index++) queue_ready_task(-1, cost, 1'b1);
+    ready_percent = '{default: 100};
+    boundary = core_release_edge + 3;
+    while (boundary <= cycle) boundary += 1024;
+    wait_tagged(boundary + 30 - cycle, when);
+    wait_drained(800, when);
+    ready_task_bank = -1;
+  endtask
+
+  // one bank assigning, so no two takes share a cycle
+  function automatic void expect_exact(input int allowance [UNITS], input int cost, input string when);
+    int admitted;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      admitted = (allowance[unit] + cost) / (cost + 1);
+      if (count_tagged_at(unit) != admitted)
+        fail($sformatf("%s: unit %0d received %0d cost-%0d tasks, its allowance of %0d admits exactly %0d", when,
+                       unit, count_tagged_at(unit), cost, allowance[unit], admitted));
+    end
+  endfunction
+
   // a full arc, a light unit at the snapshot, and a unit that fills after it
   task automatic test_steering();
     logic [31:0] snapshot [4];
@@ -1606,6 +1652,8 @@ module tsu_tb;
     int taken;
     int latest;
     int on_time;
+    int allowance [UNITS];
+    int total;
     watchdog_cycles = 12000;
 
     // arc 0 full of targeted work while arc 1 has its own
@@ -1725,6 +1773,44 @@ module tsu_tb;
     for (int unit = 0; unit < UNITS; unit++)
       if (without_allowance(unit) && count_tagged_at(unit) != 0)
         fail($sformatf("unit %0d had no allowance and received %0d untargeted tasks", unit, count_tagged_at(unit)));
+
+    // Small allowances beside large ones in arc 0 and none in arc 1, with bank 0 assigning alone
+    // at even costs and bank 1 at odd ones. An allowance of 4 or less cannot cover a take on its
+    // way, so its unit must sit out the cycle after each take while its neighbour is offered.
+    // Every unit must end with exactly the tasks that its allowance admits at cost + 1 a task.
+    watchdog_cycles = cycle + 12000;
+    for (int cost = 0; cost < 4; cost++) begin
+      case (cost)
+        0: allowance = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 3, 12, 0};
+        1: allowance = '{0, 0, 0, 0, 3, 0, 0, 0, 0, 0, 0, 0, 12, 0, 0, 0};
+        2: allowance = '{0, 0, 0, 0, 4, 12, 0, 0, 0, 0, 0, 0, 1, 12, 0, 0};
+        default: allowance = '{0, 0, 0, 0, 0, 0, 2, 12, 0, 0, 0, 0, 0, 0, 3, 12};
+      endcase
+      set_allowances(12, allowance, $sformatf("small allowances at cost %0d", cost));
+      total = 0;
+      for (int unit = 0; unit < UNITS; unit++) total += (allowance[unit] + cost) / (cost + 1);
+      steer_batch(cost % 2, total, cost, $sformatf("small allowances at cost %0d", cost));
+      expect_exact(allowance, cost, $sformatf("small allowances at cost %0d", cost));
+    end
+
+    // Both banks assign 16 cost-0 tasks against 16 allowances in arc 0. Two takes in one cycle
+    // may overrun an allowance by one, but some allowance is left until the last task is placed,
+    // so a unit without allowance gets none of them. Each bank gets eight, so no arc queue can
+    // fill and let a bank fall back to arc 1.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) allowance = '{0, 0, 0, 0, 8, 8, 0, 0, 0, 0, 0, 0, 4, 0, 0, 0};
+      else allowance = '{0, 0, 0, 0, 3, 0, 2, 4, 0, 0, 0, 0, 4, 3, 0, 0};
+      set_allowances(round == 0 ? 8 : 4, allowance, $sformatf("both banks, round %0d", round));
+      steer_batch(-1, 16, 0, $sformatf("both banks, round %0d", round));
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (allowance[unit] == 0 && count_tagged_at(unit) != 0)
+          fail($sformatf("both banks, round %0d: unit %0d had no allowance and received %0d untargeted tasks",
+                         round, unit, count_tagged_at(unit)));
+        else if (count_tagged_at(unit) > allowance[unit] + 1)
+          fail($sformatf("both banks, round %0d: unit %0d received %0d untargeted tasks on an allowance of %0d",
+                         round, unit, count_tagged_at(unit), allowance[unit]));
+      end
+    end
     finish_bench(RETARGETS_SOME);
   endtask
 
