@@ -81,7 +81,11 @@ put one delay cell in front of the one endpoint under 5 ps at FF.
      - 29 of 30, 19 of 20
 
 The mutant check drew two survivors in the new sampler: the take-in-flight margin charged
-to the neighbouring unit, and a stuck bit in arc 0's round-robin lookup. The equivalence
+to the neighbouring unit, and a stuck bit in arc 0's round-robin lookup. The steering run
+then gained exact-count cases at small allowances with one bank, and two-bank cases where
+units without allowance must get nothing (commit 79050a3). A run of the function checks on
+the same netlists (design, bench, coverage, mutants, gatesim) then passed with 30 of 30 and
+20 of 20 mutants caught and no survivor. The equivalence
 check rests 2 of its 44,814 compare points (``u_counters.eject_increment[1]`` and ``[2]``) on
 20,000 random cycles, and the DRC deck ran on 71 of the die's 352 windows.
 
