@@ -11,9 +11,10 @@ ir_drop_pct = 3.0                  # static drop on each rail
 top_layer = "M7"                   # signals on M1 to M7
 top_supply_layer = "M9"            # M8 and M9 carry power
 
-# IR power of each macro instance
+# IR power of each macro instance. Each 256x128 record store of the specification is
+# built from two upright 256x64 macros, and each of these draws the 256x64 figure.
 [power]
-macro_mw = { fakeregfile_64x64 = 1.5, fakeram_256x64 = 2.0, fakeram_256x128 = 3.0 }
+macro_mw = { fakeregfile_64x64 = 1.5, fakeram_256x64 = 2.0 }
 
 # Clocks: core 850 MHz, AXI4-Lite 425 MHz divided from core, scan shift 100 MHz
 [[timing.clock]]
@@ -92,3 +93,8 @@ min = 2.0
 [[goal]]
 figure = "bench_completion_to_ring_cycles"
 max = 12
+
+# Outline at RTL freeze: 50% starting utilization and a 6:1 aspect give 435.40 x 72.63 um
+[[goal]]
+figure = "die_area_um2"
+max = 31650
