@@ -83,7 +83,7 @@ layout-views_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(layout_
 layout-views_values = $(LAYOUT_VERSION)
 $(STAMPS)/layout-views.hash: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 
-views: $(VIEW_FILES) $(LAYOUT_DIR)/final.v
+views: $(VIEW_FILES) $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/$(TOP)_pins.csv
 	python3 flow/check_views.py --views $(LAYOUT_DIR) --top $(TOP) --netlist $(LAYOUT_DIR)/final.v
 
 $(LAYOUT_DIR)/$(TOP)_ss.lib $(LAYOUT_DIR)/$(TOP).lef &: $(STAMPS)/layout-views.hash

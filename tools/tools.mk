@@ -81,6 +81,61 @@ $(STAMPS)/equiv-place.hash: $(STITCHED_NETLIST)
 $(EQUIV_DIR)/place/passed: $(STAMPS)/equiv-place.hash $(SYNTH_NETLIST)
 	$(call equivalence_recipe,place,$(STITCHED_NETLIST))
 
+# Event counters of the routed netlist, register by register
+# Sign-off's comparison with the RTL leaves two bits of the ejection popcount undecided, because synthesis builds
+# it as a tree of full adders. The counters are cut out of the flat netlist at the registers that feed them and
+# proved against tsu_counters with those registers as free inputs. The cut fails if its logic reads a register
+# or port that tests/counters/boundary.txt does not name, or if a clock or scan enable pin comes through any gate.
+COUNTERS_NETLIST ?= $(LAYOUT_DIR)/final.v
+COUNTERS_DIR = $(EQUIV_DIR)/counters
+COUNTERS_CASES := $(wildcard tests/cases/counters/*.txt)
+equiv-counters_inputs = $(COUNTERS_NETLIST) rtl/tsu_counters.sv tests/counters/cut_module.py tests/counters/boundary.txt \
+    tools/equiv_module.yaml.in
+equiv-counters_values = $(equivalence_values)
+PAIRED_REGISTERS := import json, sys; r = json.load(open(sys.argv[1])).get("registers") or {}; \
+    print("registers paired by name:", r.get("paired"), "unpaired:", r.get("unpaired"), \
+    "held as the complement by the cell:", r.get("turned_count"))
+
+# $(call counters_recipe,FOLDER,CUT OPTIONS) leaves the checker's exit code in FOLDER/exit
+define counters_recipe
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTHESIS) ref --top tsu_counters $(addprefix --lib ,$(REFERENCE_LIBERTY)) --findings $(1)/in/ref.findings \
+	    -o $(1)/in/ref.v rtl/tsu_counters.sv > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
+	python3 tests/counters/cut_module.py $(COUNTERS_NETLIST) $(1)/in/netlist.v --top $(TOP) --instance u_counters \
+	    --module tsu_counters --boundary tests/counters/boundary.txt $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
+	    --cone 'eject_increment[1]' --cone 'eject_increment[2]' --summary $(1)/cut.txt $(2) > /dev/null
+	sed -e "s|@TOP@|tsu_counters|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+	    -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" tools/equiv_module.yaml.in > $(1)/job.yaml
+	cd $$(readlink -f $(1)) && $(TIME) time.txt $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit
+	{ echo "own proof: every register of u_counters in $(COUNTERS_NETLIST) against rtl/tsu_counters.sv, one by one,"; \
+	  echo "with the registers that feed the instance as free inputs"; \
+	  cat $(1)/cut.txt; \
+	  python3 -c '$(PAIRED_REGISTERS)' $(1)/report.json; \
+	  grep -h "Verdict" $(1)/run.log | sed "s/.*Verdict: /verdict: /"; \
+	  echo "exit $$(cat $(1)/exit), $$(tail -n 1 $(1)/time.txt)"; } > $(1)/result.txt
+endef
+
+.PHONY: equiv-counters equiv-counters-cases counters-case
+equiv-counters: $(COUNTERS_DIR)/passed
+
+$(STAMPS)/equiv-counters.hash: $(COUNTERS_NETLIST)
+$(COUNTERS_DIR)/passed: $(STAMPS)/equiv-counters.hash
+	$(call counters_recipe,$(COUNTERS_DIR))
+	cat $(COUNTERS_DIR)/result.txt
+	test "$$(cat $(COUNTERS_DIR)/exit)" = 0
+	touch $@
+
+# Each bad case changes one gate in front of the popcount, and the checker must find the difference (exit 1).
+equiv-counters-cases: $(COUNTERS_NETLIST)
+	status=0; for case in $(COUNTERS_CASES); do \
+	    $(MAKE) --no-print-directory counters-case COUNTERS_CASE=$$case || status=1; done; exit $$status
+
+counters-case:
+	$(call counters_recipe,$(COUNTERS_DIR)-cases/$(basename $(notdir $(COUNTERS_CASE))),--change $(COUNTERS_CASE))
+	grep -h "^changed\|^verdict\|^exit" $(COUNTERS_DIR)-cases/$(basename $(notdir $(COUNTERS_CASE)))/result.txt
+	test "$$(cat $(COUNTERS_DIR)-cases/$(basename $(notdir $(COUNTERS_CASE)))/exit)" = 1
+
 # Layout
 # The layout's own rules build $(PLACED_DEF) and $(PLACED_NETLIST) with $(LAYOUT).
 -include tools/layout.mk
