@@ -12,9 +12,12 @@ Ports, registers and reset behaviour are specified in *Jarafuel-TSU interface*.
 Views
 =====
 
-``make handoff`` builds every view of the routed block under ``build/layout/``. The
-timing models are written one corner a session, from the ``func`` constraints without
-their driving cells, so the integrating level applies its own drivers.
+``make handoff`` builds every view of the routed block under ``build/layout/``, checks
+them together and lists them in ``tsu_manifest.csv`` with the size in bytes and the
+SHA-256 digest of each file. When a view is missing, empty or fails its check, the target
+fails and writes no manifest. The timing models are written one corner a session, from
+the ``func`` constraints without their driving cells, so the integrating level applies its
+own drivers.
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +48,27 @@ their driving cells, so the integrating level applies its own drivers.
    * - Liberty
      - timing model of the ports in the ``func`` mode at SS, TT and FF. The SRAMs have
        only the kit's typical model, so arcs through them are the same estimate in every
-       corner. The model carries no OCV derate on its clock-to-output arcs
+       corner. The model carries no OCV derate on its clock-to-output arcs. Each clock
+       pin has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which span the
+       clock insertion to every register and SRAM clock pin. The opening comment gives
+       the minimum, mean and maximum insertion of each clock, for the registers and the
+       SRAMs apart and without OCV derate like the arcs
      - ``tsu_ss.lib``, ``tsu_tt.lib``, ``tsu_ff.lib``
+   * - pin order
+     - every signal pin in the order of section Pins, with its direction, edge, layer,
+       centre and width
+     - ``tsu_pins.csv``
 
 ``flow/check_views.py`` checks the views against each other on every build: pin edges,
-the netlist's ports, every port in every Liberty file, setup and hold arcs for both
-clocks, and the corner order of the clock-to-output delays.
+the netlist's ports, every port in every Liberty file, setup, hold and clock-tree arcs for
+both clocks, the clock insertion against those arcs, the corner order of the
+clock-to-output delays, and the pin order against the LEF and against section Pins.
+
+Every text view opens with a line that names the script that wrote it. The LEF, Liberty,
+SDC and pin order files are kept in ``views/`` of the repository. ``make views-commit``
+copies them there from a build whose views pass the check, and the sign-off command fails
+when they differ from the views that it finds built. Written twice from one routed
+database, the views are the same byte for byte.
 
 Pins
 ====
@@ -60,7 +78,7 @@ In run signoff-sampler the units of columns 0 to 3 came out on M7 and those of c
 7 on M5, and the west edge had 159 pins on M4 and 114 on M6. Unit N of the north row and
 unit N + 8 of the south row share unit column N, 54.16 um wide and counted from the west.
 Each unit's 100 pins lie inside its column, 2 um clear of the column's ends, as one
-ordered group:
+group that runs from west to east in this order on both edges:
 
 #. ``uN_task_valid``
 #. ``uN_task_data[0]`` to ``uN_task_data[63]``
@@ -69,12 +87,36 @@ ordered group:
 #. ``uN_cpl_data[0]`` to ``uN_cpl_data[31]``
 #. ``uN_cpl_ready``
 
+The groups follow one another in unit order from west to east, with nothing between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - edge
+     - unit groups, west to east
+     - pins
+   * - north
+     - units 0 to 7
+     - 800
+   * - south
+     - units 8 to 15
+     - 800
+
+The north edge therefore starts with ``u0_task_valid`` and ``u0_task_data[0]`` and ends with
+``u7_cpl_data[31]`` and ``u7_cpl_ready``, and the south edge runs from ``u8_task_valid`` to
+``u15_cpl_ready``.
+
 The west edge carries the submission port (130 pins), the AXI4-Lite port (106), the
 clocks, resets and scan ports (37). ``clk`` and ``aclk`` lie within 1 um of the middle of
-the edge, where the clock trunk starts, and the pin placer orders the rest. The LEF gives
-every pin's position.
+the west edge, where the clock trunk starts. The pin placer orders the other 271 pins for
+wire length, so their order is not fixed and can change with any new layout. The east edge
+has no pins.
 
-That is 800 pins on each long edge and 273 on the west edge. The east edge has none.
+``tsu_pins.csv`` gives every signal pin of the routed block in its order, the north edge
+first, then the south and west edges, each from west to east or from south to north. A row
+holds the pin's name, direction, edge, layer, centre (x and y) and width along the edge, in
+um. The LEF gives the same pins with their shapes.
 
 Clocks and modes
 ================

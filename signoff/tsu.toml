@@ -62,3 +62,20 @@ reason = "the AXI4-Lite registers decode by word and hold no bit above 6, so the
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+# Committed text views, each equal to the one that make handoff built
+[[rebuilt]]
+committed = "views/tsu.lef"
+built = "$build/layout/tsu.lef"
+
+[[rebuilt]]
+committed = "views/tsu_*.lib"
+built = "$build/layout/tsu_*.lib"
+
+[[rebuilt]]
+committed = "views/tsu_*.sdc"
+built = "$build/layout/tsu_*.sdc"
+
+[[rebuilt]]
+committed = "views/tsu_pins.csv"
+built = "$build/layout/tsu_pins.csv"

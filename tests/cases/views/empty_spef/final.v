@@ -1,0 +1,3 @@
+module tsu (clk);
+  input clk;
+endmodule
