@@ -19,7 +19,7 @@ TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
 
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-synth equiv-place bench early early-synth model layout-place layout-constraints ci signoff handoff \
-    check-views-cases readme-picture clean FORCE
+    views-commit check-views-cases readme-picture clean FORCE
 
 all:
 
@@ -97,13 +97,28 @@ check-bus-plan-cases:
 check-views-cases:
 	python3 flow/check_views.py --self-test tests/cases/views
 
-# Views for chip integration: GDS, abstract, Liberty by corner, netlist, SPEF and SDC by mode
-handoff: layout-final views
+# Pin order of the routed block
+$(LAYOUT_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.def flow/pin_order.py
+	python3 flow/pin_order.py --def $< --out $@
+
+# Views for chip integration: GDS, abstract, Liberty by corner, netlist, SPEF, SDC by mode and pin order
+# The manifest is written only when every view is present and passes the views check.
+HANDOFF_VIEWS := $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(VIEW_FILES) \
+    $(LAYOUT_DIR)/$(TOP)_pins.csv
+handoff: $(HANDOFF_VIEWS)
+	python3 flow/check_views.py --views $(LAYOUT_DIR) --top $(TOP) --handoff $(LAYOUT_DIR)/$(TOP)_manifest.csv
+
+# Text views kept in views/, refreshed from a build whose views pass their check
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc \
+    $(TOP)_pins.csv
+views-commit: views
+	cp $(addprefix $(LAYOUT_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # Sign-off of the whole block from a clean checkout, and the project's own checks
 signoff: handoff
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check
+	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check \
+	    equiv-counters equiv-counters-cases
 
 # The README's picture, drawn from the routed DEF and committed
 readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
