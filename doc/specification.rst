@@ -940,9 +940,14 @@ Timing budgets at the ports
 Unit ports and the AXI4-Lite port are registered at the pins. An input keeps the period
 less the outside delay, the 35 ps setup uncertainty and the flop's setup, budgeted at
 20 ps (the kit's LVT flop at SS needs less at the slews seen at port registers). An output
-keeps the period less the outside delay and the uncertainty, which must cover the clock
-insertion delay and the clock-to-output. The path inside also carries the 5% OCV derate,
-shown in the last two columns. Hold uses 8 ps of uncertainty and is met at SS and FF.
+keeps the period less the outside delay and the uncertainty, which must cover the
+clock-to-output and the port register's clock arrival relative to the mean. Every budget
+counts from the mean clock arrival at the block's registers, not from the clock pin, so the
+clock insertion itself is not taken off it. The cluster's clock tree balances that
+insertion outside the block, as *Jarafuel-TSU integration notes*, section Timing at the
+ports, states with the figures for each corner. The path inside also carries the 5% OCV
+derate, shown in the last two columns. Hold uses 8 ps of uncertainty and is met at SS and
+FF.
 
 .. list-table::
    :header-rows: 1
