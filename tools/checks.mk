@@ -33,3 +33,22 @@ check-clock-ports: $(LAYOUT_DIR)/cts.odb
 check-bus-plan: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.def
 	env FLOW_HOME=$(FLOW_HOME) TIMING_COMMAND="$(LAYOUT)" python3 flow/check_bus_plan.py \
 	    --database $(LAYOUT_DIR)/final.odb --spef $(LAYOUT_DIR)/final.spef --def $(LAYOUT_DIR)/final.def
+
+# Static drop of each rail on the routed database, with the grid rebuilt from flow/power_grid.tcl
+# An estimate for judging a grid change before the layout is redone; GRID_SETTINGS overrides grid
+# settings (Tcl), PROBE_IDEAL names layers taken as ideal, and GRID_PROBE_POWER is the instance table of
+# a power check. Sign-off's drop is the sign-off command's.
+GRID_PROBE_DIR ?= $(BUILD)/grid_probe
+GRID_PROBE_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+GRID_PROBE_MACROS = $(shell python3 -c 'import tomllib; t = tomllib.load(open("signoff/$(TOP).limits.toml", "rb")); \
+    print(" ".join(f"{k} {v}" for k, v in t["power"]["macro_mw"].items()))')
+.PHONY: grid-probe
+grid-probe: $(LAYOUT_DIR)/final.odb $(GRID_PROBE_POWER)
+	mkdir -p $(GRID_PROBE_DIR)
+	for net in VDD VSS; do \
+	  env PROBE_NET=$$net PROBE_DIR=$(GRID_PROBE_DIR) PROBE_DB=$(LAYOUT_DIR)/final.odb PROBE_POWER=$(GRID_PROBE_POWER) \
+	      PROBE_MACRO_MW="$(GRID_PROBE_MACROS)" PROBE_PAD=16 PROBE_SITES="$$(python3 flow/bump_sources.py --sites $$net)" \
+	      GRID_SETTINGS='$(GRID_SETTINGS)' PROBE_IDEAL="$(PROBE_IDEAL)" \
+	      $(LAYOUT) flow/grid_probe.tcl > $(GRID_PROBE_DIR)/$$net.log 2>&1 || { tail -n 20 $(GRID_PROBE_DIR)/$$net.log; exit 1; }; \
+	  echo "$$net: $$(grep -h 'fed at' $(GRID_PROBE_DIR)/$$net.log), $$(grep -h 'Worstcase IR drop' $(GRID_PROBE_DIR)/$$net.log)"; \
+	done
