@@ -37,6 +37,96 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Every port that switches gets a buffer of its own at its pin, the scan ports included, so the
 # block's edge sees one known cell whatever the logic behind it.
 buffer_ports
+
+# Port buffers of pins over a macro
+# A buffer starts at its pin, and where the pin lies over an eject queue or a bank macro the
+# legalizer takes the nearest free site, which can be on the far side of the pin from the
+# logic. Each such buffer is moved along the line from its pin towards the cells on its inner
+# net, to the first point clear of every macro and its halo, before legalization.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set step [expr {round(0.5 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+  }
+  if {$buffer eq "" || [llength [$net getITerms]] != 1 || ![[$buffer getMaster] isCore]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set covered 0
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$pin_x >= $left && $pin_x <= $right && $pin_y >= $bottom - $halo && $pin_y <= $top + $halo} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    continue
+  }
+
+  # Centre of the cells on the inner net
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$buffer getITerms] {
+    set inner [$iterm getNet]
+    if {$inner eq "NULL" || $inner eq $net || [$inner getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$inner getITerms] {
+      if {[$other getInst] ne $buffer} {
+        lassign [$other getAvgXY] found x y
+        if {$found} {
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set target_x [expr {$sum_x / $count}]
+  set target_y [expr {$sum_y / $count}]
+  set length [expr {hypot($target_x - $pin_x, $target_y - $pin_y)}]
+  for {set distance 0} {$distance <= $length} {incr distance $step} {
+    set x [expr {round($pin_x + ($target_x - $pin_x) * $distance / $length)}]
+    set y [expr {round($pin_y + ($target_y - $pin_y) * $distance / $length)}]
+    set clear 1
+    foreach box $macro_boxes {
+      lassign $box left bottom right top
+      if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      $buffer setLocation $x $y
+      incr moved_buffers
+      break
+    }
+  }
+}
+puts "cts: $moved_buffers port buffers moved clear of the macros towards their logic"
 detailed_placement
 
 # Clock wires are priced on M5, where the trunks run, instead of the platform's average of
