@@ -5,14 +5,15 @@ tsu,bench_injections_per_cycle,2
 tsu,bench_mixed_injections_per_cycle,0.382
 tsu,bench_pending_wait_cycles,141
 tsu,bench_targeted_injections_per_cycle,2
-tsu,cell_area_um2,8831.95
+tsu,cell_area_um2,8788.02
 tsu,core_area_um2,30530.6
 tsu,die_area_um2,31623.2
 tsu,excepted_endpoints,0
 tsu,exceptions,2
-tsu,hold_slack_ns,0.00459
+tsu,hold_slack_ns,0.006348
 tsu,period_ns,1.176
-tsu,setup_slack_ns,0.037684
+tsu,power_mw,153.452
+tsu,setup_slack_ns,0.078795
 tsu,synth_cells,44241
 tsu,timed_endpoints,60796
-tsu,wire_length_um,621912
+tsu,wire_length_um,606217
