@@ -19,7 +19,7 @@ TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
 
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-synth equiv-place bench early early-synth model layout-place layout-constraints ci signoff handoff \
-    views-commit check-views-cases readme-picture clean FORCE
+    views-commit check-views-cases readme-picture ir-picture clean FORCE
 
 all:
 
@@ -134,3 +134,12 @@ model:
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff-early-synth
+
+# Static drop of one rail, drawn from the last whole sign-off run
+IR_RAIL ?= VSS
+IR_LIMIT_MV ?= 23.1
+ir-picture: $(LAYOUT_DIR)/final.def
+	mkdir -p doc/images
+	python3 flow/ir_picture.py --voltages $(BUILD)/signoff/$(TOP)/ir/$(IR_RAIL).voltage.csv \
+	    --supply $(if $(filter VSS,$(IR_RAIL)),0,0.77) --limit-mv $(IR_LIMIT_MV) --def $< \
+	    --out doc/images/ir_$(shell echo $(IR_RAIL) | tr A-Z a-z).png

@@ -5,14 +5,17 @@ Jarafuel-TSU integration notes
 ``tsu`` is a flat ASAP7 hard block that sits in the strip between a cluster's two rows of
 eight execution units. The die is 435.40 x 72.63 um, with a core of 433.24 x 70.47 um
 (261 rows) inside a 1.08 um margin. The outline is derived from the synthesized area in
-*Jarafuel-TSU specification*, section Floorplan, and run signoff-sampler was laid out on
-it.
-Ports, registers and reset behaviour are specified in *Jarafuel-TSU interface*.
+*Jarafuel-TSU specification*, section Floorplan. Ports, registers and reset behaviour are
+specified in *Jarafuel-TSU interface*.
+
+The figures in these notes are those of run signoff-closure, the whole sign-off run of
+the current build. That run judges the views, pin order, scan chains and DEF quoted here,
+so figures read from those files are given as its figures too.
 
 Views
 =====
 
-``make handoff`` builds every view of the routed block under ``build/layout/``, checks
+``make handoff`` builds the views of the routed block under ``build/layout/``, checks
 them together and lists them in ``tsu_manifest.csv`` with the size in bytes and the
 SHA-256 digest of each file. When a view is missing, empty or fails its check, the target
 fails and writes no manifest. The timing models are written one corner a session, from
@@ -34,33 +37,30 @@ own drivers.
      - ``final.v``
    * - SPEF
      - parasitics of the routed block. The kit has one set of extraction rules, so the
-       same file serves every corner
+       same file serves all three corners
      - ``final.spef``
    * - SDC
      - one file for each mode, ``func`` and ``shift``, as the timer holds the constraints
-       of ``constraints/`` on the routed block, with every port budget tied to the clock
+       of ``constraints/`` on the routed block, with each port budget tied to the clock
        reference pin that it resolved there
      - ``tsu_func.sdc``, ``tsu_shift.sdc``
    * - LEF
      - abstract with the outline, signal pins on their edges, the VDD and VSS pins on M9,
-       and obstructions over every layer that the block uses
+       and the obstructions of section Abstract
      - ``tsu.lef``
    * - Liberty
-     - timing model of the ports in the ``func`` mode at SS, TT and FF. The SRAMs have
-       only the kit's typical model, so arcs through them are the same estimate in every
-       corner. The model carries no OCV derate on its clock-to-output arcs. Each clock
-       pin has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which span the
-       clock insertion to every register and SRAM clock pin. The opening comment gives
-       the minimum, mean and maximum insertion of each clock, for the registers and the
-       SRAMs apart and without OCV derate like the arcs
+     - timing model of the ports in the ``func`` mode at SS, TT and FF, without OCV derate
+       on its clock-to-output arcs. Each clock pin has ``min_clock_tree_path`` and
+       ``max_clock_tree_path`` arcs, and the opening comment gives the clock insertion of
+       section Clocks
      - ``tsu_ss.lib``, ``tsu_tt.lib``, ``tsu_ff.lib``
    * - pin order
      - every signal pin in the order of section Pins, with its direction, edge, layer,
        centre and width
      - ``tsu_pins.csv``
 
-``flow/check_views.py`` checks the views against each other on every build: pin edges,
-the netlist's ports, every port in every Liberty file, setup, hold and clock-tree arcs for
+``flow/check_views.py`` checks the views against each other on each build: pin edges,
+the netlist's ports, all ports in each Liberty file, setup, hold and clock-tree arcs for
 both clocks, the clock insertion against those arcs, the corner order of the
 clock-to-output delays, and the pin order against the LEF and against section Pins.
 
@@ -68,13 +68,15 @@ Every text view opens with a line that names the script that wrote it. The LEF, 
 SDC and pin order files are kept in ``views/`` of the repository. ``make views-commit``
 copies them there from a build whose views pass the check, and the sign-off command fails
 when they differ from the views that it finds built. Written twice from one routed
-database, the views are the same byte for byte.
+database, the views are the same byte for byte. For run signoff-closure the manifest
+lists all ten views, and the sign-off command found the seven committed text views equal
+to the built ones.
 
 Pins
 ====
 
 Unit pins are on M5 and M7 on the long edges, and the west edge pins are on M4 and M6.
-In run signoff-sampler the units of columns 0 to 3 came out on M7 and those of columns 4 to
+In run signoff-closure the units of columns 0 to 3 came out on M7 and those of columns 4 to
 7 on M5, and the west edge had 159 pins on M4 and 114 on M6. Unit N of the north row and
 unit N + 8 of the south row share unit column N, 54.16 um wide and counted from the west.
 Each unit's 100 pins lie inside its column, 2 um clear of the column's ends, as one
@@ -109,7 +111,8 @@ The north edge therefore starts with ``u0_task_valid`` and ``u0_task_data[0]`` a
 
 The west edge carries the submission port (130 pins), the AXI4-Lite port (106), the
 clocks, resets and scan ports (37). ``clk`` and ``aclk`` lie within 1 um of the middle of
-the west edge, where the clock trunk starts. The pin placer orders the other 271 pins for
+the west edge, where the clock trunk starts (``clk`` on M6 at y = 37.26 um and ``aclk`` on
+M4 at y = 35.34 um in run signoff-closure). The pin placer orders the other 271 pins for
 wire length, so their order is not fixed and can change with any new layout. The east edge
 has no pins.
 
@@ -118,46 +121,497 @@ first, then the south and west edges, each from west to east or from south to no
 holds the pin's name, direction, edge, layer, centre (x and y) and width along the edge, in
 um. The LEF gives the same pins with their shapes.
 
-Clocks and modes
-================
+Clocks
+======
 
 The clocks and their periods are listed in *Jarafuel-TSU specification*, section Clocks,
-modes and test. The cluster's clock controller must divide ``aclk`` from the core clock
-with rising edges aligned at the block's pins. The block has no synchronizers and times
-every path between the two clocks as synchronous, so any skew between the two pins beyond
-the clock uncertainty must be agreed first.
+modes and test. The cluster's clock controller divides ``aclk`` from the core clock with
+rising edges aligned at the block's pins. The block has no synchronizers and times every
+path between the two clocks as synchronous.
+
+Insertion
+---------
+
+The core tree is a balanced trunk along the strip's centre line with a branch to each unit
+column. The small ``aclk`` tree at the west end is delayed to the core tree's mean
+insertion. The SRAM clock pins are joined to the core tree after it is built, and they see
+the clock about 60 ps before the registers' mean at SS.
+
+The Liberty views give the insertion from each clock pin to the clock pins of the
+registers and, apart, of the SRAMs. These figures come from the flow's extraction and
+carry no OCV derate. Sign-off times the same block with an extraction of its own and the
+5% OCV derate, and takes each register's arrival midway between the early and late edge.
+Sign-off's figure in the last column is the arrival at the reference pin that the port
+delays count from, which lies within 1 ps of the mean over the registers.
+
+.. list-table:: Clock insertion in ps (run signoff-closure)
+   :header-rows: 1
+   :widths: 10 10 22 12 12 12 22
+
+   * - corner
+     - clock
+     - sinks
+     - min
+     - mean
+     - max
+     - sign-off reference
+   * - SS
+     - ``clk``
+     - 13,507 registers
+     - 276.5
+     - 301.4
+     - 328.6
+     - 328.3
+   * - SS
+     - ``clk``
+     - 24 SRAMs
+     - 221.9
+     - 241.8
+     - 256.2
+     -
+   * - SS
+     - ``aclk``
+     - 51 registers
+     - 300.5
+     - 307.4
+     - 313.7
+     - 311.8
+   * - TT
+     - ``clk``
+     - 13,507 registers
+     - 207.3
+     - 226.3
+     - 245.8
+     - 244.2
+   * - TT
+     - ``clk``
+     - 24 SRAMs
+     - 167.0
+     - 183.7
+     - 200.2
+     -
+   * - TT
+     - ``aclk``
+     - 51 registers
+     - 222.0
+     - 226.9
+     - 231.4
+     - 230.1
+   * - FF
+     - ``clk``
+     - 13,507 registers
+     - 168.7
+     - 183.9
+     - 204.3
+     - 197.1
+   * - FF
+     - ``clk``
+     - 24 SRAMs
+     - 135.5
+     - 150.9
+     - 167.9
+     -
+   * - FF
+     - ``aclk``
+     - 51 registers
+     - 175.5
+     - 179.5
+     - 183.0
+     - 181.8
+
+The cluster's clock tree must balance the block's mean insertion to the registers, as
+section Timing at the ports explains. When the cluster is timed with these Liberty models,
+their mean is the one to balance, because the models' arcs rest on the same extraction.
+The two extractions differ most on the long core tree, where sign-off's mean is 26.8 ps
+later than the Liberty's at SS and 13.2 ps later at FF, and such a difference counts
+against the outside delays like any other offset from the mean. Note that the ``min_clock_tree_path`` arc starts at the earliest SRAM pin, so the
+midpoint of the two arcs (275.2 ps at SS) is 26.2 ps earlier than the registers' mean. A
+clock tree tool that balances a hard block to the midpoint of those arcs must be given the
+registers' mean instead.
+
+Skew between the clock pins
+---------------------------
+
+The constraints create ``clk`` and ``aclk`` at their pins with no latency or offset of
+their own, and they time the crossings with the same uncertainty as any other path,
+35 ps for setup and 8 ps for hold. A skew between the pins eats into the hold margin of
+the crossings in one direction, whichever its sign. The rising edges of ``clk`` and
+``aclk`` must therefore meet the block's pins within 8 ps of each other, jitter between
+the two included. A larger skew must be agreed first, because the constraints would then
+have to carry it and the block would need a new sign-off. Inside the block the two trees'
+mean arrivals differ by 5.9 ps at most in the Liberty figures and by 17.4 ps in
+sign-off's, which the timing of run signoff-closure includes.
+
+Modes
+-----
 
 In the ``func`` mode ``scan_en`` is held low. In the ``shift`` mode ``scan_en`` is high and
-both clock pins take the shift clock. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``,
-and every scan cell inverts (specification, section Clocks, modes and test). Chain lengths
-come with the netlist after stitching. Clock gates are open while ``scan_en`` is high.
+both clock pins take the 100 MHz shift clock. Clock gates are open while ``scan_en`` is
+high.
+
+Timing at the ports
+===================
+
+The outside delays and the budgets that they leave inside are derived in *Jarafuel-TSU
+specification*, section Timing budgets at the ports. The SDC models each input as driven
+by a ``BUFx4_ASAP7_75t_L`` and each output as loading 5 fF. In the ``shift`` mode each
+port has half the shift period outside. Unit and AXI ports are registered at the pins.
+
+Every port delay counts from the mean clock arrival at the block's registers, not from
+the clock pin. The SDC of each mode ties each port to a reference pin whose clock arrives
+at that mean, and the block's own budgets (*Jarafuel-TSU specification*, section Timing
+budgets at the ports, and *Jarafuel-TSU bus plan*, section Budget for a segment) count
+from it too. The cluster's clock tree must therefore deliver ``clk`` to the block's
+``clk`` pin early by the block's mean insertion of section Clocks, so that this mean
+arrival lines up with the clock at the registers of the execution units and of the
+control core that face the block's ports. The same holds for ``aclk`` and the AXI4-Lite
+master.
+
+The block holds its port registers within 30 ps of that mean. In run signoff-closure the
+worst lies 17.7 ps from it on ``clk`` (at FF) and 2.8 ps on ``aclk`` (at SS). Any
+difference left at a corner between the block's mean arrival and a unit's register clock
+comes straight off that port's outside delay (470 ps for the unit ports, 590 ps for the
+submission port and 1,290 ps for AXI4-Lite), because the budgets inside the block do not
+cover it. The hold side counts from the same mean with 0 ps outside, so a cluster clock
+that reaches the units later than the block's mean arrival eats into the hold margin of
+the block's outputs at FF, and one that reaches them earlier into that of its inputs. The table gives what is left on each interface in run
+signoff-closure, setup at SS and hold at FF, as the worst slack of a path that starts or
+ends at a port. For example, a unit whose register clock arrives 14 ps before the block's
+mean at FF would break the hold of the block's unit inputs.
+
+.. list-table:: Worst slack of the port paths in ps (run signoff-closure)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ports
+     - input setup, SS
+     - output setup, SS
+     - input hold, FF
+     - output hold, FF
+   * - ``uN_*``
+     - 162.9
+     - 279.7
+     - 13.6
+     - 42.1
+   * - ``sub_*``
+     - 147.8
+     - 225.2
+     - 23.6
+     - 137.4
+   * - ``axi_*``
+     - 590.3
+     - 868.3
+     - 7.2
+     - 41.9
 
 Resets
 ======
 
 ``rst_n`` (core) and ``aresetn`` (AXI) are synchronous and active low, each sampled on
 its own clock at the west edge, so they can come from any logic synchronous to that
-clock. Either may be asserted alone. The timing of each in edges and its outcome at the
-ports are given in *Jarafuel-TSU interface*, section Resets. After a core reset the ports
-stay not ready while the banks clear their counters, and the units and the control core
-must wait for ready.
+clock. Either may be asserted alone, and each must be sampled low on at least one edge.
+The full timing of each in edges and its outcome at the ports are given in *Jarafuel-TSU
+interface*, section Resets.
+
+A core reset passes a tree three registers deep. When the core leaves reset, each bank
+writes zero into its 64 counter words, one a cycle, and the core's ports stay not ready
+until both banks have finished. Counted in ``clk`` edges from edge E, at which ``rst_n`` is
+first sampled low, and edge Q, at which it is first sampled high again, the ports show
+this:
+
+.. list-table:: Core reset at the ports
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - ``clk`` edge
+   * - ``uN_cpl_ready`` and ``sub_ready`` fall (a transfer can still complete at E + 1
+       and E + 2)
+     - E + 2
+   * - ``uN_task_valid`` falls
+     - E + 3
+   * - core logic in reset
+     - E + 3 to Q + 2
+   * - counter sweep, one word an edge
+     - Q + 3 to Q + 66
+   * - ``uN_cpl_ready`` and ``sub_ready`` rise, where there is room
+     - Q + 68
+   * - first transfer can complete
+     - Q + 69
+
+The unit and submission ports are ready again 68 cycles after the edge that first samples
+``rst_n`` high, which is 80 ns at 850 MHz. Until then they accept nothing, and the task
+ports stay invalid until new tasks have been submitted. The AXI4-Lite ready outputs are
+low from the first ``aclk`` edge after E and may rise again at the first ``aclk`` edge
+after Q + 67. An AXI reset alone drops the AXI ready outputs at A + 1, where A is the
+``aclk`` edge that first samples ``aresetn`` low, and leaves the core running.
+
+Scan
+====
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains stay in one clock domain, and
+chain 9 holds the 51 flops of the ``aclk`` domain. Each scan flop drives the next one from
+its inverted output, so a bit leaves a chain of odd length inverted. The longest chain
+sets the shift to 901 cycles, 9.01 us at 100 MHz.
+
+.. list-table:: Scan chains (run signoff-closure)
+   :header-rows: 1
+   :widths: 12 12 16 20 20 20
+
+   * - chain
+     - clock
+     - flops
+     - input
+     - output
+     - bit at the output
+   * - 0
+     - ``clk``
+     - 901
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - inverted
+   * - 1
+     - ``clk``
+     - 901
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - inverted
+   * - 2
+     - ``clk``
+     - 900
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - true
+   * - 3
+     - ``clk``
+     - 901
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - inverted
+   * - 4
+     - ``clk``
+     - 901
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - inverted
+   * - 5
+     - ``clk``
+     - 900
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - true
+   * - 6
+     - ``clk``
+     - 900
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - true
+   * - 7
+     - ``clk``
+     - 901
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - inverted
+   * - 8
+     - ``clk``
+     - 900
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - true
+   * - 9
+     - ``aclk``
+     - 51
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - inverted
+   * - 10
+     - ``clk``
+     - 900
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - true
+   * - 11
+     - ``clk``
+     - 900
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - true
+   * - 12
+     - ``clk``
+     - 900
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - true
+   * - 13
+     - ``clk``
+     - 901
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - inverted
+   * - 14
+     - ``clk``
+     - 900
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - true
+   * - 15
+     - ``clk``
+     - 901
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - inverted
+
+The lengths are those of ``scan_chains.txt``, 13,558 flops in all. The scan shift
+simulation of the same routed netlist measured the same lengths and polarities.
+
+Memories
+========
+
+The block holds 24 SRAM macros, all upright (R0, MX, MY or R180) with a 2 um halo. The
+plan had 22, with one ``fakeram_256x128`` as the record store of each bank. That macro is
+16.72 x 84.0 um, so upright it is taller than the 70.47 um core, and it may not be
+rotated, because in a FinFET process the fins and gates of a macro must run the same way
+as those of the cells. Each record store is therefore two upright ``fakeram_256x64``
+halves, one for even and one for odd slots, which hold the same bits.
+
+.. list-table:: SRAM macros (run signoff-closure)
+   :header-rows: 1
+   :widths: 20 36 20 8 16
+
+   * - role
+     - instances
+     - macro
+     - count
+     - row
+   * - eject queue of unit N
+     - ``u_station_N.u_eject_queue.u_macro``, N = 0 to 15
+     - ``fakeregfile_64x64``
+     - 16
+     - north for units 0 to 7, south for 8 to 15
+   * - counter store
+     - ``u_bank0.u_counter_store.u_macro``, ``u_bank1.u_counter_store.u_macro``
+     - ``fakeregfile_64x64``
+     - 2
+     - bank 0 north, bank 1 south
+   * - context store
+     - ``u_bank0.u_context_store.u_macro``, ``u_bank1.u_context_store.u_macro``
+     - ``fakeram_256x64``
+     - 2
+     - as above
+   * - record store, even slots
+     - ``u_bank0.u_record_store_even.u_macro``, ``u_bank1.u_record_store_even.u_macro``
+     - ``fakeram_256x64``
+     - 2
+     - as above
+   * - record store, odd slots
+     - ``u_bank0.u_record_store_odd.u_macro``, ``u_bank1.u_record_store_odd.u_macro``
+     - ``fakeram_256x64``
+     - 2
+     - as above
+
+The bank macros lie between x = 122.18 and 313.22 um. From west to east they are bank 0's
+context and counter stores, bank 1's record stores, bank 0's record stores, and bank 1's
+context and counter stores. The eject queues lie flush with their edge under their unit's
+pins, except those of units 2, 3, 10 and 11, which lie at the west end of the bank macros,
+and those of units 4, 5, 12 and 13 at the east end.
+
+The kit has a single Liberty view for each of the two macro types, a typical one, and the
+timing of each corner uses it with a 10% OCV derate in place of the 5%. Paths through an
+SRAM are therefore the same estimate at SS, TT and FF, in sign-off and in the block's
+Liberty models alike, and sign-off marks them as estimates. Because the ports are
+registered at the pins, no port path runs through an SRAM (none did in the timing of run
+signoff-closure), so the estimate stays inside the block.
 
 Power
 =====
 
-VDD and VSS are the block's M9 straps, which run across the strip, 1.6 um wide, with one
-VDD and VSS pair every 25 um (19 straps of each net in the abstract). They belong to the
-block's M8 and M9 mesh, and M8 and M9 carry no signals. The block's static IR drop is
-judged with ideal sources where the cluster's bumps would land, on the grid assumed in
-*Jarafuel-TSU specification*, section Power grid, which also gives the limit, the macro powers and the
-block's estimated power. The cluster's grid must feed the M9 straps at those sites. If
-the cluster's own grid drops part of the supply before it reaches them, the limit has to
-be shared between the two levels, and the block then needs a smaller one.
+VDD and VSS are the block's M9 straps, which run across the strip from y = 1.07 to
+71.56 um. Each is 1.92 um wide, with a VDD and VSS pair every 12.5 um, and the abstract of
+run signoff-closure has 35 straps of each net (VDD from x = 4.12 um, VSS from x = 7.12 um,
+left edges). They belong to the block's M8 and M9 mesh, and M8 and M9 carry no signals.
 
-Timing at the ports
-===================
+The block's static IR drop is judged with ideal sources where the cluster's bumps would
+land, on the grid assumed in *Jarafuel-TSU specification*, section Power grid. Each rail
+has its bump sites 50 um apart in two rows along the strip (y = 11.3 and 61.3 um), VDD from
+x = 5.2 um and VSS from x = 30.2 um, nine of each in a row. Each site is taken as a 16 um
+pad that feeds the straps of its rail beneath it. The cluster's grid must feed the M9
+straps at those sites.
 
-The outside delays and the budgets that they leave inside are derived in *Jarafuel-TSU
-specification*, section Timing budgets at the ports. The SDC models every input as driven
-by a ``BUFx4_ASAP7_75t_L`` and every output as loading 5 fF. In the ``shift`` mode every
-port has half the shift period outside. Unit and AXI ports are registered at the pins.
+The analysis takes the power of the FF corner, the highest of the three, with the
+activity of the testbench's workload run. The macros draw the powers that the
+specification fixes on top of their Liberty models, so the power and the drop are
+estimates.
+
+.. list-table:: Power at FF with the workload's activity (run signoff-closure)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - group
+     - power (mW)
+   * - clock tree
+     - 5.54
+   * - sequential cells
+     - 7.75
+   * - combinational cells
+     - 1.93
+   * - SRAM macros
+     - 138.22
+   * - total
+     - 153.45
+   * - of which leakage
+     - 3.15
+
+The SRAM figure includes the 39 mW that the specification adds for the 24 macros. The
+activity comes from a simulation without cell delays, which leaves glitch power out.
+
+.. list-table:: Static IR drop at FF, limit 3% of 0.77 V (run signoff-closure)
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - rail
+     - drop (mV)
+     - of the supply
+     - worst point
+   * - VDD
+     - 14.9
+     - 1.93%
+     - ``u_station_5.u_eject_queue.u_macro`` at (333.76, 57.46) um
+   * - VSS
+     - 14.9
+     - 1.94%
+     - ``u_station_2.u_eject_queue.u_macro`` at (101.64, 57.46) um
+
+If the cluster's own grid drops part of the supply before it reaches the straps, the two
+drops add, so the 23.1 mV at FF has to be shared between the two levels. With the block's
+14.9 mV, the cluster's grid may drop at most 8.2 mV at the bump sites, or the block needs
+a new limit and a new sign-off.
+
+Abstract
+========
+
+The LEF obstructs the whole outline on the metals M1 to M9 and on the
+threshold-voltage layers LVTN, LVTP, SLVTN and SLVTP. The cluster therefore routes nothing
+across the block, reaches its signals only at the edge pins, and feeds its supply from
+above, at the bump sites on the M9 straps, with no M9 wiring over the block.
+
+Known weaknesses
+================
+
+Run signoff-closure ends with SIGNOFF PASS. These weaknesses fail no check of it but
+matter to the integrating level:
+
+- The worst setup path of run signoff-closure has 78.8 ps of slack at SS. It runs from
+  the AXI slave's THRESHOLD register (``aclk``) through the allowance computed at a
+  snapshot into the sampler's offer registers (``clk``), so an ``aclk`` that reaches its pin
+  later than ``clk`` takes that delay off this margin.
+- The SRAMs have a typical timing view only (section Memories), so the paths through them
+  are estimates at SS and FF.
+- Sign-off's comparison of the routed netlist with the RTL leaves 2 of its 44,814 compare
+  points undecided (``u_counters.eject_increment[1]`` and ``[2]``, middle bits of the
+  ejection count) and rests them on 64 random runs of 20,000 cycles. The project's own
+  proof of the event counters (``make equiv-counters``) proves all 275 counter registers of
+  this build's routed netlist against the RTL, with the 32 registers that feed them free.
+- Sign-off's DRC deck ran on 71 of the die's 352 windows, and 41,121 markers of 16 rules
+  that stock blocks break too were not judged. Its LVS traced the metal to the cells' pins
+  without extracting devices, with the SRAMs taken as their LEF pins. The cluster's
+  DRC and LVS must cover the whole block.

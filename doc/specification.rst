@@ -842,8 +842,8 @@ out in run signoff-sampler, as the floorplan step reported them.
 synth-depth16) came out well under the planned 48,000 cells, and the step to 24 showed
 that eight entries cost about 1,350 cells and not the 4,000 that the plan assumed (run
 synth-depth24). At 24 the block is about 10% under the planned size. No logic was added
-to reach a size. After routing the block holds 55,490 cells, because the clock trees and
-the hold and port buffers are added (run signoff-sampler).
+to reach a size. After routing the block holds 55,074 cells, because the clock trees and
+the hold and port buffers are added (run signoff-closure).
 
 Regions
 -------

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -40,13 +41,18 @@ def main():
     parser.add_argument("--voltages", required=True, help="CSV with Instance, Layer, X location, Y location, Voltage")
     parser.add_argument("--supply", type=float, required=True, help="rail voltage at the feed, V (0 for ground)")
     parser.add_argument("--limit-mv", type=float, required=True, help="drop shown in full red, mV")
-    parser.add_argument("--width", type=float, required=True, help="die width, um")
-    parser.add_argument("--height", type=float, required=True, help="die height, um")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF that gives the die area")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    columns = round(arguments.width * SCALE)
-    rows = round(arguments.height * SCALE)
+    text = open(arguments.def_path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        sys.exit(f"ir_picture: FAIL, no units or die area in {arguments.def_path}")
+    left, bottom, right, top = (int(value) / int(units.group(1)) for value in die.groups())
+    columns = round((right - left) * SCALE)
+    rows = round((top - bottom) * SCALE)
     worst = [0.0] * (columns * rows)
     count = 0
     with open(arguments.voltages) as table:

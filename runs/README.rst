@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Slack is at the SS corner with the func
 constraints, 5% derates and 35 ps setup uncertainty; after placement the clocks are ideal.
 Hold before the clock tree is only indicative. The testbench's steering failure and its fix
-are recorded in bench-steering, which is a run of the function checks only. Area is standard-cell area from synthesis,
+are recorded in bench-steering, which is a run of the function checks only. The power and IR
+checks first ran alone on the block of signoff-sampler, one run for each corner, recorded in
+signoff-closure. Area is standard-cell area from synthesis,
 and the utilization after placement counts cells, taps and macros over the core.
 
 .. list-table::
@@ -130,3 +132,23 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 55,490
      - 57.1%
+   * - power-ff, power-tt, power-ss
+     - c59bc63 + [power] table
+     - power and IR alone, block of signoff-sampler
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 55,490
+     - 57.1%
+   * - signoff-closure
+     - 18ba83e
+     - whole sign-off, SIGNOFF PASS
+     - +79
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 55,074
+     - 56.9%
