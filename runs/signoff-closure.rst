@@ -128,6 +128,31 @@ Sign-off feeds each strap under a pad at a point every 1.6 um over the pad's len
      - 3.74%, 28.8 mV
      - 1.94%, 14.9 mV
 
+Two more runs of the power and IR checks alone on the same block, with ``[power] corner``
+set to TT and to SS in a copy of the configuration, show the drop at the other corners. It
+stays under 3% of each corner's supply, but SS, with the lowest supply and the same macro
+power, has the least margin.
+
+.. list-table:: Static IR on the block of run signoff-closure, by corner
+   :header-rows: 1
+
+   * - corner
+     - power (mW)
+     - VDD drop
+     - VSS drop
+   * - FF (0.77 V), run signoff-closure
+     - 153.5
+     - 1.93%, 14.9 mV
+     - 1.94%, 14.9 mV
+   * - TT (0.70 V), power and IR alone
+     - 150.0
+     - 2.32%, 16.3 mV
+     - 2.33%, 16.3 mV
+   * - SS (0.63 V), power and IR alone
+     - 148.6
+     - 2.86%, 18.0 mV
+     - 2.88%, 18.1 mV
+
 The power comes from the whole workload run (``test=workload``, 2,661 ns at the signed-off
 periods, no window set), with the activity of 100% of the pins and the parasitics that
 sign-off extracted.
