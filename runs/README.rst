@@ -152,3 +152,23 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 55,074
      - 56.9%
+   * - release-build
+     - e23c56c
+     - fresh clone, make signoff, SIGNOFF PASS
+     - +79
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 55,074
+     - 56.9%
+   * - release-1.0
+     - 5ce675a
+     - signoff --release on that build, SIGNOFF PASS
+     - +79
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 55,074
+     - 56.9%
