@@ -923,7 +923,7 @@ highest power, because the macros draw the same in every corner and the cells sw
 fastest there. The typical corner would understate the drop, and at SS the supply is lower
 but so is the cells' power. The macro powers are fixed at 1.5 mW for each 64x64 and 2 mW
 for each 256x64, and they come on top of what the macros' Liberty models give, so the 24
-macros draw 138 mW at FF. The cells' power comes from the workload run's activity.
+macros draw 138 mW at FF (run signoff-closure). The cells' power comes from the workload run's activity.
 
 The supply is fed where the cluster's bumps would land. Each rail has its own 50 um grid
 of bump sites over the block, in two rows along the strip (y = 11.3 and 61.3 um) of nine

@@ -99,7 +99,10 @@ stacks, and puts a strap of each rail within 6.25 um of any bump site. The probe
 (0.576 um, 12.2 mV) or twice as many (10.5 mV) would cost M6 signal tracks, and M8 has no
 room for wider straps between the stacks' landing pads (1 um spacing to wide metal). The
 M8 and M6 geometry stayed as it was. The straps changed only M9 and the stacks through M7,
-so the whole layout was redone from the power stage.
+so the whole layout was redone from the power stage. The new grid was not judged at
+placement and global route in a run of its own before detailed routing. The route stage's
+global route left no gcell edge short of free tracks, with 10% of the die above 115% of
+its tracks (up to 139%, near x = 153 um), and detailed routing ended with no violation.
 
 Static IR after the change
 --------------------------
