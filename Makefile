@@ -19,7 +19,7 @@ TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
 
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-synth equiv-place bench early early-synth model layout-place layout-constraints ci signoff handoff \
-    views-commit check-views-cases readme-picture ir-picture clean FORCE
+    views-commit check-views-cases budget check-budget-cases readme-picture ir-picture clean FORCE
 
 all:
 
@@ -76,11 +76,11 @@ ci:
 	python3 -m pytest model -q
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) layout-constraints
-	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases check-views-cases
+	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases check-views-cases check-budget-cases
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-reset
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 layout-constraints: $(STITCHED_NETLIST)
 
@@ -96,6 +96,18 @@ check-bus-plan-cases:
 
 check-views-cases:
 	python3 flow/check_views.py --self-test tests/cases/views
+
+# Cells, area and power that layout adds to synthesis, with the power of the last whole sign-off run
+BUDGET_POWER := $(BUILD)/signoff/$(TOP)/power/instances.tsv
+budget: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def
+	python3 flow/block_budget.py --synth $(SYNTH_NETLIST) --final $(LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/final.def \
+	    --floorplan $(LAYOUT_DIR)/floorplan.def --logs $(LAYOUT_DIR)/logs \
+	    --stages $(addprefix $(LAYOUT_DIR)/,place.def cts.def groute.def routed.def) \
+	    $(if $(wildcard $(BUDGET_POWER)),--power $(BUDGET_POWER) --figures $(BUILD)/signoff/$(TOP)/report.json) \
+	    --json $(BUILD)/budget.json
+
+check-budget-cases:
+	python3 flow/block_budget.py --self-test tests/cases/budget
 
 # Pin order of the routed block
 $(LAYOUT_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.def flow/pin_order.py
