@@ -42,7 +42,7 @@ own drivers.
    * - SDC
      - one file for each mode, ``func`` and ``shift``, as the timer holds the constraints
        of ``constraints/`` on the routed block, with each port budget tied to the clock
-       reference pin that it resolved there
+       pin of a reference register (section Timing at the ports)
      - ``tsu_func.sdc``, ``tsu_shift.sdc``
    * - LEF
      - abstract with the outline, signal pins on their edges, the VDD and VSS pins on M9,
@@ -60,9 +60,10 @@ own drivers.
      - ``tsu_pins.csv``
 
 ``flow/check_views.py`` checks the views against each other on each build: pin edges,
-the netlist's ports, all ports in each Liberty file, setup, hold and clock-tree arcs for
-both clocks, the clock insertion against those arcs, the corner order of the
-clock-to-output delays, and the pin order against the LEF and against section Pins.
+the netlist's ports, the reference pins of each SDC against the netlist, all ports in each
+Liberty file, setup, hold and clock-tree arcs for both clocks, the clock insertion against
+those arcs, the corner order of the clock-to-output delays, and the pin order against the
+LEF and against section Pins.
 
 Every text view opens with a line that names the script that wrote it. The LEF, Liberty,
 SDC and pin order files are kept in ``views/`` of the repository. ``make views-commit``
@@ -75,9 +76,19 @@ to the built ones.
 Pins
 ====
 
+Every signal pin is placed exactly where the routed block of release 1.0 has it, with the
+same shape and layer. ``flow/pin_positions.csv`` holds those 1,873 positions, written by
+``flow/pin_table.py`` from that release's routed DEF, and the floorplan stage places each
+pin from it and fails on a port that the table lacks. Later layouts therefore keep the
+pins, their order and their layers on every edge, so each release after 1.0 can replace it
+without a change at the cluster. Sign-off's ``frozen`` check compares the pins, the pin
+order and the outline of each routed block with ``signoff/release-1.0.def``, an extract of
+that DEF written by ``flow/frozen_extract.py``. It compares the signal pins only, not the
+VDD and VSS straps of section Power.
+
 Unit pins are on M5 and M7 on the long edges, and the west edge pins are on M4 and M6.
-In run signoff-closure the units of columns 0 to 3 came out on M7 and those of columns 4 to
-7 on M5, and the west edge had 159 pins on M4 and 114 on M6. Unit N of the north row and
+In release 1.0 the units of columns 0 to 3 are on M7 and those of columns 4 to 7 on M5,
+and the west edge has 159 pins on M4 and 114 on M6. Unit N of the north row and
 unit N + 8 of the south row share unit column N, 54.16 um wide and counted from the west.
 Each unit's 100 pins lie inside its column, 2 um clear of the column's ends, as one
 group that runs from west to east in this order on both edges:
@@ -112,9 +123,9 @@ The north edge therefore starts with ``u0_task_valid`` and ``u0_task_data[0]`` a
 The west edge carries the submission port (130 pins), the AXI4-Lite port (106), the
 clocks, resets and scan ports (37). ``clk`` and ``aclk`` lie within 1 um of the middle of
 the west edge, where the clock trunk starts (``clk`` on M6 at y = 37.26 um and ``aclk`` on
-M4 at y = 35.34 um in run signoff-closure). The pin placer orders the other 271 pins for
-wire length, so their order is not fixed and can change with any new layout. The east edge
-has no pins.
+M4 at y = 35.34 um). The other 271 west pins were ordered for wire length when release 1.0
+was laid out, and that order is now fixed by the table like every other. The east edge has
+no pins.
 
 ``tsu_pins.csv`` gives every signal pin of the routed block in its order, the north edge
 first, then the south and west edges, each from west to east or from south to north. A row
@@ -258,16 +269,44 @@ by a ``BUFx4_ASAP7_75t_L`` and each output as loading 5 fF. In the ``shift`` mod
 port has half the shift period outside. Unit and AXI ports are registered at the pins.
 
 Every port delay counts from the mean clock arrival at the block's registers, not from
-the clock pin. The SDC of each mode ties each port to a reference pin whose clock arrives
-at that mean, and the block's own budgets (*Jarafuel-TSU specification*, section Timing
-budgets at the ports, and *Jarafuel-TSU bus plan*, section Budget for a segment) count
-from it too. The cluster's clock tree must therefore deliver ``clk`` to the block's
-``clk`` pin early by the block's mean insertion of section Clocks, so that this mean
-arrival lines up with the clock at the registers of the execution units and of the
+the clock pin. The SDC of each mode ties each port to the clock pin of a reference register
+whose clock arrives near that mean, and the block's own budgets (*Jarafuel-TSU
+specification*, section Timing budgets at the ports, and *Jarafuel-TSU bus plan*, section
+Budget for a segment) count from the mean too. The cluster's clock tree must therefore
+deliver ``clk`` to the block's ``clk`` pin early by the block's mean insertion of section
+Clocks, so that this mean arrival lines up with the clock at the registers of the execution units and of the
 control core that face the block's ports. The same holds for ``aclk`` and the AXI4-Lite
 master.
 
-The block holds its port registers within 30 ps of that mean. In run signoff-closure the
+The reference registers come from a short list for each clock in ``flow/views.tcl``, named
+as in the RTL, with the two references of release 1.0 first. The views stage takes the
+first register of the list whose clock arrives within 5 ps of the mean, about 1% of the
+tightest port budget, and stops when none does or when a listed register is missing from
+the netlist. A later layout therefore keeps the reference of the one before for as long as
+that register stays near the mean, where the sign-off helper would take whichever register
+happens to lie nearest. Each SDC opens with the register chosen for each clock and its
+distance from the mean. The views stage times the block on the flow's extraction with the
+5% OCV derate, so its mean is not sign-off's of section Clocks. On the routed block of
+release 1.0 (run release-build) the choice is the same as that release's:
+
+.. list-table:: Reference registers at SS (run release-build)
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - clock
+     - reference pin
+     - mean (ps)
+     - distance (ps)
+   * - ``clk``
+     - ``u_bank1.g_arc[0].u_ready_queue.g_entry[7].value[14]$_DFF_P_/CLK``
+     - 322.99
+     - 0.00
+   * - ``aclk``
+     - ``u_axi.axi_rdata[7]$_DFF_P_/CLK``
+     - 311.77
+     - 0.83
+
+The block holds its port registers within 30 ps of the mean. In run signoff-closure the
 worst lies 17.7 ps from it on ``clk`` (at FF) and 2.8 ps on ``aclk`` (at SS). Any
 difference left at a corner between the block's mean arrival and a unit's register clock
 comes straight off that port's outside delay (470 ps for the unit ports, 590 ps for the

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Hold the hand-off views of tsu to the block's ports, pin sides, pin order and corners.
+"""Hold the hand-off views of tsu to the block's ports, pin sides, pin order, corners and netlist.
 
 Clock-to-output is read from each output's clock arcs at a clock transition of 20 ps and the 5 fF load that
 the block's SDC puts on its outputs. The worst of it must fall from one corner to the next faster one. The
 clock-tree arcs are read at a clock transition of 0, which is what the timer gave the clock pins when it wrote
-the model, and must agree with the insertion table at the head of the file.
+the model, and must agree with the insertion table at the head of the file. The port budgets of each SDC count
+from reference pins, which must be pins of the netlist that ships with it.
 """
 
 import argparse
@@ -33,6 +34,7 @@ SOUTH_UNITS = range(8, 16)
 SETUP_TYPES = {"setup_rising", "setup_falling"}
 HOLD_TYPES = {"hold_rising", "hold_falling"}
 OUTPUT_TYPES = {"rising_edge", "falling_edge"}
+REFERENCE_PIN = re.compile(r"-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
 TOKEN = re.compile(r'/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
 
 
@@ -243,6 +245,55 @@ def netlist_ports(path, top):
         else:
             ports[name] = kind.upper()
     return ports
+
+
+def reference_pins(path):
+    """Pins that the SDC's port budgets count from, as written by the timer (-reference_pin [get_pins {NAME}])."""
+    text = Path(path).read_text()
+    found = REFERENCE_PIN.findall(text)
+    if len(found) != text.count("-reference_pin"):
+        raise ValueError(f"{text.count('-reference_pin') - len(found)} -reference_pin options name no pin in braces")
+    return sorted({name.replace("\\", "") for name in found})
+
+
+def instance_pins(path, top, instances):
+    """Connected pins of each named instance of the top module, or None where the module has no such instance."""
+    text = Path(path).read_text()
+    start = re.search(rf"^\s*module\s+{re.escape(top)}\b", text, re.M)
+    if not start:
+        raise ValueError(f"no module {top}")
+    body = text[start.end():text.find("endmodule", start.end())]
+    found = {}
+    for instance in instances:
+        # A name other than a plain identifier is escaped, and a space ends it.
+        written = instance if re.fullmatch(r"[A-Za-z_][\w$]*", instance) else "\\" + instance + " "
+        match = re.search(rf"^\s*[\w$]+\s+{re.escape(written)}\s*\((.*?)\)\s*;", body, re.M | re.S)
+        found[instance] = set(re.findall(r"\.([\w$]+)\s*\(", match.group(1))) if match else None
+    return found
+
+
+def check_references(report, views, top, netlist, modes):
+    """Every reference pin of each mode's SDC on an instance pin of the netlist that ships with it."""
+    faults = []
+    try:
+        references = {mode: reference_pins(Path(views) / f"{top}_{mode}.sdc") for mode in modes}
+        instances = {name.rpartition("/")[0] for names in references.values() for name in names}
+        pins = instance_pins(netlist, top, instances)
+    except (OSError, ValueError) as error:
+        report.add("sdc_references", False, f"the SDC or {Path(netlist).name} cannot be read: {error}")
+        return
+    for mode, names in references.items():
+        for name in names:
+            instance, _, pin = name.rpartition("/")
+            if pins[instance] is None:
+                faults.append(f"{mode}: {name} names an instance that {Path(netlist).name} lacks")
+            elif pin not in pins[instance]:
+                faults.append(f"{mode}: {name} names a pin that {instance} does not connect")
+    distinct = sorted({name for names in references.values() for name in names})
+    report.add("sdc_references", not faults, "; ".join(faults[:4]) if faults
+               else f"{len(distinct)} reference pins in the {' and '.join(modes)} SDC, each a connected pin of "
+                    f"{Path(netlist).name} ({', '.join(distinct)})" if distinct
+               else f"no reference pin in the {' and '.join(modes)} SDC")
 
 
 def pin_order_view(path):
@@ -520,6 +571,8 @@ def run(views, top, netlist, corners, modes=(), clocks=(), pins=None, doc=DOC, h
                        else f"the netlist's {len(directions)} ports match the abstract's")
         except (OSError, ValueError) as error:
             report.add("netlist_ports", False, f"{netlist} cannot be read: {error}")
+        if modes:
+            check_references(report, views, top, netlist, modes)
 
     if pins:
         try:
@@ -597,7 +650,9 @@ def self_test(folder):
         pins = case / f"{top}_pins.csv"
         doc = case / "integration.rst"
         print(f"--- {case.name}")
-        failed = run(case, top, None, corners, modes, pins=pins if pins.is_file() else None,
+        netlist = case / "final.v"
+        failed = run(case, top, netlist if netlist.is_file() else None, corners, modes,
+                     pins=pins if pins.is_file() else None,
                      doc=doc if doc.is_file() else DOC, handoff=any(case.glob("final.*"))).failed()
         expected = [name.strip() for name in expect.group(1).split(",")]
         absent = [name for name in expected if name not in failed]

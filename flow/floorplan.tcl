@@ -36,19 +36,19 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$row_site getHeight]) / $dbu}]
 set site_width [expr {double([$row_site getWidth]) / $dbu}]
-# The outline (die) is 6:1 and the core inside its margin holds cells and macros at the
-# starting utilization: with core height h and margin m, (aspect h + 2 (aspect - 1) m) h is the core area.
+# The starting utilization gives the core that a new block would get. The outline itself is release 1.0's,
+# which chip integration holds, so that core is only reported beside it.
 set core_goal [expr {($cell_area + $macro_area) / $core_utilization}]
-set width_term [expr {2 * ($die_aspect - 1) * $core_margin}]
-set core_height [expr {(-$width_term + sqrt($width_term ** 2 + 4 * $die_aspect * $core_goal)) / (2 * $die_aspect)}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set rows [expr {round($core_height / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_goal / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), die %.2f x %.2f um, utilization %.3f, aspect %.2f" \
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+  error "floorplan: a core of $core_width x $core_height um is not a whole number of sites and rows"
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), die %.2f x %.2f um, utilization %.3f (%.0f um2 of core at %.2f), aspect %.2f" \
   $cell_area $macro_area $core_width $core_height $rows $die_width $die_height \
-  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$die_width / $die_height}]]
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $core_goal $core_utilization [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,48 +1,78 @@
-# Pin placement
+# Pin placement from the table of release 1.0's positions
 
+# Chip integration holds release 1.0's abstract, so every signal pin is put back exactly as that release has it,
+# shape and layer included. The pin placer is not run: a port that the table lacks stops the stage instead.
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu}]
-set column_width [expr {double([$core dx]) / $dbu / $unit_columns}]
-set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
+set die [$block getDieArea]
+set edge_layers [dict create north $long_edge_pin_layers south $long_edge_pin_layers west $west_edge_pin_layers]
 
-proc port_bits {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
-  }
-  return [lsort -dictionary $names]
+# Table
+set source [open $pin_table]
+set lines [lmap line [split [string trim [read $source]] \n] {
+  if {[string match "#*" $line]} continue
+  set line
+}]
+close $source
+if {[lindex $lines 0] ne "port,edge,layer,x_um,y_um,left_um,bottom_um,right_um,top_um"} {
+  error "pins: $pin_table does not have the columns of flow/pin_table.py"
 }
 
-# Unit ports, in unit order west to east, inside each unit's own column
-for {set unit 0} {$unit < 16} {incr unit} {
-  set edge [expr {$unit < 8 ? "top" : "bottom"}]
-  set column [expr {$unit % 8}]
-  set begin [expr {$core_left + $column * $column_width + $pin_corner_keepout}]
-  set end [expr {$core_left + ($column + 1) * $column_width - $pin_corner_keepout}]
-  set names {}
-  foreach group {task_valid task_data task_ready cpl_valid cpl_data cpl_ready} {
-    lappend names {*}[port_bits u${unit}_$group*]
+# Pins
+set placed [dict create]
+foreach line [lrange $lines 1 end] {
+  set fields [split $line ,]
+  if {[llength $fields] != 9} {
+    error "pins: $pin_table has a line of [llength $fields] fields: $line"
   }
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $begin $end]
-  set_io_pin_constraint -pin_names $names -group -order
+  lassign $fields port edge layer x y left bottom right top
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "pins: $port in $pin_table is no port of [$block getName]"
+  }
+  if {[dict exists $placed $port]} {
+    error "pins: $port is listed twice in $pin_table"
+  }
+  if {![dict exists $edge_layers $edge]} {
+    error "pins: $port is listed on the $edge edge, which has no pins"
+  }
+  if {$layer ni [dict get $edge_layers $edge]} {
+    error "pins: $port is listed on $layer at the $edge edge, where the settings allow [dict get $edge_layers $edge]"
+  }
+  set box [lmap value [list $left $bottom $right $top] {expr {round($value * $dbu)}}]
+  lassign $box box_left box_bottom box_right box_top
+
+  # A pin off its edge means that the outline or the table is no longer release 1.0's.
+  switch $edge {
+    north { set reaches [expr {$box_top == [$die yMax]}] }
+    south { set reaches [expr {$box_bottom == [$die yMin]}] }
+    west { set reaches [expr {$box_left == [$die xMin]}] }
+  }
+  if {!$reaches} {
+    error "pins: $port in $pin_table does not reach the $edge edge of the die"
+  }
+
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] {*}$box
+  $pin setPlacementStatus PLACED
+  dict set placed $port $edge
 }
 
-# West edge
-# The clocks enter at the middle of the west edge, where the clock trunk runs along the strip.
-set names {}
-foreach pattern $west_edge_ports {
-  foreach name [port_bits $pattern] {
-    if {$name ni {clk aclk}} {
-      lappend names $name
-    }
+# Ports left out
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+    lappend missing [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $names -region left:*
-set middle [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names {clk aclk} \
-  -region [format "left:%.3f-%.3f" [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
-
-place_pins -hor_layers $west_edge_pin_layers -ver_layers $long_edge_pin_layers \
-  -corner_avoidance $pin_corner_keepout -exclude right:*
+if {[llength $missing]} {
+  error "pins: $pin_table lacks [llength $missing] of the ports ([lrange $missing 0 9])"
+}
+set counts [lmap edge {north south west} {
+  format "%s %d" $edge [llength [lsearch -all [dict values $placed] $edge]]
+}]
+puts "pins: [dict size $placed] placed from $pin_table ([join $counts {, }])"
