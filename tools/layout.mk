@@ -22,7 +22,8 @@ define layout_stage
 endef
 
 # Floorplan, macros, pins and taps
-layout-floorplan_inputs = $(SYNTH_NETLIST) $(layout_common) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+layout-floorplan_inputs = $(SYNTH_NETLIST) $(layout_common) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+    flow/pin_positions.csv
 layout-floorplan_values = $(LAYOUT_VERSION)
 $(STAMPS)/layout-floorplan.hash: $(SYNTH_NETLIST)
 $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(STAMPS)/layout-floorplan.hash
