@@ -766,6 +766,7 @@ module tsu #(
   ) u_injector_0 (
     .clk                (clk),
     .reset_n            (core_reset_n[10]),
+    .scan_en            (scan_en),
     .enable             (inject_enable[0]),
     .flit_in            (ring_slot[3]),
     .flit_out           (ring_slot[4]),
@@ -788,6 +789,7 @@ module tsu #(
   ) u_injector_1 (
     .clk                (clk),
     .reset_n            (core_reset_n[10]),
+    .scan_en            (scan_en),
     .enable             (inject_enable[1]),
     .flit_in            (ring_slot[12]),
     .flit_out           (ring_slot[13]),

@@ -9,6 +9,7 @@ module tsu_injector #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic [71:0]      flit_in,
   output logic [71:0]      flit_out,
@@ -41,6 +42,7 @@ module tsu_injector #(
   logic [70:0] fresh_body;
   logic        slot_valid;
   logic [70:0] slot_body;
+  logic        slot_clk;
   logic        bank_turn;
   logic [3:0]  flits_on_ring;
   logic [3:0]  ejected;
@@ -80,7 +82,16 @@ module tsu_injector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The body of an empty slot is never read, so the body flops are clocked only while a flit arrives or the
+  // slot may take one.
+  tsu_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (flit_in[71] | (enable & ring_room)),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     slot_body <= insert_window ? fresh_body : passing_body;
   end
 

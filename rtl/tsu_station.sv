@@ -44,6 +44,7 @@ module tsu_station #(
   logic [63:0] head_source;
   logic        head_clk;
   logic        spare_clk;
+  logic        slot_clk;
 
   // eject decision
   // The queue is full exactly when bit 6 of the count is set, because the count never exceeds 64.
@@ -58,7 +59,15 @@ module tsu_station #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The body of an empty slot is never read, so the body flops are clocked only when a flit arrives.
+  tsu_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (flit_in[71]),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     slot_body <= flit_in[70:0];
   end
 
