@@ -280,14 +280,26 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 
-# Scan chains by clock leaf
-# The chains were laid out by location before the tree existed. The flops of each leaf cluster are
-# now brought together where the chain first meets the cluster, so most shift paths start and end
-# on one leaf driver and need no hold buffer. The chain list is written again in the new order.
+# Scan chains in tree order
+# Stitching by location ran before the tree existed, so neighbours on a chain often hang from leaf drivers
+# that part near the root, and the timer's OCV pessimism on that unshared tree then asks for hold cells on
+# the shift path. Each clock's flops are now taken in the order of a walk of its tree, nearest branch
+# first, and cut into the same chains with the same lengths. Neighbours then share a leaf or its parent,
+# and only the steps between branches need hold padding. Each chain keeps the flop that it ended on,
+# because stitching chose it as one the reset makes known.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
+    }
+  }
+  return ""
+}
+
+proc next_in_chain {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
     }
   }
   return ""
@@ -307,20 +319,66 @@ proc clock_of {flop} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-proc next_in_chain {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set lines [list "# chain clock position instance" \
-  "# Each flop's QN drives the next SI, so a bit leaving a chain of L flops is inverted L times."]
+# Flops below a clock net, nearest branch first from the last flop taken
+proc tree_walk {net} {
+  global walk_x walk_y
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match SDFH* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend branches [list $inst ""]
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend branches [list $inst [$output getNet]]
+      }
+    }
+  }
+  set order {}
+  while {[llength $branches]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach branch $branches {
+      lassign [centre_of [lindex $branch 0]] x y
+      set distance [expr {abs($x - $walk_x) + abs($y - $walk_y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $branches $best] inst below
+    set branches [lreplace $branches $best $best]
+    if {$below eq ""} {
+      lappend order $inst
+      lassign [centre_of $inst] walk_x walk_y
+    } else {
+      lappend order {*}[tree_walk $below]
+    }
+  }
+  return $order
+}
+
+# Present chains, walked from each input port past its port buffer
+set chains {}
 set chain_count [llength [get_ports scan_in*]]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  # Walk the chain from its input port, past the port buffer
   set head [[$block findBTerm scan_in\[$chain\]] getNet]
   while {[next_in_chain $head] eq ""} {
     set load [lindex [$head getITerms] 0]
@@ -332,51 +390,67 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
-  set tail_port [$block findBTerm scan_out\[$chain\]]
-  set tail_net [$tail_port getNet]
-  set tail_load ""
-  while {[[driver_of $tail_net] getInst] ni $flops} {
-    set tail_load [lindex [lmap iterm [[[driver_of $tail_net] getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-    set tail_net [$tail_load getNet]
-  }
+  lappend chains [list $chain $head $flops]
+}
 
-  # New order: clusters in the order the chain first meets them
-  # The last flop keeps its place, because stitching ended the chain on a flop that the reset makes known.
-  set rank [dict create]
-  set keyed {}
-  set position 0
-  foreach flop [lrange $flops 0 end-1] {
-    set leaf [[driver_of [[$flop findITerm CLK] getNet]] getInst]
-    if {![dict exists $rank $leaf]} {
-      dict set rank $leaf [dict size $rank]
+# New order by clock
+set lines [list "# chain clock position instance" \
+  "# Each flop's QN drives the next SI, so a bit leaving a chain of L flops is inverted L times."]
+foreach clock {clk aclk} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set tails [dict create]
+  set members [dict create]
+  set own {}
+  foreach entry $chains {
+    lassign $entry chain head flops
+    if {[clock_of [lindex $flops 0]] ne $clock} {
+      continue
     }
-    lappend keyed [list [dict get $rank $leaf] $position $flop]
-    incr position
+    lappend own $entry
+    dict set tails [lindex $flops end] 1
+    foreach flop $flops {
+      dict set members $flop 1
+    }
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-  lappend ordered [lindex $flops end]
+  if {![llength $own]} {
+    continue
+  }
+  lassign [centre_of [lindex [lindex $own 0] 2 0]] walk_x walk_y
+  set walked {}
+  foreach flop [tree_walk $port_net] {
+    if {[dict exists $members $flop] && ![dict exists $tails $flop]} {
+      lappend walked $flop
+      dict unset members $flop
+    }
+  }
+  foreach tail [dict keys $tails] {
+    dict unset members $tail
+  }
+  if {[dict size $members]} {
+    error "[dict size $members] flops of the $clock chains are not reached by its tree"
+  }
 
-  # Stitch again
-  foreach flop $flops {
-    [$flop findITerm SI] disconnect
+  set start 0
+  foreach entry $own {
+    lassign $entry chain head flops
+    set length [expr {[llength $flops] - 1}]
+    set ordered [concat [lrange $walked $start [expr {$start + $length - 1}]] [list [lindex $flops end]]]
+    incr start $length
+    foreach flop $flops {
+      [$flop findITerm SI] disconnect
+    }
+    set previous $head
+    set position 0
+    set leaves [dict create]
+    foreach flop $ordered {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      dict set leaves [[driver_of [[$flop findITerm CLK] getNet]] getInst] 1
+      lappend lines "$chain $clock $position [$flop getName]"
+      incr position
+    }
+    puts "cts: chain $chain, [llength $ordered] flops on [dict size $leaves] clock leaves"
   }
-  set previous $head
-  set position 0
-  set clock [clock_of [lindex $flops 0]]
-  foreach flop $ordered {
-    [$flop findITerm SI] connect $previous
-    set previous [[$flop findITerm QN] getNet]
-    lappend lines "$chain $clock $position [$flop getName]"
-    incr position
-  }
-  if {$tail_load ne ""} {
-    $tail_load disconnect
-    $tail_load connect $previous
-  } else {
-    $tail_port disconnect
-    $tail_port connect $previous
-  }
-  puts "cts: chain $chain, [llength $flops] flops on [dict size $rank] clock leaves"
 }
 set chain_file [open $layout_dir/scan_chains.txt w]
 puts $chain_file [join $lines \n]
@@ -397,14 +471,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Timing repair
+# Hold is left to the route stage, which repairs it once on global routes.
 repair_design
 repair_timing -setup
-# The SRAMs' hold times come from a typical view that serves the fast corner too, so every macro
-# input needs about 50 ps of hold padding there. The delay cells, barred with the other fractional
-# drives, halve the hold buffers, so they are freed for hold repair alone.
-unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 detailed_placement
 check_placement -report_file_name $report_dir/cts_legality.rpt
 

@@ -26,7 +26,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $layout_dir/routed.spef
 
 # Port budgets and the SDC are in ps.
-set hold_target 5.0
+set hold_target 7.5
 set before [worst_slack -min]
 puts [format "eco: ff hold before %.1f ps, target %.1f ps" $before $hold_target]
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_hold_before.rpt

@@ -63,9 +63,18 @@ report_stage groute_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup
-# Delay cells for hold alone, as in the clock tree stage
+# Hold
+# Hold is repaired here once, on global routes, and not on the placement's estimates as well: cells padded
+# there to the margin fell under it again on these wires and were padded a second time. The delay cells,
+# barred with the other fractional drives, are freed for hold alone. A hook given in HOLD_REPAIR runs
+# the repair with what the router offers for it.
+set hold_margin 5
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
+if {[info exists ::env(HOLD_REPAIR)]} {
+  source $::env(HOLD_REPAIR)
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt
