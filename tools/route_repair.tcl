@@ -1,3 +1,5 @@
 # Hook for flow/route.tcl: timing repair on extracted wires after detailed routing, with laypnr's
 # own command, which pads, reroutes and extracts again in rounds and takes back a round that loses.
-repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+# Its hold pass pads only the ends under the margin, as the hold repair on global routes does.
+repair_routed_timing -hold_margin 8 -hold_args {-hold_missed_only} \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
