@@ -19,7 +19,7 @@ TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
 
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-synth equiv-place bench early early-synth model layout-place layout-constraints ci signoff handoff \
-    views-commit check-views-cases budget check-budget-cases readme-picture ir-picture clean FORCE
+    views-commit check-views-cases budget check-budget-cases check-spares check-spares-cases readme-picture ir-picture clean FORCE
 
 all:
 
@@ -76,11 +76,11 @@ ci:
 	python3 -m pytest model -q
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) layout-constraints
-	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases check-views-cases check-budget-cases
+	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases check-views-cases check-budget-cases check-spares-cases
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-reset
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 layout-constraints: $(STITCHED_NETLIST)
 
@@ -113,24 +113,34 @@ check-budget-cases:
 $(LAYOUT_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.def flow/pin_order.py
 	python3 flow/pin_order.py --def $< --out $@
 
+# Spare cells of the routed block, and the committed map held to the build
+$(LAYOUT_DIR)/$(TOP)_spares.csv: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v flow/spare_map.py flow/layout.cfg
+	python3 flow/spare_map.py --def $< --netlist $(LAYOUT_DIR)/final.v --out $@
+
+check-spares: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
+	python3 flow/spare_map.py --map views/$(TOP)_spares.csv --def $(LAYOUT_DIR)/final.def --netlist $(LAYOUT_DIR)/final.v
+
+check-spares-cases:
+	python3 flow/spare_map.py --self-test tests/cases/spares
+
 # Views for chip integration: GDS, abstract, Liberty by corner, netlist, SPEF, SDC by mode and pin order
 # The manifest is written only when every view is present and passes the views check.
 HANDOFF_VIEWS := $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(VIEW_FILES) \
-    $(LAYOUT_DIR)/$(TOP)_pins.csv
+    $(LAYOUT_DIR)/$(TOP)_pins.csv $(LAYOUT_DIR)/$(TOP)_spares.csv
 handoff: $(HANDOFF_VIEWS)
 	python3 flow/check_views.py --views $(LAYOUT_DIR) --top $(TOP) --handoff $(LAYOUT_DIR)/$(TOP)_manifest.csv
 
 # Text views kept in views/, refreshed from a build whose views pass their check
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc \
-    $(TOP)_pins.csv
-views-commit: views
+    $(TOP)_pins.csv $(TOP)_spares.csv
+views-commit: views $(LAYOUT_DIR)/$(TOP)_spares.csv
 	cp $(addprefix $(LAYOUT_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # Sign-off of the whole block from a clean checkout, and the project's own checks
 signoff: handoff
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check \
-	    equiv-counters equiv-counters-cases
+	    equiv-counters equiv-counters-cases check-spares
 
 # The README's picture, drawn from the routed DEF and committed
 readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl

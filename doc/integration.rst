@@ -633,6 +633,160 @@ threshold-voltage layers LVTN, LVTP, SLVTN and SLVTP. The cluster therefore rout
 across the block, reaches its signals only at the edge pins, and feeds its supply from
 above, at the bump sites on the M9 straps, with no M9 wiring over the block.
 
+Spare cells
+===========
+
+The block carries spare cells so that a logic fix can be made in the metal layers alone.
+They stand in 48 clusters along both halves of the strip, in two rows 18 um in from the
+core's south and north edges, with three clusters in each unit column. A cluster whose
+place on that grid falls on a macro or its halo is moved to the nearest free point, which
+happened to 23 of the 48 in run route-spares, most of them beside an eject queue or in the
+bank region. Every standard cell of the block must lie within 25 um of a cluster, taken at
+the mean of its cells' centres. In run route-spares the farthest cell lies 21.5 um from
+one.
+
+Each cluster holds the cells that a small fix to this RTL would need: two-input gates,
+inverters, the AOI and OAI cells that synthesis builds the muxes and enables from, an XOR
+and an XNOR for a compare or a parity bit, a buffer and one scan flop for a new state bit.
+All are LVT cells of drive x1 or larger, as the rest of the block is.
+
+.. list-table:: Cells of one cluster (run route-spares)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cell
+     - per cluster
+     - in the block
+     - area (um2)
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 96
+     - 8.40
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 96
+     - 8.40
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 96
+     - 4.20
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 48
+     - 5.60
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 48
+     - 5.60
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 48
+     - 7.00
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 48
+     - 7.00
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - 48
+     - 7.70
+   * - ``XNOR2x2_ASAP7_75t_L``
+     - 1
+     - 48
+     - 7.70
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 48
+     - 3.50
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 48
+     - 17.50
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 48
+     - 2.10
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 48
+     - 2.10
+   * - total
+     - 16
+     - 768
+     - 86.78
+
+The spares add 86.8 um2, 1.0% of the 8,751.9 um2 of the other standard cells at global
+route in the same run.
+
+The cells of cluster N are named ``spare_NN_CELL_K`` (``spare_07_NAND2x1_1``, say), its ties
+``spare_NN_TIELOx1`` and ``spare_NN_TIEHIx1``, and the nets of the ties ``spare_NN_low`` and
+``spare_NN_high``. Both inputs of each NAND2 are tied high, so that a NAND2 becomes an
+inverter when one input is taken off its tie. Every other input is tied low, the flop's
+``CLK``, ``D``, ``SI`` and ``SE`` included, and no output is connected.
+
+.. list-table:: Cluster centres in um (run route-spares)
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - unit column
+     - south row, cluster (x, y)
+     - north row, cluster (x, y)
+   * - 0
+     - 0 (10.1, 19.1), 1 (35.5, 19.0), 2 (46.2, 19.0)
+     - 24 (10.1, 53.4), 25 (35.6, 53.5), 26 (46.2, 53.4)
+   * - 1
+     - 3 (64.3, 19.0), 4 (89.8, 19.0), 5 (94.1, 18.9)
+     - 27 (64.3, 53.5), 28 (89.9, 53.4), 29 (94.1, 53.4)
+   * - 2
+     - 6 (121.5, 19.0), 7 (136.4, 19.1), 8 (154.5, 19.1)
+     - 30 (117.3, 40.0), 31 (142.1, 53.3), 32 (149.7, 54.5)
+   * - 3
+     - 9 (164.0, 19.0), 10 (190.6, 19.0), 11 (218.0, 19.0)
+     - 33 (172.5, 53.4), 34 (190.6, 53.4), 35 (208.7, 53.5)
+   * - 4
+     - 12 (226.7, 18.9), 13 (244.8, 19.0), 14 (262.8, 19.0)
+     - 36 (217.5, 53.4), 37 (244.7, 53.4), 38 (271.4, 53.3)
+   * - 5
+     - 15 (271.0, 19.0), 16 (298.9, 19.0), 17 (316.8, 31.8)
+     - 39 (280.9, 53.4), 40 (298.9, 53.3), 41 (313.8, 53.9)
+   * - 6
+     - 18 (341.4, 19.2), 19 (360.5, 19.0), 20 (371.2, 19.0)
+     - 42 (341.2, 53.3), 43 (360.5, 53.5), 44 (371.0, 53.5)
+   * - 7
+     - 21 (389.2, 19.0), 22 (414.6, 18.9), 23 (425.2, 18.9)
+     - 45 (389.2, 53.4), 46 (414.7, 53.4), 47 (425.3, 53.4)
+
+Clusters are numbered by their place on the grid, so a moved cluster can lie just across
+the end of its unit column (cluster 11).
+
+The spares are added in the scan stitching step, after global placement and after the
+chains are stitched, and are then legalized with the other cells. The spare flop is the
+chains' ``SDFHx1`` but lies on no chain, and with its clock tied low it holds no state. The
+timer therefore counts the 48 spare flops as unclocked registers. The logic spares and the
+ties are marked dont_touch, so that timing repair neither resizes, buffers nor removes them.
+Repair reports that it leaves the 96 tie nets as they are. The flops are left free,
+because the clock tree builder stops on a dont_touch flop, and with their clock pin tied
+neither the tree nor repair has a reason to reach them. In run route-spares all 768 spares
+reached the routed block with their masters and ties, and legalization in the later stages
+moved 57 of them by 2.16 um at most.
+
+``views/tsu_spares.csv`` lists every spare with its master, centre and cluster. It is
+written from the routed DEF by ``flow/spare_map.py`` (``make build/layout/tsu_spares.csv``),
+which then holds the map to the DEF and the netlist. Every spare of the map must be there
+with its master and at its place, with each input on a tie and no output on a net. Every
+free spare of the DEF must be in the map, the ties may drive spares only, and the distance
+rule above must hold. ``make check-spares`` runs the same check on the committed map, and
+``make check-spares-cases`` runs its bad cases, each of which must fail.
+
+A fix that takes a spare keeps its name and connects its pins. Once its output drives a
+net the spare counts as used, and the map written after the fix leaves it out. A spare
+flop also needs its ``CLK`` on a leaf of the ``clk`` tree, and the fix's sign-off
+configuration then lists it as an exception to the frozen clock tree.
+
+The sign-off structure check of run route-spares reports nothing about the spares. It
+looks for constant outputs and unread inputs at the block's ports, the open outputs of the
+spares form no net, and each tie net has its tie as its driver.
+
 Known weaknesses
 ================
 

@@ -560,7 +560,9 @@ def budget(args):
     cause = {}
     unclassified = []
     for name in added:
-        if kinds[name] == "tie":
+        if name.startswith("spare_"):
+            cause[name] = "spare cells"
+        elif kinds[name] == "tie":
             cause[name] = "tie cells"
         elif name in network:
             root = network[name][0]
@@ -649,9 +651,11 @@ def budget(args):
     macro_area = sum(area(master) for master in components.values() if master_kind(masters, master) == "macro")
     tap_area = sum(area(master) for master in components.values() if master_kind(masters, master) == "tap")
     open_rows = row_area - tap_area
+    spare_area = sum(area(final.master(name)) for name in standard if name.startswith("spare_"))
     result["core"] = {"die": [(die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu] if die else None,
                       "core": core, "macros": macro_area, "rows": row_area, "halos": core - macro_area - row_area,
                       "taps": tap_area, "open_rows": open_rows, "cells": final_area, "synth_cells": synth_area,
+                      "spares": spare_area, "cells_without_spares": final_area - spare_area,
                       "utilization": final_area / open_rows,
                       "utilization_over_core": (final_area + tap_area + macro_area) / core}
     if args.floorplan:
@@ -818,6 +822,7 @@ def report(result):
     out.append("")
     out.append(f"Area: standard cells {core['synth_cells']:.1f} um2 after synthesis, {core['cells']:.1f} um2 placed "
                f"(no macros, taps or fill); taps {core['taps']:.1f} um2")
+    out.append(f"  spare cells {core['spares']:.1f} um2; standard cells without them {core['cells_without_spares']:.1f} um2")
     out.append(f"  core {core['core']:.1f} um2 = macros {core['macros']:.1f} + halos and cut rows {core['halos']:.1f} "
                f"+ rows {core['rows']:.1f}; rows less taps {core['open_rows']:.1f} um2")
     out.append(f"  utilization: standard cells over the rows less taps {core['utilization']:.1%}; "

@@ -457,7 +457,7 @@ def handoff_views(top, corners, modes):
             + [(f"Liberty {corner.upper()}", f"{top}_{corner}.lib") for corner in corners]
             + [("netlist", "final.v"), ("SPEF", "final.spef")]
             + [(f"SDC {mode}", f"{top}_{mode}.sdc") for mode in modes]
-            + [("pin order", f"{top}_pins.csv")])
+            + [("pin order", f"{top}_pins.csv"), ("spare map", f"{top}_spares.csv")])
 
 
 def check_handoff(report, views, top, corners, modes):

@@ -409,5 +409,7 @@ set chain_file [open $layout_dir/scan_chains.txt w]
 puts $chain_file [join $lines \n]
 close $chain_file
 
+source flow/spares.tcl
+
 write_db $layout_dir/stitch.odb
 write_def $layout_dir/stitch.def

@@ -45,9 +45,12 @@ def read_chains(path):
 
 
 def netlist_flops(path):
+    """Scan flops of the netlist. Spare flops (spare_*) are tied off and on no chain by design."""
     names = set()
     for match in SCAN_FLOP.finditer(Path(path).read_text()):
-        names.add(match.group(2).lstrip("\\"))
+        name = match.group(2).lstrip("\\")
+        if not name.startswith("spare_"):
+            names.add(name)
     return names
 
 
