@@ -20,7 +20,7 @@ define backend_stage
 endef
 
 # Scan chains by location
-layout-stitch_inputs = $(LAYOUT_DIR)/place.odb $(layout_common) flow/scan_stitch.tcl
+layout-stitch_inputs = $(LAYOUT_DIR)/place.odb $(layout_common) flow/scan_stitch.tcl flow/spares.tcl
 layout-stitch_values = $(LAYOUT_VERSION)
 $(STAMPS)/layout-stitch.hash: $(LAYOUT_DIR)/place.odb
 $(LAYOUT_DIR)/stitch.odb $(LAYOUT_DIR)/stitch.def $(LAYOUT_DIR)/scan_chains.txt &: $(STAMPS)/layout-stitch.hash
