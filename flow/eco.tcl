@@ -76,7 +76,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers input ports buffered"
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-set delay_cell HB1xp67_ASAP7_75t_L
+# The delay cell is sized to the shortfall, about 10 ps a step at FF, so most ends take one cell.
+set delay_cells {9 HB1xp67_ASAP7_75t_L 17 HB2xp67_ASAP7_75t_L 25 HB3xp67_ASAP7_75t_L inf HB4xp67_ASAP7_75t_L}
 set new_cells {}
 for {set round 1} {$round <= 4} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
@@ -85,6 +86,12 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   foreach end $ends {
     set pin [get_property $end endpoint]
+    set shortfall [expr {$hold_target - [get_property $end slack]}]
+    foreach {limit delay_cell} $delay_cells {
+      if {$shortfall <= $limit} {
+        break
+      }
+    }
     set index [llength $new_cells]
     lappend new_cells [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$index \
       -net_name eco_hold_net_$index]
