@@ -430,15 +430,19 @@ foreach clock {clk aclk} {
     error "[dict size $members] flops of the $clock chains are not reached by its tree"
   }
 
+  # Every scan input of the clock comes off before any is joined again, because a flop can move to
+  # another chain.
+  foreach entry $own {
+    foreach flop [lindex $entry 2] {
+      [$flop findITerm SI] disconnect
+    }
+  }
   set start 0
   foreach entry $own {
     lassign $entry chain head flops
     set length [expr {[llength $flops] - 1}]
     set ordered [concat [lrange $walked $start [expr {$start + $length - 1}]] [list [lindex $flops end]]]
     incr start $length
-    foreach flop $flops {
-      [$flop findITerm SI] disconnect
-    }
     set previous $head
     set position 0
     set leaves [dict create]
@@ -451,6 +455,17 @@ foreach clock {clk aclk} {
     }
     puts "cts: chain $chain, [llength $ordered] flops on [dict size $leaves] clock leaves"
   }
+}
+
+# Every scan flop must still be on a chain.
+set open 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    incr open
+  }
+}
+if {$open > 0} {
+  error "$open scan flops left off the chains"
 }
 set chain_file [open $layout_dir/scan_chains.txt w]
 puts $chain_file [join $lines \n]
