@@ -25,8 +25,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $layout_dir/routed.spef
 
-# Port budgets and the SDC are in ps.
-set hold_target 7.5
+# Port budgets and the SDC are in ps. The target stands 3 ps above the hold that the block must keep at
+# sign-off, because sign-off's own extraction read the worst ends about 3 ps tighter than this session.
+set hold_target 10.5
 set before [worst_slack -min]
 puts [format "eco: ff hold before %.1f ps, target %.1f ps" $before $hold_target]
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_hold_before.rpt
