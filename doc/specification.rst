@@ -722,7 +722,9 @@ invert. Every chain ends on a flop that the reset makes known and that samples n
 port or flop of the other clock, so ``scan_out`` is defined after a reset in functional
 mode (the last flops are listed in the stitch log). No flop has an asynchronous reset. Register groups of at least 16 bits that share
 a write enable are clocked through ``tsu_clock_gate``, a wrapper around the kit's
-integrated clock gate with its test enable on ``scan_en``.
+integrated clock gate with its test enable on ``scan_en``. The 71 body bits of each ring
+slot are gated the same way by the slot's arriving valid bit (at an injector, by the valid
+bit or an open insertion window), because the body of an empty slot is never read.
 
 Memories
 ========
@@ -783,8 +785,11 @@ Area and outline
 
 The outline comes from the synthesized area. The die is 6:1, and the core inside its
 1.08 um margin holds cells and macros at the starting utilization of 50%. The figures
-below are those of the current netlist (RTL freeze and the later sampler change), laid
-out in run signoff-sampler, as the floorplan step reported them.
+below are those of the netlist of release 1.0, laid out in run signoff-sampler, as the
+floorplan step reported them. Since release 1.1 the floorplan holds this outline as it
+stands (``die_size`` in ``flow/layout.cfg``), so that a new netlist keeps release 1.0's die,
+core and pins, and it reports the utilization that results. With the ring's slot gates
+the synthesized area is 6,833.5 um2, and the starting utilization 0.500.
 
 .. list-table::
    :header-rows: 1

@@ -172,3 +172,113 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 55,074
      - 56.9%
+   * - release-1.0-rebuild
+     - 5ce675a (v1.0)
+     - fresh clone, make handoff, views equal to 1.0's
+     - +61 (routed)
+     - 0
+     - +6.6 (FF, ECO)
+     - 0
+     - 0
+     - 55,074
+     - 56.9%
+   * - signoff-rtl
+     - 1d58010
+     - function checks of the gated RTL, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - layout-lead3
+     - 1d58010, SRAM clock three levels up
+     - clock tree, stopped in routing
+     - +8 (tree)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - layout-gated
+     - 27b1f5f, first form of the chain step
+     - ECO stage
+     - +56 (routed)
+     - 0
+     - +6.0 (FF, ECO)
+     - 0
+     - 
+     - 53,901
+     - 56.9%
+   * - signoff-pw1
+     - block of layout-gated
+     - power alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 53,901
+     - 
+   * - hold-a, hold-b, hold-c, hold-d
+     - block of layout-gated from placement
+     - ECO stage (record trials-1.1)
+     - +58 to +70 (routed)
+     - 0
+     - +5.0 to +7.9 (FF, ECO)
+     - 0
+     - 
+     - 51,639 to 53,640
+     - 
+   * - layout-outline
+     - 25ced00
+     - ECO stage
+     - +24 (routed)
+     - 0
+     - +7.5 (FF, ECO)
+     - 0
+     - 
+     - 52,831
+     - 56.6%
+   * - layout-spares
+     - d66f352
+     - ECO stage
+     - +19 (routed)
+     - 0
+     - +8.1 (FF, ECO)
+     - 0
+     - 
+     - 53,044
+     - 56.7%
+   * - signoff-1.1-stopped
+     - 4940178
+     - whole sign-off, stopped (scan chains cut)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 53,044
+     - 
+   * - signoff-1.1-first
+     - e272e05
+     - whole sign-off, SIGNOFF PASS, hold under 1.0's
+     - +19
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 53,056
+     - 56.8%
+   * - signoff-1.1
+     - 1730a7c
+     - whole sign-off, SIGNOFF PASS, frozen against 1.0
+     - +20
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 53,239
+     - 56.9%

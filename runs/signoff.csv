@@ -5,15 +5,15 @@ tsu,bench_injections_per_cycle,2
 tsu,bench_mixed_injections_per_cycle,0.382
 tsu,bench_pending_wait_cycles,141
 tsu,bench_targeted_injections_per_cycle,2
-tsu,cell_area_um2,8788.02
+tsu,cell_area_um2,8768.66
 tsu,core_area_um2,30530.6
 tsu,die_area_um2,31623.2
 tsu,excepted_endpoints,0
 tsu,exceptions,2
-tsu,hold_slack_ns,0.006348
+tsu,hold_slack_ns,0.008052
 tsu,period_ns,1.176
-tsu,power_mw,153.452
-tsu,setup_slack_ns,0.078795
-tsu,synth_cells,44241
-tsu,timed_endpoints,60796
-tsu,wire_length_um,606217
+tsu,power_mw,151.811
+tsu,setup_slack_ns,0.01963
+tsu,synth_cells,43975
+tsu,timed_endpoints,60832
+tsu,wire_length_um,644742
