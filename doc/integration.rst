@@ -4,13 +4,68 @@ Jarafuel-TSU integration notes
 
 ``tsu`` is a flat ASAP7 hard block that sits in the strip between a cluster's two rows of
 eight execution units. The die is 435.40 x 72.63 um, with a core of 433.24 x 70.47 um
-(261 rows) inside a 1.08 um margin. The outline is derived from the synthesized area in
-*Jarafuel-TSU specification*, section Floorplan. Ports, registers and reset behaviour are
-specified in *Jarafuel-TSU interface*.
+(261 rows) inside a 1.08 um margin. This is the outline of release 1.0, which the
+floorplan now holds as it stands (``die_size`` in ``flow/layout.cfg``). Release 1.0 derived
+it from its synthesized area, as *Jarafuel-TSU specification*, section Floorplan, Area and
+outline, explains. Ports, registers and reset behaviour are specified in *Jarafuel-TSU
+interface*.
 
-The figures in these notes are those of run signoff-closure, the whole sign-off run of
-the current build. That run judges the views, pin order, scan chains and DEF quoted here,
-so figures read from those files are given as its figures too.
+The figures in these notes are those of run signoff-1.1, the whole sign-off run of the
+release 1.1 block, unless another run is named. That run judges the views, pin order, scan
+chains, spare map and DEF quoted here, so figures read from those files are given as its
+figures too.
+
+Release 1.1
+===========
+
+Release 1.1 replaces release 1.0 in place. It keeps the function, outline, pins, clocks and
+port budgets of release 1.0, so the cluster takes it without a change to its floorplan,
+routing or constraints. Inside the block, the body flops of each ring slot are now clocked
+only when a flit can arrive, the scan chains are cut again after the clock tree is built,
+hold is repaired with fewer cells (1,527 in the netlist against 3,892 in release 1.0), and
+768 spare cells are placed for fixes in the metal layers alone (section Spare cells). The
+logic power at FF, the SRAM macros left out, fell from 15.23 mW in run signoff-closure
+(release 1.0) to 13.59 mW.
+
+.. list-table:: Views and properties of release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 34 66
+
+   * - view or property
+     - in release 1.1
+   * - outline and abstract (``tsu.lef``)
+     - unchanged, the same file byte for byte
+   * - pins and pin order (``tsu_pins.csv``)
+     - unchanged, the same file byte for byte
+   * - clocks, modes, port budgets and scan ports
+     - unchanged, from the same ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - SDC (``tsu_func.sdc``, ``tsu_shift.sdc``)
+     - new. The ``clk`` budgets count from ``u_bank1.steer_take$_SDFF_PP0_/CLK``, the
+       ``aclk`` budgets from ``u_axi.axi_rdata[7]$_DFF_P_/CLK`` as before. Every other
+       constraint is the same as in release 1.0
+   * - Liberty (``tsu_ss.lib``, ``tsu_tt.lib``, ``tsu_ff.lib``)
+     - new, with the clock insertion of the new tree (section Clocks)
+   * - netlist, GDS and SPEF
+     - new
+   * - spare map (``tsu_spares.csv``)
+     - new view
+   * - scan chains
+     - the same ports, lengths and polarities, with other flops in another order
+
+Sign-off's ``frozen`` check holds the pins, the pin order and the outline of the routed
+block to those of release 1.0 (section Pins), and in run signoff-1.1 it found no change in
+any of the three. The cluster must still redo three things for the new block:
+
+- The block's clock tree is new, and so is its insertion. In the Liberty models the
+  registers' mean insertion of ``clk`` is 11.1 ps earlier than in release 1.0 at SS (290.4
+  against 301.4 ps) and 5.1 ps earlier at FF, and that of ``aclk`` is 4.1 ps earlier at
+  SS. The cluster's clock tree must be balanced again to the figures of section Clocks.
+- The ``clk`` reference register of release 1.0 lies farther from the mean clock arrival
+  of the new tree than the views stage accepts, so the SDC names the next register of its
+  list (section Timing at the ports). A cluster script that names the reference pin must
+  take the new name.
+- The chains hold other flops than in release 1.0, so scan patterns must be generated
+  again from the netlist of release 1.1.
 
 Views
 =====
@@ -58,6 +113,9 @@ own drivers.
      - every signal pin in the order of section Pins, with its direction, edge, layer,
        centre and width
      - ``tsu_pins.csv``
+   * - spare map
+     - every free spare cell with its master, centre and cluster (section Spare cells)
+     - ``tsu_spares.csv``
 
 ``flow/check_views.py`` checks the views against each other on each build: pin edges,
 the netlist's ports, the reference pins of each SDC against the netlist, all ports in each
@@ -65,13 +123,14 @@ Liberty file, setup, hold and clock-tree arcs for both clocks, the clock inserti
 those arcs, the corner order of the clock-to-output delays, and the pin order against the
 LEF and against section Pins.
 
-Every text view opens with a line that names the script that wrote it. The LEF, Liberty,
-SDC and pin order files are kept in ``views/`` of the repository. ``make views-commit``
-copies them there from a build whose views pass the check, and the sign-off command fails
-when they differ from the views that it finds built. Written twice from one routed
-database, the views are the same byte for byte. For run signoff-closure the manifest
-lists all ten views, and the sign-off command found the seven committed text views equal
-to the built ones.
+The spare map is held to the routed DEF and netlist by its own check (section Spare
+cells). Every text view opens with a line that names the script that wrote it. The LEF,
+Liberty, SDC, pin order and spare map files are kept in ``views/`` of the repository.
+``make views-commit`` copies them there from a build whose views pass the check, and the
+sign-off command fails when they differ from the views that it finds built. Written twice
+from one routed database, the views are the same byte for byte. For run signoff-1.1 the
+manifest lists all eleven views, and the sign-off command found the eight committed text
+views equal to the built ones.
 
 Pins
 ====
@@ -87,9 +146,9 @@ that DEF written by ``flow/frozen_extract.py``. It compares the signal pins only
 VDD and VSS straps of section Power.
 
 Unit pins are on M5 and M7 on the long edges, and the west edge pins are on M4 and M6.
-In release 1.0 the units of columns 0 to 3 are on M7 and those of columns 4 to 7 on M5,
-and the west edge has 159 pins on M4 and 114 on M6. Unit N of the north row and
-unit N + 8 of the south row share unit column N, 54.16 um wide and counted from the west.
+The units of columns 0 to 3 are on M7 and those of columns 4 to 7 on M5, and the west
+edge has 159 pins on M4 and 114 on M6. Unit N of the north row and unit N + 8 of the
+south row share unit column N, 54.16 um wide and counted from the west.
 Each unit's 100 pins lie inside its column, 2 um clear of the column's ends, as one
 group that runs from west to east in this order on both edges:
 
@@ -146,7 +205,7 @@ Insertion
 The core tree is a balanced trunk along the strip's centre line with a branch to each unit
 column. The small ``aclk`` tree at the west end is delayed to the core tree's mean
 insertion. The SRAM clock pins are joined to the core tree after it is built, and they see
-the clock about 60 ps before the registers' mean at SS.
+the clock about 30 ps before the registers' mean at SS.
 
 The Liberty views give the insertion from each clock pin to the clock pins of the
 registers and, apart, of the SRAMs. These figures come from the flow's extraction and
@@ -155,7 +214,7 @@ carry no OCV derate. Sign-off times the same block with an extraction of its own
 Sign-off's figure in the last column is the arrival at the reference pin that the port
 delays count from, which lies within 1 ps of the mean over the registers.
 
-.. list-table:: Clock insertion in ps (run signoff-closure)
+.. list-table:: Clock insertion in ps (run signoff-1.1)
    :header-rows: 1
    :widths: 10 10 22 12 12 12 22
 
@@ -169,76 +228,77 @@ delays count from, which lies within 1 ps of the mean over the registers.
    * - SS
      - ``clk``
      - 13,507 registers
-     - 276.5
-     - 301.4
-     - 328.6
-     - 328.3
+     - 260.5
+     - 290.4
+     - 331.3
+     - 316.3
    * - SS
      - ``clk``
      - 24 SRAMs
-     - 221.9
-     - 241.8
-     - 256.2
+     - 230.3
+     - 258.9
+     - 310.1
      -
    * - SS
      - ``aclk``
      - 51 registers
-     - 300.5
-     - 307.4
-     - 313.7
-     - 311.8
+     - 296.7
+     - 303.3
+     - 309.0
+     - 308.0
    * - TT
      - ``clk``
      - 13,507 registers
-     - 207.3
-     - 226.3
-     - 245.8
-     - 244.2
+     - 195.8
+     - 219.3
+     - 253.1
+     - 236.1
    * - TT
      - ``clk``
      - 24 SRAMs
-     - 167.0
-     - 183.7
-     - 200.2
+     - 174.9
+     - 195.6
+     - 229.5
      -
    * - TT
      - ``aclk``
      - 51 registers
-     - 222.0
-     - 226.9
-     - 231.4
-     - 230.1
+     - 218.6
+     - 223.3
+     - 227.1
+     - 226.6
    * - FF
      - ``clk``
      - 13,507 registers
-     - 168.7
-     - 183.9
-     - 204.3
-     - 197.1
+     - 157.9
+     - 178.7
+     - 210.3
+     - 190.3
    * - FF
      - ``clk``
      - 24 SRAMs
-     - 135.5
-     - 150.9
-     - 167.9
+     - 142.9
+     - 159.5
+     - 185.3
      -
    * - FF
      - ``aclk``
      - 51 registers
-     - 175.5
-     - 179.5
-     - 183.0
-     - 181.8
+     - 172.6
+     - 176.5
+     - 179.4
+     - 178.9
 
 The cluster's clock tree must balance the block's mean insertion to the registers, as
 section Timing at the ports explains. When the cluster is timed with these Liberty models,
 their mean is the one to balance, because the models' arcs rest on the same extraction.
-The two extractions differ most on the long core tree, where sign-off's mean is 26.8 ps
-later than the Liberty's at SS and 13.2 ps later at FF, and such a difference counts
-against the outside delays like any other offset from the mean. Note that the ``min_clock_tree_path`` arc starts at the earliest SRAM pin, so the
-midpoint of the two arcs (275.2 ps at SS) is 26.2 ps earlier than the registers' mean. A
-clock tree tool that balances a hard block to the midpoint of those arcs must be given the
-registers' mean instead.
+The two extractions differ most on the long core tree, where sign-off's mean is 26.0 ps
+later than the Liberty's at SS and 11.6 ps later at FF, and such a difference counts
+against the outside delays like any other offset from the mean. Note that the
+``min_clock_tree_path`` arc starts at the earliest SRAM pin, so the midpoint of the two
+arcs (280.8 ps at SS) is 9.6 ps earlier than the registers' mean. A clock tree tool that
+balances a hard block to the midpoint of those arcs must be given the registers' mean
+instead.
 
 Skew between the clock pins
 ---------------------------
@@ -250,8 +310,8 @@ the crossings in one direction, whichever its sign. The rising edges of ``clk`` 
 ``aclk`` must therefore meet the block's pins within 8 ps of each other, jitter between
 the two included. A larger skew must be agreed first, because the constraints would then
 have to carry it and the block would need a new sign-off. Inside the block the two trees'
-mean arrivals differ by 5.9 ps at most in the Liberty figures and by 17.4 ps in
-sign-off's, which the timing of run signoff-closure includes.
+mean arrivals differ by 13.0 ps at most in the Liberty figures and by 11.5 ps in
+sign-off's, which the timing of run signoff-1.1 includes.
 
 Modes
 -----
@@ -274,9 +334,9 @@ whose clock arrives near that mean, and the block's own budgets (*Jarafuel-TSU
 specification*, section Timing budgets at the ports, and *Jarafuel-TSU bus plan*, section
 Budget for a segment) count from the mean too. The cluster's clock tree must therefore
 deliver ``clk`` to the block's ``clk`` pin early by the block's mean insertion of section
-Clocks, so that this mean arrival lines up with the clock at the registers of the execution units and of the
-control core that face the block's ports. The same holds for ``aclk`` and the AXI4-Lite
-master.
+Clocks, so that this mean arrival lines up with the clock at the registers of the
+execution units and of the control core that face the block's ports. The same holds for
+``aclk`` and the AXI4-Lite master.
 
 The reference registers come from a short list for each clock in ``flow/views.tcl``, named
 as in the RTL, with the two references of release 1.0 first. The views stage takes the
@@ -287,9 +347,12 @@ that register stays near the mean, where the sign-off helper would take whicheve
 happens to lie nearest. Each SDC opens with the register chosen for each clock and its
 distance from the mean. The views stage times the block on the flow's extraction with the
 5% OCV derate, so its mean is not sign-off's of section Clocks. On the routed block of
-release 1.0 (run release-build) the choice is the same as that release's:
+release 1.0 (run release-build) the stage chose that release's two registers again, at
+0.00 ps and 0.83 ps from the mean. On the block of release 1.1 the ``clk`` register of
+release 1.0 lies 9.60 ps before the mean, so the stage takes the second register of the
+list:
 
-.. list-table:: Reference registers at SS (run release-build)
+.. list-table:: Reference registers at SS (run signoff-1.1)
    :header-rows: 1
    :widths: 10 60 15 15
 
@@ -298,27 +361,28 @@ release 1.0 (run release-build) the choice is the same as that release's:
      - mean (ps)
      - distance (ps)
    * - ``clk``
-     - ``u_bank1.g_arc[0].u_ready_queue.g_entry[7].value[14]$_DFF_P_/CLK``
-     - 322.99
-     - 0.00
+     - ``u_bank1.steer_take$_SDFF_PP0_/CLK``
+     - 314.83
+     - 2.53
    * - ``aclk``
      - ``u_axi.axi_rdata[7]$_DFF_P_/CLK``
-     - 311.77
-     - 0.83
+     - 307.80
+     - 0.48
 
-The block holds its port registers within 30 ps of the mean. In run signoff-closure the
-worst lies 17.7 ps from it on ``clk`` (at FF) and 2.8 ps on ``aclk`` (at SS). Any
+The block holds its port registers within 30 ps of the mean. In run signoff-1.1 the
+worst lies 22.3 ps from it on ``clk`` (at SS) and 2.9 ps on ``aclk`` (at SS). Any
 difference left at a corner between the block's mean arrival and a unit's register clock
 comes straight off that port's outside delay (470 ps for the unit ports, 590 ps for the
 submission port and 1,290 ps for AXI4-Lite), because the budgets inside the block do not
 cover it. The hold side counts from the same mean with 0 ps outside, so a cluster clock
 that reaches the units later than the block's mean arrival eats into the hold margin of
-the block's outputs at FF, and one that reaches them earlier into that of its inputs. The table gives what is left on each interface in run
-signoff-closure, setup at SS and hold at FF, as the worst slack of a path that starts or
-ends at a port. For example, a unit whose register clock arrives 14 ps before the block's
-mean at FF would break the hold of the block's unit inputs.
+the block's outputs at FF, and one that reaches them earlier into that of its inputs. The
+table gives what is left on each interface in run signoff-1.1, setup at SS and hold at FF,
+as the worst slack of a path that starts or ends at a port. For example, a unit whose
+register clock arrives 18 ps before the block's mean at FF would break the hold of the
+block's unit inputs.
 
-.. list-table:: Worst slack of the port paths in ps (run signoff-closure)
+.. list-table:: Worst slack of the port paths in ps (run signoff-1.1)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -328,20 +392,20 @@ mean at FF would break the hold of the block's unit inputs.
      - input hold, FF
      - output hold, FF
    * - ``uN_*``
-     - 162.9
-     - 279.7
-     - 13.6
-     - 42.1
+     - 130.7
+     - 266.2
+     - 17.8
+     - 31.3
    * - ``sub_*``
-     - 147.8
-     - 225.2
-     - 23.6
-     - 137.4
+     - 124.8
+     - 257.8
+     - 18.6
+     - 117.4
    * - ``axi_*``
-     - 590.3
-     - 868.3
-     - 7.2
-     - 41.9
+     - 537.4
+     - 835.7
+     - 12.3
+     - 43.5
 
 Resets
 ======
@@ -393,7 +457,13 @@ chain 9 holds the 51 flops of the ``aclk`` domain. Each scan flop drives the nex
 its inverted output, so a bit leaves a chain of odd length inverted. The longest chain
 sets the shift to 901 cycles, 9.01 us at 100 MHz.
 
-.. list-table:: Scan chains (run signoff-closure)
+The chains are stitched after placement and cut again once the clock tree is built. Each
+clock's flops are then taken in the order of a walk of its tree, nearest branch first, so
+that neighbours on a chain share a leaf driver or its parent and few shift paths need hold
+cells. The second cut keeps each chain's length and its last flop, which stitching chose
+among the flops that the reset makes known, so ``scan_out`` is defined after a reset.
+
+.. list-table:: Scan chains (run signoff-1.1)
    :header-rows: 1
    :widths: 12 12 16 20 20 20
 
@@ -500,8 +570,10 @@ sets the shift to 901 cycles, 9.01 us at 100 MHz.
      - ``scan_out[15]``
      - inverted
 
-The lengths are those of ``scan_chains.txt``, 13,558 flops in all. The scan shift
-simulation of the same routed netlist measured the same lengths and polarities.
+The lengths are those of ``scan_chains.txt``, 13,558 flops in all, and the chains of the
+routed netlist follow that file flop for flop. ``make check-scan`` shifts a random pattern
+through every chain of the netlist in simulation and checks each length and polarity
+against the file.
 
 Memories
 ========
@@ -513,7 +585,7 @@ rotated, because in a FinFET process the fins and gates of a macro must run the 
 as those of the cells. Each record store is therefore two upright ``fakeram_256x64``
 halves, one for even and one for odd slots, which hold the same bits.
 
-.. list-table:: SRAM macros (run signoff-closure)
+.. list-table:: SRAM macros (run signoff-1.1)
    :header-rows: 1
    :widths: 20 36 20 8 16
 
@@ -559,15 +631,15 @@ timing of each corner uses it with a 10% OCV derate in place of the 5%. Paths th
 SRAM are therefore the same estimate at SS, TT and FF, in sign-off and in the block's
 Liberty models alike, and sign-off marks them as estimates. Because the ports are
 registered at the pins, no port path runs through an SRAM (none did in the timing of run
-signoff-closure), so the estimate stays inside the block.
+signoff-1.1), so the estimate stays inside the block.
 
 Power
 =====
 
 VDD and VSS are the block's M9 straps, which run across the strip from y = 1.07 to
-71.56 um. Each is 1.92 um wide, with a VDD and VSS pair every 12.5 um, and the abstract of
-run signoff-closure has 35 straps of each net (VDD from x = 4.12 um, VSS from x = 7.12 um,
-left edges). They belong to the block's M8 and M9 mesh, and M8 and M9 carry no signals.
+71.56 um. Each is 1.92 um wide, with a VDD and VSS pair every 12.5 um, and the abstract
+has 35 straps of each net (VDD from x = 4.12 um, VSS from x = 7.12 um, left edges), as in
+release 1.0. They belong to the block's M8 and M9 mesh, and M8 and M9 carry no signals.
 
 The block's static IR drop is judged with ideal sources where the cluster's bumps would
 land, on the grid assumed in *Jarafuel-TSU specification*, section Power grid. Each rail
@@ -581,29 +653,29 @@ activity of the testbench's workload run. The macros draw the powers that the
 specification fixes on top of their Liberty models, so the power and the drop are
 estimates.
 
-.. list-table:: Power at FF with the workload's activity (run signoff-closure)
+.. list-table:: Power at FF with the workload's activity (run signoff-1.1)
    :header-rows: 1
    :widths: 60 40
 
    * - group
      - power (mW)
    * - clock tree
-     - 5.54
+     - 5.30
    * - sequential cells
-     - 7.75
+     - 6.42
    * - combinational cells
-     - 1.93
+     - 1.87
    * - SRAM macros
      - 138.22
    * - total
-     - 153.45
+     - 151.81
    * - of which leakage
      - 3.15
 
 The SRAM figure includes the 39 mW that the specification adds for the 24 macros. The
 activity comes from a simulation without cell delays, which leaves glitch power out.
 
-.. list-table:: Static IR drop at FF, limit 3% of 0.77 V (run signoff-closure)
+.. list-table:: Static IR drop at FF, limit 3% of 0.77 V (run signoff-1.1)
    :header-rows: 1
    :widths: 14 14 16 56
 
@@ -612,17 +684,17 @@ activity comes from a simulation without cell delays, which leaves glitch power 
      - of the supply
      - worst point
    * - VDD
-     - 14.9
-     - 1.93%
+     - 14.78
+     - 1.92%
      - ``u_station_5.u_eject_queue.u_macro`` at (333.76, 57.46) um
    * - VSS
-     - 14.9
-     - 1.94%
-     - ``u_station_2.u_eject_queue.u_macro`` at (101.64, 57.46) um
+     - 14.85
+     - 1.93%
+     - ``u_station_3.u_eject_queue.u_macro`` at (114.00, 57.46) um
 
 If the cluster's own grid drops part of the supply before it reaches the straps, the two
 drops add, so the 23.1 mV at FF has to be shared between the two levels. With the block's
-14.9 mV, the cluster's grid may drop at most 8.2 mV at the bump sites, or the block needs
+14.85 mV, the cluster's grid may drop at most 8.2 mV at the bump sites, or the block needs
 a new limit and a new sign-off.
 
 Abstract
@@ -640,9 +712,9 @@ The block carries spare cells so that a logic fix can be made in the metal layer
 They stand in 48 clusters along both halves of the strip, in two rows 18 um in from the
 core's south and north edges, with three clusters in each unit column. A cluster whose
 place on that grid falls on a macro or its halo is moved to the nearest free point, which
-happened to 23 of the 48 in run route-spares, most of them beside an eject queue or in the
+happened to 23 of the 48 in run signoff-1.1, most of them beside an eject queue or in the
 bank region. Every standard cell of the block must lie within 25 um of a cluster, taken at
-the mean of its cells' centres. In run route-spares the farthest cell lies 21.5 um from
+the mean of its cells' centres. In run signoff-1.1 the farthest cell lies 21.5 um from
 one.
 
 Each cluster holds the cells that a small fix to this RTL would need: two-input gates,
@@ -650,7 +722,7 @@ inverters, the AOI and OAI cells that synthesis builds the muxes and enables fro
 and an XNOR for a compare or a parity bit, a buffer and one scan flop for a new state bit.
 All are LVT cells of drive x1 or larger, as the rest of the block is.
 
-.. list-table:: Cells of one cluster (run route-spares)
+.. list-table:: Cells of one cluster (run signoff-1.1)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -715,8 +787,8 @@ All are LVT cells of drive x1 or larger, as the rest of the block is.
      - 768
      - 86.78
 
-The spares add 86.8 um2, 1.0% of the 8,751.9 um2 of the other standard cells at global
-route in the same run.
+The spares add 86.8 um2, 1.0% of the 8,681.9 um2 of the other standard cells of the
+routed block in the same run.
 
 The cells of cluster N are named ``spare_NN_CELL_K`` (``spare_07_NAND2x1_1``, say), its ties
 ``spare_NN_TIELOx1`` and ``spare_NN_TIEHIx1``, and the nets of the ties ``spare_NN_low`` and
@@ -724,7 +796,7 @@ The cells of cluster N are named ``spare_NN_CELL_K`` (``spare_07_NAND2x1_1``, sa
 inverter when one input is taken off its tie. Every other input is tied low, the flop's
 ``CLK``, ``D``, ``SI`` and ``SE`` included, and no output is connected.
 
-.. list-table:: Cluster centres in um (run route-spares)
+.. list-table:: Cluster centres in um (run signoff-1.1)
    :header-rows: 1
    :widths: 14 43 43
 
@@ -732,29 +804,29 @@ inverter when one input is taken off its tie. Every other input is tied low, the
      - south row, cluster (x, y)
      - north row, cluster (x, y)
    * - 0
-     - 0 (10.1, 19.1), 1 (35.5, 19.0), 2 (46.2, 19.0)
-     - 24 (10.1, 53.4), 25 (35.6, 53.5), 26 (46.2, 53.4)
+     - 0 (10.1, 19.1), 1 (35.6, 18.8), 2 (46.2, 19.1)
+     - 24 (10.1, 53.4), 25 (35.6, 53.4), 26 (46.2, 53.5)
    * - 1
-     - 3 (64.3, 19.0), 4 (89.8, 19.0), 5 (94.1, 18.9)
-     - 27 (64.3, 53.5), 28 (89.9, 53.4), 29 (94.1, 53.4)
+     - 3 (64.3, 19.0), 4 (89.8, 19.0), 5 (94.1, 19.0)
+     - 27 (64.3, 53.4), 28 (89.8, 53.5), 29 (94.2, 53.3)
    * - 2
-     - 6 (121.5, 19.0), 7 (136.4, 19.1), 8 (154.5, 19.1)
-     - 30 (117.3, 40.0), 31 (142.1, 53.3), 32 (149.7, 54.5)
+     - 6 (121.5, 19.1), 7 (136.5, 19.1), 8 (154.5, 19.0)
+     - 30 (117.1, 39.5), 31 (142.2, 53.3), 32 (149.7, 54.4)
    * - 3
      - 9 (164.0, 19.0), 10 (190.6, 19.0), 11 (218.0, 19.0)
-     - 33 (172.5, 53.4), 34 (190.6, 53.4), 35 (208.7, 53.5)
+     - 33 (172.6, 53.4), 34 (190.6, 53.3), 35 (208.7, 53.4)
    * - 4
-     - 12 (226.7, 18.9), 13 (244.8, 19.0), 14 (262.8, 19.0)
-     - 36 (217.5, 53.4), 37 (244.7, 53.4), 38 (271.4, 53.3)
+     - 12 (226.8, 19.1), 13 (244.7, 19.0), 14 (262.9, 19.1)
+     - 36 (217.3, 53.4), 37 (244.8, 53.4), 38 (271.5, 53.4)
    * - 5
-     - 15 (271.0, 19.0), 16 (298.9, 19.0), 17 (316.8, 31.8)
-     - 39 (280.9, 53.4), 40 (298.9, 53.3), 41 (313.8, 53.9)
+     - 15 (270.9, 19.0), 16 (298.9, 19.1), 17 (316.9, 31.9)
+     - 39 (280.9, 53.4), 40 (298.9, 53.5), 41 (313.9, 54.1)
    * - 6
-     - 18 (341.4, 19.2), 19 (360.5, 19.0), 20 (371.2, 19.0)
-     - 42 (341.2, 53.3), 43 (360.5, 53.5), 44 (371.0, 53.5)
+     - 18 (341.4, 19.0), 19 (360.6, 19.1), 20 (371.1, 19.0)
+     - 42 (341.2, 53.4), 43 (360.8, 53.4), 44 (371.0, 53.4)
    * - 7
-     - 21 (389.2, 19.0), 22 (414.6, 18.9), 23 (425.2, 18.9)
-     - 45 (389.2, 53.4), 46 (414.7, 53.4), 47 (425.3, 53.4)
+     - 21 (389.2, 19.0), 22 (414.6, 18.7), 23 (425.3, 19.0)
+     - 45 (389.3, 53.4), 46 (414.6, 53.3), 47 (425.3, 53.4)
 
 Clusters are numbered by their place on the grid, so a moved cluster can lie just across
 the end of its unit column (cluster 11).
@@ -766,9 +838,9 @@ timer therefore counts the 48 spare flops as unclocked registers. The logic spar
 ties are marked dont_touch, so that timing repair neither resizes, buffers nor removes them.
 Repair reports that it leaves the 96 tie nets as they are. The flops are left free,
 because the clock tree builder stops on a dont_touch flop, and with their clock pin tied
-neither the tree nor repair has a reason to reach them. In run route-spares all 768 spares
+neither the tree nor repair has a reason to reach them. In run signoff-1.1 all 768 spares
 reached the routed block with their masters and ties, and legalization in the later stages
-moved 57 of them by 2.16 um at most.
+moved 57 of them by 4.0 um at most.
 
 ``views/tsu_spares.csv`` lists every spare with its master, centre and cluster. It is
 written from the routed DEF by ``flow/spare_map.py`` (``make build/layout/tsu_spares.csv``),
@@ -783,28 +855,31 @@ net the spare counts as used, and the map written after the fix leaves it out. A
 flop also needs its ``CLK`` on a leaf of the ``clk`` tree, and the fix's sign-off
 configuration then lists it as an exception to the frozen clock tree.
 
-The sign-off structure check of run route-spares reports nothing about the spares. It
+The sign-off structure check of run signoff-1.1 reports nothing about the spares. It
 looks for constant outputs and unread inputs at the block's ports, the open outputs of the
 spares form no net, and each tie net has its tie as its driver.
 
 Known weaknesses
 ================
 
-Run signoff-closure ends with SIGNOFF PASS. These weaknesses fail no check of it but
+Run signoff-1.1 ends with SIGNOFF PASS. These weaknesses fail no check of it but
 matter to the integrating level:
 
-- The worst setup path of run signoff-closure has 78.8 ps of slack at SS. It runs from
+- The worst setup path of run signoff-1.1 has 19.6 ps of slack at SS. It runs from
   the AXI slave's THRESHOLD register (``aclk``) through the allowance computed at a
   snapshot into the sampler's offer registers (``clk``), so an ``aclk`` that reaches its pin
-  later than ``clk`` takes that delay off this margin.
+  later than ``clk`` takes that delay off this margin. It was 78.8 ps in release 1.0. A
+  hold cell that the AXI read-back path needs now sits on the register's output and takes
+  87 ps of this path at SS.
 - The SRAMs have a typical timing view only (section Memories), so the paths through them
   are estimates at SS and FF.
 - Sign-off's comparison of the routed netlist with the RTL leaves 2 of its 44,814 compare
   points undecided (``u_counters.eject_increment[1]`` and ``[2]``, middle bits of the
   ejection count) and rests them on 64 random runs of 20,000 cycles. The project's own
-  proof of the event counters (``make equiv-counters``) proves all 275 counter registers of
-  this build's routed netlist against the RTL, with the 32 registers that feed them free.
-- Sign-off's DRC deck ran on 71 of the die's 352 windows, and 41,121 markers of 16 rules
+  proof of the event counters (``make equiv-counters``) covers these points. It proves all
+  275 counter registers of the routed netlist against the RTL, with the 32 registers that
+  feed them free.
+- Sign-off's DRC deck ran on 71 of the die's 352 windows, and 41,909 markers of 16 rules
   that stock blocks break too were not judged. Its LVS traced the metal to the cells' pins
   without extracting devices, with the SRAMs taken as their LEF pins. The cluster's
   DRC and LVS must cover the whole block.
