@@ -282,3 +282,23 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 53,239
      - 56.9%
+   * - release-build-1.1
+     - 1730a7c, then b3de6ba
+     - fresh clone, make signoff, SIGNOFF PASS
+     - +20
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 53,239
+     - 56.9%
+   * - tt-1.1, ss-1.1
+     - block of signoff-1.1
+     - power and IR alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 53,239
+     - 56.9%

@@ -59,7 +59,10 @@ Figures
      - 151.8
    * - static IR at FF, worst rail
      - 1.94%
-     - 1.93%
+     - 1.93%, 14.8 mV
+   * - static IR at TT and SS, power and IR alone
+     - 2.33%, 2.88%
+     - 2.33% (16.3 mV), 2.87% (18.1 mV)
    * - placed standard cells
      - 55,074
      - 53,239
@@ -69,6 +72,11 @@ Figures
    * - wire length (um)
      - 606,217
      - 644,742
+
+The TT and SS rows come from two runs of the power and IR checks alone on the same build,
+with ``[power] corner`` set to TT and to SS in a copy of the configuration (runs tt-1.1 and
+ss-1.1, 148.7 and 147.6 mW). The worst drop lies at the eject queues of units 3 and 5 at
+every corner.
 
 The power by group comes from the instance table of the power check, grouped by ``make
 budget``; it adds up to the check's 151.8 mW with the macros' 99.2 mW from Liberty and the
