@@ -18,14 +18,14 @@ figures too.
 Release 1.1
 ===========
 
-Release 1.1 replaces release 1.0 in place. It keeps the function, outline, pins, clocks and
-port budgets of release 1.0, so the cluster takes it without a change to its floorplan,
-routing or constraints. Inside the block, the body flops of each ring slot are now clocked
-only when a flit can arrive, the scan chains are cut again after the clock tree is built,
-hold is repaired with fewer cells (1,527 in the netlist against 3,892 in release 1.0), and
-768 spare cells are placed for fixes in the metal layers alone (section Spare cells). The
-logic power at FF, the SRAM macros left out, fell from 15.23 mW in run signoff-closure
-(release 1.0) to 13.59 mW.
+Release 1.1 (commit 4edad3b, tag ``v1.1``) replaces release 1.0 in place. It keeps the
+function, outline, pins, clocks and port budgets of release 1.0, so the cluster takes it
+without a change to its floorplan, routing or constraints. Inside the block, the body flops of
+each ring slot are now clocked only when a flit can arrive, the scan chains are cut again
+after the clock tree is built, hold is repaired with fewer cells (1,527 in the netlist against
+3,892 in release 1.0), and 768 spare cells are placed for fixes in the metal layers alone
+(section Spare cells). The logic power at FF, the SRAM macros left out, fell from 15.23 mW in
+run signoff-closure (release 1.0) to 13.59 mW.
 
 .. list-table:: Views and properties of release 1.1 against release 1.0
    :header-rows: 1

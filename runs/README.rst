@@ -292,6 +292,16 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 53,239
      - 56.9%
+   * - release-1.1
+     - 4edad3b (v1.1)
+     - fresh clone, make signoff, then signoff --release, SIGNOFF PASS
+     - +20
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 53,239
+     - 56.9%
    * - tt-1.1, ss-1.1
      - block of signoff-1.1
      - power and IR alone
