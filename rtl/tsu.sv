@@ -160,6 +160,7 @@ module tsu #(
 
   logic [1:0][1:0][3:0]  steer_unit;
   logic [1:0][1:0]       steer_allowed;
+  logic [1:0][1:0]       steer_masked;
   logic [1:0]            steer_spent;
   logic [1:0]            steer_ready;
   logic [1:0]            steer_take;
@@ -168,6 +169,8 @@ module tsu #(
 
   logic [1:0][3:0]       retarget_unit;
   logic [1:0][3:0]       retarget_alternate;
+  logic [1:0]            retarget_unit_masked;
+  logic [1:0]            retarget_alternate_masked;
   logic [1:0]            retarget_take;
   logic [1:0][3:0]       retarget_missed;
   logic [1:0][3:0]       retarget_chosen;
@@ -181,6 +184,7 @@ module tsu #(
 
   logic [1:0]            inject_enable;
   logic [6:0]            threshold;
+  logic [15:0]           steer_mask;
   logic [1:0]            event_inject;
   logic [1:0]            event_retarget;
   logic [1:0]            event_decrement;
@@ -703,6 +707,7 @@ module tsu #(
     .ready_take           (bank_ready_take[0]),
     .steer_unit           (steer_unit[0]),
     .steer_allowed        (steer_allowed[0]),
+    .steer_masked         (steer_masked[0]),
     .steer_spent          (steer_spent),
     .steer_ready          (steer_ready[0]),
     .steer_take           (steer_take[0]),
@@ -734,6 +739,7 @@ module tsu #(
     .ready_take           (bank_ready_take[1]),
     .steer_unit           (steer_unit[1]),
     .steer_allowed        (steer_allowed[1]),
+    .steer_masked         (steer_masked[1]),
     .steer_spent          (steer_spent),
     .steer_ready          (steer_ready[1]),
     .steer_take           (steer_take[1]),
@@ -776,6 +782,8 @@ module tsu #(
     .eject_in           (arc_eject[0]),
     .retarget_unit      (retarget_unit[0]),
     .retarget_alternate (retarget_alternate[0]),
+    .retarget_unit_masked      (retarget_unit_masked[0]),
+    .retarget_alternate_masked (retarget_alternate_masked[0]),
     .retarget_take      (retarget_take[0]),
     .retarget_missed    (retarget_missed[0]),
     .retarget_chosen    (retarget_chosen[0]),
@@ -799,6 +807,8 @@ module tsu #(
     .eject_in           (arc_eject[1]),
     .retarget_unit      (retarget_unit[1]),
     .retarget_alternate (retarget_alternate[1]),
+    .retarget_unit_masked      (retarget_unit_masked[1]),
+    .retarget_alternate_masked (retarget_alternate_masked[1]),
     .retarget_take      (retarget_take[1]),
     .retarget_missed    (retarget_missed[1]),
     .retarget_chosen    (retarget_chosen[1]),
@@ -812,9 +822,11 @@ module tsu #(
     .reset_n            (core_reset_n[10]),
     .occupancy          (occupancy),
     .threshold          (threshold),
+    .steer_mask         (steer_mask),
     .snapshot           (snapshot),
     .steer_unit         (steer_unit),
     .steer_allowed      (steer_allowed),
+    .steer_masked       (steer_masked),
     .steer_ready        (steer_ready),
     .steer_spent        (steer_spent),
     .steer_take         (steer_take),
@@ -822,6 +834,8 @@ module tsu #(
     .steer_take_cost    (steer_take_cost),
     .retarget_unit      (retarget_unit),
     .retarget_alternate (retarget_alternate),
+    .retarget_unit_masked      (retarget_unit_masked),
+    .retarget_alternate_masked (retarget_alternate_masked),
     .retarget_take      (retarget_take),
     .retarget_missed    (retarget_missed),
     .retarget_chosen    (retarget_chosen),
@@ -870,6 +884,7 @@ module tsu #(
     .snapshot             (snapshot),
     .inject_enable        (inject_enable),
     .threshold            (threshold),
+    .steer_mask           (steer_mask),
     .axi_awvalid          (axi_awvalid),
     .axi_awready          (axi_awready),
     .axi_awaddr           (axi_awaddr),

@@ -15,9 +15,10 @@ module tsu_axi (
   input  logic [15:0][6:0] snapshot,
   output logic [1:0]       inject_enable,
   output logic [6:0]       threshold,
+  output logic [15:0]      steer_mask,
   input  logic             axi_awvalid,
   output logic             axi_awready,
-  // Registers are decoded by word, and only byte 0 of a write holds writable bits.
+  // Registers are decoded by word, and only bytes 0 and 1 of a write hold writable bits.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]      axi_awaddr,
   input  logic             axi_wvalid,
@@ -39,6 +40,7 @@ module tsu_axi (
 
   localparam logic [9:0] CONTROL = 10'h000;
   localparam logic [9:0] THRESHOLD = 10'h001;
+  localparam logic [9:0] STEER_MASK = 10'h003;
   localparam logic [15:0] STATUS_ID = 16'h5453;
 
   logic        write_ready;
@@ -109,12 +111,13 @@ module tsu_axi (
 
   // register writes
   assign write_word = axi_awaddr[11:2];
-  assign write_error = (write_word != CONTROL) && (write_word != THRESHOLD);
+  assign write_error = (write_word != CONTROL) && (write_word != THRESHOLD) && (write_word != STEER_MASK);
 
   always_ff @(posedge aclk) begin
     if (!reset_n) begin
       inject_enable <= 2'b11;
       threshold <= 7'h30;
+      steer_mask <= 16'h0000;
       write_response_error <= 1'b0;
     end else if (write_fire) begin
       if (write_word == CONTROL && axi_wstrb[0]) begin
@@ -122,6 +125,12 @@ module tsu_axi (
       end
       if (write_word == THRESHOLD && axi_wstrb[0]) begin
         threshold <= axi_wdata[6:0];
+      end
+      if (write_word == STEER_MASK && axi_wstrb[0]) begin
+        steer_mask[7:0] <= axi_wdata[7:0];
+      end
+      if (write_word == STEER_MASK && axi_wstrb[1]) begin
+        steer_mask[15:8] <= axi_wdata[15:8];
       end
       write_response_error <= write_error;
     end
@@ -137,6 +146,7 @@ module tsu_axi (
       10'h000: read_value = {30'd0, inject_enable};
       10'h001: read_value = {25'd0, threshold};
       10'h002: read_value = {STATUS_ID, 15'd0, core_ready};
+      10'h003: read_value = {16'd0, steer_mask};
       10'h004: read_value = {1'b0, snapshot[3], 1'b0, snapshot[2], 1'b0, snapshot[1], 1'b0, snapshot[0]};
       10'h005: read_value = {1'b0, snapshot[7], 1'b0, snapshot[6], 1'b0, snapshot[5], 1'b0, snapshot[4]};
       10'h006: read_value = {1'b0, snapshot[11], 1'b0, snapshot[10], 1'b0, snapshot[9], 1'b0, snapshot[8]};

@@ -2,8 +2,10 @@
 //
 // A valid arriving flit always keeps the slot. A flit that passes here with its recirculation bit clear has missed
 // its unit and gets the bit set, and a marked untargeted flit gets a new unit in this arc from the sampler and the
-// bit cleared, while a marked targeted flit passes as it is. An empty slot takes a ready task of this arc from one
-// of the two banks, alternating when both offer one, while fewer than 10 flits of this arc are on the ring.
+// bit cleared, while a marked targeted flit passes as it is. When STEER_MASK names the new unit, the flit keeps its
+// unit instead and only has the bit cleared, so it goes round once more and tries again here. An empty slot takes a
+// ready task of this arc from one of the two banks, alternating when both offer one, while fewer than 10 flits of
+// this arc are on the ring.
 module tsu_injector #(
   parameter int ARC = 0
 ) (
@@ -19,6 +21,8 @@ module tsu_injector #(
   input  logic [7:0]       eject_in,
   input  logic [3:0]       retarget_unit,
   input  logic [3:0]       retarget_alternate,
+  input  logic             retarget_unit_masked,
+  input  logic             retarget_alternate_masked,
   output logic             retarget_take,
   output logic [3:0]       retarget_missed,
   output logic [3:0]       retarget_chosen,
@@ -34,6 +38,7 @@ module tsu_injector #(
   logic [3:0]  arriving_unit;
   logic        retarget_now;
   logic [3:0]  new_unit;
+  logic        retarget_blocked;
   logic [70:0] passing_body;
   logic        insert_window;
   logic        pick_bank1;
@@ -53,8 +58,9 @@ module tsu_injector #(
   assign marked = flit_in[70];
   assign targeted = flit_in[63];
   assign arriving_unit = flit_in[67:64];
-  assign retarget_now = flit_in[71] & marked & ~targeted;
   assign new_unit = (retarget_unit == arriving_unit) ? retarget_alternate : retarget_unit;
+  assign retarget_blocked = (retarget_unit == arriving_unit) ? retarget_alternate_masked : retarget_unit_masked;
+  assign retarget_now = flit_in[71] & marked & ~targeted & ~retarget_blocked;
   assign passing_body = {~marked | targeted, flit_in[69:68], retarget_now ? new_unit : arriving_unit, flit_in[63:0]};
 
   assign retarget_take = retarget_now;

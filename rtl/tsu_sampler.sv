@@ -8,14 +8,21 @@
 // the next snapshot. A bank falls back to the plain round-robin offer of an arc only when steer_spent says that no
 // unit of the arc has allowance left; while some unit still has allowance that takes on their way may spend, the
 // arc holds untargeted records.
+//
+// STEER_MASK keeps untargeted work off the units that it names. The allowance load reads it as it reads THRESHOLD,
+// so a masked unit gets no allowance from the next snapshot on. The fallback and the retarget read it as it
+// stands: the sampler flags each offer whose unit is masked, and a bank neither falls back to a flagged offer nor
+// does an injector retarget to one.
 module tsu_sampler (
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic [15:0][6:0]     occupancy,
   input  logic [6:0]           threshold,
+  input  logic [15:0]          steer_mask,
   output logic [15:0][6:0]     snapshot,
   output logic [1:0][1:0][3:0] steer_unit,
   output logic [1:0][1:0]      steer_allowed,
+  output logic [1:0][1:0]      steer_masked,
   output logic [1:0]           steer_spent,
   input  logic [1:0]           steer_ready,
   input  logic [1:0]           steer_take,
@@ -23,6 +30,8 @@ module tsu_sampler (
   input  logic [1:0][1:0]      steer_take_cost,
   output logic [1:0][3:0]      retarget_unit,
   output logic [1:0][3:0]      retarget_alternate,
+  output logic [1:0]           retarget_unit_masked,
+  output logic [1:0]           retarget_alternate_masked,
   input  logic [1:0]           retarget_take,
   input  logic [1:0][3:0]      retarget_missed,
   input  logic [1:0][3:0]      retarget_chosen,
@@ -116,6 +125,10 @@ module tsu_sampler (
       steer_unit[1][arc] = unit_at(arc, second_shared[arc] ? first_position[arc] : second_position[arc]);
       steer_allowed[0][arc] = first_ok[arc];
       steer_allowed[1][arc] = second_ok[arc] | second_shared[arc];
+      retarget_unit_masked[arc] = steer_mask[retarget_unit[arc]];
+      retarget_alternate_masked[arc] = steer_mask[retarget_alternate[arc]];
+      steer_masked[0][arc] = steer_mask[steer_unit[0][arc]];
+      steer_masked[1][arc] = steer_mask[steer_unit[1][arc]];
     end
   end
 
@@ -142,7 +155,7 @@ module tsu_sampler (
       missed_now[unit] = retarget_take[arc] & (retarget_missed[arc] == 4'(unit));
 
       if (allowance_edge) begin
-        allowance_next[unit] = (snapshot[unit] < threshold) ? threshold - snapshot[unit] : 7'd0;
+        allowance_next[unit] = (snapshot[unit] < threshold && !steer_mask[unit]) ? threshold - snapshot[unit] : 7'd0;
       end else if (missed_now[unit] || allowance[unit] <= {3'd0, spend}) begin
         allowance_next[unit] = 7'd0;
       end else begin
