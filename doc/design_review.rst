@@ -6,16 +6,19 @@ The plan was reviewed before any design work by reading it against the requireme
 The reviewers worked concrete cases through it, recomputed its budgets, and reported
 only faults that they could show with a failing case. The plan was fixed for each, and
 every fix below is part of *Jarafuel-TSU specification*. A second review of the revised
-plan found the four faults listed after R9, and the plan was fixed again.
+plan found the four faults listed after R9, and the plan was fixed again. The plan of
+release 1.2, which adds the STEER_MASK register to release 1.1 as a change in the metal
+layers alone, was reviewed in the same way, and its faults are M1 to M5.
 
 The first review also recomputed and found consistent the macro area, the pin counts on
 each edge, the wires at the widest cut against the free M6 tracks, the inside budgets of
 the ports, the counter loop at SS, and the cell total.
 
-The last column names the testbench run (``+test=`` name), the model of the make model
-run, or the flow run or check that covers each row. It says which test covers a finding,
-not that the test passes. Runs that do not pass yet are listed with their figures among
-the open items of the sign-off configuration.
+The last column names the testbench run (``+test=`` name), the reference model's tests,
+the model of the make model run, or the flow run or check that covers each row. It says
+which test covers a finding, not that the test passes. For M1 to M5 it names the tests
+and runs that release 1.2 adds. Runs that do not pass yet are listed with their figures
+among the open items of the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +147,65 @@ the open items of the sign-off configuration.
      - Each record store is a pair of upright 256x64 macros for even and odd slots, 24
        macros in all. A task write is then a plain write.
      - floorplan check (``make layout-check``), macro orientation
+   * - M1
+     - THRESHOLD 48, STEER_MASK 0x0F00 and every queue at 48 or more at a snapshot. Every
+       allowance is 0, both arcs are spent, and each bank falls back to the plain
+       round-robin offer, which steps through units 0 to 3 and 8 to 11 of arc 1. The
+       reserved units take half of arc 1's untargeted work, as with mask 0. A flit that
+       misses unmasked unit 3 is retargeted to its alternate, masked unit 8.
+     - serious
+     - The function is stated as an invariant. From the allowance load after a write, no
+       untargeted task is assigned to a masked unit by allowance, fallback or retarget,
+       and an arc whose units are all masked has no room. *Jarafuel-TSU specification*,
+       section Steering, gives the retarget whose unit is masked and what each reset
+       alone does to the register. Such a retarget is blocked, so here the flit keeps
+       unit 3, has its recirculation bit cleared and tries again when it next reaches
+       I1.
+     - mask_saturation, mask_single, mask_retarget, mask_all, mask_midwrite, mask_reset
+       and mask_register, and the reference model's steering-mask tests
+   * - M2
+     - With one spare flop in each cluster, the 16 mask flops reach x = 142 um, while the
+       ``aclk`` tree lies at x = 1 to 26 um. Fed from the nearest leaf, a trunk of about
+       116 um with 16 branches (about 74 fF) makes the farthest flop about 80 ps late on
+       M5, slows every release 1.1 sink on that leaf, and breaks the port-register skew
+       rule and the clock-pin slew limit.
+     - serious
+     - The mask flops get a planned clock branch of spare buffers, tapped ahead of the
+       last ``aclk`` delay buffers, timed to the mean of the ``aclk`` registers at SS and
+       FF with its slew checked at TT, and loading no release 1.1 leaf. It is worked out
+       before the rest of the ECO, because it decides whether a metal-only change is
+       possible.
+     - run eco-1.2, its clock table (arrival and slew of the 16 mask flops at SS, TT and
+       FF against the mean of the ``aclk`` registers), and the clocks check of sign-off
+   * - M3
+     - A patch derived from the register cones that differ is far beyond the spares. The
+       mask changes the next state of about 166 registers (allowances, spent flags,
+       offers, read data, response flags and the mask), and their whole cones hold 32
+       seven-bit subtractors, compares, picks and a 14-way read mux, well over a thousand
+       gates against 768 spares.
+     - serious
+     - The patch is written by hand at named nets of release 1.1's routed netlist,
+       counted by spare type and cluster before any routing, and proved equal to the new
+       RTL.
+     - run eco-1.2, its patch count by spare type and cluster against the spares left,
+       and the equiv and rtl checks of sign-off on the ECO netlist
+   * - M4
+     - The router also moves neighbouring wires and the clock trunks, FIXED and
+       dont_touch notwithstanding. A moved ``clk`` trunk shifts the insertion delay that
+       the cluster balanced to (+8.1 ps of hold and +19.6 ps of setup in release 1.1),
+       and the frozen check on the base layers sees none of it.
+     - moderate
+     - The changed nets are routed with every other net held, as special wiring in a DEF
+       session, and then spliced into the routed block.
+     - frozen check of sign-off, with nets_rerouted equal to the patch's net count, and
+       the ``clk`` insertion delay of the hand-off Liberty against release 1.1's
+   * - M5
+     - After three failed attempts, the fallback was a placement-preserving ECO that adds
+       and legalizes cells. That changes the diffusion, poly and threshold masks of
+       release 1.1's ordered base layers, so it is no drop-in.
+     - moderate
+     - The fallback release keeps every release 1.1 cell in place (frozen placement,
+       pins, pin order and outline), and its integration notes say plainly that it needs
+       a new base-layer order.
+     - frozen check of the release that goes out, with its keep list matching what the
+       integration notes claim

@@ -209,7 +209,10 @@ request is taken before that.
 
 A transaction therefore takes at least three ``aclk`` cycles. Registers are decoded by
 word, so address bits 1:0 are ignored. Bytes whose strobe is low are not written, and
-bits outside a register's fields read as zero and ignore writes.
+bits outside a register's fields read as zero and ignore writes. Writable bits lie in
+byte 0 of every register and also in byte 1 of STEER_MASK, so ``axi_wstrb[0]`` writes
+STEER_MASK[7:0], ``axi_wstrb[1]`` writes STEER_MASK[15:8], and ``axi_wstrb[3:2]`` never
+changes a register.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +238,12 @@ bits outside a register's fields read as zero and ignore writes.
      - ro
      -
      - [0] ``core_ready`` as it is at the read handshake, [31:16] 0x5453
+   * - 0x00C
+     - STEER_MASK
+     - rw
+     - 0x0000_0000
+     - [15:0] bit u keeps untargeted tasks off unit u, in the allowances from the next
+       snapshot and in the fallback and the retarget at once
    * - 0x010 to 0x01C
      - OCCUPANCY0 to 3
      - ro
@@ -286,9 +295,12 @@ Counters are 32 bits wide, wrap, and are cleared only by the core reset. A count
 an event two ``clk`` edges after the event's pulse, and a read returns the value at the
 edge of its AR handshake. No access is taken while ``core_ready`` is low, so STATUS[0]
 reads 0 only for a read whose handshake comes just as a core reset begins. Writes to
-CONTROL and THRESHOLD answer OKAY, as do reads of mapped offsets. A write to a read-only
+CONTROL, THRESHOLD and STEER_MASK answer OKAY, as do reads of mapped offsets. A write
+whose strobes are all low changes nothing and still answers OKAY. A write to a read-only
 or unmapped offset answers SLVERR and changes nothing. A read of an unmapped offset
-returns 0 with SLVERR.
+returns 0 with SLVERR. Offset 0x00C was unmapped up to release 1.1, where it answered
+SLVERR and read 0. It now holds STEER_MASK, which answers OKAY and reads back its 16
+bits with bits 31:16 at 0.
 
 Clearing an inject enable stops that injector from inserting new flits. Flits on the
 ring still travel, eject and are retargeted, and completions are still taken, so ready
@@ -428,7 +440,8 @@ Where requests meet
        queue writes one entry and reads one entry per cycle on separate ports.
    * - flit for a full eject queue
      - The flit passes and goes round. An untargeted flit is retargeted within one
-       circuit, and a targeted flit comes back every 18 cycles until there is room.
+       circuit unless STEER_MASK blocks the retarget, and a targeted flit comes back
+       every 18 cycles until there is room.
    * - new flit against a flit on the ring at an injector
      - The flit on the ring wins, and the new flit waits.
    * - both banks offering a task to one injector
@@ -447,6 +460,12 @@ Where requests meet
    * - AXI write to CONTROL or THRESHOLD against the core
      - The core uses the new value by the edge at which the B response is offered.
        THRESHOLD is applied at the next snapshot.
+   * - AXI write to STEER_MASK against the core
+     - The fallback and the retarget use the new value by the edge at which the B
+       response is offered. The allowances take it at the next allowance load, one
+       cycle after a snapshot. A write whose register update falls on the ``clk`` edge
+       that ends the load cycle is not seen by that load, which uses the old value, and
+       is applied at the following snapshot.
    * - AXI read of a counter or occupancy against core events
      - The read returns the value at its AR handshake, which counts every event whose
        pulse came at least two ``clk`` edges before it. Exact counts are compared only
@@ -511,7 +530,7 @@ task not taken by E + 3 is lost with the core's state.
      - A + 1, so a request whose ready rose at A still completes at A + 1
    * - AXI logic in reset, every valid and ready output low
      - from A + 3 (the fourth ``aclk`` edge after ``aresetn`` falls) to B + 2
-   * - CONTROL and THRESHOLD at 0x3 and 0x30
+   * - CONTROL, THRESHOLD and STEER_MASK at 0x3, 0x30 and 0
      - from A + 3
    * - ready raised for a request waiting when ``aresetn`` rises
      - B + 3 (the fourth ``aclk`` edge after ``aresetn`` rises), handshake at B + 4
@@ -532,6 +551,10 @@ it sweeps.
    * - CONTROL, THRESHOLD
      - kept
      - 0x3 and 0x30, and the core runs on with them
+   * - STEER_MASK
+     - kept, and used again from the first allowance load after the core leaves reset
+     - 0, so the fallback and the retarget stop avoiding masked units at once, and every
+       unit gets an allowance by its occupancy from the next allowance load
    * - counters
      - 0
      - kept

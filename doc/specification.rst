@@ -230,14 +230,16 @@ queue has a free entry, and the slot travels on empty. Otherwise the flit passes
 unchanged. An injector first handles the flit that arrives. With the recirculation bit
 clear it sets the bit. With the bit set, an untargeted flit is retargeted to a unit of
 the injector's arc and the bit is cleared, while a targeted flit passes unchanged and
-keeps its unit. The injector inserts a new flit only into an empty slot, so a flit
-already on the ring always wins.
+keeps its unit. When STEER_MASK names the unit that the retarget would pick, the
+untargeted flit keeps its unit and only has the bit cleared (section Steering). The
+injector inserts a new flit only into an empty slot, so a flit already on the ring
+always wins.
 
 Each injector takes only tasks of its own arc, the oldest in either bank's queue for
 that arc, alternating between the banks when both have one. A fresh flit therefore
 leaves the ring before it reaches the other injector. A flit that missed its unit has
 its bit set at the other injector and is retargeted when it comes back to its own,
-within one circuit.
+within one circuit, unless STEER_MASK blocks the retarget.
 
 An injector keeps at most 10 flits of its arc on the ring. It counts its insertions
 and the eject pulses of its arc's eight stations and inserts only while the difference
@@ -263,17 +265,17 @@ Steering
 A task's destination is fixed when it enters a ready queue. A targeted task goes to
 the unit in its record. An untargeted task gets its arc and unit from the sampler.
 
-Every 1,024 cycles the sampler takes a snapshot of the 16 eject-queue occupancies
-(0 to 64 entries). The first snapshot is taken on the first cycle after the core leaves
-reset. At each snapshot every unit gets an allowance of THRESHOLD minus its occupancy,
-or none when its occupancy is at or above THRESHOLD. For each arc the sampler offers two
-units, chosen round-robin over the units of the arc that have allowance left. Bank 0 is
-offered the first unit and bank 1 the second. When only one unit of the arc can be
-offered with allowance, both banks are offered it. When none can, the offers carry no
-allowance and move on by one unit a cycle, so that a bank placing alone still meets
-every unit of the arc. The offers are registers, computed a cycle ahead, and they move on
-every cycle. Each assignment spends the cost tag plus one from the chosen unit's
-allowance, never going below zero.
+Every 1,024 cycles the sampler takes a snapshot of the 16 eject-queue occupancies (0 to
+64 entries). The first snapshot is taken on the first cycle after the core leaves reset.
+At each snapshot every unit gets an allowance of THRESHOLD minus its occupancy, or none
+when its occupancy is at or above THRESHOLD or its bit is set in STEER_MASK. For each
+arc the sampler offers two units, chosen round-robin over the units of the arc that have
+allowance left. Bank 0 is offered the first unit and bank 1 the second. When only one
+unit of the arc can be offered with allowance, both banks are offered it. When none can,
+the offers carry no allowance and move on by one unit a cycle, so that a bank placing
+alone still meets every unit of the arc. The offers are registers, computed a cycle
+ahead, and they move on every cycle. Each assignment spends the cost tag plus one from
+the chosen unit's allowance, never going below zero.
 
 A bank registers its take before it reports it, so the sampler charges a take when that
 registered pulse arrives, one cycle after the record was placed, against the unit offered
@@ -290,14 +292,14 @@ snapshot has an allowance of 8. It then receives at most eight cost-0 tasks, or 
 cost-3 tasks, through steering before the next snapshot, however stale the sample
 becomes.
 
-Each arc also has a spent flag, set when no unit of the arc has allowance left after
-the takes seen so far. A take still on its way can make the flag a cycle late, never
-early. A bank places an untargeted record in an arc whose queue has room and whose
-candidate still has allowance. When neither arc offers one, it falls back to the plain
-round-robin candidate of a spent arc, but only if the other arc is spent as well or has
-no room. Otherwise the record bounces to the pending map and is read again, so the
-allowances of a snapshot are spent before any unit gets a task beyond its own. Which of
-two usable arcs the bank picks is free.
+Each arc also has a spent flag, set when no unit of the arc has allowance left after the
+takes seen so far. A take still on its way can make the flag a cycle late, never early.
+A bank places an untargeted record in an arc whose queue has room and whose candidate
+still has allowance. When neither arc offers one, it falls back to the plain round-robin
+candidate of a spent arc, but only if the candidate's unit is not masked in STEER_MASK
+and the other arc is spent as well or has no room. Otherwise the record bounces to the
+pending map and is read again, so the allowances of a snapshot are spent before any unit
+gets a task beyond its own. Which of two usable arcs the bank picks is free.
 
 For example, with one bank assigning 128 cost-0 tasks after a snapshot at which all 16
 units were empty and THRESHOLD was 8, every unit receives exactly eight. Without the
@@ -316,6 +318,83 @@ A retarget never picks the unit that the flit just missed. The injector takes th
 sampler's first choice for its arc, or the alternate when the first choice is the
 missed unit. The missed unit loses its whole allowance until the next snapshot, and the
 chosen unit's allowance is spent by the cost tag plus one, as for a bank assignment.
+STEER_MASK can block a retarget, as described below.
+
+Steering mask
+-------------
+
+STEER_MASK lets the control core keep untargeted work off units that it reserves for
+targeted work. It holds one bit for each unit, bit u for unit u, and resets to 0. Once
+the allowance load that follows a write has happened, and the new offers have come two
+cycles after the snapshot, no untargeted task is assigned to a unit that was masked at
+that load and still is, whether by allowance, by the fallback of a spent arc or by a
+retarget. A task is assigned to a unit when it enters a ready queue with that unit as
+its destination, or when a retarget gives it that unit. Targeted tasks are not affected
+and still reach masked units. A task assigned before that load keeps its unit and is
+delivered to it even if the unit is masked by then, unless it misses the unit and is
+retargeted as usual. The OCCUPANCY registers still show every unit. With STEER_MASK at
+0 the block behaves exactly as in release 1.1.
+
+The allowances are loaded in the cycle after the snapshot, and the load reads STEER_MASK
+as it reads THRESHOLD, as the register stands in that cycle. A unit whose bit is set
+gets allowance 0, as if its occupancy were at or above THRESHOLD, and it is not offered
+with allowance until a later load finds its bit clear. A write between two loads changes
+no allowance. The offers are computed a cycle ahead, so the first offers built from the
+new allowances come two cycles after the snapshot. From then on no record placed by
+allowance goes to a unit that was masked at the load.
+
+The fallback and the retarget read STEER_MASK as it stands in the cycle in which they
+decide. A bank falls back to the round-robin offer of a spent arc only when the offered
+unit's bit is clear. Otherwise that arc cannot take the record in that cycle. The other
+arc may still take it by the usual rules, and with neither usable the record bounces to
+the pending map and is read again. In fallback the offers move on by one unit a cycle,
+so a later cycle offers another unit.
+
+An arc whose units are all masked gets no allowance at the load, so it is spent and never
+holds the other arc back. It has no fallback either, and therefore no room for untargeted
+tasks, which all go to the other arc. With all 16 units masked, every untargeted record
+bounces and waits in the pending map until the mask changes, while targeted records go
+on as usual. Every allowance is then 0, so the fallback takes the waiting records as
+soon as a bit is cleared, without waiting for the next snapshot.
+
+A retarget picks its unit exactly as with STEER_MASK at 0. When STEER_MASK names that
+unit, the retarget is blocked. The flit keeps its unit, and its recirculation bit is
+cleared as after a retarget. RETARGETS does not count it, no allowance is charged, and
+the missed unit keeps its allowance. The alternate is not tried in place of a masked
+first choice. Instead the flit goes round once more and is ejected at its own unit on
+the way if that unit has room by then. Otherwise it has its bit set at the other arc's
+injector, as any flit that missed its unit does, and tries again when it comes back to
+its own injector, by which time the offers have moved on. The other injector therefore
+handles a blocked flit like any other. A flit whose unit is the only unmasked unit of
+its arc is never retargeted and circles until that unit has room.
+
+The register is written at the ``aclk`` edge that ends the write's data handshake, which
+is also a ``clk`` edge, because the rising edges of the two clocks are aligned. The
+fallback and the retarget use the new value from that edge. The allowance load takes
+the register's value during its own ``clk`` cycle, so a write whose update falls on the
+edge that ends the load cycle is not seen by that load, which uses the old value. The new
+value is then used from the following snapshot.
+
+STEER_MASK is an ``aclk`` register. The AXI reset clears it together with CONTROL and
+THRESHOLD, and a core reset alone leaves it as it is. After a core reset alone the kept
+value is used again from the first allowance load after the core leaves reset. An AXI
+reset alone clears it to 0, so the fallback and the retarget stop avoiding any unit at
+once, and the register reads 0. The allowances already loaded keep the old mask until
+the next load gives every unit an allowance by its occupancy again.
+
+For example, THRESHOLD is 48 and STEER_MASK is 0x0F00, which reserves units 8 to 11 of
+arc 1, and every eject queue holds 48 tasks or more at a snapshot. Every allowance is 0,
+so both arcs are spent and both banks fall back to the round-robin offers. The offers of
+arc 1 step through units 0 to 3 and 8 to 11, and a bank places an untargeted record in
+arc 1 only in a cycle whose offer is one of units 0 to 3. In the other cycles the record
+goes to arc 0, or bounces when arc 0 has no room. Without the mask, units 8 to 11 would
+take half of arc 1's untargeted work. Now a flit for unit 3 finds that queue full and
+comes back to I1 marked, in a cycle in which the offers of arc 1 are units 3 and 8. The
+first choice is the unit it missed and the alternate is masked, so the retarget is
+blocked. The flit keeps unit 3 and has its bit cleared, and RETARGETS does not change.
+It passes unit 3 again on its next lap and is ejected there if the queue has room.
+Otherwise I0 sets its bit and the flit tries again at I1, 18 cycles after the first
+try.
 
 Dependency banks
 ================
@@ -630,7 +709,8 @@ so such a decrement finds zero and is counted as ERR_COUNTER instead of releasin
 stale record. The core's ports stay not ready until both banks have finished.
 
 A reset of one domain alone leaves the other running, with the outcome given in the same
-section.
+section. STEER_MASK belongs to the AXI domain, and the section Steering gives what the
+sampler does with it after each reset alone.
 
 Model checking
 ==============
@@ -682,8 +762,8 @@ timing.
 
 The models leave out the bank alternation at the injectors, cost tags, the one-edge
 delay of the eject pulses, the output buffers, the sweep and reset, the receive buffers,
-third and fourth consumers, the 512-drain bound of the pending map, and steering inside
-the bank. These are left to the testbench.
+third and fourth consumers, the 512-drain bound of the pending map, steering inside
+the bank, and STEER_MASK. These are left to the testbench.
 
 Clocks, modes and test
 ======================
@@ -711,8 +791,8 @@ Clocks, modes and test
 
 ``aclk`` is divided from the core clock in the cluster's clock controller, with rising
 edges aligned, so the two clocks are timed together and no synchronizer is needed. The
-core reads CONTROL and THRESHOLD straight from their ``aclk`` registers, and the AXI slave
-loads counters and snapshots straight into its read-data register.
+core reads CONTROL, THRESHOLD and STEER_MASK straight from their ``aclk`` registers, and
+the AXI slave loads counters and snapshots straight into its read-data register.
 
 The block has two modes, ``func`` and ``shift``. Scan is full scan with ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by location after the first global

@@ -1,7 +1,7 @@
 import pytest
 
 from tsu_model import (
-    Tsu, arc_of, completion_word, context_command, context_word, task_command, task_record,
+    INJECTOR_INDEX, Tsu, arc_of, completion_word, context_command, context_word, task_command, task_record,
 )
 
 
@@ -382,3 +382,319 @@ def test_slot_rewritten_behind_its_zeroing_completion(tsu):
     assert [payload(delivery.record) for delivery in tsu.deliveries] == [0xA, 0xB]
     assert tsu.events["DECREMENTS"] == 1
     assert all(tsu.events[name] == 0 for name in ("ERR_CONTEXT", "ERR_PRODUCER", "ERR_COUNTER"))
+
+
+# steering mask
+
+STEER_MASK = 0x00C
+
+
+def take_snapshot(tsu):
+    tsu.sampler.timer = 0
+    tsu.run(1)
+
+
+def untargeted_units(tsu):
+    return [entry[0] for entry in tsu.sampler.assignments]
+
+
+def test_steer_mask_register():
+    tsu = Tsu()
+    tsu.run_until_ready()
+    assert tsu.read_register(STEER_MASK) == (0, 0)
+    assert tsu.write_register(STEER_MASK, 0xFFFFA5C3) == 0
+    assert tsu.read_register(STEER_MASK) == (0xA5C3, 0)
+    assert tsu.write_register(STEER_MASK, 0x12345678, strobe=0x1) == 0
+    assert tsu.read_register(STEER_MASK) == (0xA578, 0)
+    assert tsu.write_register(STEER_MASK, 0x00001200, strobe=0x2) == 0
+    assert tsu.read_register(STEER_MASK) == (0x1278, 0)
+    for strobe in (0x0, 0x4, 0x8, 0xC):
+        assert tsu.write_register(STEER_MASK, 0xFFFFFFFF, strobe=strobe) == 0
+        assert tsu.read_register(STEER_MASK) == (0x1278, 0)
+    assert tsu.sampler.mask == 0x1278
+    assert tsu.read_register(0x004) == (0x30, 0)
+    assert tsu.write_register(0x010, 1) == 0b10
+
+
+def test_masked_units_get_no_allowance_at_the_load(tsu):
+    tsu.write_register(STEER_MASK, 0x8F01)
+    take_snapshot(tsu)
+    masked = [0, 8, 9, 10, 11, 15]
+    assert [tsu.sampler.allowance[unit] for unit in masked] == [0] * len(masked)
+    assert all(tsu.sampler.allowance[unit] == 0x30 for unit in range(16) if unit not in masked)
+
+
+def test_mask_write_between_loads_waits_for_the_next_load(tsu):
+    take_snapshot(tsu)
+    tsu.write_register(STEER_MASK, 0xFFFF)
+    tsu.run(100)
+    assert tsu.sampler.allowance == [0x30] * 16
+
+    # placed by the allowances of the earlier load
+    core = Core(tsu)
+    core.task(0, 1, 0)
+    core.run(60)
+    assert core.order() == [task_id(0, 1)]
+
+    take_snapshot(tsu)
+    assert tsu.sampler.allowance == [0] * 16
+    core.task(0, 2, 0)
+    core.run(200)
+    assert core.order() == [task_id(0, 1)]
+
+
+def test_task_assigned_before_keeps_its_unit(tsu):
+    take_snapshot(tsu)
+    tsu.write_register(0x000, 0)
+    core = Core(tsu)
+    core.task(0, 1, 0)
+    core.run(30)
+    assigned = untargeted_units(tsu)
+    assert len(assigned) == 1
+
+    tsu.write_register(STEER_MASK, 1 << assigned[0])
+    take_snapshot(tsu)
+    tsu.write_register(0x000, 3)
+    core.run(60)
+    assert [delivery.unit for delivery in tsu.deliveries] == assigned
+
+
+# THRESHOLD 48 and STEER_MASK 0x0F00 with every queue at THRESHOLD, scaled to queues of 4
+def test_fallback_under_saturation_avoids_masked_units():
+    tsu = Tsu(eject_depth=4)
+    tsu.run_until_ready()
+    tsu.write_register(0x004, 4)
+    tsu.unit_ready = [False] * 16
+    core = Core(tsu)
+    for bank in range(2):
+        for slot in range(56):
+            core.task(bank, slot, 0, targeted=True, unit=(8 * bank + slot) % 16)
+    core.run(800)
+    assert [tsu.stations[unit].occupancy() for unit in range(16)] == [4] * 16
+
+    tsu.write_register(STEER_MASK, 0x0F00)
+    take_snapshot(tsu)
+    assert tsu.sampler.allowance == [0] * 16
+    assert not tsu.sampler.has_allowance(0) and not tsu.sampler.has_allowance(1)
+
+    for slot in range(100, 124):
+        core.task(0, slot, 0, cost=slot % 4)
+        core.task(1, slot, 0, cost=slot % 4)
+    core.run(600)
+    assert tsu.events["RETARGETS"] > 0
+    assert {0, 1, 2, 3} & set(untargeted_units(tsu))
+    assert not {8, 9, 10, 11} & set(untargeted_units(tsu))
+
+    tsu.unit_ready = [True] * 16
+    tsu.run_until_quiet()
+    untargeted = [delivery for delivery in tsu.deliveries if (payload(delivery.record) & 0x1FF) >= 100]
+    assert len(untargeted) == 48
+    assert not {8, 9, 10, 11} & {delivery.unit for delivery in untargeted}
+    assert not {8, 9, 10, 11} & set(untargeted_units(tsu))
+    assert all(len(tsu.delivered_to(unit)) >= 7 for unit in range(16))
+
+
+def test_fallback_finds_the_one_unmasked_unit_of_each_arc(tsu):
+    tsu.write_register(0x004, 0)
+    tsu.write_register(STEER_MASK, 0xFFFF & ~(1 << 3 | 1 << 12))
+    take_snapshot(tsu)
+    core = Core(tsu)
+    for slot in range(16):
+        core.task(slot % 2, slot, 0)
+    core.run(300)
+    assert len(tsu.deliveries) == 16
+    assert {delivery.unit for delivery in tsu.deliveries} == {3, 12}
+
+
+@pytest.mark.parametrize("threshold", [0, 0x30])
+def test_arc_with_every_unit_masked_has_no_room(tsu, threshold):
+    tsu.write_register(0x004, threshold)
+    tsu.write_register(STEER_MASK, 0x0F0F)
+    take_snapshot(tsu)
+    assert not tsu.sampler.has_allowance(1)
+    core = Core(tsu)
+    for slot in range(32):
+        core.task(slot % 2, slot, 0)
+    tsu.run_until_quiet()
+    assert len(tsu.deliveries) == 32
+    assert all(arc_of(delivery.unit) == 0 for delivery in tsu.deliveries)
+    assert all(arc_of(unit) == 0 for unit in untargeted_units(tsu))
+
+
+def test_every_unit_masked_holds_untargeted_tasks(tsu):
+    tsu.unit_ready[8] = False
+    core = Core(tsu)
+    for slot in range(4):
+        core.task(1, slot, 0, targeted=True, unit=8)
+    core.run(60)
+    tsu.write_register(STEER_MASK, 0xFFFF)
+    take_snapshot(tsu)
+    assert tsu.stations[8].occupancy() > 0
+    assert tsu.read_register(0x018) == (tsu.stations[8].occupancy(), 0)
+
+    for slot in range(8):
+        core.task(0, slot, 0)
+    for slot, unit in zip(range(8, 12), (3, 8, 12, 15)):
+        core.task(0, slot, 0, targeted=True, unit=unit)
+    core.run(500)
+    assert sorted(payload(delivery.record) for delivery in tsu.deliveries) == [
+        task_id(0, slot) for slot in (8, 10, 11)]
+    bank = tsu.banks[0]
+    waiting = {slot for slot in range(512) if bank.pending[slot]} | {slot for slot, _ in bank.q_stage}
+    assert waiting == set(range(8))
+    assert untargeted_units(tsu) == []
+
+    # the fallback reads the mask as it stands, so nothing waits for a load
+    tsu.write_register(STEER_MASK, 0)
+    tsu.unit_ready[8] = True
+    core.run(300)
+    assert len(tsu.deliveries) == 16
+    assert tsu.quiet()
+
+
+def test_retarget_is_blocked_when_its_choice_is_masked(tsu):
+    take_snapshot(tsu)
+    sampler = tsu.sampler
+    sampler.allowance = [0] * 16
+    for unit in (0, 1, 2):
+        sampler.allowance[unit] = 4
+    sampler.pointer[1] = 1
+    assert sampler.choices(1)[:2] == [1, 2]
+    before = list(sampler.allowance)
+
+    # first choice masked, so the unmasked alternate is not tried
+    tsu.write_register(STEER_MASK, 1 << 1)
+    assert sampler.retarget(1, 0, 1) is None
+
+    # first choice missed and the alternate masked
+    tsu.write_register(STEER_MASK, 1 << 2)
+    assert sampler.retarget(1, 1, 0) is None
+    assert sampler.allowance == before
+    assert sampler.assignments == []
+    assert sampler.choices(1)[:2] == [1, 2]
+
+    # a masked alternate does not matter when the first choice is taken
+    assert sampler.retarget(1, 0, 1) == 1
+    assert sampler.allowance[1] == 2
+    assert sampler.allowance[0] == 0
+
+
+# unit 3 missed while the unit that the retarget would take is masked
+@pytest.mark.parametrize("release", ["mask", "unit"])
+@pytest.mark.parametrize("allowance, mask, offers", [
+    ({3: 2}, 1 << 8, [3, 8]),
+    ({3: 2, 9: 4, 10: 4}, 1 << 9, [9, 10]),
+], ids=["alternate_masked", "first_masked"])
+def test_blocked_retarget_keeps_unit_and_clears_mark(allowance, mask, offers, release):
+    tsu = Tsu(eject_depth=1)
+    tsu.run_until_ready()
+    take_snapshot(tsu)
+    tsu.sampler.allowance = [allowance.get(unit, 0) for unit in range(16)]
+    tsu.unit_ready[3] = False
+    core = Core(tsu)
+    for slot in range(6):
+        core.task(0, slot, 0, targeted=True, unit=3)
+    core.run(60)
+    tsu.write_register(STEER_MASK, mask)
+    core.task(0, 100, 0)
+    while not tsu.blocked_retargets and not tsu.retargets:
+        core.run(1)
+        assert tsu.cycle < 1000
+    assert tsu.retargets == []
+
+    # marked at I0 as any missing flit, cleared again at I1
+    seen = set()
+    for _ in range(100):
+        core.run(1)
+        for arc in range(2):
+            flit = tsu.slots[INJECTOR_INDEX[arc]]
+            if flit is not None and payload(flit.record) == task_id(0, 100):
+                seen.add((arc, flit.destination, flit.recirculation))
+    assert seen == {(0, 3, True), (1, 3, False)}
+
+    assert untargeted_units(tsu) == [3]
+    assert tsu.sampler.allowance[3] == allowance[3] - 1
+    assert tsu.sampler.choices(1)[:2] == offers
+    assert len(tsu.blocked_retargets) >= 6
+    assert {(arc, missed) for _, arc, missed in tsu.blocked_retargets} == {(1, 3)}
+    assert tsu.events["RETARGETS"] == 0
+
+    if release == "mask":
+        tsu.write_register(STEER_MASK, 0)
+        core.run(40)
+        expected = offers[1] if offers[0] == 3 else offers[0]
+        assert tsu.events["RETARGETS"] == 1
+        assert tsu.retargets[0][1:] == (1, 3, expected)
+        assert tsu.sampler.allowance[3] == 0
+    else:
+        expected = 3
+    tsu.unit_ready[3] = True
+    core.run(300)
+    delivered = [delivery.unit for delivery in tsu.deliveries if payload(delivery.record) == task_id(0, 100)]
+    assert delivered == [expected]
+    assert tsu.events["RETARGETS"] == int(release == "mask")
+    assert tsu.quiet()
+
+
+def test_mask_zero_retargets_as_before():
+    tsu = Tsu()
+    tsu.run_until_ready()
+    sampler = tsu.sampler
+    for arc in range(2):
+        units = [unit for unit in range(16) if arc_of(unit) == arc]
+        for pointer in range(8):
+            for pattern in range(256):
+                for missed in units:
+                    sampler.pointer[arc] = pointer
+                    sampler.allowance = [0] * 16
+                    for position, unit in enumerate(units):
+                        sampler.allowance[unit] = 8 * (pattern >> position & 1)
+                    first, alternate = sampler.choices(arc)[:2]
+                    chosen = sampler.retarget(arc, missed, 0)
+                    assert chosen == (alternate if first == missed else first)
+
+
+def test_mask_zero_places_as_before():
+    traces = []
+    for write in (False, True):
+        tsu = Tsu()
+        tsu.run_until_ready()
+        tsu.write_register(0x004, 0)
+        if write:
+            tsu.write_register(STEER_MASK, 0)
+        take_snapshot(tsu)
+        for slot in range(32):
+            tsu.submit(task_command(task_id(0, slot), 0, task_record(payload=slot)))
+        tsu.run_until_quiet()
+        traces.append([(delivery.unit, delivery.accepted) for delivery in tsu.deliveries])
+    assert traces[0] == traces[1]
+    assert sorted(unit for unit, _ in traces[1]) == sorted(list(range(16)) * 2)
+
+
+def test_axi_reset_clears_the_mask(tsu):
+    tsu.write_register(0x004, 0)
+    tsu.write_register(STEER_MASK, 0xFFFF)
+    take_snapshot(tsu)
+    core = Core(tsu)
+    core.task(0, 1, 0)
+    core.run(200)
+    assert tsu.deliveries == []
+
+    tsu.reset_axi()
+    assert tsu.read_register(STEER_MASK) == (0, 0)
+    assert tsu.sampler.allowance == [0] * 16
+    core.run(60)
+    assert core.order() == [task_id(0, 1)]
+    take_snapshot(tsu)
+    assert tsu.sampler.allowance == [0x30] * 16
+
+
+def test_core_reset_keeps_the_mask(tsu):
+    tsu.write_register(STEER_MASK, 0x00F0)
+    tsu.reset_core()
+    assert tsu.read_register(STEER_MASK) == (0x00F0, 0)
+    tsu.run_until_ready()
+    tsu.run(1)
+    assert [tsu.sampler.allowance[unit] for unit in range(4, 8)] == [0] * 4
+    assert all(tsu.sampler.allowance[unit] == 0x30 for unit in range(16) if unit not in range(4, 8))
+    assert tsu.read_register(STEER_MASK) == (0x00F0, 0)

@@ -34,7 +34,7 @@ OPCODE_TASK = 0b01
 OPCODE_CONTEXT = 0b10
 
 REGISTERS = {
-    0x000: "CONTROL", 0x004: "THRESHOLD", 0x008: "STATUS",
+    0x000: "CONTROL", 0x004: "THRESHOLD", 0x008: "STATUS", 0x00C: "STEER_MASK",
     0x010: "OCCUPANCY0", 0x014: "OCCUPANCY1", 0x018: "OCCUPANCY2", 0x01C: "OCCUPANCY3",
     0x020: "INJECTIONS", 0x024: "EJECTIONS", 0x028: "RETARGETS", 0x02C: "DECREMENTS",
     0x030: "ERR_CONTEXT", 0x034: "ERR_PRODUCER", 0x038: "ERR_COUNTER", 0x03C: "ERR_COMMAND",
@@ -129,12 +129,23 @@ class Sampler:
         self.allowance = [0] * UNITS
         self.pointer = [0, 0]
         self.threshold = 0x30
+        self.mask = 0
         self.assignments = []
+
+    def masked(self, unit):
+        return bool(self.mask >> unit & 1)
 
     def tick(self, occupancy):
         if self.timer == 0:
             self.snapshot = list(occupancy)
-            self.allowance = [max(self.threshold - value, 0) for value in occupancy]
+            self.allowance = [0 if self.masked(unit) else max(self.threshold - value, 0)
+                              for unit, value in enumerate(occupancy)]
+
+        # A masked fallback offer moves on by a unit a cycle, so a later cycle offers another unit.
+        for arc in range(ARCS):
+            if not self.has_allowance(arc) and self.masked(self.choices(arc)[0]):
+                self.pointer[arc] = (self.pointer[arc] + 1) % len(arc_units(arc))
+
         self.timer = (self.timer + 1) % self.snapshot_period
 
     def _order(self, arc):
@@ -150,15 +161,21 @@ class Sampler:
     def has_allowance(self, arc):
         return any(self.allowance[unit] > 0 for unit in arc_units(arc))
 
+    def fallback_open(self, arc):
+        return not self.masked(self.choices(arc)[0])
+
     def take(self, unit, cost):
         self.assignments.append((unit, cost, self.allowance[unit], self.has_allowance(arc_of(unit))))
         self.allowance[unit] = max(self.allowance[unit] - (cost + 1), 0)
         units = arc_units(arc_of(unit))
         self.pointer[arc_of(unit)] = (units.index(unit) + 1) % len(units)
 
+    # Returns None when STEER_MASK blocks the retarget.
     def retarget(self, arc, missed, cost):
         first, alternate = self.choices(arc)[:2]
         chosen = alternate if first == missed else first
+        if self.masked(chosen):
+            return None
         self.take(chosen, cost)
         self.allowance[missed] = 0
         return chosen
@@ -200,21 +217,27 @@ class Bank:
                 destination = unit
             else:
                 arc = self._steer_arc()
-                if arc is None:
-                    raise AssertionError("untargeted record finds no ready queue with room")
-                destination = self.tsu.sampler.choices(arc)[0]
-                self.tsu.sampler.take(destination, cost)
+                destination = None
+                if arc is not None:
+                    destination = self.tsu.sampler.choices(arc)[0]
+                    self.tsu.sampler.take(destination, cost)
             self.arrivals.append({"slot": slot, "arc": arc, "destination": destination,
                                   "cost": cost, "record": record})
         self.q_stage = []
 
+    # Returns None when the record must bounce to the pending map.
     def _steer_arc(self):
+        sampler = self.tsu.sampler
         arcs = [arc for arc in (self.steer_toggle, 1 - self.steer_toggle)
                 if len(self.ready[arc]) < self.queue_depth]
         if not arcs:
+            raise AssertionError("untargeted record finds no ready queue with room")
+        preferred = [arc for arc in arcs if sampler.has_allowance(arc)]
+        fallback = [arc for arc in arcs if sampler.fallback_open(arc)]
+        usable = preferred or fallback
+        if not usable:
             return None
-        preferred = [arc for arc in arcs if self.tsu.sampler.has_allowance(arc)]
-        arc = (preferred or arcs)[0]
+        arc = usable[0]
         self.steer_toggle = 1 - arc
         return arc
 
@@ -243,7 +266,7 @@ class Bank:
         landing = len(self.arrivals)
         counts_before = [len(queue) for queue in self.ready]
         for arrival in self.arrivals:
-            if len(self.ready[arrival["arc"]]) < self.queue_depth:
+            if arrival["arc"] is not None and len(self.ready[arrival["arc"]]) < self.queue_depth:
                 self.ready[arrival["arc"]].append(arrival)
             else:
                 self.pending[arrival["slot"]] = True
@@ -489,9 +512,11 @@ class Tsu:
         self.arc_limit = arc_limit
         self.control = 0x3
         self.threshold = 0x30
+        self.steer_mask = 0
         self.unit_ready = [True] * UNITS
         self.deliveries = []
         self.retargets = []
+        self.blocked_retargets = []
         self.reset_core()
 
     # resets
@@ -501,6 +526,7 @@ class Tsu:
         self.events = {name: 0 for name in COUNTERS}
         self.sampler = Sampler(self.snapshot_period)
         self.sampler.threshold = self.threshold
+        self.sampler.mask = self.steer_mask
         self.banks = [Bank(number, self.ready_depth, self) for number in range(BANKS)]
         self.ports = [CompletionPort() for _ in range(UNITS)]
         self.submit_unit = Submit()
@@ -519,7 +545,9 @@ class Tsu:
     def reset_axi(self):
         self.control = 0x3
         self.threshold = 0x30
+        self.steer_mask = 0
         self.sampler.threshold = self.threshold
+        self.sampler.mask = self.steer_mask
 
     # port-level inputs
 
@@ -539,6 +567,8 @@ class Tsu:
             return self.control, OKAY
         if name == "THRESHOLD":
             return self.threshold, OKAY
+        if name == "STEER_MASK":
+            return self.steer_mask, OKAY
         if name == "STATUS":
             return (0x5453 << 16) | int(self.core_ready), OKAY
         if name.startswith("OCCUPANCY"):
@@ -551,7 +581,7 @@ class Tsu:
 
     def write_register(self, offset, value, strobe=0xF):
         name = REGISTERS.get(offset)
-        if name not in ("CONTROL", "THRESHOLD"):
+        if name not in ("CONTROL", "THRESHOLD", "STEER_MASK"):
             return SLVERR
         mask = 0
         for byte in range(4):
@@ -559,9 +589,12 @@ class Tsu:
                 mask |= 0xFF << (8 * byte)
         if name == "CONTROL":
             self.control = (self.control & ~mask | value & mask) & 0x3
-        else:
+        elif name == "THRESHOLD":
             self.threshold = (self.threshold & ~mask | value & mask) & 0x7F
             self.sampler.threshold = self.threshold
+        else:
+            self.steer_mask = (self.steer_mask & ~mask | value & mask) & 0xFFFF
+            self.sampler.mask = self.steer_mask
         return OKAY
 
     # one clock edge
@@ -631,11 +664,17 @@ class Tsu:
                 if not incoming.recirculation:
                     incoming.recirculation = True
                 elif not targeted:
+                    # A blocked flit keeps its unit but still has the bit cleared, so it
+                    # goes round once more and is marked again at the other injector.
                     missed = incoming.destination
-                    incoming.destination = self.sampler.retarget(arc, missed, incoming.cost)
+                    chosen = self.sampler.retarget(arc, missed, incoming.cost)
                     incoming.recirculation = False
-                    self.events["RETARGETS"] += 1
-                    self.retargets.append((self.cycle, arc, missed, incoming.destination))
+                    if chosen is None:
+                        self.blocked_retargets.append((self.cycle, arc, missed))
+                    else:
+                        incoming.destination = chosen
+                        self.events["RETARGETS"] += 1
+                        self.retargets.append((self.cycle, arc, missed, chosen))
                 new[index] = incoming
             elif self.control >> arc & 1 and self.on_ring[arc] < self.arc_limit:
                 flit = self._inject(arc)
