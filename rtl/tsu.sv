@@ -160,7 +160,7 @@ module tsu #(
 
   logic [1:0][1:0][3:0]  steer_unit;
   logic [1:0][1:0]       steer_allowed;
-  logic [1:0][1:0]       steer_masked;
+  logic [1:0]            arc_masked;
   logic [1:0]            steer_spent;
   logic [1:0]            steer_ready;
   logic [1:0]            steer_take;
@@ -169,8 +169,6 @@ module tsu #(
 
   logic [1:0][3:0]       retarget_unit;
   logic [1:0][3:0]       retarget_alternate;
-  logic [1:0]            retarget_unit_masked;
-  logic [1:0]            retarget_alternate_masked;
   logic [1:0]            retarget_take;
   logic [1:0][3:0]       retarget_missed;
   logic [1:0][3:0]       retarget_chosen;
@@ -707,7 +705,7 @@ module tsu #(
     .ready_take           (bank_ready_take[0]),
     .steer_unit           (steer_unit[0]),
     .steer_allowed        (steer_allowed[0]),
-    .steer_masked         (steer_masked[0]),
+    .arc_masked           (arc_masked),
     .steer_spent          (steer_spent),
     .steer_ready          (steer_ready[0]),
     .steer_take           (steer_take[0]),
@@ -739,7 +737,7 @@ module tsu #(
     .ready_take           (bank_ready_take[1]),
     .steer_unit           (steer_unit[1]),
     .steer_allowed        (steer_allowed[1]),
-    .steer_masked         (steer_masked[1]),
+    .arc_masked           (arc_masked),
     .steer_spent          (steer_spent),
     .steer_ready          (steer_ready[1]),
     .steer_take           (steer_take[1]),
@@ -782,8 +780,7 @@ module tsu #(
     .eject_in           (arc_eject[0]),
     .retarget_unit      (retarget_unit[0]),
     .retarget_alternate (retarget_alternate[0]),
-    .retarget_unit_masked      (retarget_unit_masked[0]),
-    .retarget_alternate_masked (retarget_alternate_masked[0]),
+    .arc_masked         (arc_masked[0]),
     .retarget_take      (retarget_take[0]),
     .retarget_missed    (retarget_missed[0]),
     .retarget_chosen    (retarget_chosen[0]),
@@ -807,8 +804,7 @@ module tsu #(
     .eject_in           (arc_eject[1]),
     .retarget_unit      (retarget_unit[1]),
     .retarget_alternate (retarget_alternate[1]),
-    .retarget_unit_masked      (retarget_unit_masked[1]),
-    .retarget_alternate_masked (retarget_alternate_masked[1]),
+    .arc_masked         (arc_masked[1]),
     .retarget_take      (retarget_take[1]),
     .retarget_missed    (retarget_missed[1]),
     .retarget_chosen    (retarget_chosen[1]),
@@ -826,7 +822,7 @@ module tsu #(
     .snapshot           (snapshot),
     .steer_unit         (steer_unit),
     .steer_allowed      (steer_allowed),
-    .steer_masked       (steer_masked),
+    .arc_masked         (arc_masked),
     .steer_ready        (steer_ready),
     .steer_spent        (steer_spent),
     .steer_take         (steer_take),
@@ -834,8 +830,6 @@ module tsu #(
     .steer_take_cost    (steer_take_cost),
     .retarget_unit      (retarget_unit),
     .retarget_alternate (retarget_alternate),
-    .retarget_unit_masked      (retarget_unit_masked),
-    .retarget_alternate_masked (retarget_alternate_masked),
     .retarget_take      (retarget_take),
     .retarget_missed    (retarget_missed),
     .retarget_chosen    (retarget_chosen),

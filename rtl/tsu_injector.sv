@@ -2,8 +2,8 @@
 //
 // A valid arriving flit always keeps the slot. A flit that passes here with its recirculation bit clear has missed
 // its unit and gets the bit set, and a marked untargeted flit gets a new unit in this arc from the sampler and the
-// bit cleared, while a marked targeted flit passes as it is. When STEER_MASK names the new unit, the flit keeps its
-// unit instead and only has the bit cleared, so it goes round once more and tries again here. An empty slot takes a
+// bit cleared, while a marked targeted flit passes as it is. While STEER_MASK names a unit of this arc, a marked
+// untargeted flit keeps its unit instead and only has the bit cleared, so it goes round once more. An empty slot takes a
 // ready task of this arc from one of the two banks, alternating when both offer one, while fewer than 10 flits of
 // this arc are on the ring.
 module tsu_injector #(
@@ -21,8 +21,7 @@ module tsu_injector #(
   input  logic [7:0]       eject_in,
   input  logic [3:0]       retarget_unit,
   input  logic [3:0]       retarget_alternate,
-  input  logic             retarget_unit_masked,
-  input  logic             retarget_alternate_masked,
+  input  logic             arc_masked,
   output logic             retarget_take,
   output logic [3:0]       retarget_missed,
   output logic [3:0]       retarget_chosen,
@@ -38,7 +37,6 @@ module tsu_injector #(
   logic [3:0]  arriving_unit;
   logic        retarget_now;
   logic [3:0]  new_unit;
-  logic        retarget_blocked;
   logic [70:0] passing_body;
   logic        insert_window;
   logic        pick_bank1;
@@ -59,8 +57,7 @@ module tsu_injector #(
   assign targeted = flit_in[63];
   assign arriving_unit = flit_in[67:64];
   assign new_unit = (retarget_unit == arriving_unit) ? retarget_alternate : retarget_unit;
-  assign retarget_blocked = (retarget_unit == arriving_unit) ? retarget_alternate_masked : retarget_unit_masked;
-  assign retarget_now = flit_in[71] & marked & ~targeted & ~retarget_blocked;
+  assign retarget_now = flit_in[71] & marked & ~targeted & ~arc_masked;
   assign passing_body = {~marked | targeted, flit_in[69:68], retarget_now ? new_unit : arriving_unit, flit_in[63:0]};
 
   assign retarget_take = retarget_now;

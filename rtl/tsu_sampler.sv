@@ -11,8 +11,8 @@
 //
 // STEER_MASK keeps untargeted work off the units that it names. The allowance load reads it as it reads THRESHOLD,
 // so a masked unit gets no allowance from the next snapshot on. The fallback and the retarget read it as it
-// stands: the sampler flags each offer whose unit is masked, and a bank neither falls back to a flagged offer nor
-// does an injector retarget to one.
+// stands, by arc and a cycle late: while any unit of an arc is masked, no bank falls back to that arc and its
+// injector retargets nothing.
 module tsu_sampler (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -22,7 +22,7 @@ module tsu_sampler (
   output logic [15:0][6:0]     snapshot,
   output logic [1:0][1:0][3:0] steer_unit,
   output logic [1:0][1:0]      steer_allowed,
-  output logic [1:0][1:0]      steer_masked,
+  output logic [1:0]           arc_masked,
   output logic [1:0]           steer_spent,
   input  logic [1:0]           steer_ready,
   input  logic [1:0]           steer_take,
@@ -30,8 +30,6 @@ module tsu_sampler (
   input  logic [1:0][1:0]      steer_take_cost,
   output logic [1:0][3:0]      retarget_unit,
   output logic [1:0][3:0]      retarget_alternate,
-  output logic [1:0]           retarget_unit_masked,
-  output logic [1:0]           retarget_alternate_masked,
   input  logic [1:0]           retarget_take,
   input  logic [1:0][3:0]      retarget_missed,
   input  logic [1:0][3:0]      retarget_chosen,
@@ -125,10 +123,19 @@ module tsu_sampler (
       steer_unit[1][arc] = unit_at(arc, second_shared[arc] ? first_position[arc] : second_position[arc]);
       steer_allowed[0][arc] = first_ok[arc];
       steer_allowed[1][arc] = second_ok[arc] | second_shared[arc];
-      retarget_unit_masked[arc] = steer_mask[retarget_unit[arc]];
-      retarget_alternate_masked[arc] = steer_mask[retarget_alternate[arc]];
-      steer_masked[0][arc] = steer_mask[steer_unit[0][arc]];
-      steer_masked[1][arc] = steer_mask[steer_unit[1][arc]];
+    end
+  end
+
+  // The arc flags are registers of their own beside the banks and injectors, so that the mask's long wires stay off
+  // the offer and take paths.
+  always_ff @(posedge clk) begin
+    for (int arc = 0; arc < 2; arc++) begin
+      arc_masked[arc] <= 1'b0;
+      for (int position = 0; position < 8; position++) begin
+        if (steer_mask[unit_at(arc, 3'(position))]) begin
+          arc_masked[arc] <= 1'b1;
+        end
+      end
     end
   end
 
