@@ -155,12 +155,21 @@ among the open items of the sign-off configuration.
        misses unmasked unit 3 is retargeted to its alternate, masked unit 8.
      - serious
      - The function is stated as an invariant. From the allowance load after a write, no
-       untargeted task is assigned to a masked unit by allowance, fallback or retarget,
-       and an arc whose units are all masked has no room. *Jarafuel-TSU specification*,
-       section Steering, gives the retarget whose unit is masked and what each reset
-       alone does to the register. Such a retarget is blocked, so here the flit keeps
-       unit 3, has its recirculation bit cleared and tries again when it next reaches
-       I1.
+       untargeted task is assigned to a masked unit by allowance, fallback or retarget.
+       A masked unit gets allowance 0 at the load. Each arc has a flag register on
+       ``clk``, set one core cycle after any unit of the arc is masked. No bank falls
+       back to an arc whose flag is set, so that arc takes untargeted work only by
+       allowance, and an injector whose arc flag is set retargets nothing. Its marked
+       untargeted flit keeps its unit and has its recirculation bit cleared, with no
+       RETARGETS count, no charge and no zeroed allowance. Here arc 1 (units 0 to 3 and
+       8 to 11) has its flag set, so no bank falls back to arc 1 and I1 retargets
+       nothing. Untargeted work goes to arc 0 by fallback and to units 0 to 3 only by
+       allowance, and the flit that misses unit 3 keeps unit 3, has its bit cleared and
+       is tried again on a later lap. The cost is that an arc with a masked unit gets
+       untargeted work only up to its unmasked units' allowances until the next
+       snapshot. With STEER_MASK at 0 the block behaves cycle for cycle as release
+       1.1. *Jarafuel-TSU specification*, section Steering, gives the one-cycle lag of
+       the flags, each reset alone and a write in the load cycle.
      - mask_saturation, mask_single, mask_retarget, mask_all, mask_midwrite, mask_reset
        and mask_register, and the reference model's steering-mask tests
    * - M2

@@ -242,8 +242,9 @@ changes a register.
      - STEER_MASK
      - rw
      - 0x0000_0000
-     - [15:0] bit u keeps untargeted tasks off unit u, in the allowances from the next
-       snapshot and in the fallback and the retarget at once
+     - [15:0] bit u keeps untargeted tasks off unit u. It zeroes the unit's allowance
+       from the next allowance load, and it closes the fallback and the retarget of the
+       unit's arc one ``clk`` edge after the write
    * - 0x010 to 0x01C
      - OCCUPANCY0 to 3
      - ro
@@ -440,8 +441,9 @@ Where requests meet
        queue writes one entry and reads one entry per cycle on separate ports.
    * - flit for a full eject queue
      - The flit passes and goes round. An untargeted flit is retargeted within one
-       circuit unless STEER_MASK blocks the retarget, and a targeted flit comes back
-       every 18 cycles until there is room.
+       circuit, unless STEER_MASK names a unit of its arc. A targeted flit, and an
+       untargeted flit in an arc with a masked unit, comes back every 18 cycles until
+       there is room.
    * - new flit against a flit on the ring at an injector
      - The flit on the ring wins, and the new flit waits.
    * - both banks offering a task to one injector
@@ -461,11 +463,12 @@ Where requests meet
      - The core uses the new value by the edge at which the B response is offered.
        THRESHOLD is applied at the next snapshot.
    * - AXI write to STEER_MASK against the core
-     - The fallback and the retarget use the new value by the edge at which the B
-       response is offered. The allowances take it at the next allowance load, one
-       cycle after a snapshot. A write whose register update falls on the ``clk`` edge
-       that ends the load cycle is not seen by that load, which uses the old value, and
-       is applied at the following snapshot.
+     - The arc flags take the new value at the first ``clk`` edge after the register
+       is written, which is before the earliest B handshake, and the fallback and the
+       retarget use them from then on. The allowances take the new value at the next
+       allowance load, one cycle after a snapshot. A write whose register update falls
+       on the ``clk`` edge that ends the load cycle is not seen by that load, which uses
+       the old value, and is applied at the following snapshot.
    * - AXI read of a counter or occupancy against core events
      - The read returns the value at its AR handshake, which counts every event whose
        pulse came at least two ``clk`` edges before it. Exact counts are compared only
@@ -532,6 +535,8 @@ task not taken by E + 3 is lost with the core's state.
      - from A + 3 (the fourth ``aclk`` edge after ``aresetn`` falls) to B + 2
    * - CONTROL, THRESHOLD and STEER_MASK at 0x3, 0x30 and 0
      - from A + 3
+   * - arc flags of STEER_MASK clear
+     - the first ``clk`` edge after A + 3
    * - ready raised for a request waiting when ``aresetn`` rises
      - B + 3 (the fourth ``aclk`` edge after ``aresetn`` rises), handshake at B + 4
 
@@ -552,9 +557,11 @@ it sweeps.
      - kept
      - 0x3 and 0x30, and the core runs on with them
    * - STEER_MASK
-     - kept, and used again from the first allowance load after the core leaves reset
-     - 0, so the fallback and the retarget stop avoiding masked units at once, and every
-       unit gets an allowance by its occupancy from the next allowance load
+     - kept, with its arc flags following it through the reset, and used again from
+       the first allowance load after the core leaves reset
+     - 0, and the arc flags clear one ``clk`` edge later, so the fallback and the
+       retarget work as in release 1.1 from then on. Every unit gets an allowance by its
+       occupancy from the next allowance load
    * - counters
      - 0
      - kept

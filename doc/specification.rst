@@ -230,16 +230,16 @@ queue has a free entry, and the slot travels on empty. Otherwise the flit passes
 unchanged. An injector first handles the flit that arrives. With the recirculation bit
 clear it sets the bit. With the bit set, an untargeted flit is retargeted to a unit of
 the injector's arc and the bit is cleared, while a targeted flit passes unchanged and
-keeps its unit. When STEER_MASK names the unit that the retarget would pick, the
-untargeted flit keeps its unit and only has the bit cleared (section Steering). The
-injector inserts a new flit only into an empty slot, so a flit already on the ring
+keeps its unit. While STEER_MASK names any unit of the injector's arc, a marked
+untargeted flit keeps its unit instead and only has the bit cleared (section Steering).
+The injector inserts a new flit only into an empty slot, so a flit already on the ring
 always wins.
 
 Each injector takes only tasks of its own arc, the oldest in either bank's queue for
 that arc, alternating between the banks when both have one. A fresh flit therefore
 leaves the ring before it reaches the other injector. A flit that missed its unit has
 its bit set at the other injector and is retargeted when it comes back to its own,
-within one circuit, unless STEER_MASK blocks the retarget.
+within one circuit, unless STEER_MASK names a unit of its arc.
 
 An injector keeps at most 10 flits of its arc on the ring. It counts its insertions
 and the eject pulses of its arc's eight stations and inserts only while the difference
@@ -296,10 +296,10 @@ Each arc also has a spent flag, set when no unit of the arc has allowance left a
 takes seen so far. A take still on its way can make the flag a cycle late, never early.
 A bank places an untargeted record in an arc whose queue has room and whose candidate
 still has allowance. When neither arc offers one, it falls back to the plain round-robin
-candidate of a spent arc, but only if the candidate's unit is not masked in STEER_MASK
-and the other arc is spent as well or has no room. Otherwise the record bounces to the
-pending map and is read again, so the allowances of a snapshot are spent before any unit
-gets a task beyond its own. Which of two usable arcs the bank picks is free.
+candidate of a spent arc, but only if STEER_MASK names no unit of that arc and the other
+arc is spent as well or has no room. Otherwise the record bounces to the pending map and
+is read again, so the allowances of a snapshot are spent before any unit gets a task
+beyond its own. Which of two usable arcs the bank picks is free.
 
 For example, with one bank assigning 128 cost-0 tasks after a snapshot at which all 16
 units were empty and THRESHOLD was 8, every unit receives exactly eight. Without the
@@ -318,83 +318,101 @@ A retarget never picks the unit that the flit just missed. The injector takes th
 sampler's first choice for its arc, or the alternate when the first choice is the
 missed unit. The missed unit loses its whole allowance until the next snapshot, and the
 chosen unit's allowance is spent by the cost tag plus one, as for a bank assignment.
-STEER_MASK can block a retarget, as described below.
+While STEER_MASK names a unit of the arc, the injector retargets nothing, as described
+below.
 
 Steering mask
 -------------
 
 STEER_MASK lets the control core keep untargeted work off units that it reserves for
-targeted work. It holds one bit for each unit, bit u for unit u, and resets to 0. Once
-the allowance load that follows a write has happened, and the new offers have come two
-cycles after the snapshot, no untargeted task is assigned to a unit that was masked at
-that load and still is, whether by allowance, by the fallback of a spent arc or by a
-retarget. A task is assigned to a unit when it enters a ready queue with that unit as
-its destination, or when a retarget gives it that unit. Targeted tasks are not affected
-and still reach masked units. A task assigned before that load keeps its unit and is
-delivered to it even if the unit is masked by then, unless it misses the unit and is
-retargeted as usual. The OCCUPANCY registers still show every unit. With STEER_MASK at
-0 the block behaves exactly as in release 1.1.
+targeted work. It holds one bit for each unit, bit u for unit u, and resets to 0. A bit
+takes away its own unit's allowance, and it closes the fallback and the retarget of the
+unit's whole arc. Once the allowance load that follows a write has happened, and the new
+offers have come two cycles after the snapshot, no untargeted task is assigned to a unit
+that was masked at that load and still is, whether by allowance, by the fallback of a
+spent arc or by a retarget. A task is assigned to a unit when it enters a ready queue
+with that unit as its destination, or when a retarget gives it that unit. Targeted tasks
+are not affected and still reach masked units. A task assigned before that load keeps
+its unit and is delivered to it even if the unit is masked by then. The OCCUPANCY
+registers still show every unit. With STEER_MASK at 0 the block behaves exactly as in
+release 1.1, cycle for cycle.
 
 The allowances are loaded in the cycle after the snapshot, and the load reads STEER_MASK
 as it reads THRESHOLD, as the register stands in that cycle. A unit whose bit is set
 gets allowance 0, as if its occupancy were at or above THRESHOLD, and it is not offered
 with allowance until a later load finds its bit clear. A write between two loads changes
 no allowance. The offers are computed a cycle ahead, so the first offers built from the
-new allowances come two cycles after the snapshot. From then on no record placed by
-allowance goes to a unit that was masked at the load.
+new allowances come two cycles after the snapshot.
 
-The fallback and the retarget read STEER_MASK as it stands in the cycle in which they
-decide. A bank falls back to the round-robin offer of a spent arc only when the offered
-unit's bit is clear. Otherwise that arc cannot take the record in that cycle. The other
-arc may still take it by the usual rules, and with neither usable the record bounces to
-the pending map and is read again. In fallback the offers move on by one unit a cycle,
-so a later cycle offers another unit.
+The fallback and the retarget see the mask only by arc. Each arc has a flag register on
+``clk``, loaded at every edge with the OR of the mask bits of its eight units (bits 4 to
+7 and 12 to 15 for arc 0, bits 0 to 3 and 8 to 11 for arc 1). A flag therefore follows
+the register one core cycle late, and it has no reset of its own. Release 1.2 is made in
+the metal layers alone, on the spare cells of release 1.1. A check of each offered unit's
+own bit would need 28 spare multiplexer cells near the sampler and three more logic
+levels in the sampler's critical loop, which the spares cannot carry.
 
-An arc whose units are all masked gets no allowance at the load, so it is spent and never
-holds the other arc back. It has no fallback either, and therefore no room for untargeted
-tasks, which all go to the other arc. With all 16 units masked, every untargeted record
-bounces and waits in the pending map until the mask changes, while targeted records go
-on as usual. Every allowance is then 0, so the fallback takes the waiting records as
-soon as a bit is cleared, without waiting for the next snapshot.
+A bank never falls back to an arc whose flag is set. Such an arc takes untargeted records
+only by allowance, and an offer with allowance never names a unit that was masked at the
+last load. The other arc may still take the record by the usual rules, and with neither
+usable the record bounces to the pending map and is read again. This is what the flags
+cost. An arc with a masked unit gets untargeted work only up to the allowances of its
+unmasked units, until the next snapshot. Once those are spent the arc is spent and no
+longer holds the other arc back, so the other arc takes the untargeted records by its
+fallback as long as its own flag is clear. With a unit masked in each arc and both arcs
+spent, untargeted records wait in the pending map until a later load gives an unmasked
+unit an allowance, or until a write clears every bit of one arc.
 
-A retarget picks its unit exactly as with STEER_MASK at 0. When STEER_MASK names that
-unit, the retarget is blocked. The flit keeps its unit, and its recirculation bit is
-cleared as after a retarget. RETARGETS does not count it, no allowance is charged, and
-the missed unit keeps its allowance. The alternate is not tried in place of a masked
-first choice. Instead the flit goes round once more and is ejected at its own unit on
-the way if that unit has room by then. Otherwise it has its bit set at the other arc's
-injector, as any flit that missed its unit does, and tries again when it comes back to
-its own injector, by which time the offers have moved on. The other injector therefore
-handles a blocked flit like any other. A flit whose unit is the only unmasked unit of
-its arc is never retargeted and circles until that unit has room.
+An arc whose units are all masked gets no allowance and has no fallback, so it has no
+room for untargeted tasks, which all go to the other arc. With all 16 units masked,
+every untargeted record waits in the pending map until the mask changes, while targeted
+records go on as usual. A write that clears every bit of one arc opens that arc's
+fallback to the waiting records one cycle later. A write that clears only some bits lets
+them through by allowance from the next load.
+
+While its arc's flag is set an injector retargets nothing, even when the unit that the
+retarget would pick is not masked. A marked untargeted flit then keeps its unit, and its
+recirculation bit is cleared as after a retarget. RETARGETS does not count it, no
+allowance is charged, and the missed unit keeps its allowance. The flit goes round once
+more and is ejected at its own unit on the way if that unit has room by then. Otherwise
+it has its bit set at the other arc's injector, as any flit that missed its unit does,
+and is tried again when it comes back to its own injector. In an arc with a masked unit,
+an untargeted flit whose unit stays full therefore circles like a targeted flit until the
+unit has room. With the flag clear the retarget is exactly that of release 1.1, and it
+never names a masked unit, because the arc has none.
 
 The register is written at the ``aclk`` edge that ends the write's data handshake, which
-is also a ``clk`` edge, because the rising edges of the two clocks are aligned. The
-fallback and the retarget use the new value from that edge. The allowance load takes
-the register's value during its own ``clk`` cycle, so a write whose update falls on the
-edge that ends the load cycle is not seen by that load, which uses the old value. The new
-value is then used from the following snapshot.
+is also a ``clk`` edge, because the rising edges of the two clocks are aligned. The arc
+flags take the new value at the next ``clk`` edge, so the fallback and the retarget use
+it one core cycle after the register changes. In the cycle between, a bank can still
+fall back to an arc whose unit has just been masked, and the arc's injector can still
+retarget a flit to that unit. The allowance load takes the register's value during its
+own ``clk`` cycle, so a write whose update falls on the edge that ends the load cycle is
+not seen by that load, which uses the old value. The allowances then take the new value
+at the following snapshot, while the flags take it one cycle after the write as usual.
 
 STEER_MASK is an ``aclk`` register. The AXI reset clears it together with CONTROL and
-THRESHOLD, and a core reset alone leaves it as it is. After a core reset alone the kept
-value is used again from the first allowance load after the core leaves reset. An AXI
-reset alone clears it to 0, so the fallback and the retarget stop avoiding any unit at
-once, and the register reads 0. The allowances already loaded keep the old mask until
-the next load gives every unit an allowance by its occupancy again.
+THRESHOLD, and a core reset alone leaves it as it is. The arc flags load from the
+register at every ``clk`` edge, during a core reset too. After an AXI reset alone the
+register reads 0 and the flags clear one core cycle later, so from then on the fallback
+and the retarget work as in release 1.1. The allowances already loaded keep the old mask
+until the next load gives every unit an allowance by its occupancy again. After a core
+reset alone the kept value still sets the flags, and the first allowance load after the
+core leaves reset uses it.
 
-For example, THRESHOLD is 48 and STEER_MASK is 0x0F00, which reserves units 8 to 11 of
-arc 1, and every eject queue holds 48 tasks or more at a snapshot. Every allowance is 0,
-so both arcs are spent and both banks fall back to the round-robin offers. The offers of
-arc 1 step through units 0 to 3 and 8 to 11, and a bank places an untargeted record in
-arc 1 only in a cycle whose offer is one of units 0 to 3. In the other cycles the record
-goes to arc 0, or bounces when arc 0 has no room. Without the mask, units 8 to 11 would
-take half of arc 1's untargeted work. Now a flit for unit 3 finds that queue full and
-comes back to I1 marked, in a cycle in which the offers of arc 1 are units 3 and 8. The
-first choice is the unit it missed and the alternate is masked, so the retarget is
-blocked. The flit keeps unit 3 and has its bit cleared, and RETARGETS does not change.
-It passes unit 3 again on its next lap and is ejected there if the queue has room.
-Otherwise I0 sets its bit and the flit tries again at I1, 18 cycles after the first
-try.
+For example, THRESHOLD is 48 and STEER_MASK is 0x0F00, which reserves units 8 to 11, and
+every eject queue holds 48 tasks or more at a snapshot. Arc 1 (units 0 to 3 and 8 to 11)
+has its flag set. Every allowance is 0, so both arcs are spent. No bank falls back to
+arc 1, and arc 0, whose flag is clear, takes every untargeted record by its fallback
+while its ready queue has room. The other records bounce and wait in the pending map.
+Units 0 to 3 get untargeted work only by allowance, so they get none until a later
+snapshot finds one of them below 48, and units 8 to 11 get none at all. Without the mask,
+units 8 to 11 would take half of arc 1's untargeted work. A flit for unit 3 that was
+placed before the mask was written finds that queue full and comes back to I1 marked. I1
+retargets nothing while arc 1's flag is set, so the flit keeps unit 3 and has its bit
+cleared, RETARGETS does not change and no allowance is touched. It passes unit 3 again
+on its next lap and is ejected there if the queue has room. Otherwise I0 sets its bit and
+the flit is tried again at I1, 18 cycles after the first try.
 
 Dependency banks
 ================
@@ -791,8 +809,9 @@ Clocks, modes and test
 
 ``aclk`` is divided from the core clock in the cluster's clock controller, with rising
 edges aligned, so the two clocks are timed together and no synchronizer is needed. The
-core reads CONTROL, THRESHOLD and STEER_MASK straight from their ``aclk`` registers, and
-the AXI slave loads counters and snapshots straight into its read-data register.
+core reads CONTROL, THRESHOLD and STEER_MASK straight from their ``aclk`` registers, with
+the two arc flags of STEER_MASK loaded into ``clk`` registers, and the AXI slave loads
+counters and snapshots straight into its read-data register.
 
 The block has two modes, ``func`` and ``shift``. Scan is full scan with ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by location after the first global

@@ -1,7 +1,8 @@
 import pytest
 
 from tsu_model import (
-    INJECTOR_INDEX, Tsu, arc_of, completion_word, context_command, context_word, task_command, task_record,
+    INJECTOR_INDEX, Tsu, arc_of, arc_units, completion_word, context_command, context_word, task_command,
+    task_record,
 )
 
 
@@ -398,6 +399,13 @@ def untargeted_units(tsu):
     return [entry[0] for entry in tsu.sampler.assignments]
 
 
+def slot_of(tsu, ident):
+    for index, flit in enumerate(tsu.slots):
+        if flit is not None and payload(flit.record) == ident:
+            return index, flit
+    return None, None
+
+
 def test_steer_mask_register():
     tsu = Tsu()
     tsu.run_until_ready()
@@ -416,12 +424,49 @@ def test_steer_mask_register():
     assert tsu.write_register(0x010, 1) == 0b10
 
 
+def test_arc_flags_follow_the_register_one_edge_late(tsu):
+    for unit in range(16):
+        tsu.write_register(STEER_MASK, 1 << unit)
+        tsu.run(1)
+        assert tsu.arc_masked == [arc_of(unit) == 0, arc_of(unit) == 1]
+        tsu.write_register(STEER_MASK, 0)
+        tsu.run(1)
+
+    for mask, flags in [(0x0100, [False, True]), (0x1100, [True, True]), (0x1000, [True, False]),
+                        (0x0000, [False, False])]:
+        before = list(tsu.arc_masked)
+        tsu.write_register(STEER_MASK, mask)
+        assert tsu.arc_masked == before
+        tsu.run(1)
+        assert tsu.arc_masked == flags
+
+
 def test_masked_units_get_no_allowance_at_the_load(tsu):
     tsu.write_register(STEER_MASK, 0x8F01)
     take_snapshot(tsu)
     masked = [0, 8, 9, 10, 11, 15]
     assert [tsu.sampler.allowance[unit] for unit in masked] == [0] * len(masked)
     assert all(tsu.sampler.allowance[unit] == 0x30 for unit in range(16) if unit not in masked)
+
+
+# a write whose update ends the load cycle counts from the following snapshot
+@pytest.mark.parametrize("seen", [True, False], ids=["before_the_load", "with_the_load"])
+def test_mask_write_at_the_load(tsu, seen):
+    tsu.sampler.timer = 0
+    if seen:
+        tsu.write_register(STEER_MASK, 0x0010)
+    tsu.run(1)
+    if not seen:
+        tsu.write_register(STEER_MASK, 0x0010)
+    assert tsu.sampler.allowance[4] == (0 if seen else 0x30)
+    assert all(tsu.sampler.allowance[unit] == 0x30 for unit in range(16) if unit != 4)
+
+    tsu.run(1)
+    assert tsu.arc_masked == [True, False]
+    tsu.run(tsu.snapshot_period - 2)
+    assert tsu.sampler.allowance[4] == (0 if seen else 0x30)
+    tsu.run(1)
+    assert tsu.sampler.allowance[4] == 0
 
 
 def test_mask_write_between_loads_waits_for_the_next_load(tsu):
@@ -460,7 +505,7 @@ def test_task_assigned_before_keeps_its_unit(tsu):
 
 
 # THRESHOLD 48 and STEER_MASK 0x0F00 with every queue at THRESHOLD, scaled to queues of 4
-def test_fallback_under_saturation_avoids_masked_units():
+def test_saturation_with_units_8_to_11_masked():
     tsu = Tsu(eject_depth=4)
     tsu.run_until_ready()
     tsu.write_register(0x004, 4)
@@ -472,38 +517,69 @@ def test_fallback_under_saturation_avoids_masked_units():
     core.run(800)
     assert [tsu.stations[unit].occupancy() for unit in range(16)] == [4] * 16
 
+    # one untargeted task for unit 3, placed before the mask is written
+    tsu.sampler.allowance = [0] * 16
+    tsu.sampler.allowance[3] = 1
+    core.task(1, 60, 0)
+    while not tsu.sampler.assignments:
+        core.run(1)
+        assert tsu.cycle < 2000
+    assert untargeted_units(tsu) == [3]
     tsu.write_register(STEER_MASK, 0x0F00)
     take_snapshot(tsu)
     assert tsu.sampler.allowance == [0] * 16
-    assert not tsu.sampler.has_allowance(0) and not tsu.sampler.has_allowance(1)
+    assert tsu.arc_masked == [False, True]
+    tsu.sampler.assignments.clear()
+    tsu.retargets.clear()
 
     for slot in range(100, 124):
         core.task(0, slot, 0, cost=slot % 4)
         core.task(1, slot, 0, cost=slot % 4)
     core.run(600)
-    assert tsu.events["RETARGETS"] > 0
-    assert {0, 1, 2, 3} & set(untargeted_units(tsu))
-    assert not {8, 9, 10, 11} & set(untargeted_units(tsu))
+    assert len(untargeted_units(tsu)) > len(tsu.retargets)
+    assert all(arc_of(unit) == 0 for unit in untargeted_units(tsu))
+    assert tsu.retargets and all(arc == 0 for _, arc, _, _ in tsu.retargets)
+    assert len(tsu.blocked_retargets) >= 2
+    assert {(arc, missed) for _, arc, missed in tsu.blocked_retargets} == {(1, 3)}
+    assert slot_of(tsu, task_id(1, 60))[1].destination == 3
 
     tsu.unit_ready = [True] * 16
     tsu.run_until_quiet()
     untargeted = [delivery for delivery in tsu.deliveries if (payload(delivery.record) & 0x1FF) >= 100]
     assert len(untargeted) == 48
-    assert not {8, 9, 10, 11} & {delivery.unit for delivery in untargeted}
-    assert not {8, 9, 10, 11} & set(untargeted_units(tsu))
+    assert all(arc_of(delivery.unit) == 0 for delivery in untargeted)
+    assert tsu.delivered_to(3)[-1] == task_record(payload=task_id(1, 60))
     assert all(len(tsu.delivered_to(unit)) >= 7 for unit in range(16))
 
 
-def test_fallback_finds_the_one_unmasked_unit_of_each_arc(tsu):
+def test_fallback_skips_every_unit_of_an_arc_with_a_masked_unit(tsu):
     tsu.write_register(0x004, 0)
-    tsu.write_register(STEER_MASK, 0xFFFF & ~(1 << 3 | 1 << 12))
+    tsu.write_register(STEER_MASK, 1 << 8)
     take_snapshot(tsu)
     core = Core(tsu)
-    for slot in range(16):
+    for slot in range(32):
         core.task(slot % 2, slot, 0)
-    core.run(300)
-    assert len(tsu.deliveries) == 16
-    assert {delivery.unit for delivery in tsu.deliveries} == {3, 12}
+    tsu.run_until_quiet()
+    assert len(tsu.deliveries) == 32
+    assert sorted(untargeted_units(tsu)) == sorted(arc_units(0) * 4)
+    assert sorted(delivery.unit for delivery in tsu.deliveries) == sorted(arc_units(0) * 4)
+
+
+# an arc with a masked unit is held to its allowances until the next snapshot
+def test_arc_with_a_masked_unit_takes_work_by_allowance(tsu):
+    tsu.write_register(0x004, 4)
+    tsu.write_register(STEER_MASK, 1 << 8)
+    take_snapshot(tsu)
+    core = Core(tsu)
+    for slot in range(100):
+        core.task(slot % 2, slot, 0)
+    core.run(800)
+    assert len(tsu.deliveries) == 100
+
+    counts = [untargeted_units(tsu).count(unit) for unit in range(16)]
+    assert [counts[unit] for unit in arc_units(1)] == [4, 4, 4, 4, 0, 4, 4, 4]
+    assert sum(counts[unit] for unit in arc_units(0)) == 72
+    assert all(counts[unit] >= 4 for unit in arc_units(0))
 
 
 @pytest.mark.parametrize("threshold", [0, 0x30])
@@ -518,6 +594,28 @@ def test_arc_with_every_unit_masked_has_no_room(tsu, threshold):
     tsu.run_until_quiet()
     assert len(tsu.deliveries) == 32
     assert all(arc_of(delivery.unit) == 0 for delivery in tsu.deliveries)
+    assert all(arc_of(unit) == 0 for unit in untargeted_units(tsu))
+
+
+def test_spent_arcs_each_with_a_masked_unit_hold_untargeted_tasks(tsu):
+    tsu.write_register(0x004, 0)
+    tsu.write_register(STEER_MASK, 1 << 4 | 1 << 8)
+    take_snapshot(tsu)
+    core = Core(tsu)
+    for slot in range(8):
+        core.task(0, slot, 0)
+    core.task(0, 8, 0, targeted=True, unit=8)
+    core.run(300)
+    assert core.order() == [task_id(0, 8)]
+    assert untargeted_units(tsu) == []
+    bank = tsu.banks[0]
+    waiting = {slot for slot in range(512) if bank.pending[slot]} | {slot for slot, _ in bank.q_stage}
+    assert waiting == set(range(8))
+
+    tsu.write_register(STEER_MASK, 1 << 8)
+    tsu.run_until_quiet()
+    assert len(tsu.deliveries) == 9
+    assert len(untargeted_units(tsu)) == 8
     assert all(arc_of(unit) == 0 for unit in untargeted_units(tsu))
 
 
@@ -536,7 +634,7 @@ def test_every_unit_masked_holds_untargeted_tasks(tsu):
         core.task(0, slot, 0)
     for slot, unit in zip(range(8, 12), (3, 8, 12, 15)):
         core.task(0, slot, 0, targeted=True, unit=unit)
-    core.run(500)
+    core.run(400)
     assert sorted(payload(delivery.record) for delivery in tsu.deliveries) == [
         task_id(0, slot) for slot in (8, 10, 11)]
     bank = tsu.banks[0]
@@ -544,48 +642,41 @@ def test_every_unit_masked_holds_untargeted_tasks(tsu):
     assert waiting == set(range(8))
     assert untargeted_units(tsu) == []
 
-    # the fallback reads the mask as it stands, so nothing waits for a load
-    tsu.write_register(STEER_MASK, 0)
+    # one bit cleared leaves both flags set
+    tsu.write_register(STEER_MASK, 0xFFFF & ~(1 << 3))
+    core.run(200)
+    assert untargeted_units(tsu) == []
+
+    # arc 1 cleared, so its flag clears an edge later and the fallback takes the records
+    tsu.write_register(STEER_MASK, 0xF0F0)
     tsu.unit_ready[8] = True
     core.run(300)
     assert len(tsu.deliveries) == 16
+    assert len(untargeted_units(tsu)) == 8
+    assert all(arc_of(unit) == 1 for unit in untargeted_units(tsu))
     assert tsu.quiet()
 
 
-def test_retarget_is_blocked_when_its_choice_is_masked(tsu):
+def test_fallback_in_the_edge_after_a_write_uses_the_old_flags(tsu):
+    tsu.write_register(0x004, 0)
     take_snapshot(tsu)
-    sampler = tsu.sampler
-    sampler.allowance = [0] * 16
-    for unit in (0, 1, 2):
-        sampler.allowance[unit] = 4
-    sampler.pointer[1] = 1
-    assert sampler.choices(1)[:2] == [1, 2]
-    before = list(sampler.allowance)
+    core = Core(tsu)
+    core.task(0, 1, 0)
+    while not tsu.banks[0].q_stage:
+        core.run(1)
+        assert tsu.cycle < 500
+    tsu.write_register(STEER_MASK, 0x1100)
+    core.run(1)
+    assert len(untargeted_units(tsu)) == 1
 
-    # first choice masked, so the unmasked alternate is not tried
-    tsu.write_register(STEER_MASK, 1 << 1)
-    assert sampler.retarget(1, 0, 1) is None
-
-    # first choice missed and the alternate masked
-    tsu.write_register(STEER_MASK, 1 << 2)
-    assert sampler.retarget(1, 1, 0) is None
-    assert sampler.allowance == before
-    assert sampler.assignments == []
-    assert sampler.choices(1)[:2] == [1, 2]
-
-    # a masked alternate does not matter when the first choice is taken
-    assert sampler.retarget(1, 0, 1) == 1
-    assert sampler.allowance[1] == 2
-    assert sampler.allowance[0] == 0
+    core.task(0, 2, 0)
+    core.run(300)
+    assert core.order() == [task_id(0, 1)]
+    assert len(untargeted_units(tsu)) == 1
 
 
-# unit 3 missed while the unit that the retarget would take is masked
-@pytest.mark.parametrize("release", ["mask", "unit"])
-@pytest.mark.parametrize("allowance, mask, offers", [
-    ({3: 2}, 1 << 8, [3, 8]),
-    ({3: 2, 9: 4, 10: 4}, 1 << 9, [9, 10]),
-], ids=["alternate_masked", "first_masked"])
-def test_blocked_retarget_keeps_unit_and_clears_mark(allowance, mask, offers, release):
+# unit 3 held full, with the allowances given
+def miss_unit_3(allowance):
     tsu = Tsu(eject_depth=1)
     tsu.run_until_ready()
     take_snapshot(tsu)
@@ -595,6 +686,18 @@ def test_blocked_retarget_keeps_unit_and_clears_mark(allowance, mask, offers, re
     for slot in range(6):
         core.task(0, slot, 0, targeted=True, unit=3)
     core.run(60)
+    return tsu, core
+
+
+# unit 3 missed while a unit of arc 1 is masked, whether or not the retarget would take it
+@pytest.mark.parametrize("release", ["mask", "unit"])
+@pytest.mark.parametrize("allowance, mask, offers", [
+    ({3: 2}, 1 << 8, [3, 8]),
+    ({3: 2, 9: 4, 10: 4}, 1 << 9, [9, 10]),
+    ({3: 2, 9: 4, 10: 4}, 1 << 11, [9, 10]),
+], ids=["alternate_masked", "first_masked", "choices_unmasked"])
+def test_blocked_retarget_keeps_unit_and_clears_mark(allowance, mask, offers, release):
+    tsu, core = miss_unit_3(allowance)
     tsu.write_register(STEER_MASK, mask)
     core.task(0, 100, 0)
     while not tsu.blocked_retargets and not tsu.retargets:
@@ -634,6 +737,44 @@ def test_blocked_retarget_keeps_unit_and_clears_mark(allowance, mask, offers, re
     assert delivered == [expected]
     assert tsu.events["RETARGETS"] == int(release == "mask")
     assert tsu.quiet()
+
+
+def test_mask_in_the_other_arc_leaves_the_retarget():
+    tsu, core = miss_unit_3({3: 2, 9: 4, 10: 4})
+    tsu.write_register(STEER_MASK, 0xF0F0)
+    core.task(0, 100, 0)
+    core.run(100)
+    assert tsu.blocked_retargets == []
+    assert [entry[1:] for entry in tsu.retargets] == [(1, 3, 9)]
+    assert tsu.sampler.allowance[3] == 0
+    assert tsu.sampler.allowance[9] == 3
+    assert tsu.delivered_to(9) == [task_record(payload=task_id(0, 100))]
+
+
+# the injector sees the flag of the edge before, so the first lap after a write goes the old way
+@pytest.mark.parametrize("masked_first", [False, True], ids=["set", "cleared"])
+def test_retarget_in_the_edge_after_a_write_uses_the_old_flag(masked_first):
+    tsu, core = miss_unit_3({3: 2, 9: 4, 10: 4})
+    if masked_first:
+        tsu.write_register(STEER_MASK, 1 << 11)
+    core.task(0, 100, 0)
+    while True:
+        core.run(1)
+        assert tsu.cycle < 1000
+        index, flit = slot_of(tsu, task_id(0, 100))
+        if index == INJECTOR_INDEX[1] - 1 and flit.recirculation:
+            break
+
+    tsu.write_register(STEER_MASK, 0 if masked_first else 1 << 11)
+    core.run(1)
+    if masked_first:
+        assert tsu.retargets == []
+        assert len(tsu.blocked_retargets) >= 1
+        core.run(40)
+        assert [entry[1:] for entry in tsu.retargets] == [(1, 3, 9)]
+    else:
+        assert [entry[1:] for entry in tsu.retargets] == [(1, 3, 9)]
+        assert tsu.blocked_retargets == []
 
 
 def test_mask_zero_retargets_as_before():
@@ -682,6 +823,9 @@ def test_axi_reset_clears_the_mask(tsu):
 
     tsu.reset_axi()
     assert tsu.read_register(STEER_MASK) == (0, 0)
+    assert tsu.arc_masked == [True, True]
+    tsu.run(1)
+    assert tsu.arc_masked == [False, False]
     assert tsu.sampler.allowance == [0] * 16
     core.run(60)
     assert core.order() == [task_id(0, 1)]
@@ -691,10 +835,24 @@ def test_axi_reset_clears_the_mask(tsu):
 
 def test_core_reset_keeps_the_mask(tsu):
     tsu.write_register(STEER_MASK, 0x00F0)
+    tsu.run(1)
     tsu.reset_core()
     assert tsu.read_register(STEER_MASK) == (0x00F0, 0)
+    assert tsu.arc_masked == [True, False]
+
+    # the flags keep following the register while the core is in reset
+    tsu.run(5)
+    tsu.write_register(STEER_MASK, 0x0F00)
+    tsu.run(1)
+    assert not tsu.core_ready
+    assert tsu.arc_masked == [False, True]
+    tsu.write_register(STEER_MASK, 0x00F0)
+    tsu.run(1)
+    assert tsu.arc_masked == [True, False]
+
     tsu.run_until_ready()
     tsu.run(1)
     assert [tsu.sampler.allowance[unit] for unit in range(4, 8)] == [0] * 4
     assert all(tsu.sampler.allowance[unit] == 0x30 for unit in range(16) if unit not in range(4, 8))
     assert tsu.read_register(STEER_MASK) == (0x00F0, 0)
+    assert tsu.arc_masked == [True, False]

@@ -53,6 +53,10 @@ def arc_units(arc):
     return [unit for unit in range(UNITS) if arc_of(unit) == arc]
 
 
+def arc_flags(mask):
+    return [any(mask >> unit & 1 for unit in arc_units(arc)) for arc in range(ARCS)]
+
+
 # formats
 
 def task_record(targeted=False, unit=0, cost=0, payload=0):
@@ -140,12 +144,6 @@ class Sampler:
             self.snapshot = list(occupancy)
             self.allowance = [0 if self.masked(unit) else max(self.threshold - value, 0)
                               for unit, value in enumerate(occupancy)]
-
-        # A masked fallback offer moves on by a unit a cycle, so a later cycle offers another unit.
-        for arc in range(ARCS):
-            if not self.has_allowance(arc) and self.masked(self.choices(arc)[0]):
-                self.pointer[arc] = (self.pointer[arc] + 1) % len(arc_units(arc))
-
         self.timer = (self.timer + 1) % self.snapshot_period
 
     def _order(self, arc):
@@ -161,21 +159,15 @@ class Sampler:
     def has_allowance(self, arc):
         return any(self.allowance[unit] > 0 for unit in arc_units(arc))
 
-    def fallback_open(self, arc):
-        return not self.masked(self.choices(arc)[0])
-
     def take(self, unit, cost):
         self.assignments.append((unit, cost, self.allowance[unit], self.has_allowance(arc_of(unit))))
         self.allowance[unit] = max(self.allowance[unit] - (cost + 1), 0)
         units = arc_units(arc_of(unit))
         self.pointer[arc_of(unit)] = (units.index(unit) + 1) % len(units)
 
-    # Returns None when STEER_MASK blocks the retarget.
     def retarget(self, arc, missed, cost):
         first, alternate = self.choices(arc)[:2]
         chosen = alternate if first == missed else first
-        if self.masked(chosen):
-            return None
         self.take(chosen, cost)
         self.allowance[missed] = 0
         return chosen
@@ -233,7 +225,7 @@ class Bank:
         if not arcs:
             raise AssertionError("untargeted record finds no ready queue with room")
         preferred = [arc for arc in arcs if sampler.has_allowance(arc)]
-        fallback = [arc for arc in arcs if sampler.fallback_open(arc)]
+        fallback = [arc for arc in arcs if not self.tsu.arc_masked[arc]]
         usable = preferred or fallback
         if not usable:
             return None
@@ -513,6 +505,7 @@ class Tsu:
         self.control = 0x3
         self.threshold = 0x30
         self.steer_mask = 0
+        self.arc_masked = [False] * ARCS
         self.unit_ready = [True] * UNITS
         self.deliveries = []
         self.retargets = []
@@ -606,6 +599,7 @@ class Tsu:
             self.sweep -= 1
             if self.sweep < 0:
                 self.core_ready = True
+            self._follow_mask()
             self.cycle += 1
             return
 
@@ -638,7 +632,13 @@ class Tsu:
                 self.deliveries.append(delivered)
 
         self.sampler.tick([self.stations[unit].occupancy() for unit in range(UNITS)])
+        self._follow_mask()
         self.cycle += 1
+
+    # The arc flags load from the register at every edge, during a core reset too, so
+    # they lag STEER_MASK by one edge and have no reset of their own.
+    def _follow_mask(self):
+        self.arc_masked = arc_flags(self.steer_mask)
 
     def _ring(self):
         old = list(self.slots)
@@ -667,11 +667,11 @@ class Tsu:
                     # A blocked flit keeps its unit but still has the bit cleared, so it
                     # goes round once more and is marked again at the other injector.
                     missed = incoming.destination
-                    chosen = self.sampler.retarget(arc, missed, incoming.cost)
                     incoming.recirculation = False
-                    if chosen is None:
+                    if self.arc_masked[arc]:
                         self.blocked_retargets.append((self.cycle, arc, missed))
                     else:
+                        chosen = self.sampler.retarget(arc, missed, incoming.cost)
                         incoming.destination = chosen
                         self.events["RETARGETS"] += 1
                         self.retargets.append((self.cycle, arc, missed, chosen))
