@@ -14,6 +14,12 @@ PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 STITCHED_NETLIST := $(LAYOUT_DIR)/stitch.v
 STITCHED_DEF := $(LAYOUT_DIR)/stitch.def
 
+# Release 1.2 is a change in the metal layers alone of release 1.1, whose routed block is rebuilt from its commit
+BASE_COMMIT := 4edad3b939572190b445d16917bc42343de4113e
+BASE_DIR := $(BUILD)/base
+BASE_LAYOUT := $(BASE_DIR)/build/layout
+ECO_DIR := $(BUILD)/eco
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
 
@@ -41,6 +47,27 @@ FORCE:
 
 # Stages
 synth: $(SYNTH_NETLIST)
+
+# Release 1.1's routed block, from a copy of its commit built by its own flow
+# The copy's stamp holds the commit, so the base is rebuilt only when BASE_COMMIT changes. Run release-1.1 showed
+# that a fresh build of that commit is byte for byte the block of release 1.1.
+BASE_FILES := $(addprefix $(BASE_LAYOUT)/,final.odb final.def final.v cts.odb place.def floorplan.def \
+    scan_chains.txt $(TOP)_spares.csv)
+.PHONY: base
+base: $(BASE_FILES)
+
+$(BASE_DIR)/commit.txt: FORCE
+	@mkdir -p $(BASE_DIR)
+	@echo $(BASE_COMMIT) | cmp -s - $@ || echo $(BASE_COMMIT) > $@
+
+$(BASE_FILES) &: $(BASE_DIR)/commit.txt
+	rm -rf $(BASE_DIR)/src $(BASE_DIR)/build
+	mkdir -p $(BASE_DIR)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+	$(MAKE) -C $(BASE_DIR)/src BUILD=$(abspath $(BASE_DIR))/build THREADS=$(THREADS) \
+	    $(addprefix $(abspath $(BASE_LAYOUT))/,final.def final.v $(TOP)_spares.csv) > $(BASE_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
+	grep -h "^routed:\|^eco:" $(BASE_DIR)/build.log | tail -n 3
 
 layout-place: $(PLACED_DEF) $(PLACED_NETLIST)
 
@@ -85,8 +112,9 @@ ci:
 layout-constraints: $(STITCHED_NETLIST)
 
 # Own checks that name no tool
-check-cells: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/floorplan.def
-	python3 flow/check_cells.py --netlist $(LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/floorplan.def
+FLOORPLAN_DEF ?= $(BASE_LAYOUT)/floorplan.def
+check-cells: $(LAYOUT_DIR)/final.v $(FLOORPLAN_DEF)
+	python3 flow/check_cells.py --netlist $(LAYOUT_DIR)/final.v --def $(FLOORPLAN_DEF)
 
 check-cells-cases:
 	python3 flow/check_cells.py --self-test tests/cases/cells
@@ -137,10 +165,12 @@ views-commit: views $(LAYOUT_DIR)/$(TOP)_spares.csv
 	cp $(addprefix $(LAYOUT_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # Sign-off of the whole block from a clean checkout, and the project's own checks
+# The floorplan check reads release 1.1's placement, which the metal-only change keeps.
 signoff: handoff
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check \
-	    equiv-counters equiv-counters-cases check-spares
+	    equiv-counters equiv-counters-cases check-spares \
+	    CHECK_PLACED_DEF=$(BASE_LAYOUT)/place.def CHECK_FLOORPLAN_DEF=$(BASE_LAYOUT)/floorplan.def
 
 # The README's picture, drawn from the routed DEF and committed
 readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
