@@ -3,6 +3,8 @@
 .PHONY: check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan
 
 CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
+CHECK_CHAINS ?= $(ECO_DIR)/scan_chains.txt
+CLOCK_PORTS_DATABASE ?= $(LAYOUT_DIR)/final.odb
 CHECK_SEED ?= 1
 
 # Four-state reset simulation, of the RTL and of the routed netlist
@@ -16,15 +18,15 @@ check-reset-netlist: $(CHECK_NETLIST)
 	env SIMULATE="$(RESET_SIMULATE)" FLOW_HOME=$(FLOW_HOME) python3 tests/reset_sim/run.py --netlist $(CHECK_NETLIST)
 
 # Scan shift through every stitched chain
-check-scan: $(CHECK_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
+check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	env SIMULATE="$(SIMULATE) --top scan_tb --seed $(CHECK_SEED) -nospecify" FLOW_HOME=$(FLOW_HOME) \
-	    python3 tests/scan_shift/run.py --netlist $(CHECK_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt
+	    python3 tests/scan_shift/run.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS)
 
-# Port registers against the mean clock arrival after the tree, one session for each corner
-check-clock-ports: $(LAYOUT_DIR)/cts.odb
+# Port registers against the mean clock arrival, one session for each corner
+check-clock-ports: $(CLOCK_PORTS_DATABASE)
 	mkdir -p $(BUILD)/clock_ports
 	status=0; for corner in SS FF; do \
-	    env FLOW_HOME=$(FLOW_HOME) CTS_DATABASE=$(LAYOUT_DIR)/cts.odb TIMING_CORNER=$$corner \
+	    env FLOW_HOME=$(FLOW_HOME) CTS_DATABASE=$(CLOCK_PORTS_DATABASE) TIMING_CORNER=$$corner \
 	        $(LAYOUT) flow/report_clock_ports.tcl > $(BUILD)/clock_ports/$$corner.log 2>&1 || status=1; \
 	    grep -h "^clock_ports:\|ERROR\|^Error" $(BUILD)/clock_ports/$$corner.log; \
 	done; exit $$status

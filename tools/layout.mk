@@ -61,8 +61,10 @@ $(LAYOUT_DIR)/place.png: $(PLACED_DEF) flow/picture.tcl
 	    flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/picture.log; exit 1; }
 
 # Floorplan and scan targets, and the check's own bad cases, which must fail
-layout-check: $(PLACED_DEF) $(LAYOUT_DIR)/floorplan.def
-	env FLOW_HOME=$(FLOW_HOME) python3 flow/check_floorplan.py --def $(PLACED_DEF) --start-def $(LAYOUT_DIR)/floorplan.def
+CHECK_PLACED_DEF ?= $(PLACED_DEF)
+CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/floorplan.def
+layout-check: $(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN_DEF)
+	env FLOW_HOME=$(FLOW_HOME) python3 flow/check_floorplan.py --def $(CHECK_PLACED_DEF) --start-def $(CHECK_FLOORPLAN_DEF)
 
 layout-check-cases:
 	env FLOW_HOME=$(FLOW_HOME) python3 flow/check_floorplan.py --self-test tests/cases/floorplan
