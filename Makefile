@@ -169,7 +169,7 @@ views-commit: views $(LAYOUT_DIR)/$(TOP)_spares.csv
 signoff: handoff
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check \
-	    equiv-counters equiv-counters-cases check-spares \
+	    equiv-counters equiv-counters-cases check-spares eco-report \
 	    CHECK_PLACED_DEF=$(BASE_LAYOUT)/place.def CHECK_FLOORPLAN_DEF=$(BASE_LAYOUT)/floorplan.def
 
 # The README's picture, drawn from the routed DEF and committed

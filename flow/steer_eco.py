@@ -542,7 +542,7 @@ def finish_flops(patch, result, netlist, places):
     # scan enable of the nearest register, and the chain: bottom row west to east, top row east to west
     enables = []
     for name, (master, pins) in netlist.instances.items():
-        if master.startswith("SDFH") and name in places and "SE" in pins:
+        if master.startswith("SDFH") and name in places and "SE" in pins and not name.startswith("spare_"):
             enables.append((places[name], pins["SE"]))
     order = sorted(rows["bottom"], key=lambda i: result[i]["spare"]["x"]) + \
         sorted(rows["top"], key=lambda i: -result[i]["spare"]["x"])

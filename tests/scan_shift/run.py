@@ -45,12 +45,17 @@ def read_chains(path):
 
 
 def netlist_flops(path):
-    """Scan flops of the netlist. Spare flops (spare_*) are tied off and on no chain by design."""
+    """Scan flops of the netlist. A spare flop (spare_*) whose scan input is still on its cluster's tie is on no
+    chain by design; one that a fix has taken is a scan flop like any other."""
+    text = Path(path).read_text()
     names = set()
-    for match in SCAN_FLOP.finditer(Path(path).read_text()):
+    for match in SCAN_FLOP.finditer(text):
         name = match.group(2).lstrip("\\")
-        if not name.startswith("spare_"):
-            names.add(name)
+        pins = text[match.end():text.index(";", match.end())]
+        scan_in = re.search(r"\.SI\(([^)]*)\)", pins)
+        if name.startswith("spare_") and scan_in and re.fullmatch(r"\s*spare_\d+_(low|high)\s*", scan_in.group(1)):
+            continue
+        names.add(name)
     return names
 
 
