@@ -127,3 +127,13 @@ $(LAYOUT_DIR)/$(TOP)_tt.lib $(LAYOUT_DIR)/$(TOP)_ff.lib: $(LAYOUT_DIR)/$(TOP)_%.
 
 $(VIEW_SDC): $(LAYOUT_DIR)/$(TOP)_%.sdc: $(STAMPS)/layout-views.hash
 	$(call backend_stage,views_$*,flow/views.tcl,FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=SS SDC_MODE=$*)
+
+# Release 1.2's clock table and timing summary, one session a corner
+.PHONY: eco-report
+eco-report: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+	mkdir -p $(LAYOUT_DIR)/reports
+	status=0; for corner in SS TT FF; do \
+	    env FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(LAYOUT_DIR) TIMING_CORNER=$$corner $(LAYOUT) flow/eco_report.tcl \
+	        > $(LAYOUT_DIR)/reports/eco_report_$$corner.log 2>&1 || status=1; \
+	    grep -h "^eco_report:\|ERROR\|^Error" $(LAYOUT_DIR)/reports/eco_report_$$corner.log; \
+	done; exit $$status
