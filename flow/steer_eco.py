@@ -26,11 +26,14 @@ AXI_RESET = "_012761_"          # QN of u_reset.axi_reset_n, high in reset
 WRITE_FIRE = "_021085_"
 AWADDR_HIGH = ["_021086_", "_021087_"]   # ORs of awaddr[11:4]
 AWADDR_3 = "axi_awaddr[3]"      # the port itself: its buffer in release 1.1 is a weak delay cell
-AWADDR_2 = "axi_awaddr[2]"
+AWADDR_2 = "net5414"
 AWADDR_2_N = "_021088_"
 WSTRB = ["net5432", "axi_wstrb[1]"]
+# Release 1.1's port buffer of write data 5 is a weak delay cell, now driving a wire across the die
+WEAK_PORT_BUFFERS = {"net5430": "input5430"}
 WRITE_ERROR = "_021089_"        # word above 1; its load in the response flag's logic takes the new error
 WRITE_ERROR_INV = "_051588_"
+AWADDR_3_BUFFERED = []
 WRITE_DECODE_PLACE = "_051587_"   # the word decode of release 1.1, beside the AXI pins
 
 # Read-back
@@ -78,12 +81,15 @@ THRESHOLD0_READ = ("_050444_", "C2")
 PINNED = {}     # cells placed by one instance alone
 SAME_CLUSTER = ("mask_d_", "mask_buf_", "read_term_n_")   # in the cluster of the mask flop of the same bit
 ARC_FLOP_CLUSTERS = {0: 6, 1: 7}    # beside the injectors' retarget logic
+# Each flag register takes the nearest leaf of the register tree. Leaves 4 to 6, as near, arrive 40 ps earlier
+# at FF and would move the block's minimum clk insertion in the hand-off Liberty.
+ARC_FLOP_LEAVES = {0: "clknet_leaf_169_clk", 1: "clknet_leaf_168_clk"}
 # Arc 0's chain link leaves from the buffer of its flag, to keep its register's output light
 ARC_SCAN_SOURCE = {"arc_flop_0": "steer_arc0_masked_bank"}
 
 # Hold: delay cells in front of an input, by the timing of the last ECO run
-HOLD_STAGES = {f"wdata{unit}": 1 for unit in range(7, 16)}
-SCAN_LINK_STAGES = {"mask": 0, "arc": 1}
+HOLD_STAGES = {"wdata0": 1, "wdata1": 1}
+SCAN_LINK_STAGES = {"mask": 0, "arc": 0}
 
 
 def flop_named(netlist, name):
@@ -130,6 +136,21 @@ def unit_at(arc, position):
     return ((position >> 2) & 1) * 8 + (4 if arc == 0 else 0) + (position & 3)
 
 
+def port_buffer(patch, net, name):
+    """A port that release 1.1 left unread gets a spare buffer beside its pin; a weak port buffer of release 1.1
+    gets a stronger one after it, before the long wire to the mask flops."""
+    if net.startswith("axi_"):
+        output = patch.cell("PORTBUF", f"{name}_port", {"A": net, "Y": patch.net(f"{name}_port")})
+        if not name.startswith("wdata"):
+            PINNED[f"{name}_port"] = "port:" + net
+        return output
+    if net in WEAK_PORT_BUFFERS:
+        output = patch.cell("BUF", f"{name}_drive", {"A": net, "Y": patch.net(f"{name}_drive")})
+        PINNED[f"{name}_drive"] = WEAK_PORT_BUFFERS[net]
+        return output
+    return net
+
+
 def build_patch(netlist):
     patch = Patch()
     loads = collections.defaultdict(list)
@@ -141,30 +162,35 @@ def build_patch(netlist):
 
     # write decode
     low = patch.nor2("addr_low", *AWADDR_HIGH)
-    word_pair = patch.nand2("addr_word3_n", AWADDR_3, AWADDR_2)
+    AWADDR_3_BUFFERED[:] = [port_buffer(patch, AWADDR_3, "awaddr3")]
+    word_pair = patch.nand2("addr_word3_n", AWADDR_3_BUFFERED[0], AWADDR_2)
     fire_low = patch.nand2("fire_low_n", WRITE_FIRE, low)
     fire_word3 = patch.nor2("fire_word3", word_pair, fire_low)
     for name in ("addr_low", "addr_word3_n", "fire_low_n", "fire_word3", "write_error_term", "write_error"):
         PINNED[name] = WRITE_DECODE_PLACE
     write, keep = {}, {}
     for byte in (0, 1):
-        enable_n = patch.nand2(f"enable{byte}_n", fire_word3, WSTRB[byte])
-        enable = patch.inv(f"enable{byte}", enable_n)
+        strobe = port_buffer(patch, WSTRB[byte], f"wstrb{byte}")
+        enable_n = patch.nand2(f"enable{byte}_n", fire_word3, strobe)
         write_local = patch.nor2(f"write{byte}_local", AXI_RESET, enable_n)
-        keep_local = patch.nor2(f"keep{byte}_local", AXI_RESET, enable)
-        # each half byte of flops has buffers of its own
-        for half in (0, 1):
-            write[2 * byte + half] = patch.cell("BUF", f"write{byte}_{half}", {"A": write_local,
-                                                "Y": patch.net(f"write{byte}_{half}")})
-            keep[2 * byte + half] = patch.cell("BUF", f"keep{byte}_{half}", {"A": keep_local,
-                                               "Y": patch.net(f"keep{byte}_{half}")})
-        for name in (f"enable{byte}_n", f"enable{byte}", f"write{byte}_local", f"keep{byte}_local",
-                     f"write{byte}_0", f"write{byte}_1", f"keep{byte}_0", f"keep{byte}_1"):
+        # keep = ~(reset | enable), one AOI21 from the decode
+        keep_local = patch.cell("AOI21", f"keep{byte}_local", {"A1": fire_word3, "A2": strobe, "B": AXI_RESET,
+                                                               "Y": patch.net(f"keep{byte}_local")})
+        # each goes out through a buffer beside the decode and one buffer for each half of the byte's flops
+        for kind, local, table in (("write", write_local, write), ("keep", keep_local, keep)):
+            root = patch.cell("BUF", f"{kind}{byte}_root", {"A": local, "Y": patch.net(f"{kind}{byte}_root")})
+            PINNED[f"{kind}{byte}_root"] = WRITE_DECODE_PLACE
+            for half in (0, 1):
+                table[2 * byte + half] = patch.cell("BUF", f"{kind}{byte}_{half}", {"A": root,
+                                                    "Y": patch.net(f"{kind}{byte}_{half}")})
+        for name in (f"enable{byte}_n", f"write{byte}_local", f"keep{byte}_local"):
             PINNED[name] = WRITE_DECODE_PLACE
 
     # write response: word 3 is no error
-    error_term = patch.nand2("write_error_term", AWADDR_3, AWADDR_2_N)
+    error_term = patch.nand2("write_error_term", AWADDR_3_BUFFERED[0], AWADDR_2_N)
     error = patch.nand2("write_error", low, error_term)
+    PINNED["write_error_term"] = WRITE_DECODE_PLACE
+    PINNED["write_error"] = WRITE_DECODE_PLACE
     for instance, pin in loads[WRITE_ERROR]:
         if instance != WRITE_ERROR_INV:
             patch.rewire(instance, pin, error)
@@ -174,11 +200,10 @@ def build_patch(netlist):
     # loads (allowance, arc flag and read-back) hang on a buffer in the flop's own cluster.
     for unit in range(16):
         byte = unit // 8
-        half = unit // 4
-        data = WDATA[unit]
+        data = port_buffer(patch, WDATA[unit], f"wdata{unit}")
         for stage in range(HOLD_STAGES.get(f"wdata{unit}", 0)):
             data = patch.cell("DLY", f"wdata{unit}_delay{stage}", {"A": data, "Y": patch.net(f"wdata{unit}_delay{stage}")})
-        patch.cell("AOI22", f"mask_d_{unit}", {"A1": write[half], "A2": data, "B1": keep[half],
+        patch.cell("AOI22", f"mask_d_{unit}", {"A1": write[unit // 4], "A2": data, "B1": keep[unit // 4],
                                                 "B2": mask[unit], "Y": patch.net(f"mask_d_{unit}")})
         patch.cell("SDFH", f"mask_flop_{unit}", {"D": patch.net(f"mask_d_{unit}"), "QN": mask[unit],
                                                   "CLK": None, "SE": None, "SI": None})
@@ -296,6 +321,7 @@ FORMS = {
     "SDFH": [("SDFHx1", {"CLK": "CLK", "D": "D", "SE": "SE", "SI": "SI"})],
     "BUF": [("XOR2x2", {"A": "A", "B": "<low>"}), ("XNOR2x2", {"A": "A", "B": "<high>"}), ("BUFx2", {"A": "A"})],
     "DLY": [("XOR2x2", {"A": "A", "B": "<low>"}), ("XNOR2x2", {"A": "A", "B": "<high>"})],
+    "PORTBUF": [("BUFx2", {"A": "A"})],
 }
 OUTPUT_PIN = {"SDFH": "QN"}
 
@@ -397,7 +423,8 @@ def assign(patch, netlist, places, ports, spares, rounds=6):
             name, kind, pins = patch.cells[index]
             points = anchors(index, chosen)
             if name in PINNED:
-                points = [places[PINNED[name]]]
+                pinned = PINNED[name]
+                points = [ports[pinned[5:]] if pinned.startswith("port:") else places[pinned]]
             if not points:
                 points = [(60.0, 20.0)]
             x = sum(p[0] for p in points) / len(points)
@@ -437,8 +464,9 @@ def assign(patch, netlist, places, ports, spares, rounds=6):
 
 
 # Order of assignment: flops, cells held to a flop's cluster, then the pinned cells on the tightest paths
-FIRST_PINNED = ("edge_", "read_data_", "read_word", "retarget", "usable", "unusable", "addr_", "fire_", "enable",
-                "write0_", "write1_", "keep0_", "keep1_")
+FIRST_PINNED = ("awaddr3_port", "wstrb1_port", "edge_", "read_data_", "read_word", "retarget", "usable", "unusable",
+                "addr_", "fire_", "enable", "write0_local", "write1_local", "keep0_local", "keep1_local",
+                "write0_root", "write1_root", "keep0_root", "keep1_root")
 
 
 def rank(cell):
@@ -478,7 +506,7 @@ def patch_index(patch, name):
 
 # aclk delay chain: aclk_delay7130 follows its first buffer, aclk_delay7127 its fourth
 CLOCK_TAP = "aclk_delay7129"
-LEAF_DELAYS = {"bottom_west": 1, "top_west": 1}
+LEAF_DELAYS = {}
 
 
 def finish_flops(patch, result, netlist, places):
@@ -523,8 +551,19 @@ def finish_flops(patch, result, netlist, places):
     index = len(patch.cells)
     patch.cells.append(["clock_root", "BUF", {"A": CLOCK_TAP, "Y": patch.net("clock_root")}])
     result[index] = {"spare": root, "master": "BUFx2", "pins": {"A": "A"}}
+    # The root drives one buffer a row, at the row's centre, and these drive the row's leaves.
+    mids = {}
+    for row in ("bottom", "top"):
+        members = [centre for group, centre in centres.items() if group.startswith(row)]
+        if not members:
+            continue
+        spare = nearest_buffer(sum(p[0] for p in members) / len(members), sum(p[1] for p in members) / len(members))
+        index = len(patch.cells)
+        patch.cells.append([f"clock_{row}", "BUF", {"A": patch.net("clock_root"), "Y": patch.net(f"clock_{row}")}])
+        result[index] = {"spare": spare, "master": "BUFx2", "pins": {"A": "A"}}
+        mids[row] = patch.net(f"clock_{row}")
     for group, (x, y) in centres.items():
-        source = patch.net("clock_root")
+        source = mids[group.split("_")[0]]
         for stage in range(LEAF_DELAYS.get(group, 0)):
             spare = nearest_buffer(x, y)
             index = len(patch.cells)
@@ -576,17 +615,14 @@ def finish_flops(patch, result, netlist, places):
         pins["SE"] = min(enables, key=lambda item: abs(item[0][0] - spare["x"]) + abs(item[0][1] - spare["y"]))[1]
         stages = HOLD_STAGES.get(f"scan_{patch.cells[flop][0]}", SCAN_LINK_STAGES["mask"])
         if previous == CHAIN_LAST_QN:
-            stages = max(stages, SCAN_LINK_STAGES["arc"])
-        pins["SI"] = delayed(previous, f"scan_{patch.cells[flop][0]}", spare["x"], spare["y"], stages)
+            stages = max(stages, 1)
+        near = places[CHAIN_LAST] if previous == CHAIN_LAST_QN else (spare["x"], spare["y"])
+        pins["SI"] = delayed(previous, f"scan_{patch.cells[flop][0]}", *near, stages)
         previous = pins["QN"]
     patch.rewire(*CHAIN_OUT_BUFFER, previous)
 
-    # arc flags: the nearest clk leaf, and a place in the nearest link of a clk chain
+    # arc flags: a clk leaf, and a place in the nearest link of a clk chain
     chains = read_chains(CHAINS_FILE)
-    leaves = []
-    for name, (master, pins) in netlist.instances.items():
-        if re.match(r"clknet_leaf_\d+_clk$", pins.get("Y", "")) and name in places:
-            leaves.append((places[name], pins["Y"]))
     inserted = []
     for index, (name, kind, pins) in enumerate(patch.cells):
         if not name.startswith("arc_flop_"):
@@ -596,7 +632,7 @@ def finish_flops(patch, result, netlist, places):
         def distance(point):
             return abs(point[0] - spare["x"]) + abs(point[1] - spare["y"])
 
-        pins["CLK"] = min(leaves, key=lambda item: distance(item[0]))[1]
+        pins["CLK"] = ARC_FLOP_LEAVES[int(name[-1])]
         pins["SE"] = min(enables, key=lambda item: distance(item[0]))[1]
         best = None
         for chain, clock, members in chains:
@@ -774,10 +810,11 @@ def main():
     # The clock branch takes its buffers first: a trial assignment places the flops and their branch, whose
     # buffers are then kept out of the data cells' reach.
     trial = copy.deepcopy(patch)
-    data_buffers = FORMS["BUF"]
-    FORMS["BUF"] = [form for form in data_buffers if form[0] != "BUFx2"]
+    saved = dict(FORMS)
+    for kind in ("BUF", "PORTBUF"):
+        FORMS[kind] = FORMS["DLY"]
     trial_result = assign(trial, netlist, places, ports, SPARES)
-    FORMS["BUF"] = data_buffers
+    FORMS.update(saved)
     finish_flops(trial, trial_result, netlist, places)
     CLOCK_BUFFERS.extend(entry["spare"]["name"] for index, entry in trial_result.items()
                          if trial.cells[index][0].startswith("clock_"))
