@@ -19,6 +19,8 @@ BASE_COMMIT := 4edad3b939572190b445d16917bc42343de4113e
 BASE_DIR := $(BUILD)/base
 BASE_LAYOUT := $(BASE_DIR)/build/layout
 ECO_DIR := $(BUILD)/eco
+BASE_FILES := $(addprefix $(BASE_LAYOUT)/,final.odb final.def final.v cts.odb place.def floorplan.def \
+    scan_chains.txt $(TOP)_spares.csv)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
@@ -51,8 +53,6 @@ synth: $(SYNTH_NETLIST)
 # Release 1.1's routed block, from a copy of its commit built by its own flow
 # The copy's stamp holds the commit, so the base is rebuilt only when BASE_COMMIT changes. Run release-1.1 showed
 # that a fresh build of that commit is byte for byte the block of release 1.1.
-BASE_FILES := $(addprefix $(BASE_LAYOUT)/,final.odb final.def final.v cts.odb place.def floorplan.def \
-    scan_chains.txt $(TOP)_spares.csv)
 .PHONY: base
 base: $(BASE_FILES)
 
