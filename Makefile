@@ -52,7 +52,8 @@ synth: $(SYNTH_NETLIST)
 
 # Release 1.1's routed block, from a copy of its commit built by its own flow
 # The copy's stamp holds the commit, so the base is rebuilt only when BASE_COMMIT changes. Run release-1.1 showed
-# that a fresh build of that commit is byte for byte the block of release 1.1.
+# that a fresh build of that commit is byte for byte the block of release 1.1, at the 8 threads pinned here.
+BASE_THREADS := 8
 .PHONY: base
 base: $(BASE_FILES)
 
@@ -64,7 +65,7 @@ $(BASE_FILES) &: $(BASE_DIR)/commit.txt
 	rm -rf $(BASE_DIR)/src $(BASE_DIR)/build
 	mkdir -p $(BASE_DIR)/src
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	$(MAKE) -C $(BASE_DIR)/src BUILD=$(abspath $(BASE_DIR))/build THREADS=$(THREADS) \
+	$(MAKE) -C $(BASE_DIR)/src BUILD=$(abspath $(BASE_DIR))/build THREADS=$(BASE_THREADS) \
 	    $(addprefix $(abspath $(BASE_LAYOUT))/,final.def final.v $(TOP)_spares.csv) > $(BASE_DIR)/build.log 2>&1 \
 	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
 	grep -h "^routed:\|^eco:" $(BASE_DIR)/build.log | tail -n 3
