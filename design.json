@@ -54,17 +54,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=mask_saturation",
       "+test=order",
-      "+test=targeted",
+      "+test=targeted +then=mask_retarget",
       "+test=steering",
-      "+test=credits",
-      "+test=core_reset",
-      "+test=axi",
+      "+test=credits +then=mask_midwrite",
+      "+test=core_reset +then=mask_single",
+      "+test=axi +then=mask_register",
       "+test=pending",
       "+test=errors",
-      "+test=backpressure",
-      "+test=mixed"
+      "+test=backpressure +then=mask_reset",
+      "+test=mixed +then=mask_all"
     ]
   },
   "spec": "doc/specification.rst",

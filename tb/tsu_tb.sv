@@ -150,9 +150,11 @@ module tsu_tb;
 
   // verdict
   string test_name;
+  string then_tests[$];
   int failures;
   int watchdog_cycles;
   bit verdict_given;
+  int case_start;
 
   function automatic void fail(string message);
     failures++;
@@ -167,7 +169,7 @@ module tsu_tb;
     watchdog_cycles = 20000;
     forever begin
       @(posedge clk);
-      if (cycle > watchdog_cycles) begin
+      if (cycle - case_start > watchdog_cycles) begin
         $display("BENCH FAIL test=%s: watchdog expired at cycle %0d", test_name, cycle);
         $error("watchdog");
       end
@@ -1011,6 +1013,9 @@ module tsu_tb;
   endtask
 
   task automatic start_bench();
+    // A following case starts on the same aclk phase as the first, so its load edges fall where the first's do.
+    if (cycle % 2 != 0) @(posedge clk);
+    case_start = cycle;
     failures = 0;
     verdict_given = 1'b0;
     random_state = 32'h2545f491;
@@ -1061,17 +1066,22 @@ module tsu_tb;
     axi_held_r = 1'b0;
     core_reset_edge = 0;
     core_release_edge = 0;
-    core_closed_from = 10;
+    core_closed_from = case_start + 10;
     core_closed_until = 1 << 30;
     axi_reset_edge = 0;
-    axi_closed_from = 10;
-    axi_response_from = 10;
+    axi_closed_from = case_start + 10;
+    axi_response_from = case_start + 10;
     axi_closed_until = 1 << 30;
     lost_until = 0;
     allow_overwrite = 1'b0;
     model_live = 1;
     clear_model();
     lost.delete();
+    delivered_at.delete();
+    wait_of.delete();
+    delivery_unit.delete();
+    watched.delete();
+    clear_mask_history();
 
     // both resets from power-up; outputs are judged only once reset has acted
     repeat (4) @(posedge clk);
@@ -1093,12 +1103,19 @@ module tsu_tb;
   task automatic finish_bench(input int retarget_rule, input int limit = 3000);
     wait_drained(limit, "end of test");
     check_counters("end of test", retarget_rule);
+    verdict_given = 1'b1;
     if (failures != 0) begin
       $display("BENCH FAIL test=%s: %0d failures", test_name, failures);
       $error("testbench failure");
+      $finish;
+    end
+
+    // A run may go on to further cases (+then=a:b), each from reset, and passes only after the last.
+    if (then_tests.size() != 0) begin
+      $display("bench: test=%s passed at cycle %0d, next %s", test_name, cycle, then_tests[0]);
+      return;
     end
     $display("BENCH PASS");
-    verdict_given = 1'b1;
     $finish;
   endtask
 
@@ -2090,11 +2107,11 @@ module tsu_tb;
     expect_write_response(OCCUPANCY0, 32'h0101_0101, 4'hf, SLVERR);
     for (int index = 0; index < 8; index++)
       expect_write_response(COUNTER_BASE + 12'(4 * index), 32'h1234_5678, 4'hf, SLVERR);
-    expect_write_response(12'h00c, 32'h1, 4'hf, SLVERR);
+    expect_write_response(12'h07c, 32'h1, 4'hf, SLVERR);
     expect_write_response(12'h040, 32'h1, 4'hf, SLVERR);
     expect_write_response(12'h100, 32'h1, 4'hf, SLVERR);
     expect_write_response(12'hffc, 32'h1, 4'hf, SLVERR);
-    expect_read_response(12'h00c, 32'h0, SLVERR);
+    expect_read_response(12'h07c, 32'h0, SLVERR);
     expect_read_response(12'h040, 32'h0, SLVERR);
     expect_read_response(12'h804, 32'h0, SLVERR);
     expect_read_response(12'hffc, 32'h0, SLVERR);
@@ -2434,10 +2451,628 @@ module tsu_tb;
     finish_bench(RETARGETS_SOME, 4000);
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    start_bench();
-    case (test_name)
+  // STEER_MASK
+  localparam logic [11:0] STEER_MASK = 12'h00c;
+  localparam logic [15:0] RESERVED_UNITS = 16'h5a5a;
+  localparam int RETARGET_BOUND = 40;
+
+  logic [15:0] mask_value = 16'h0;
+  int mask_write_edge [$];
+  logic [15:0] mask_write_value [$];
+  int mask_load_edge [$];
+  bit mask_load_cleared [$];
+  int mask_judged [logic [63:0]];
+  int mask_judged_count;
+
+  // allowance loads
+  // The load takes the edge after each snapshot. A core reset clears the allowances, which we record as a
+  // load of 0 so that the rule below never blames a task placed before the next real load.
+  always @(negedge clk) begin
+    int edge_number;
+    edge_number = cycle + 1;
+    if (core_reset_edge > 0 && edge_number == core_reset_edge + 3) begin
+      mask_load_edge.push_back(edge_number);
+      mask_load_cleared.push_back(1'b1);
+    end
+    if (core_release_edge > core_reset_edge && edge_number >= core_release_edge + 4 &&
+        (edge_number - core_release_edge - 4) % 1024 == 0) begin
+      mask_load_edge.push_back(edge_number);
+      mask_load_cleared.push_back(1'b0);
+    end
+  end
+
+  // register value after the given edge
+  function automatic logic [15:0] mask_after(int edge_number);
+    for (int index = mask_write_edge.size() - 1; index >= 0; index--)
+      if (mask_write_edge[index] <= edge_number) return mask_write_value[index];
+    return 16'h0;
+  endfunction
+
+  // mask taken by the last allowance load at or before the given edge
+  function automatic logic [15:0] mask_loaded(int edge_number);
+    for (int index = mask_load_edge.size() - 1; index >= 0; index--)
+      if (mask_load_edge[index] <= edge_number)
+        return mask_load_cleared[index] ? 16'h0 : mask_after(mask_load_edge[index] - 1);
+    return 16'h0;
+  endfunction
+
+  function automatic void clear_mask_history();
+    mask_value = 16'h0;
+    mask_write_edge.delete();
+    mask_write_value.delete();
+    mask_load_edge.delete();
+    mask_load_cleared.delete();
+    mask_judged.delete();
+    mask_judged_count = 0;
+  endfunction
+
+  function automatic int next_load_edge(int after);
+    int load;
+    load = core_release_edge + 4;
+    while (load <= after) load += 1024;
+    return load;
+  endfunction
+
+  // An untargeted task placed or retargeted at this edge may not go to a unit whose bit was set at the load in
+  // force and is set in the register. Both are taken over the edges around, so a unit counts as barred only
+  // where no reading of the offer latency would allow it.
+  function automatic bit mask_bars(int unit, int edge_number);
+    logic [15:0] barred;
+    barred = mask_after(edge_number - 2) & mask_after(edge_number - 1) & mask_after(edge_number) &
+             mask_loaded(edge_number - 2) & mask_loaded(edge_number);
+    return barred[unit];
+  endfunction
+
+  // Every untargeted task delivered so far was placed, and perhaps retargeted, between its release and its
+  // delivery. If its unit was barred over that whole span, one of those assignments broke the mask.
+  function automatic void check_mask_rule(string when);
+    int released_edge;
+    int unit;
+    bit barred;
+    foreach (delivered_at[record]) begin
+      if (record[63] || mask_judged.exists(record) || !wait_of.exists(record)) continue;
+      mask_judged[record] = 1;
+      released_edge = delivered_at[record] - wait_of[record];
+      unit = delivery_unit[record];
+      if (mask_after(released_edge) != 16'h0 || mask_after(delivered_at[record]) != 16'h0) mask_judged_count++;
+      barred = 1'b1;
+      for (int edge_number = released_edge; edge_number <= delivered_at[record] && barred; edge_number++)
+        barred = mask_bars(unit, edge_number);
+      if (barred)
+        fail($sformatf("%s: untargeted task %h released at edge %0d reached unit %0d at edge %0d, %s %h, register %h)",
+                       when, record, released_edge, unit, delivered_at[record], "masked all the while (load",
+                       mask_loaded(released_edge), mask_after(released_edge)));
+    end
+    $display("mask rule (%s): %0d untargeted tasks judged under a mask", when, mask_judged_count);
+  endfunction
+
+  task automatic write_mask(input logic [31:0] data, input logic [3:0] strobe = 4'hf,
+                            input logic [11:0] address = STEER_MASK, input int address_delay = 0,
+                            input int data_delay = 0, input int response_delay = 0);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response, address_delay, data_delay, response_delay);
+    if (response != OKAY)
+      fail($sformatf("write of %h to STEER_MASK (%h) with strobes %b answered %b", data, address, strobe, response));
+    if (strobe[0]) mask_value[7:0] = data[7:0];
+    if (strobe[1]) mask_value[15:8] = data[15:8];
+    mask_write_edge.push_back(axi_handshake_edge);
+    mask_write_value.push_back(mask_value);
+  endtask
+
+  // An idle slave takes a write at the fourth clk edge after the aclk edge at which it is offered.
+  task automatic write_mask_at(input logic [31:0] data, input int edge_number, input string when);
+    if (edge_number % 2 == 0) fail($sformatf("%s: edge %0d is not an aclk edge", when, edge_number));
+    step_until(edge_number - 4);
+    write_mask(data);
+    if (axi_handshake_edge != edge_number)
+      fail($sformatf("%s: case not placed, STEER_MASK written at edge %0d, wanted %0d", when, axi_handshake_edge,
+                     edge_number));
+  endtask
+
+  task automatic expect_mask(input string when);
+    expect_register(STEER_MASK, {16'h0, mask_value}, when);
+  endtask
+
+  // The register clears from the third aclk edge of the reset. We take it as clear from the first, which can
+  // only excuse a task.
+  task automatic axi_reset_clearing_mask(input int low_aclk_cycles);
+    axi_monitor_on = 1'b0;
+    axi_reset(low_aclk_cycles);
+    axi_monitor_on = 1'b1;
+    mask_value = 16'h0;
+    mask_write_edge.push_back(axi_reset_edge);
+    mask_write_value.push_back(16'h0);
+  endtask
+
+  function automatic int count_tagged_in(logic [15:0] units);
+    int count;
+    count = 0;
+    for (int unit = 0; unit < UNITS; unit++)
+      if (units[unit]) count += count_tagged_at(unit);
+    return count;
+  endfunction
+
+  // register, strobes and decode
+  task automatic test_mask_register();
+    logic [31:0] value;
+    logic [1:0] response;
+    watchdog_cycles = 6000;
+
+    // reset value
+    expect_register(STEER_MASK, 32'h0, "STEER_MASK reset value");
+    expect_register(STEER_MASK + 12'h3, 32'h0, "STEER_MASK with low address bits set");
+
+    // implemented bits and byte strobes
+    write_mask(32'hffff_ffff);
+    expect_register(STEER_MASK, 32'h0000_ffff, "all bits written");
+    write_mask(32'h0000_0000, 4'b1100);
+    expect_register(STEER_MASK, 32'h0000_ffff, "strobes 3:2 alone");
+    write_mask(32'h0000_0000, 4'b0000);
+    expect_register(STEER_MASK, 32'h0000_ffff, "no strobe");
+    write_mask(32'h1234_5678, 4'b0001);
+    expect_register(STEER_MASK, 32'h0000_ff78, "strobe 0");
+    write_mask(32'h8765_4321, 4'b0010);
+    expect_register(STEER_MASK, 32'h0000_4378, "strobe 1");
+    write_mask(32'hffff_0000, 4'b1111);
+    expect_register(STEER_MASK, 32'h0000_0000, "bits 31:16 written");
+    write_mask(32'hffff_ffff, 4'b1101);
+    expect_register(STEER_MASK, 32'h0000_00ff, "every strobe but 1");
+    write_mask(32'hffff_ffff, 4'b1110);
+    expect_register(STEER_MASK, 32'h0000_ffff, "every strobe but 0");
+    write_mask(32'h0000_a5c3, 4'b0011);
+    expect_register(STEER_MASK, 32'h0000_a5c3, "strobes 1:0");
+
+    // every bit alone, set and clear
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      write_mask(32'h5a5a_0000 | (32'h1 << bit_index));
+      expect_register(STEER_MASK, 32'h1 << bit_index, $sformatf("bit %0d alone", bit_index));
+      write_mask(32'hffff_ffff ^ (32'h1 << bit_index));
+      expect_register(STEER_MASK, 32'h0000_ffff ^ (32'h1 << bit_index), $sformatf("bit %0d clear", bit_index));
+    end
+
+    // decode by word
+    write_mask(32'h0000_1e1e, 4'hf, STEER_MASK + 12'h2);
+    expect_register(STEER_MASK + 12'h1, 32'h0000_1e1e, "write with low address bits set");
+    expect_write_response(STEER_MASK + 12'h100, 32'h0000_ffff, 4'hf, SLVERR);
+    expect_write_response(STEER_MASK + 12'h800, 32'h0000_ffff, 4'hf, SLVERR);
+    expect_read_response(STEER_MASK + 12'h100, 32'h0, SLVERR);
+    expect_mask("after writes to aliases of the offset");
+
+    // neighbours
+    expect_register(CONTROL, CONTROL_RESET, "CONTROL beside STEER_MASK");
+    expect_register(THRESHOLD, THRESHOLD_RESET, "THRESHOLD beside STEER_MASK");
+    expect_register(STATUS, {STATUS_IDENTITY, 16'h0001}, "STATUS beside STEER_MASK");
+    for (int index = 0; index < 4; index++)
+      expect_register(OCCUPANCY0 + 12'(4 * index), 32'h0, "OCCUPANCY beside STEER_MASK");
+    write_register(THRESHOLD, 32'h0000_1e2a);
+    write_register(CONTROL, 32'h0000_1e1e);
+    expect_register(THRESHOLD, 32'h2a, "THRESHOLD written beside STEER_MASK");
+    expect_register(CONTROL, 32'h2, "CONTROL written beside STEER_MASK");
+    expect_mask("after writes to CONTROL and THRESHOLD");
+    write_register(CONTROL, CONTROL_RESET);
+    write_register(THRESHOLD, THRESHOLD_RESET);
+    expect_write_response(STATUS, 32'hffff_ffff, 4'hf, SLVERR);
+    expect_write_response(OCCUPANCY0, 32'hffff_ffff, 4'hf, SLVERR);
+    expect_mask("after refused writes beside it");
+
+    // address and data in either order, responses held
+    write_mask(32'h0000_0f0f, 4'hf, STEER_MASK, 0, 3, 2);
+    expect_mask("late data");
+    write_mask(32'h0000_f0f0, 4'hf, STEER_MASK, 4, 0, 3);
+    axi_read(STEER_MASK, value, response, 3);
+    if (response != OKAY || value != 32'h0000_f0f0)
+      fail($sformatf("held read of STEER_MASK returned %h (%b), expected f0f0", value, response));
+
+    // a read and a write offered together
+    axi_write_with_read(STEER_MASK, 32'h0000_3c3c, STEER_MASK, 32'h0000_f0f0);
+    mask_value = 16'h3c3c;
+    axi_write_with_read(STEER_MASK, 32'h0000_c3c3, CONTROL, CONTROL_RESET);
+    mask_value = 16'hc3c3;
+    expect_mask("after writes offered with reads");
+    expect_register(CONTROL, CONTROL_RESET, "CONTROL after the mask writes");
+    expect_register(THRESHOLD, THRESHOLD_RESET, "THRESHOLD after the mask writes");
+    check_counters("after the mask accesses", RETARGETS_NONE);
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // each domain's reset alone with a mask set
+  task automatic test_mask_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    int next_load;
+    int early;
+    int early_reserved;
+    int released_edge;
+    watchdog_cycles = 9000;
+    write_mask(32'(RESERVED_UNITS));
+    expect_mask("mask before the resets");
+
+    // core reset alone in mid-traffic, and a read waiting for the core
+    generator_on = 1'b1;
+    fork
+      generate_traffic();
+    join_none
+    steps(300);
+    generator_on = 1'b0;
+    fork
+      core_reset(8);
+    join_none
+    steps(8);
+    axi_read(STEER_MASK, value, response);
+    if (axi_handshake_edge < core_release_edge + 70 || axi_handshake_edge > core_release_edge + 72)
+      fail($sformatf("read of STEER_MASK taken at edge %0d, rst_n first sampled high at edge %0d", axi_handshake_edge,
+                     core_release_edge));
+    if (response != OKAY || value != {16'h0, RESERVED_UNITS})
+      fail($sformatf("STEER_MASK reads %h (%b) after a core reset alone, expected %h", value, response,
+                     RESERVED_UNITS));
+    expect_register(THRESHOLD, THRESHOLD_RESET, "THRESHOLD after a core reset alone");
+
+    // the kept mask steers from the first load after the core leaves reset
+    watched.delete();
+    for (int count = 0; count < 96; count++) queue_ready_task(-1, random_below(4), 1'b1);
+    wait_tagged(1200, "untargeted tasks after the core reset");
+    if (count_tagged_in(RESERVED_UNITS) != 0)
+      fail($sformatf("%0d untargeted tasks reached units of the kept mask %h after the core reset",
+                     count_tagged_in(RESERVED_UNITS), RESERVED_UNITS));
+    wait_drained(600, "after the core reset");
+    check_mask_rule("core reset alone");
+
+    // With THRESHOLD at 0 every allowance is 0, so only the fallback places untargeted tasks.
+    write_register(THRESHOLD, 32'h0);
+    wait_past_snapshot();
+
+    // aresetn alone while untargeted tasks arrive
+    valid_percent = 10;
+    watched.delete();
+    for (int count = 0; count < 64; count++) queue_ready_task(-1, random_below(4), 1'b1);
+    steps(200);
+    axi_reset_clearing_mask(6);
+    next_load = next_load_edge(cycle);
+    axi_read(STEER_MASK, value, response);
+    if (response != OKAY || value != 32'h0)
+      fail($sformatf("first read after the AXI reset: STEER_MASK %h (%b), expected 0", value, response));
+    expect_register(THRESHOLD, THRESHOLD_RESET, "THRESHOLD after the AXI reset");
+    expect_register(CONTROL, CONTROL_RESET, "CONTROL after the AXI reset");
+    wait_submissions();
+    valid_percent = 100;
+    wait_tagged(1500, "untargeted tasks around the AXI reset");
+
+    // the fallback stops avoiding the cleared units at once, before the next load
+    early = 0;
+    early_reserved = 0;
+    foreach (watched[record]) begin
+      if (!delivered_at.exists(record) || !wait_of.exists(record)) continue;
+      released_edge = delivered_at[record] - wait_of[record];
+      if (released_edge > axi_release_edge + 6 && delivered_at[record] < next_load) begin
+        early++;
+        if (RESERVED_UNITS[delivery_unit[record]]) early_reserved++;
+      end
+    end
+    $display("mask_reset: %0d untargeted tasks released after the AXI reset and delivered before the next load, %0d %s",
+             early, early_reserved, "at formerly masked units");
+    if (early < 8)
+      fail($sformatf("case not placed: %0d untargeted tasks released between the AXI reset and the next load", early));
+    else if (early_reserved == 0)
+      fail($sformatf("none of %0d untargeted tasks released after the AXI reset reached a formerly masked unit %s",
+                     early, "before the next load"));
+    wait_drained(600, "after the AXI reset");
+    check_mask_rule("AXI reset alone");
+
+    // every unit has allowance again from the next load
+    wait_past_snapshot();
+    watched.delete();
+    for (int count = 0; count < 64; count++) queue_ready_task(-1, 0, 1'b1);
+    wait_tagged(800, "untargeted tasks after the next load");
+    if (count_tagged_in(RESERVED_UNITS) == 0)
+      fail("no untargeted task reached a formerly masked unit after the load that followed the AXI reset");
+    wait_drained(600, "end of the reset cases");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // all 16 units masked
+  task automatic test_mask_all();
+    logic [31:0] snapshot [4];
+    int untargeted_seen;
+    int targeted_missing;
+    int next_load;
+    int latest;
+    watchdog_cycles = 8000;
+    write_mask(32'hffff);
+
+    // distinct occupancies, so the snapshot shows every unit
+    ready_percent = '{default: 0};
+    for (int unit = 0; unit < UNITS; unit++)
+      for (int count = 0; count < unit + 2; count++) queue_ready_task(unit, 0, 1'b0);
+    wait_submissions();
+    for (int unit = 0; unit < UNITS; unit++) snapshot[unit / 4][8 * (unit % 4) +: 8] = 8'(unit);
+    wait_snapshot(snapshot, 1300, "every unit masked");
+    ready_percent = '{default: 100};
+
+    // untargeted tasks wait in the pending map, targeted ones go through
+    watched.delete();
+    for (int count = 0; count < 48; count++) begin
+      queue_ready_task(-1, random_below(4), 1'b1);
+      queue_ready_task(random_below(UNITS), random_below(4), 1'b1);
+    end
+    wait_submissions();
+    steps(600);
+    untargeted_seen = 0;
+    targeted_missing = 0;
+    foreach (watched[record]) begin
+      if (delivered_at.exists(record) && !record[63]) untargeted_seen++;
+      if (!delivered_at.exists(record) && record[63]) targeted_missing++;
+    end
+    if (untargeted_seen != 0) fail($sformatf("%0d untargeted tasks delivered with every unit masked", untargeted_seen));
+    if (targeted_missing != 0)
+      fail($sformatf("%0d targeted tasks not delivered within 600 cycles with every unit masked", targeted_missing));
+
+    // still waiting after the next load
+    wait_past_snapshot();
+    steps(100);
+    foreach (watched[record])
+      if (delivered_at.exists(record) && !record[63])
+        fail($sformatf("untargeted task %h delivered to unit %0d at edge %0d with every unit masked", record,
+                       delivery_unit[record], delivered_at[record]));
+
+    // Every allowance is 0 under this load, so the cleared register lets the fallback place them at once.
+    write_mask(32'h0);
+    next_load = next_load_edge(axi_handshake_edge);
+    wait_tagged(next_load - cycle - 20, "mask cleared");
+    latest = 0;
+    foreach (watched[record])
+      if (delivered_at.exists(record) && delivered_at[record] > latest) latest = delivered_at[record];
+    $display("mask_all: waiting tasks delivered by edge %0d, mask cleared at edge %0d", latest, axi_handshake_edge);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // one unmasked unit per arc, so no fallback at all
+  task automatic test_mask_single();
+    int load_edge;
+    int first_interval;
+    watchdog_cycles = 4000;
+    write_register(THRESHOLD, 32'd8);
+    write_mask(32'hfbdf);
+    wait_past_snapshot();
+
+    // Units 5 and 10 alone have allowance, 8 each, and one bank places, so until the next load exactly 16 of
+    // 24 tasks are placed and the rest wait in the pending map.
+    load_edge = next_load_edge(cycle);
+    ready_task_bank = 0;
+    watched.delete();
+    for (int count = 0; count < 24; count++) queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    step_until(load_edge - 60);
+    first_interval = count_tagged_delivered();
+    $display("mask_single: %0d untargeted tasks at unit 5, %0d at unit 10 before the next load", count_tagged_at(5),
+             count_tagged_at(10));
+    if (count_tagged_at(5) != 8 || count_tagged_at(10) != 8 || first_interval != 16)
+      fail($sformatf("%0d untargeted tasks delivered before the next load, %0d at unit 5 and %0d at unit 10, %s",
+                     first_interval, count_tagged_at(5), count_tagged_at(10), "expected exactly 8 at each"));
+
+    // Arc 1 fully masked from this load on, and unit 13 alone open in arc 0: the waiting tasks go to unit 13 on
+    // its new allowance.
+    write_mask(32'hdfff);
+    wait_tagged(load_edge + 200 - cycle, "after the next load");
+    $display("mask_single: %0d untargeted tasks at unit 13 after the load", count_tagged_at(13));
+    if (count_tagged_at(13) != 8)
+      fail($sformatf("%0d of the 8 waiting untargeted tasks reached unit 13, the only unit with allowance",
+                     count_tagged_at(13)));
+    if (count_tagged_at(5) + count_tagged_at(10) != 16)
+      fail($sformatf("units 5 and 10 took %0d untargeted tasks, 16 expected from the first load alone",
+                     count_tagged_at(5) + count_tagged_at(10)));
+    wait_drained(600, "end of the single unit cases");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // a retarget in an arc with a masked unit
+  task automatic test_mask_retarget();
+    logic [31:0] snapshot [4];
+    logic [31:0] retargets;
+    int cleared_edge;
+    int latest;
+    watchdog_cycles = 4000;
+
+    // Unit 8 is masked, and unit 3 alone has allowance in arc 1 while every other unit holds 8 tasks at
+    // THRESHOLD 8. Release 1.1 would retarget a flit that misses unit 3 to the alternate offer, unit 8.
+    write_register(THRESHOLD, 32'd8);
+    write_mask(32'h0100);
+    ready_percent = '{default: 0};
+    for (int count = 0; count < 10; count++)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (unit != 3) queue_ready_task(unit, 0, 1'b0);
+    wait_submissions();
+    snapshot = '{32'h00080808, 32'h08080808, 32'h08080808, 32'h08080808};
+    wait_snapshot(snapshot, 1300, "unit 3 alone with allowance in arc 1");
+
+    // unit 3 full, the others draining
+    for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = unit == 3 ? 0 : 100;
+    for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(3, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(15 * 10 + UNIT_CAPACITY, 600, "filling unit 3");
+
+    // Flits placed on unit 3 miss it and keep it, so they circle without a count and never reach unit 8.
+    ready_task_bank = 0;
+    watched.delete();
+    for (int count = 0; count < 4; count++) queue_ready_task(-1, 0, 1'b1);
+    wait_submissions();
+    steps(150);
+    read_counter(RETARGETS, retargets);
+    if (count_tagged_delivered() != 0)
+      fail($sformatf("%0d untargeted tasks for the full unit 3 delivered elsewhere, arc 1 has a masked unit",
+                     count_tagged_delivered()));
+    if (retargets != 0) fail($sformatf("RETARGETS reads %0d while arc 1 had a masked unit", retargets));
+
+    // Unit 3 keeps the other half of its allowance, so 4 more tasks take it rather than arc 0's fallback.
+    for (int count = 0; count < 4; count++) queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_submissions();
+    steps(60);
+    read_counter(RETARGETS, retargets);
+    if (count_tagged_delivered() != 0)
+      fail($sformatf("%0d untargeted tasks delivered while unit 3 kept an allowance of 4 and was full",
+                     count_tagged_delivered()));
+    if (retargets != 0) fail($sformatf("RETARGETS reads %0d while arc 1 had a masked unit", retargets));
+
+    // Arc 1's flag clears a cycle after the write, so every circling flit is retargeted on its next pass of
+    // injector 1, within a lap of 18 cycles, and reaches a unit of arc 1 with room.
+    write_mask(32'h0);
+    cleared_edge = axi_handshake_edge;
+    wait_tagged(120, "mask cleared");
+    latest = 0;
+    foreach (watched[record])
+      if (delivered_at.exists(record) && delivered_at[record] > latest) latest = delivered_at[record];
+    read_counter(RETARGETS, retargets);
+    $display("mask_retarget: circling tasks delivered within %0d cycles of the write, %0d retargets",
+             latest - cleared_edge, retargets);
+    if (count_tagged_in_arc(1) != 8 || count_tagged_at(3) != 0)
+      fail($sformatf("%0d of 8 circling tasks retargeted within arc 1, %0d at the full unit 3",
+                     count_tagged_in_arc(1) - count_tagged_at(3), count_tagged_at(3)));
+    if (latest - cleared_edge > RETARGET_BOUND)
+      fail($sformatf("last circling task delivered %0d cycles after the mask was cleared, bound %0d",
+                     latest - cleared_edge, RETARGET_BOUND));
+    if (retargets != 8) fail($sformatf("RETARGETS reads %0d after the mask was cleared, expected 8", retargets));
+    ready_percent = '{default: 100};
+    wait_drained(600, "end of the retarget cases");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_SOME);
+  endtask
+
+  // mask 0x0F00 with every queue at THRESHOLD 48 (design review case M1)
+  task automatic test_mask_saturation();
+    logic [31:0] snapshot [4];
+    logic [31:0] retargets;
+    int circling [logic [63:0]];
+    watchdog_cycles = 5000;
+    write_register(THRESHOLD, 32'd48);
+    write_mask(32'h0f00);
+
+    // every queue at the threshold but unit 3, which keeps an allowance of 8
+    ready_percent = '{default: 0};
+    for (int count = 0; count < 50; count++)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (count < 42 || unit != 3) queue_ready_task(unit, 0, 1'b0);
+    wait_submissions();
+    snapshot = '{32'h28303030, 32'h30303030, 32'h30303030, 32'h30303030};
+    wait_snapshot(snapshot, 2200, "unit 3 below the threshold");
+
+    // Unit 3 fills after the snapshot, so the tasks that its allowance takes all miss it. Arc 1 has masked
+    // units, so none of them is retargeted to the alternate, unit 8.
+    for (int count = 0; count < UNIT_CAPACITY - 42; count++) queue_ready_task(3, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(15 * 50 + UNIT_CAPACITY, 600, "filling unit 3");
+    ready_task_bank = 0;
+    watched.delete();
+    for (int count = 0; count < 8; count++) queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_submissions();
+    steps(100);
+    read_counter(RETARGETS, retargets);
+    if (count_tagged_delivered() != 0)
+      fail($sformatf("%0d untargeted tasks for the full unit 3 delivered elsewhere", count_tagged_delivered()));
+    if (retargets != 0) fail($sformatf("RETARGETS reads %0d while arc 1 had masked units", retargets));
+    circling = watched;
+
+    // every queue at or above the threshold
+    snapshot = '{32'h40303030, 32'h30303030, 32'h30303030, 32'h30303030};
+    wait_past_snapshot();
+    wait_snapshot(snapshot, 100, "every queue at the threshold");
+
+    // Every allowance is 0, so both arcs are spent. Arc 0 takes the untargeted work by the fallback, and arc 1,
+    // whose flag is set, takes none.
+    for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = arc_of(unit) == 0 ? 100 : 0;
+    watched.delete();
+    for (int count = 0; count < 32; count++) queue_ready_task(-1, random_below(4), 1'b1);
+    wait_tagged(600, "untargeted work under saturation");
+    $display("mask_saturation: untargeted tasks in arc 0 %0d, arc 1 %0d", count_tagged_in_arc(0),
+             count_tagged_in_arc(1));
+    if (count_tagged_in_arc(1) != 0)
+      fail($sformatf("%0d untargeted tasks reached arc 1 under saturation, its flag closes the fallback",
+                     count_tagged_in_arc(1)));
+    read_counter(RETARGETS, retargets);
+    if (retargets != 0) fail($sformatf("RETARGETS reads %0d under saturation", retargets));
+
+    // unit 3 takes the circling tasks once it has room
+    watched = circling;
+    if (count_tagged_delivered() != 0)
+      fail($sformatf("%0d circling tasks delivered while unit 3 was full", count_tagged_delivered()));
+    ready_percent = '{default: 100};
+    wait_tagged(300, "unit 3 released");
+    if (count_tagged_at(3) != 8)
+      fail($sformatf("%0d of 8 untargeted tasks kept unit 3 and reached it", count_tagged_at(3)));
+    wait_drained(600, "saturation");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // One bank places a batch on allowances of 8 at every unit not masked at the load, then 16 more by the
+  // fallback, which must avoid every unit masked in the register. Units hold their tasks until both are placed.
+  task automatic mask_batches(input logic [15:0] load_mask, input logic [15:0] register_mask, input string when);
+    int first_batch [logic [63:0]];
+    logic [31:0] ejections;
+    int open_units;
+    int wanted;
+    open_units = UNITS - $countones(load_mask);
+    ready_task_bank = 0;
+    ready_percent = '{default: 0};
+    read_counter(EJECTIONS, ejections);
+    watched.delete();
+    for (int count = 0; count < 8 * open_units; count++) queue_ready_task(-1, 0, 1'b1);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 8 * open_units, 600, when);
+    first_batch = watched;
+    watched.delete();
+    for (int count = 0; count < 16; count++) queue_ready_task(-1, 0, 1'b1);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 8 * open_units + 16, 600, when);
+    ready_percent = '{default: 100};
+    ready_task_bank = -1;
+    wait_drained(600, when);
+    for (int unit = 0; unit < UNITS; unit++)
+      if (register_mask[unit] && count_tagged_at(unit) != 0)
+        fail($sformatf("%s: the fallback placed %0d untargeted tasks on unit %0d, masked in the register", when,
+                       count_tagged_at(unit), unit));
+    watched = first_batch;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      wanted = load_mask[unit] ? 0 : 8;
+      if (count_tagged_at(unit) != wanted)
+        fail($sformatf("%s: unit %0d received %0d tasks of the allowance batch, the load (mask %h) gave it %0d", when,
+                       unit, count_tagged_at(unit), load_mask, wanted));
+    end
+  endtask
+
+  // writes between loads, on the load edge and just before it
+  task automatic test_mask_midwrite();
+    int load_edge;
+    watchdog_cycles = 8000;
+    write_register(THRESHOLD, 32'd8);
+
+    // between loads: allowances stay as loaded, the fallback follows the register at once
+    wait_past_snapshot();
+    load_edge = next_load_edge(cycle) - 1024;
+    step_until(load_edge + 100);
+    write_mask(32'h0f00);
+    mask_batches(16'h0000, 16'h0f00, "write between loads");
+
+    // The register takes this write on the edge that ends the load's cycle, so the load keeps the old value.
+    load_edge = next_load_edge(cycle + 8);
+    write_mask_at(32'h00f0, load_edge, "write on the load edge");
+    mask_batches(16'h0f00, 16'h00f0, "write on the load edge");
+
+    // one aclk cycle earlier the load takes the new value
+    load_edge = next_load_edge(cycle + 8);
+    write_mask_at(32'h000f, load_edge - 2, "write before the load edge");
+    mask_batches(16'h000f, 16'h000f, "write before the load edge");
+
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "order": test_order();
@@ -2450,11 +3085,39 @@ module tsu_tb;
       "errors": test_errors();
       "backpressure": test_backpressure();
       "mixed": test_mixed();
-      default: fail($sformatf("unknown test %s", test_name));
+      "mask_saturation": test_mask_saturation();
+      "mask_single": test_mask_single();
+      "mask_retarget": test_mask_retarget();
+      "mask_all": test_mask_all();
+      "mask_midwrite": test_mask_midwrite();
+      "mask_reset": test_mask_reset();
+      "mask_register": test_mask_register();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    if (!verdict_given) begin
-      $display("BENCH FAIL test=%s: test ended without a verdict", test_name);
-      $error("testbench failure");
+  endtask
+
+  initial begin
+    string then_list;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("then=%s", then_list)) begin
+      int start;
+      start = 0;
+      for (int index = 0; index <= then_list.len(); index++) begin
+        if (index == then_list.len() || then_list[index] == ":") begin
+          then_tests.push_back(then_list.substr(start, index - 1));
+          start = index + 1;
+        end
+      end
+    end
+    forever begin
+      start_bench();
+      run_test(test_name);
+      if (!verdict_given) begin
+        $display("BENCH FAIL test=%s: test ended without a verdict", test_name);
+        $error("testbench failure");
+        $finish;
+      end
+      test_name = then_tests.pop_front();
     end
   end
 
