@@ -18,6 +18,13 @@ ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 NOT_HANDLED = {"SUBNET", "SHIELDNET", "VPIN", "RECT", "POLYGON", "VIA"}
 WIRING_START = re.compile(r"(?<!\S)\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)(?!\S)")
 
+# Keep-out around clock wires, in database units added to each side of their wires on the clock layers.
+# A held net carries no non-default rule, so without it the router may lay a new wire on the track next to a
+# clock wire, at minimum spacing, and the coupling moves the clock's insertion. Each keep-out makes the held
+# shape wider than the layer's minimum width, so the wide-metal spacing of the technology (72 nm on M4 to M7)
+# applies from its edge: the router then leaves the two tracks on each side of a clock wire free.
+CLOCK_KEEPOUT = {"M4": 1, "M5": 1, "M6": 40, "M7": 40}
+
 
 class DefError(Exception):
     pass
@@ -150,6 +157,10 @@ class Net:
             close = words.index(")", index)
             self.connections.append(" ".join(words[index:close + 1]))
             index = close + 1
+
+    @property
+    def clock(self):
+        return self.rule is not None or any(option[1:3] == ["USE", "CLOCK"] for option in self.options)
 
     @property
     def routed(self):
@@ -344,6 +355,22 @@ def special_shapes(net, design):
     return shapes
 
 
+def held_shapes(net, design):
+    """Shapes of a regular net as the scratch DEF holds them: clock wires with their keep-out."""
+    shapes = regular_shapes(net, design)
+    if not net.clock:
+        return shapes
+    held = []
+    for shape in shapes:
+        keepout = 2 * CLOCK_KEEPOUT.get(shape[0], 0)
+        if shape[0] == "via" or not keepout:
+            held.append(shape)
+            continue
+        layer, left, bottom, right, top = shape
+        held.append((layer, left - keepout, bottom - keepout, right + keepout, top + keepout))
+    return held
+
+
 def fingerprint(shapes, connections):
     """Digest of a net's shapes, taken as a set, and of its connections."""
     text = repr(sorted(map(repr, set(shapes)))) + repr(connections)
@@ -433,7 +460,7 @@ def prepare(args):
                 elif net.name in wanted:
                     changed.append(net)
                 else:
-                    handle.write(special_text(net, regular_shapes(net, design), design))
+                    handle.write(special_text(net, held_shapes(net, design), design))
                     held += 1
                 continue
             words = item.split()
@@ -518,7 +545,7 @@ def splice(args):
                 continue
             net = item
             if net.name not in wanted:
-                shapes = special_shapes(net, design) if net.special else regular_shapes(net, design)
+                shapes = special_shapes(net, design) if net.special else held_shapes(net, design)
                 patched_prints[net.name] = fingerprint(shapes, net.connection_keys())
                 handle.writelines(net.lines)
                 continue
