@@ -79,7 +79,7 @@ THRESHOLD0_READ = ("_050444_", "C2")
 
 
 PINNED = {}     # cells placed by one instance alone
-SAME_CLUSTER = ("mask_d_", "mask_buf_", "read_term_n_")   # in the cluster of the mask flop of the same bit
+SAME_CLUSTER = ("mask_d_", "mask_buf_")   # in the cluster of the mask flop of the same bit
 ARC_FLOP_CLUSTERS = {0: 6, 1: 7}    # beside the injectors' retarget logic
 # Each flag register takes the nearest leaf of the register tree. Leaves 4 to 6, as near, arrive 40 ps earlier
 # at FF and would move the block's minimum clk insertion in the hand-off Liberty.
@@ -201,26 +201,35 @@ def build_patch(netlist):
     for unit in range(16):
         byte = unit // 8
         data = port_buffer(patch, WDATA[unit], f"wdata{unit}")
-        for stage in range(HOLD_STAGES.get(f"wdata{unit}", 0)):
-            data = patch.cell("DLY", f"wdata{unit}_delay{stage}", {"A": data, "Y": patch.net(f"wdata{unit}_delay{stage}")})
-        patch.cell("AOI22", f"mask_d_{unit}", {"A1": write[unit // 4], "A2": data, "B1": keep[unit // 4],
+        for stage in range(2 * HOLD_STAGES.get(f"wdata{unit}", 0)):
+            data = patch.cell("HOLDINV", f"wdata{unit}_delay{stage}", {"A": data,
+                                                                       "Y": patch.net(f"wdata{unit}_delay{stage}")})
+        half = UNIT_HALF.get(unit, unit // 4)
+        patch.cell("AOI22", f"mask_d_{unit}", {"A1": write[half], "A2": data, "B1": keep[half],
                                                 "B2": mask[unit], "Y": patch.net(f"mask_d_{unit}")})
         patch.cell("SDFH", f"mask_flop_{unit}", {"D": patch.net(f"mask_d_{unit}"), "QN": mask[unit],
                                                   "CLK": None, "SE": None, "SI": None})
     mask_far = {unit: patch.cell("BUF", f"mask_buf_{unit}", {"A": mask[unit], "Y": patch.net(f"mask_far_{unit}")})
                 for unit in range(16)}
+    # A flop far from its unit's allowance gate drives its far loads through a second buffer on the way.
+    for unit in sorted(FAR_UNITS):
+        mask_far[unit] = patch.cell("BUF", f"mask_repeat_{unit}", {"A": mask_far[unit],
+                                                                   "Y": patch.net(f"mask_repeat_{unit}")})
 
     # read-back and read response
     # READ_WORD_3 also takes words 7, 11 and 15, whose bits 5:4 pick among them in release 1.1's mux.
     low_pair = patch.nor2("read_word_low", *ARADDR_5_4)
     word3_n = patch.nand2("read_word3_n", READ_WORD_3, low_pair)
-    word3_local = patch.inv("read_word3_local", word3_n)
+    # Two inverters share the decode's fanout: one of x2 drive takes the four quarters, on the long wire, and a
+    # small one the read response beside it.
+    word3_local = patch.cell("INVX2", "read_word3_local", {"A": word3_n, "Y": patch.net("read_word3_local")})
+    word3_local_response = patch.inv("read_word3_local_response", word3_n)
     # The word decode goes out to the mask flops' clusters, a quarter of the bits on each buffer.
     word3 = [patch.cell("BUF", f"read_word3_{quarter}", {"A": word3_local, "Y": patch.net(f"read_word3_{quarter}")})
              for quarter in range(4)]
-    for name in ("read_word_low", "read_word3_n", "read_word3_local"):
+    for name in ("read_word_low", "read_word3_n", "read_word3_local", "read_word3_local_response"):
         PINNED[name] = driver_of(netlist, READ_WORD_3)
-    mapped = patch.nor2("read_mapped_n", READ_MAPPED, word3_local)
+    mapped = patch.nor2("read_mapped_n", READ_MAPPED, word3_local_response)
     mapped = patch.inv("read_mapped", mapped)
     for instance, pin in loads[READ_MAPPED]:
         if not instance.startswith("steer_"):
@@ -235,6 +244,7 @@ def build_patch(netlist):
         else:
             data_n = patch.inv(f"read_data_n_{bit}", data)
         term = patch.nand2(f"read_term_n_{bit}", word3[bit // 4], mask_far[bit])
+        PINNED[f"read_term_n_{bit}"] = flop
         patch.rewire(flop, "D", patch.nand2(f"read_data_{bit}", data_n, term))
         PINNED[f"read_data_{bit}"] = flop
 
@@ -277,6 +287,10 @@ def build_patch(netlist):
     for (bank, arc), unusable in BANK_UNUSABLE.items():
         if (bank, arc) in BANK_NOT_ALLOWED:
             not_allowed = BANK_NOT_ALLOWED[(bank, arc)]
+            if (bank, arc) in FAR_NOT_ALLOWED:
+                # a weak register output far from the bank's gate goes there through a buffer
+                not_allowed = patch.cell("BUF", f"not_allowed{bank}{arc}_far",
+                                         {"A": not_allowed, "Y": patch.net(f"not_allowed{bank}{arc}_far")})
         else:
             allowed = patch.nand2(f"allowed{bank}{arc}", SECOND_OK_N[arc], SECOND_SHARED_N[arc])
             not_allowed = patch.inv(f"not_allowed{bank}{arc}", allowed)
@@ -321,7 +335,13 @@ FORMS = {
     "SDFH": [("SDFHx1", {"CLK": "CLK", "D": "D", "SE": "SE", "SI": "SI"})],
     "BUF": [("XOR2x2", {"A": "A", "B": "<low>"}), ("XNOR2x2", {"A": "A", "B": "<high>"}), ("BUFx2", {"A": "A"})],
     "DLY": [("XOR2x2", {"A": "A", "B": "<low>"}), ("XNOR2x2", {"A": "A", "B": "<high>"})],
+    # an inverter of x2 drive, for a long wire
+    "INVX2": [("XNOR2x2", {"A": "A", "B": "<low>"}), ("XOR2x2", {"A": "A", "B": "<high>"}), ("INVx1", {"A": "A"})],
+    # sign-off wants a buffer between a port and logic, so a port takes a BUFx2 alone
     "PORTBUF": [("BUFx2", {"A": "A"})],
+    # an inverting stage of a hold delay: the slow OAI22 first, of which every cluster keeps one
+    "HOLDINV": [("OAI22x1", {"A1": "A", "A2": "<low>", "B1": "<high>", "B2": "<high>"}), ("INVx1", {"A": "A"}),
+                ("NAND2x1", {"A": "A", "B": "A"}), ("NOR2x1", {"A": "A", "B": "A"})],
 }
 OUTPUT_PIN = {"SDFH": "QN"}
 
@@ -436,6 +456,8 @@ def assign(patch, netlist, places, ports, spares, rounds=6):
                         continue
                     if kind == "SDFH" and spare["cluster"] in used_clusters:
                         continue
+                    if name in FLOP_SPARES and spare["name"] != FLOP_SPARES[name]:
+                        continue
                     if allowed_clusters(name) and spare["cluster"] not in allowed_clusters(name):
                         continue
                     if kind == "SDFH" and (spare["cluster"] in ARC_FLOP_CLUSTERS.values()) != \
@@ -448,8 +470,6 @@ def assign(patch, netlist, places, ports, spares, rounds=6):
                         flop = result.get(patch_index(patch, "mask_flop_" + name.split("_")[-1]))
                         if flop and spare["cluster"] != flop["spare"]["cluster"]:
                             continue
-                    if name == "arc0_masked_bank" and spare["cluster"] != ARC_FLOP_CLUSTERS[0]:
-                        continue
                     if best is None or distance < best[0]:
                         best = (distance, spare, master, pin_map)
             if best is None:
@@ -460,11 +480,161 @@ def assign(patch, netlist, places, ports, spares, rounds=6):
                 used_clusters.add(spare["cluster"])
             result[index] = {"spare": spare, "master": master, "pins": pin_map}
             chosen[index] = (spare["x"], spare["y"])
+    improve(patch, netlist, places, ports, driver, rewired, new_driver, new_loads, result, free)
     return result
 
 
+# Wire length that a driver takes within the slew limit at SS, as half the perimeter of its net's box (um). A
+# routed net runs about 1.3 times its box; the x2 spares reached 400 ps on 200 um of routed wire, the x1
+# spares 350 to 460 ps on 110 to 145 um, against a limit of 320 ps.
+def wire_budget(master):
+    if master is None:
+        return 150.0                     # an input port, driven by the SDC's driving cell
+    size = re.search(r"x(\d+)", master.split("_")[0])
+    strength = int(size.group(1)) if size else 1
+    return {1: 60.0, 2: 95.0}.get(strength, 150.0)
+
+
+def improve(patch, netlist, places, ports, driver, rewired, new_driver, new_loads, result, free, passes=10):
+    """Local search after the greedy assignment: a cell moves to a free spare or swaps with a cell of the same
+    master wherever that lowers the sum over the patch's nets of the net's box plus a steep charge for the part
+    of it beyond its driver's wire budget. Flops, the cells held to a flop's cluster and the cells on clk paths
+    that one instance places stay where the greedy assignment put them; the other cells that one instance places
+    keep a pull towards it. The order is fixed and nothing is drawn at random, so the result repeats."""
+    nets = collections.defaultdict(lambda: {"driver": None, "cells": [], "points": []})
+    for index, (name, kind, pins) in enumerate(patch.cells):
+        for pin, net in pins.items():
+            if not net:
+                continue
+            entry = nets[net]
+            if pin in ("Y", "QN"):
+                entry["driver"] = index
+            entry["cells"].append(index)
+    for net, instances in rewired.items():
+        nets[net]["points"] += [places[instance] for instance in instances if instance in places]
+    # A net of release 1.1 that gains loads is routed again whole, with its old loads
+    old_loads = collections.defaultdict(list)
+    for instance, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if net in nets and nets[net]["driver"] is None and pin not in ("Y", "QN", "GCLK", "CON", "SN") \
+                    and instance in places:
+                old_loads[net].append(places[instance])
+    budgets = {}
+    for net, entry in nets.items():
+        entry["points"] += old_loads.get(net, [])
+        if entry["driver"] is None:
+            if net in ports:
+                entry["points"].append(ports[net])
+            elif net in driver and driver[net] in places:
+                entry["points"].append(places[driver[net]])
+                budgets[net] = wire_budget(netlist.instances[driver[net]][0])
+            else:
+                budgets[net] = None
+    cell_nets = collections.defaultdict(set)
+    for net, entry in nets.items():
+        for index in entry["cells"]:
+            cell_nets[index].add(net)
+
+    def form_rank(index, master):
+        kind = patch.cells[index][1]
+        return next(rank for rank, (form, _) in enumerate(FORMS[kind]) if form == master)
+
+    def net_cost(net):
+        entry = nets[net]
+        points = entry["points"] + [(result[index]["spare"]["x"], result[index]["spare"]["y"])
+                                    for index in entry["cells"]]
+        if len(points) < 2:
+            return 0.0
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        box = max(xs) - min(xs) + max(ys) - min(ys)
+        if entry["driver"] is not None:
+            budget = wire_budget(result[entry["driver"]]["master"])
+        else:
+            budget = budgets.get(net, 150.0)
+        return box + (20.0 * max(0.0, box - budget) if budget else 0.0)
+
+    def cost(indices):
+        touched = set()
+        for index in indices:
+            touched |= cell_nets[index]
+        return sum(net_cost(net) for net in sorted(touched)) + \
+            sum(15.0 * form_rank(index, result[index]["master"]) for index in indices)
+
+    # A cell placed by one instance keeps a pull towards it, as a two-pin net without a budget.
+    for index, (name, kind, pins) in enumerate(patch.cells):
+        if name in PINNED and index in result:
+            pinned = PINNED[name]
+            anchor = f"<anchor {name}>"
+            nets[anchor]["points"].append(ports[pinned[5:]] if pinned.startswith("port:") else places[pinned])
+            nets[anchor]["cells"].append(index)
+            budgets[anchor] = None
+            cell_nets[index].add(anchor)
+
+    def movable(index):
+        name, kind, _ = patch.cells[index]
+        return kind != "SDFH" and not name.startswith(SAME_CLUSTER) and \
+            not (name in PINNED and name.startswith(CLK_PATH_CELLS))
+
+    def fits(index, spare):
+        allowed = allowed_clusters(patch.cells[index][0])
+        return not allowed or spare["cluster"] in allowed
+
+    def swap(index, other):
+        # each cell takes the other's spare, with its own kind's pin map for that master
+        first, second = result[index], result[other]
+        result[index] = {"spare": second["spare"], "master": second["master"],
+                         "pins": dict(FORMS[patch.cells[index][1]])[second["master"]]}
+        result[other] = {"spare": first["spare"], "master": first["master"],
+                         "pins": dict(FORMS[patch.cells[other][1]])[first["master"]]}
+
+    order = sorted((index for index in result if movable(index)), key=lambda index: patch.cells[index][0])
+    for _ in range(passes):
+        moved = 0
+        for index in order:
+            kind = patch.cells[index][1]
+            masters = {form: pin_map for form, pin_map in FORMS[kind]}
+            before = cost([index])
+            best = None
+            for name in sorted(free):
+                spare = free[name]
+                if spare["master"] not in masters or not fits(index, spare):
+                    continue
+                saved = result[index]
+                result[index] = {"spare": spare, "master": spare["master"], "pins": masters[spare["master"]]}
+                delta = cost([index]) - before
+                result[index] = saved
+                if delta < -0.5 and (best is None or delta < best[0]):
+                    best = (delta, "free", name)
+            for other in order:
+                other_masters = {form: pin_map for form, pin_map in FORMS[patch.cells[other][1]]}
+                if other == index or result[other]["master"] not in masters or \
+                        result[index]["master"] not in other_masters or not fits(index, result[other]["spare"]) or \
+                        not fits(other, result[index]["spare"]):
+                    continue
+                pair = [index, other]
+                was = cost(pair)
+                saved = result[index], result[other]
+                swap(index, other)
+                delta = cost(pair) - was
+                result[index], result[other] = saved
+                if delta < -0.5 and (best is None or delta < best[0]):
+                    best = (delta, "swap", other)
+            if best is None:
+                continue
+            moved += 1
+            if best[1] == "free":
+                spare = free.pop(best[2])
+                free[result[index]["spare"]["name"]] = result[index]["spare"]
+                result[index] = {"spare": spare, "master": spare["master"], "pins": masters[spare["master"]]}
+            else:
+                swap(index, best[2])
+        if not moved:
+            break
+
+
 # Order of assignment: flops, cells held to a flop's cluster, then the pinned cells on the tightest paths
-FIRST_PINNED = ("awaddr3_port", "wstrb1_port", "edge_", "read_data_", "read_word", "retarget", "usable", "unusable",
+FIRST_PINNED = ("awaddr3_port", "wstrb1_port", "write_error", "edge_", "read_data_", "read_word", "retarget", "usable", "unusable",
                 "addr_", "fire_", "enable", "write0_local", "write1_local", "keep0_local", "keep1_local",
                 "write0_root", "write1_root", "keep0_root", "keep1_root")
 
@@ -475,6 +645,16 @@ def rank(cell):
         return (0, name)
     if name.startswith(SAME_CLUSTER):
         return (1, name)
+    if name in PINNED and name.endswith("_drive"):
+        return (1.1, name)
+    if kind == "PORTBUF":
+        # the buffers held beside their pins first, then the write data's, which may sit anywhere on the way
+        return (1.1 if name in PINNED else 1.2, name)
+    if re.match(r"(write|keep)[01]_[01]$", name):
+        # the write-enable halves drive the longest wires of the patch, and take their spares before the rest
+        return (1.45, name)
+    if name.startswith("read_term_n_"):
+        return (1.6, name)
     if allowed_clusters(name):
         return (1.4 if name.startswith("read_word") else 1.5, name)
     if name in PINNED:
@@ -507,6 +687,8 @@ def patch_index(patch, name):
 # aclk delay chain: aclk_delay7130 follows its first buffer, aclk_delay7127 its fourth
 CLOCK_TAP = "aclk_delay7129"
 LEAF_DELAYS = {}
+HOLD_GROUPS = ["bottom_west"]
+HOLD_GROUP_STAGES = 4       # inverting stages, an even number; two left the last run 4 ps short at SS
 
 
 def finish_flops(patch, result, netlist, places):
@@ -608,16 +790,42 @@ def finish_flops(patch, result, netlist, places):
             net = output
         return net
 
+    # The latest leaf at SS takes its flops' write data through inverting stages beside the flop, for hold
+    # from the ports. A delay cell of its own would lie far off, the cluster's being taken, and its long wires
+    # would break the slew limit.
+    for group in HOLD_GROUPS:
+        for flop in groups.get(group, []):
+            unit = patch.cells[flop][0].split("_")[-1]
+            data_cell = patch.cells[patch_index(patch, f"mask_d_{unit}")][2]
+            spare = result[flop]["spare"]
+            net = data_cell["A2"]
+            for stage in range(HOLD_GROUP_STAGES):
+                spare_stage, master, pin_map = nearest_spare("HOLDINV", spare["x"], spare["y"])
+                index = len(patch.cells)
+                output = patch.net(f"wdata{unit}_hold{stage}")
+                patch.cells.append([f"wdata{unit}_hold{stage}", "HOLDINV", {"A": net, "Y": output}])
+                result[index] = {"spare": spare_stage, "master": master, "pins": pin_map}
+                net = output
+            data_cell["A2"] = net
+
     previous = CHAIN_LAST_QN
     for flop in order:
         spare = result[flop]["spare"]
         pins = patch.cells[flop][2]
         pins["SE"] = min(enables, key=lambda item: abs(item[0][0] - spare["x"]) + abs(item[0][1] - spare["y"]))[1]
-        stages = HOLD_STAGES.get(f"scan_{patch.cells[flop][0]}", SCAN_LINK_STAGES["mask"])
         if previous == CHAIN_LAST_QN:
-            stages = max(stages, 1)
-        near = places[CHAIN_LAST] if previous == CHAIN_LAST_QN else (spare["x"], spare["y"])
-        pins["SI"] = delayed(previous, f"scan_{patch.cells[flop][0]}", *near, stages)
+            # the aclk chain's last flop reaches the first mask flop through two inverters beside it, for hold
+            for stage in range(2):
+                spare_inverter, master, pin_map = nearest_spare("INV", *places[CHAIN_LAST])
+                index = len(patch.cells)
+                output = patch.net(f"scan_first_{stage}")
+                patch.cells.append([f"scan_first_{stage}", "INV", {"A": previous, "Y": output}])
+                result[index] = {"spare": spare_inverter, "master": master, "pins": pin_map}
+                previous = output
+            pins["SI"] = previous
+        else:
+            stages = HOLD_STAGES.get(f"scan_{patch.cells[flop][0]}", SCAN_LINK_STAGES["mask"])
+            pins["SI"] = delayed(previous, f"scan_{patch.cells[flop][0]}", spare["x"], spare["y"], stages)
         previous = pins["QN"]
     patch.rewire(*CHAIN_OUT_BUFFER, previous)
 
@@ -652,6 +860,49 @@ def finish_flops(patch, result, netlist, places):
                                            HOLD_STAGES.get(f"scan_{name}", SCAN_LINK_STAGES["arc"])))
         inserted.append((chain, position + 1, spare["name"]))
     return order, inserted
+
+
+def place_mask_flops(netlist, places, spares):
+    """Each mask flop takes a spare flop near the logic that it feeds: twice the unit's allowance gate, whose path
+    is the tightest, and once the read data register of its bit. One flop a cluster, the flag registers' clusters
+    apart; a greedy start, then exchanges of two flops' spares while the sum of distances falls."""
+    targets = {}
+    for unit in range(16):
+        gate = places[ALLOWANCE_GATES[unit][0]]
+        read = places[next(name for name in netlist.instances if name.startswith(f"u_axi.axi_rdata[{unit}]$"))]
+        targets[unit] = ((2 * gate[0] + read[0]) / 3, (2 * gate[1] + read[1]) / 3)
+    flops = {}
+    for spare in spares:
+        if spare["master"] == "SDFHx1" and spare["cluster"] not in ARC_FLOP_CLUSTERS.values():
+            flops.setdefault(spare["cluster"], spare)
+
+    def distance(unit, spare):
+        return abs(spare["x"] - targets[unit][0]) + abs(spare["y"] - targets[unit][1])
+
+    chosen = {}
+    for unit in sorted(targets, key=lambda unit: min(distance(unit, spare) for spare in flops.values())):
+        free = [spare for spare in flops.values() if spare["name"] not in {s["name"] for s in chosen.values()}]
+        chosen[unit] = min(free, key=lambda spare: (distance(unit, spare), spare["name"]))
+    improved = True
+    while improved:
+        improved = False
+        for first in range(16):
+            for second in range(first + 1, 16):
+                now = distance(first, chosen[first]) + distance(second, chosen[second])
+                then = distance(first, chosen[second]) + distance(second, chosen[first])
+                if then < now - 0.01:
+                    chosen[first], chosen[second] = chosen[second], chosen[first]
+                    improved = True
+        taken = {spare["name"] for spare in chosen.values()}
+        for unit in range(16):
+            for spare in flops.values():
+                if spare["name"] not in taken and distance(unit, spare) < distance(unit, chosen[unit]) - 0.01:
+                    taken.discard(chosen[unit]["name"])
+                    chosen[unit] = spare
+                    taken.add(spare["name"])
+                    improved = True
+    for unit, spare in chosen.items():
+        FLOP_SPARES[f"mask_flop_{unit}"] = spare["name"]
 
 
 def read_chains(path):
@@ -787,8 +1038,16 @@ def verilog_name(name):
 
 
 SPARES = []
+UNIT_HALF = {}          # unit -> write-enable buffer: the west and the east four flops of each byte
 CLOCK_ROOT_SPARE = []   # the buffer nearest the tap, kept for the clock branch's root
 CLOCK_BUFFERS = []      # the clock branch's buffers, kept from the data cells
+FLOP_SPARES = {}        # the trial's spare flop of each mask and flag register, kept in the final assignment
+FAR_UNITS = set()       # units whose mask flop lies far from the allowance gate
+FAR_NOT_ALLOWED = {(0, 0)}   # u_sampler.first_ok[0], an x1 register 90 um from bank 0's gate
+FAR_DISTANCE = 90.0     # um, flop to allowance gate
+# Cells on clk paths stay beside the instance that places them; the aclk cells of the AXI slave, with more slack,
+# may move for shorter wires.
+CLK_PATH_CELLS = ("edge_", "usable", "unusable", "retarget", "allowed", "not_allowed", "threshold0")
 
 
 def main():
@@ -808,7 +1067,16 @@ def main():
     CLOCK_ROOT_SPARE.append(min((spare for spare in SPARES if spare["master"] == "BUFx2"),
                                 key=lambda spare: abs(spare["x"] - tap[0]) + abs(spare["y"] - tap[1]))["name"])
     # The clock branch takes its buffers first: a trial assignment places the flops and their branch, whose
-    # buffers are then kept out of the data cells' reach.
+    # buffers are then kept out of the data cells' reach. The trial's flops also split each byte into a west and an
+    # east half for the write-enable buffers.
+    place_mask_flops(netlist, places, SPARES)
+    spare_at = {spare["name"]: spare for spare in SPARES}
+    for unit in range(16):
+        flop = spare_at[FLOP_SPARES[f"mask_flop_{unit}"]]
+        gate = places[ALLOWANCE_GATES[unit][0]]
+        if abs(flop["x"] - gate[0]) + abs(flop["y"] - gate[1]) > FAR_DISTANCE:
+            FAR_UNITS.add(unit)
+    patch, loads, mask = build_patch(netlist)
     trial = copy.deepcopy(patch)
     saved = dict(FORMS)
     for kind in ("BUF", "PORTBUF"):
@@ -818,6 +1086,15 @@ def main():
     finish_flops(trial, trial_result, netlist, places)
     CLOCK_BUFFERS.extend(entry["spare"]["name"] for index, entry in trial_result.items()
                          if trial.cells[index][0].startswith("clock_"))
+    flop_x = {int(trial.cells[index][0].split("_")[-1]): entry["spare"]["x"] for index, entry in trial_result.items()
+              if trial.cells[index][0].startswith("mask_flop_")}
+    FLOP_SPARES.update({trial.cells[index][0]: entry["spare"]["name"] for index, entry in trial_result.items()
+                        if trial.cells[index][1] == "SDFH" and trial.cells[index][0] not in FLOP_SPARES})
+    for byte in (0, 1):
+        units = sorted(range(8 * byte, 8 * byte + 8), key=lambda unit: flop_x[unit])
+        for position, unit in enumerate(units):
+            UNIT_HALF[unit] = 2 * byte + position // 4
+    patch, loads, mask = build_patch(netlist)
     result = assign(patch, netlist, places, ports, SPARES)
     order, inserted = finish_flops(patch, result, netlist, places)
     changed = emit(patch, result, netlist, args)
