@@ -166,8 +166,9 @@ views-commit: views $(LAYOUT_DIR)/$(TOP)_spares.csv
 	cp $(addprefix $(LAYOUT_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # Sign-off of the whole block from a clean checkout, and the project's own checks
-# The floorplan check reads release 1.1's placement, which the metal-only change keeps.
-signoff: handoff
+# The floorplan check reads release 1.1's placement, which the metal-only change keeps. Sign-off compares the
+# routed netlist with the synthesized one, which the ECO build itself does not need.
+signoff: handoff $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check \
 	    equiv-counters equiv-counters-cases check-spares eco-report \
