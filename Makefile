@@ -104,11 +104,12 @@ ci:
 	python3 -m pytest model -q
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) layout-constraints
-	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases check-views-cases check-budget-cases check-spares-cases
+	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases check-views-cases check-budget-cases check-spares-cases \
+	    check-held-route-cases
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-reset
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 layout-constraints: $(STITCHED_NETLIST)
 
@@ -151,6 +152,10 @@ check-spares: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
 
 check-spares-cases:
 	python3 flow/spare_map.py --self-test tests/cases/spares
+
+# The held route's count of violations, on reports with and without a routed net among the sources
+check-held-route-cases:
+	tclsh tests/held_route/run.tcl
 
 # Views for chip integration: GDS, abstract, Liberty by corner, netlist, SPEF, SDC by mode and pin order
 # The manifest is written only when every view is present and passes the views check.

@@ -57,34 +57,16 @@ detailed_route -output_drc $report_dir/held_route_drc.rpt -bottom_routing_layer 
 set all_violations [detailed_route_num_drvs]
 
 # The router also marks the held shapes against each other, since the keep-out of flow/held_route.py widens
-# the clock wires in the scratch DEF alone. A violation counts when one of its sources is a listed net, or
-# when it names no net at all.
-set listed [dict create]
-foreach name $changed {
-  dict set listed $name 1
-}
+# the clock wires in the scratch DEF alone. flow/held_route_drc.tcl counts a violation when one of its sources
+# is a listed net, or when it names no net at all.
+source flow/held_route_drc.tcl
 set report ""
 if {$all_violations > 0 || [file exists $report_dir/held_route_drc.rpt]} {
   set handle [open $report_dir/held_route_drc.rpt]
   set report [read $handle]
   close $handle
 }
-set violations 0
-set entries 0
-foreach entry [lrange [split [string map [list "violation type:" \x01] $report] \x01] 1 end] {
-  incr entries
-  set nets {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $entry] {
-    lappend nets $name
-  }
-  set counted [expr {[llength $nets] == 0}]
-  foreach name $nets {
-    if {[dict exists $listed $name]} {
-      set counted 1
-    }
-  }
-  incr violations $counted
-}
+lassign [held_route_drc_count $report $changed] entries violations
 if {$entries != $all_violations} {
   error "held_route: the report lists $entries violations, the router counted $all_violations"
 }
