@@ -69,7 +69,7 @@ $(ECO_DIR)/patched.def: $(STAMPS)/eco-apply.hash
 	grep -h "^eco:" $(LAYOUT_LOGS)/eco_apply.log
 
 eco-route_inputs = $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(layout_common) flow/held_route.py \
-    flow/held_route.tcl
+    flow/held_route.tcl flow/held_route_drc.tcl
 eco-route_values = $(LAYOUT_VERSION)
 $(STAMPS)/eco-route.hash: $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt
 $(ECO_DIR)/routed.def: $(STAMPS)/eco-route.hash
