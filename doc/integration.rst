@@ -13,7 +13,44 @@ interface*.
 The figures in these notes are those of run signoff-1.1, the whole sign-off run of the
 release 1.1 block, unless another run is named. That run judges the views, pin order, scan
 chains, spare map and DEF quoted here, so figures read from those files are given as its
-figures too.
+figures too. Section Release 1.2 gives the figures of run signoff-1.2 and of the ECO record
+eco-1.2.
+
+Release 1.2
+===========
+
+Release 1.2 adds the register STEER_MASK to release 1.1 as a change in the metal layers
+alone. Every cell of release 1.1 stays where it is, with its size and threshold flavour, so
+the base layers of release 1.1 (diffusion, poly, implants, contacts and the cells' own
+layers) are kept and only the metal masks are new. The block is release 1.1's routed block,
+rebuilt from its commit, with 214 of its 768 spare cells wired in and only the changed nets
+routed. Sign-off's ``frozen`` check holds the base layers, the pins, the pin order, the
+outline and the supply straps on M8, V8 and M9 to release 1.1's routed block.
+
+What changes for the cluster:
+
+- STEER_MASK at offset 0x00C, read-write, reset 0, bits 15:0 (*Jarafuel-TSU interface*,
+  section Registers). Reads and writes of 0x00C now answer OKAY, where release 1.1 answered
+  SLVERR, so firmware that probed 0x00C as unmapped must probe another offset.
+  ``axi_wdata[15:7]``, ``axi_wstrb[1]`` and ``axi_awaddr[3]`` are now read, each through a
+  spare buffer before any logic.
+- The steering of untargeted tasks avoids masked units from the next allowance load, and an
+  arc with a masked unit takes untargeted tasks by allowance only (*Jarafuel-TSU
+  specification*, section Steering). With STEER_MASK at 0 the block behaves as release 1.1.
+- The masks of M1 to M7 and of the vias V1 to V6 change. V7, M8, V8 and M9 do not.
+- The Liberty models are new. The ``clk`` insertion stays within 0.2 ps of release 1.1's at
+  every corner (maximum 331.40 against 331.25 ps at SS, 210.36 against 210.26 ps at FF). The
+  ``aclk`` insertion widens, because the mask flops' clock branch taps the ``aclk`` delay
+  chain: its maximum grows from 309.0 to 336.1 ps at SS and from 179.4 to 183.9 ps at FF, and
+  its minimum falls from 172.6 to 149.7 ps at FF, where the mask flops are early. The figures
+  are those of the hand-off Liberty of run signoff-1.2.
+- The spare map lists the 554 spares left. The scan chain of ``aclk`` (chain 9) is 16 flops
+  longer (67), and chains 0 and 2 are one flop longer each, so scan patterns must be
+  generated again from the release 1.2 netlist.
+
+What does not change: the cells and their places, the outline, the pins and their order,
+the clocks, modes and port budgets, the power grid, and the abstract apart from the order of
+its two supply pins.
 
 Release 1.1
 ===========

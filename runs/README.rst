@@ -6,7 +6,8 @@ constraints, 5% derates and 35 ps setup uncertainty; after placement the clocks 
 Hold before the clock tree is only indicative. The testbench's steering failure and its fix
 are recorded in bench-steering, which is a run of the function checks only. The power and IR
 checks first ran alone on the block of signoff-sampler, one run for each corner, recorded in
-signoff-closure. Area is standard-cell area from synthesis,
+signoff-closure. The ECO builds of release 1.2 and their runs of the timing checks alone are
+recorded in eco-1.2. Area is standard-cell area from synthesis,
 and the utilization after placement counts cells, taps and macros over the core.
 
 .. list-table::
@@ -310,5 +311,45 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 
      - 
      - 
+     - 53,239
+     - 56.9%
+   * - signoff-eco2
+     - cc25919 and the patch placement of that day, not committed
+     - timing checks only, SIGNOFF FAIL: electrical, 20 slew pins (record eco-1.2)
+     - +53
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 
+     - 53,239
+     - 56.9%
+   * - signoff-eco3
+     - e90c5b6 and the patch placement of that day, not committed
+     - timing checks only, SIGNOFF FAIL: electrical, 6 ports without a buffer (record eco-1.2)
+     - +32
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 
+     - 53,239
+     - 56.9%
+   * - signoff-eco4
+     - 1038b8a
+     - timing checks only, SIGNOFF PARTIAL, all eight passed (record eco-1.2)
+     - +40
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 
+     - 53,239
+     - 56.9%
+   * - signoff-1.2
+     - 1038b8a, views 5c0c909
+     - whole sign-off, SIGNOFF PASS, frozen against 1.1
+     - +40
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
      - 53,239
      - 56.9%

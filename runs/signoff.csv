@@ -10,10 +10,10 @@ tsu,core_area_um2,30530.6
 tsu,die_area_um2,31623.2
 tsu,excepted_endpoints,0
 tsu,exceptions,2
-tsu,hold_slack_ns,0.008052
+tsu,hold_slack_ns,0.007239
 tsu,period_ns,1.176
-tsu,power_mw,151.811
-tsu,setup_slack_ns,0.01963
-tsu,synth_cells,43975
-tsu,timed_endpoints,60832
-tsu,wire_length_um,644742
+tsu,power_mw,151.878
+tsu,setup_slack_ns,0.039987
+tsu,synth_cells,44228
+tsu,timed_endpoints,60904
+tsu,wire_length_um,655815
