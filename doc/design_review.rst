@@ -205,7 +205,10 @@ among the open items of the sign-off configuration.
        and the frozen check on the base layers sees none of it.
      - moderate
      - The changed nets are routed with every other net held, as special wiring in a DEF
-       session, and then spliced into the routed block.
+       session, and then spliced into the routed block. Held as special wiring, the clock
+       nets lose their non-default spacing, and new wires beside the ``clk`` trunk moved its
+       insertion by 12 ps in the first build, so the held clock wires keep the two tracks
+       on each side free.
      - frozen check of sign-off, with nets_rerouted equal to the patch's net count, and
        the ``clk`` insertion delay of the hand-off Liberty against release 1.1's
    * - M5

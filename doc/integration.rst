@@ -32,8 +32,16 @@ What changes for the cluster:
 - STEER_MASK at offset 0x00C, read-write, reset 0, bits 15:0 (*Jarafuel-TSU interface*,
   section Registers). Reads and writes of 0x00C now answer OKAY, where release 1.1 answered
   SLVERR, so firmware that probed 0x00C as unmapped must probe another offset.
-  ``axi_wdata[15:7]``, ``axi_wstrb[1]`` and ``axi_awaddr[3]`` are now read, each through a
-  spare buffer before any logic.
+  ``axi_wdata[15:7]`` and ``axi_wstrb[1]``, unread in release 1.1, are now read, each
+  through a spare buffer before any logic, and ``axi_awaddr[3]`` drives one more spare buffer
+  beside release 1.1's. The spares beside the AXI pins are taken, so most of these buffers
+  lie 28 to 210 um from their pins, and the wire counts as the pin's load: in the SS Liberty
+  model ``axi_wdata[14]`` and ``[10]`` present 43.5 and 43.2 fF, ``axi_wdata[13]``, ``[7]``,
+  ``[12]`` and ``[15]`` 31.9 to 36.6 fF, ``axi_wdata[9]``, ``[11]`` and ``[8]`` 10.1 to 17.4
+  fF, ``axi_awaddr[3]`` 12.6 fF (0.8 fF in release 1.1) and ``axi_wstrb[1]`` 3.3 fF, against
+  at most 23.6 fF on any other input. Sign-off times them with the specification's driving
+  cell on every input (BUFx4), and the AXI inputs keep their budgets; a driver in the
+  cluster weaker than that must be checked against these loads.
 - The steering of untargeted tasks avoids masked units from the next allowance load, and an
   arc with a masked unit takes untargeted tasks by allowance only (*Jarafuel-TSU
   specification*, section Steering). With STEER_MASK at 0 the block behaves as release 1.1.

@@ -353,3 +353,23 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 53,239
      - 56.9%
+   * - release-1.2
+     - 9820b5b
+     - fresh clone, make signoff, then signoff --release, SIGNOFF PASS (31 checks)
+     - +40
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 53,239
+     - 56.9%
+   * - release-1.0-rebuild-1.2
+     - 5ce675a (v1.0)
+     - fresh clone, make handoff, views equal to 1.0's (record release-1.2)
+     - +61 (routed)
+     - 0
+     - +6.6 (FF, ECO)
+     - 
+     - 
+     - 
+     - 

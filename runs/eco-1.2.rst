@@ -1,5 +1,5 @@
 Run eco-1.2: STEER_MASK in the metal layers of release 1.1
-=========================================================
+==========================================================
 
 Release 1.2 adds STEER_MASK to release 1.1 without touching its base layers. ``make base``
 rebuilds release 1.1's routed block from commit 4edad3b, and the ECO stages of
@@ -185,6 +185,11 @@ patch in four steps, each checked with the layout timer's slews on a rebuild:
 4. Hold delays for the write data are inverting stages beside the flop (OAI22 with inputs
    tied first, then INV), four for the flops of the latest leaf (two left hold at -4.1 ps at
    SS) and two for units 0 and 1, where a delay cell of its own had lain 155 um away.
+
+A price of this placement stays with the integrator: the write-data port buffers sit where
+the search found BUFx2 spares, 28 to 210 um from their pins, so the pins present up to 43.5
+fF in the SS Liberty model (*Jarafuel-TSU integration notes*, section Release 1.2). Their
+paths meet the port budgets with the specification's driving cell.
 
 The assignment draws nothing at random and runs in a fixed order: builds with
 ``PYTHONHASHSEED`` 1 and 2 wrote the same patch byte for byte.
