@@ -363,6 +363,16 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 53,239
      - 56.9%
+   * - tt-1.2, ss-1.2
+     - block of signoff-1.2
+     - power and IR alone, 2.33% at TT and 2.87% at SS (record signoff-1.2)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 53,239
+     - 56.9%
    * - release-1.0-rebuild-1.2
      - 5ce675a (v1.0)
      - fresh clone, make handoff, views equal to 1.0's (record release-1.2)

@@ -78,6 +78,9 @@ Figures
    * - static IR at FF, worst rail
      - 1.93%, 14.8 mV
      - 1.93%, 14.9 mV
+   * - static IR at TT and SS, power and IR alone
+     - 2.33% (16.3 mV), 2.87% (18.1 mV)
+     - 2.33% (16.3 mV), 2.87% (18.1 mV)
    * - placed standard cells
      - 53,239
      - 53,239 (214 spares now in use)
@@ -92,9 +95,21 @@ Figures
      - 44,228
 
 The power by group is the power check's own split (clock network, sequential,
-combinational, macros 138.2 mW). TT and SS IR were not run again for release 1.2; the patch
-adds 0.07 mW of logic power at FF. The latency runs of gate-level simulation on the routed
-netlist report 9 cycles from completion to the ring, as the RTL does.
+combinational, macros 138.2 mW). The patch adds 0.07 mW of logic power at FF. The latency
+runs of gate-level simulation on the routed netlist report 9 cycles from completion to the
+ring, as the RTL does.
+
+The TT and SS rows come from two runs of the power and IR checks alone on the same build,
+``signoff run --only power,ir`` with ``[power] corner`` set to TT and to SS in a scratch copy
+of the configuration (runs tt-1.2 and ss-1.2, 148.8 and 147.7 mW, each about 20 minutes on 4
+cores). Both passed, with the same figures as release 1.1 to the tenth of a millivolt:
+
+.. code-block:: text
+
+   tt-1.2  drop/VDD  2.3119 % (at most 3), 16.2 mV at u_station_5.u_eject_queue.u_macro (333.761, 57.456)
+           drop/VSS  2.3261 % (at most 3), 16.3 mV at u_station_3.u_eject_queue.u_macro (114.001, 57.456)
+   ss-1.2  drop/VDD  2.8495 % (at most 3), 18 mV at u_station_5.u_eject_queue.u_macro (333.761, 57.456)
+           drop/VSS  2.8676 % (at most 3), 18.1 mV at u_station_3.u_eject_queue.u_macro (114.001, 57.456)
 
 Worst paths
 -----------
