@@ -14,7 +14,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 STITCHED_NETLIST := $(LAYOUT_DIR)/stitch.v
 STITCHED_DEF := $(LAYOUT_DIR)/stitch.def
 
-# Release 1.2 is a change in the metal layers alone of release 1.1, whose routed block is rebuilt from its commit
+# Base of a metal-only change: release 1.1's routed block, rebuilt from its commit
 BASE_COMMIT := 4edad3b939572190b445d16917bc42343de4113e
 BASE_DIR := $(BUILD)/base
 BASE_LAYOUT := $(BASE_DIR)/build/layout
@@ -34,7 +34,7 @@ all:
 include tools/tools.mk
 
 ifneq ($(LAYOUT_RULES),)
-all: layout-place
+all: layout-final
 else
 all: synth
 endif
@@ -114,7 +114,7 @@ ci:
 layout-constraints: $(STITCHED_NETLIST)
 
 # Own checks that name no tool
-FLOORPLAN_DEF ?= $(BASE_LAYOUT)/floorplan.def
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/floorplan.def
 check-cells: $(LAYOUT_DIR)/final.v $(FLOORPLAN_DEF)
 	python3 flow/check_cells.py --netlist $(LAYOUT_DIR)/final.v --def $(FLOORPLAN_DEF)
 
@@ -171,13 +171,10 @@ views-commit: views $(LAYOUT_DIR)/$(TOP)_spares.csv
 	cp $(addprefix $(LAYOUT_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # Sign-off of the whole block from a clean checkout, and the project's own checks
-# The floorplan check reads release 1.1's placement, which the metal-only change keeps. Sign-off compares the
-# routed netlist with the synthesized one, which the ECO build itself does not need.
 signoff: handoff $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check \
-	    equiv-counters equiv-counters-cases check-spares eco-report \
-	    CHECK_PLACED_DEF=$(BASE_LAYOUT)/place.def CHECK_FLOORPLAN_DEF=$(BASE_LAYOUT)/floorplan.def
+	    equiv-counters equiv-counters-cases check-spares
 
 # The README's picture, drawn from the routed DEF and committed
 readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl

@@ -89,6 +89,15 @@ min = 2.0
 figure = "bench_decrements_per_cycle"
 min = 2.0
 
+# Sustained rates with STEER_MASK naming one unit of each arc (0x0011), from the masked workload run
+[[goal]]
+figure = "bench_masked_injections_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_masked_decrements_per_cycle"
+min = 2.0
+
 # Completion accepted to dependent flit on the ring, uncontended
 [[goal]]
 figure = "bench_completion_to_ring_cycles"

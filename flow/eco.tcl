@@ -1,0 +1,155 @@
+# ECO on the routed block: hold at the fast corner, timed alone
+
+source flow/layout.cfg
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+read_db $layout_dir/routed.odb
+
+# Fast corner alone
+# The port budgets take their reference pin from the mean clock arrival of the corner that is loaded.
+# With both corners in one session the route stage times the fast corner's port paths against the slow
+# corner's pin, which read a scan input 7 ps better than a session of its own does.
+set corner FF
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $layout_dir/routed.spef
+
+# Port budgets and the SDC are in ps. The target stands 3 ps above the hold that the block must keep at
+# sign-off, because sign-off's own extraction read the worst ends about 3 ps tighter than this session.
+set hold_target 10.5
+set before [worst_slack -min]
+puts [format "eco: ff hold before %.1f ps, target %.1f ps" $before $hold_target]
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_hold_before.rpt
+
+# Hold repair by delay cells
+# Each endpoint under the target gets a delay cell in front of its own pin, so other loads of the net keep
+# their timing. The router's own hold repair added some 500 buffers for two failing endpoints, so the
+# edit is made by hand, in rounds, with unchanged cells locked while the new ones are legalised.
+set block [ord::get_db_block]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [$inst getPlacementStatus]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Port buffers
+# Timing repair can take an input port's buffer out again, so every input whose net reaches logic other
+# than buffers, delay cells or inverters gets one here, beside its pin. The clock ports keep their trees.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk aclk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set logic_loads 0
+  foreach load $loads {
+    if {![regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
+      incr logic_loads
+    }
+  }
+  if {$logic_loads == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+  puts "eco: buffer for [$bterm getName], $logic_loads loads"
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location $location \
+    -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered"
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
+# The delay cell is sized to the shortfall, about 10 ps a step at FF, so most ends take one cell.
+set delay_cells {9 HB1xp67_ASAP7_75t_L 17 HB2xp67_ASAP7_75t_L 25 HB3xp67_ASAP7_75t_L inf HB4xp67_ASAP7_75t_L}
+set new_cells {}
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set shortfall [expr {$hold_target - [get_property $end slack]}]
+    foreach {limit delay_cell} $delay_cells {
+      if {$shortfall <= $limit} {
+        break
+      }
+    }
+    set index [llength $new_cells]
+    lappend new_cells [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$index \
+      -net_name eco_hold_net_$index]
+  }
+  puts "eco: round $round, [llength $ends] endpoints under the target"
+}
+set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
+set new_cells [lmap inst [$block getInsts] { expr {[dict exists $old_cells [$inst getName]] ? [continue] : $inst} }]
+
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name]} {
+    $inst setPlacementStatus [dict get $old_cells $name]
+  }
+}
+
+set touched [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $new_cells] delay cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# Fill
+set fillers {}
+foreach flavor $vt_flavors {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+global_connect
+check_placement -report_file_name $report_dir/final_legality.rpt
+
+# Final views
+write_db $layout_dir/final.odb
+write_def $layout_dir/final.def
+write_verilog -remove_cells {TAPCELL_* FILLER*} $layout_dir/final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/final.spef
+read_spef $layout_dir/final.spef
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_hold_after.rpt
+puts [format "eco: ff hold after %.1f ps" [worst_slack -min]]
