@@ -47,45 +47,13 @@ $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def $(LAYOUT_DIR)/routed.v $(LAYOU
 	$(call backend_stage,route,flow/route.tcl,ROUTE_REPAIR=$(ROUTE_REPAIR) HOLD_REPAIR=$(HOLD_REPAIR))
 	grep -h "^groute:\|^routed:\|GRT-9012\|DRT-0199\|ANT-0002" $(LAYOUT_LOGS)/route.log
 
-# Release 1.2: the STEER_MASK patch on release 1.1's routed block, in the metal layers alone
-# The patch is written at named nets of the base netlist and mapped onto its spare cells. The changed nets are
-# routed with every other net held as special wiring, and their wiring is spliced into the patched DEF, so no
-# other wire moves. The database, netlist and parasitics are then written from the spliced DEF.
-eco-patch_inputs = $(BASE_LAYOUT)/final.v $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/$(TOP)_spares.csv \
-    $(BASE_LAYOUT)/scan_chains.txt flow/steer_eco.py flow/eco_netlist.py
-$(STAMPS)/eco-patch.hash: $(BASE_FILES)
-$(ECO_DIR)/patch.tcl $(ECO_DIR)/patched.v $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/patch_cells.csv \
-    $(ECO_DIR)/scan_chains.txt &: $(STAMPS)/eco-patch.hash
-	mkdir -p $(ECO_DIR)
-	env FLOW_HOME=$(FLOW_HOME) python3 flow/steer_eco.py --netlist $(BASE_LAYOUT)/final.v \
-	    --def $(BASE_LAYOUT)/final.def --spares $(BASE_LAYOUT)/$(TOP)_spares.csv \
-	    --chains $(BASE_LAYOUT)/scan_chains.txt --out $(ECO_DIR)
-
-eco-apply_inputs = $(ECO_DIR)/patch.tcl $(BASE_LAYOUT)/final.odb $(layout_common) flow/steer_eco.tcl
-eco-apply_values = $(LAYOUT_VERSION)
-$(STAMPS)/eco-apply.hash: $(ECO_DIR)/patch.tcl $(BASE_FILES)
-$(ECO_DIR)/patched.def: $(STAMPS)/eco-apply.hash
-	$(call backend_stage,eco_apply,flow/steer_eco.tcl,BASE_LAYOUT_DIR=$(BASE_LAYOUT) ECO_DIR=$(ECO_DIR))
-	grep -h "^eco:" $(LAYOUT_LOGS)/eco_apply.log
-
-eco-route_inputs = $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(layout_common) flow/held_route.py \
-    flow/held_route.tcl flow/held_route_drc.tcl
-eco-route_values = $(LAYOUT_VERSION)
-$(STAMPS)/eco-route.hash: $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt
-$(ECO_DIR)/routed.def: $(STAMPS)/eco-route.hash
-	python3 flow/held_route.py prepare --def $(ECO_DIR)/patched.def --nets $(ECO_DIR)/changed_nets.txt \
-	    --out $(ECO_DIR)/scratch.def
-	$(call backend_stage,eco_route,flow/held_route.tcl,FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(ECO_DIR) \
-	    HELD_DEF=$(ECO_DIR)/scratch.def HELD_NETS=$(ECO_DIR)/changed_nets.txt HELD_ROUTED_DEF=$(ECO_DIR)/routed_scratch.def)
-	grep -h "^held_route:" $(LAYOUT_LOGS)/eco_route.log
-	python3 flow/held_route.py splice --def $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed_scratch.def \
-	    --nets $(ECO_DIR)/changed_nets.txt --out $@
-
-layout-final-db_inputs = $(ECO_DIR)/routed.def $(layout_common) flow/steer_final.tcl
-layout-final-db_values = $(LAYOUT_VERSION)
-$(STAMPS)/layout-final-db.hash: $(ECO_DIR)/routed.def
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(STAMPS)/layout-final-db.hash
-	$(call backend_stage,final,flow/steer_final.tcl,FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(ECO_DIR))
+# ECO on the routed database: hold at the fast corner in a session of its own
+layout-eco_inputs = $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef $(layout_common) flow/eco.tcl constraints/func.sdc
+layout-eco_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-eco.hash: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(STAMPS)/layout-eco.hash
+	$(call backend_stage,eco,flow/eco.tcl,FLOW_HOME=$(FLOW_HOME))
+	grep -h "^eco:\|DRT-0199" $(LAYOUT_LOGS)/eco.log | tail -n 4
 
 # GDS merge, by KLayout
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py flow/layout.cfg
@@ -128,12 +96,55 @@ $(LAYOUT_DIR)/$(TOP)_tt.lib $(LAYOUT_DIR)/$(TOP)_ff.lib: $(LAYOUT_DIR)/$(TOP)_%.
 $(VIEW_SDC): $(LAYOUT_DIR)/$(TOP)_%.sdc: $(STAMPS)/layout-views.hash
 	$(call backend_stage,views_$*,flow/views.tcl,FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=SS SDC_MODE=$*)
 
-# Release 1.2's clock table and timing summary, one session a corner
-.PHONY: eco-report
-eco-report: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
-	mkdir -p $(LAYOUT_DIR)/reports
+# Metal-only change on a routed base: release 1.2's STEER_MASK patch on release 1.1's block
+# The patch is written at named nets of the base netlist and mapped onto its spare cells. The changed nets are
+# routed with every other net held as special wiring, and their wiring is spliced into the patched DEF, so no
+# other wire moves. The database, netlist and parasitics are then written from the spliced DEF into ECO_DIR.
+# The default build never runs these stages; they stay for a later metal-only change.
+.PHONY: metal-eco metal-eco-report
+metal-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+
+eco-patch_inputs = $(BASE_LAYOUT)/final.v $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/$(TOP)_spares.csv \
+    $(BASE_LAYOUT)/scan_chains.txt flow/steer_eco.py flow/eco_netlist.py
+$(STAMPS)/eco-patch.hash: $(BASE_FILES)
+$(ECO_DIR)/patch.tcl $(ECO_DIR)/patched.v $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/patch_cells.csv \
+    $(ECO_DIR)/scan_chains.txt &: $(STAMPS)/eco-patch.hash
+	mkdir -p $(ECO_DIR)
+	env FLOW_HOME=$(FLOW_HOME) python3 flow/steer_eco.py --netlist $(BASE_LAYOUT)/final.v \
+	    --def $(BASE_LAYOUT)/final.def --spares $(BASE_LAYOUT)/$(TOP)_spares.csv \
+	    --chains $(BASE_LAYOUT)/scan_chains.txt --out $(ECO_DIR)
+
+eco-apply_inputs = $(ECO_DIR)/patch.tcl $(BASE_LAYOUT)/final.odb $(layout_common) flow/steer_eco.tcl
+eco-apply_values = $(LAYOUT_VERSION)
+$(STAMPS)/eco-apply.hash: $(ECO_DIR)/patch.tcl $(BASE_FILES)
+$(ECO_DIR)/patched.def: $(STAMPS)/eco-apply.hash
+	$(call backend_stage,eco_apply,flow/steer_eco.tcl,BASE_LAYOUT_DIR=$(BASE_LAYOUT) ECO_DIR=$(ECO_DIR))
+	grep -h "^eco:" $(LAYOUT_LOGS)/eco_apply.log
+
+eco-route_inputs = $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(layout_common) flow/held_route.py \
+    flow/held_route.tcl flow/held_route_drc.tcl
+eco-route_values = $(LAYOUT_VERSION)
+$(STAMPS)/eco-route.hash: $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt
+$(ECO_DIR)/routed.def: $(STAMPS)/eco-route.hash
+	python3 flow/held_route.py prepare --def $(ECO_DIR)/patched.def --nets $(ECO_DIR)/changed_nets.txt \
+	    --out $(ECO_DIR)/scratch.def
+	$(call backend_stage,eco_route,flow/held_route.tcl,FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(ECO_DIR) \
+	    HELD_DEF=$(ECO_DIR)/scratch.def HELD_NETS=$(ECO_DIR)/changed_nets.txt HELD_ROUTED_DEF=$(ECO_DIR)/routed_scratch.def)
+	grep -h "^held_route:" $(LAYOUT_LOGS)/eco_route.log
+	python3 flow/held_route.py splice --def $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed_scratch.def \
+	    --nets $(ECO_DIR)/changed_nets.txt --out $@
+
+layout-final-db_inputs = $(ECO_DIR)/routed.def $(layout_common) flow/steer_final.tcl
+layout-final-db_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-final-db.hash: $(ECO_DIR)/routed.def
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(STAMPS)/layout-final-db.hash
+	$(call backend_stage,eco_final,flow/steer_final.tcl,FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(ECO_DIR) LAYOUT_DIR=$(ECO_DIR))
+
+# Clock table of the patch's mask flops and timing summary, one session a corner
+metal-eco-report: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef
+	mkdir -p $(ECO_DIR)/reports
 	status=0; for corner in SS TT FF; do \
-	    env FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(LAYOUT_DIR) TIMING_CORNER=$$corner $(LAYOUT) flow/eco_report.tcl \
-	        > $(LAYOUT_DIR)/reports/eco_report_$$corner.log 2>&1 || status=1; \
-	    grep -h "^eco_report:\|ERROR\|^Error" $(LAYOUT_DIR)/reports/eco_report_$$corner.log; \
+	    env FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(ECO_DIR) TIMING_CORNER=$$corner $(LAYOUT) flow/eco_report.tcl \
+	        > $(ECO_DIR)/reports/eco_report_$$corner.log 2>&1 || status=1; \
+	    grep -h "^eco_report:\|ERROR\|^Error" $(ECO_DIR)/reports/eco_report_$$corner.log; \
 	done; exit $$status

@@ -3,8 +3,9 @@
 .PHONY: check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan
 
 CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
-CHECK_CHAINS ?= $(ECO_DIR)/scan_chains.txt
+CHECK_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 CLOCK_PORTS_DATABASE ?= $(LAYOUT_DIR)/final.odb
+CLOCK_PORTS_SPEF ?= $(LAYOUT_DIR)/final.spef
 CHECK_SEED ?= 1
 
 # Four-state reset simulation, of the RTL and of the routed netlist
@@ -23,10 +24,13 @@ check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	    python3 tests/scan_shift/run.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS)
 
 # Port registers against the mean clock arrival, one session for each corner
-check-clock-ports: $(CLOCK_PORTS_DATABASE)
+# The routed block is timed with its own parasitics. With CLOCK_PORTS_DATABASE=build/layout/cts.odb and
+# CLOCK_PORTS_SPEF empty, the tree is judged before routing on wires estimated from placement.
+check-clock-ports: $(CLOCK_PORTS_DATABASE) $(CLOCK_PORTS_SPEF)
 	mkdir -p $(BUILD)/clock_ports
 	status=0; for corner in SS FF; do \
 	    env FLOW_HOME=$(FLOW_HOME) CTS_DATABASE=$(CLOCK_PORTS_DATABASE) TIMING_CORNER=$$corner \
+	        $(if $(CLOCK_PORTS_SPEF),SPEF=$(CLOCK_PORTS_SPEF)) \
 	        $(LAYOUT) flow/report_clock_ports.tcl > $(BUILD)/clock_ports/$$corner.log 2>&1 || status=1; \
 	    grep -h "^clock_ports:\|ERROR\|^Error" $(BUILD)/clock_ports/$$corner.log; \
 	done; exit $$status
