@@ -193,6 +193,9 @@ puts [format "cts: aclk delayed by %d buffers, mean latency %.1f ps against %.1f
 # flops beside it. The copy is taken two levels above the leaf, which clocks the macro 10 to 50 ps
 # ahead of its neighbours. The macros' hold times come from a typical view that binds at the fast
 # corner too, and the early clock pays part of that hold out of setup slack into the macros.
+# The copy stands beside the driver that it copies, not at the macro, so the wire to the macro hangs on
+# the copy's own net. At the macro, the copies' inputs had put up to 500 um of stubs on a few trunk
+# nets of the balanced tree, and the registers below those nets came up to 37 ps late.
 set macro_clock_lead 2
 proc location_of {inst} {
   set box [$inst getBBox]
@@ -273,7 +276,8 @@ foreach entry $macro_clocks {
   foreach pin $pins {
     $pin connect $output
   }
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  lassign [location_of $driver] copy_x copy_y
+  $buffer setLocation $copy_x $copy_y
   $buffer setPlacementStatus PLACED
   incr index
 }
