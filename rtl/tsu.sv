@@ -160,15 +160,15 @@ module tsu #(
 
   logic [1:0][1:0][3:0]  steer_unit;
   logic [1:0][1:0]       steer_allowed;
-  logic [1:0]            arc_masked;
+  logic [1:0]            steer_fallback;
   logic [1:0]            steer_spent;
   logic [1:0]            steer_ready;
   logic [1:0]            steer_take;
   logic [1:0]            steer_take_arc;
   logic [1:0][1:0]       steer_take_cost;
 
-  logic [1:0][3:0]       retarget_unit;
-  logic [1:0][3:0]       retarget_alternate;
+  logic [1:0][3:0][3:0]  retarget_candidate;
+  logic [1:0][3:0]       retarget_eligible;
   logic [1:0]            retarget_take;
   logic [1:0][3:0]       retarget_missed;
   logic [1:0][3:0]       retarget_chosen;
@@ -705,7 +705,7 @@ module tsu #(
     .ready_take           (bank_ready_take[0]),
     .steer_unit           (steer_unit[0]),
     .steer_allowed        (steer_allowed[0]),
-    .arc_masked           (arc_masked),
+    .steer_fallback       (steer_fallback),
     .steer_spent          (steer_spent),
     .steer_ready          (steer_ready[0]),
     .steer_take           (steer_take[0]),
@@ -737,7 +737,7 @@ module tsu #(
     .ready_take           (bank_ready_take[1]),
     .steer_unit           (steer_unit[1]),
     .steer_allowed        (steer_allowed[1]),
-    .arc_masked           (arc_masked),
+    .steer_fallback       (steer_fallback),
     .steer_spent          (steer_spent),
     .steer_ready          (steer_ready[1]),
     .steer_take           (steer_take[1]),
@@ -778,9 +778,8 @@ module tsu #(
     .ready_entry        (injector_ready_entry[0]),
     .ready_take         (injector_ready_take[0]),
     .eject_in           (arc_eject[0]),
-    .retarget_unit      (retarget_unit[0]),
-    .retarget_alternate (retarget_alternate[0]),
-    .arc_masked         (arc_masked[0]),
+    .retarget_candidate (retarget_candidate[0]),
+    .retarget_eligible  (retarget_eligible[0]),
     .retarget_take      (retarget_take[0]),
     .retarget_missed    (retarget_missed[0]),
     .retarget_chosen    (retarget_chosen[0]),
@@ -802,9 +801,8 @@ module tsu #(
     .ready_entry        (injector_ready_entry[1]),
     .ready_take         (injector_ready_take[1]),
     .eject_in           (arc_eject[1]),
-    .retarget_unit      (retarget_unit[1]),
-    .retarget_alternate (retarget_alternate[1]),
-    .arc_masked         (arc_masked[1]),
+    .retarget_candidate (retarget_candidate[1]),
+    .retarget_eligible  (retarget_eligible[1]),
     .retarget_take      (retarget_take[1]),
     .retarget_missed    (retarget_missed[1]),
     .retarget_chosen    (retarget_chosen[1]),
@@ -822,14 +820,14 @@ module tsu #(
     .snapshot           (snapshot),
     .steer_unit         (steer_unit),
     .steer_allowed      (steer_allowed),
-    .arc_masked         (arc_masked),
+    .steer_fallback     (steer_fallback),
     .steer_ready        (steer_ready),
     .steer_spent        (steer_spent),
     .steer_take         (steer_take),
     .steer_take_arc     (steer_take_arc),
     .steer_take_cost    (steer_take_cost),
-    .retarget_unit      (retarget_unit),
-    .retarget_alternate (retarget_alternate),
+    .retarget_candidate (retarget_candidate),
+    .retarget_eligible  (retarget_eligible),
     .retarget_take      (retarget_take),
     .retarget_missed    (retarget_missed),
     .retarget_chosen    (retarget_chosen),

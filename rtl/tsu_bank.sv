@@ -27,7 +27,7 @@ module tsu_bank #(
 
   input  logic [1:0][3:0]   steer_unit,
   input  logic [1:0]        steer_allowed,
-  input  logic [1:0]        arc_masked,
+  input  logic [1:0]        steer_fallback,
   input  logic [1:0]        steer_spent,
   output logic              steer_ready,
   output logic              steer_take,
@@ -569,11 +569,11 @@ module tsu_bank #(
   // takes an untargeted record only with room, and either with an offer that
   // has allowance, or with no allowance left in the arc while the other arc
   // has none left or no room. With neither arc usable the record bounces to
-  // the pending map. There is no fallback to an arc with a unit that
-  // STEER_MASK names.
+  // the pending map. An arc with fewer than two units that STEER_MASK leaves
+  // open has no fallback.
   assign arc_room = ~queue_full;
   assign arc_held = arc_room & ~steer_spent;
-  assign arc_usable = arc_room & (steer_allowed | (steer_spent & ~{arc_held[0], arc_held[1]} & ~arc_masked));
+  assign arc_usable = arc_room & (steer_allowed | (steer_spent & ~{arc_held[0], arc_held[1]} & steer_fallback));
 
   always_comb begin
     if (arc_usable[0] != arc_usable[1]) begin

@@ -1,11 +1,11 @@
 // Injector station at the head of one arc.
 //
 // A valid arriving flit always keeps the slot. A flit that passes here with its recirculation bit clear has missed
-// its unit and gets the bit set, and a marked untargeted flit gets a new unit in this arc from the sampler and the
-// bit cleared, while a marked targeted flit passes as it is. While STEER_MASK names a unit of this arc, a marked
-// untargeted flit keeps its unit instead and only has the bit cleared, so it goes round once more. An empty slot takes a
-// ready task of this arc from one of the two banks, alternating when both offer one, while fewer than 10 flits of
-// this arc are on the ring.
+// its unit and gets the bit set, and a marked untargeted flit gets a new unit in this arc and the bit cleared, while
+// a marked targeted flit passes as it is. The new unit is the first of the sampler's four candidates (the two
+// offers, then the two fallback candidates) that is eligible and is not the missed unit. With none, the flit keeps
+// its unit and only has the bit cleared, so it goes round once more. An empty slot takes a ready task of this arc
+// from one of the two banks, alternating when both offer one, while fewer than 10 flits of this arc are on the ring.
 module tsu_injector #(
   parameter int ARC = 0
 ) (
@@ -19,9 +19,8 @@ module tsu_injector #(
   input  logic [1:0][69:0] ready_entry,
   output logic [1:0]       ready_take,
   input  logic [7:0]       eject_in,
-  input  logic [3:0]       retarget_unit,
-  input  logic [3:0]       retarget_alternate,
-  input  logic             arc_masked,
+  input  logic [3:0][3:0]  retarget_candidate,
+  input  logic [3:0]       retarget_eligible,
   output logic             retarget_take,
   output logic [3:0]       retarget_missed,
   output logic [3:0]       retarget_chosen,
@@ -36,6 +35,7 @@ module tsu_injector #(
   logic        targeted;
   logic [3:0]  arriving_unit;
   logic        retarget_now;
+  logic        retarget_found;
   logic [3:0]  new_unit;
   logic [70:0] passing_body;
   logic        insert_window;
@@ -56,8 +56,19 @@ module tsu_injector #(
   assign marked = flit_in[70];
   assign targeted = flit_in[63];
   assign arriving_unit = flit_in[67:64];
-  assign new_unit = (retarget_unit == arriving_unit) ? retarget_alternate : retarget_unit;
-  assign retarget_now = flit_in[71] & marked & ~targeted & ~arc_masked;
+
+  always_comb begin
+    retarget_found = 1'b0;
+    new_unit = arriving_unit;
+    for (int candidate = 3; candidate >= 0; candidate--) begin
+      if (retarget_eligible[candidate] && retarget_candidate[candidate] != arriving_unit) begin
+        retarget_found = 1'b1;
+        new_unit = retarget_candidate[candidate];
+      end
+    end
+  end
+
+  assign retarget_now = flit_in[71] & marked & ~targeted & retarget_found;
   assign passing_body = {~marked | targeted, flit_in[69:68], retarget_now ? new_unit : arriving_unit, flit_in[63:0]};
 
   assign retarget_take = retarget_now;

@@ -3,16 +3,15 @@
 // Every 1,024 cycles we capture the 16 eject-queue occupancies and give each unit below the threshold an allowance
 // of the threshold minus its occupancy. Each arc offers a first unit (bank 0, retarget) and a second unit (bank 1,
 // retarget alternate). The offers move on by two units with allowance every cycle, both banks get the first when it
-// is the only one, and with none the offers step round the whole arc one unit a cycle. Every assignment spends cost
-// tag + 1 of its unit's allowance, and a retarget also zeroes the allowance of the unit that the flit missed until
-// the next snapshot. A bank falls back to the plain round-robin offer of an arc only when steer_spent says that no
-// unit of the arc has allowance left; while some unit still has allowance that takes on their way may spend, the
-// arc holds untargeted records.
+// is the only one, and with none the offers step round the arc's unmasked units one a cycle. Every assignment spends
+// cost tag + 1 of its unit's allowance, and a retarget also zeroes the allowance of the unit that the flit missed
+// until the next snapshot. A bank falls back to an arc's offer only when steer_spent says that no unit of the arc has
+// allowance left and the arc has two unmasked units or more.
 //
-// STEER_MASK keeps untargeted work off the units that it names. The allowance load reads it as it reads THRESHOLD,
-// so a masked unit gets no allowance from the next snapshot on. The fallback and the retarget read it as it
-// stands, by arc and a cycle late: while any unit of an arc is masked, no bank falls back to that arc and its
-// injector retargets nothing.
+// STEER_MASK reaches the allowance load straight from its register, as THRESHOLD does. The fallback and the retarget
+// read it through a clk copy and a registered table of each start position's first two unmasked positions, which
+// the offer registers select when nothing is live, so the mask adds one 2:1 selection at their inputs and no logic
+// inside the offer loop. They follow a write three core cycles after the register changes.
 module tsu_sampler (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -22,14 +21,14 @@ module tsu_sampler (
   output logic [15:0][6:0]     snapshot,
   output logic [1:0][1:0][3:0] steer_unit,
   output logic [1:0][1:0]      steer_allowed,
-  output logic [1:0]           arc_masked,
+  output logic [1:0]           steer_fallback,
   output logic [1:0]           steer_spent,
   input  logic [1:0]           steer_ready,
   input  logic [1:0]           steer_take,
   input  logic [1:0]           steer_take_arc,
   input  logic [1:0][1:0]      steer_take_cost,
-  output logic [1:0][3:0]      retarget_unit,
-  output logic [1:0][3:0]      retarget_alternate,
+  output logic [1:0][3:0][3:0] retarget_candidate,
+  output logic [1:0][3:0]      retarget_eligible,
   input  logic [1:0]           retarget_take,
   input  logic [1:0][3:0]      retarget_missed,
   input  logic [1:0][3:0]      retarget_chosen,
@@ -93,6 +92,19 @@ module tsu_sampler (
   logic [1:0]       second_ok;
   logic [1:0]       second_shared;
   logic [1:0][1:0][3:0] previous_unit;
+  logic [1:0]       first_eligible;
+  logic [1:0]       second_eligible;
+  logic [1:0][2:0]  fallback_first;
+  logic [1:0][2:0]  fallback_second;
+  logic [1:0]       fallback_first_ok;
+  logic [1:0]       fallback_second_ok;
+
+  logic [15:0]          mask_copy;
+  logic [1:0][7:0]      open_position;
+  logic [1:0][7:0][2:0] table_first;
+  logic [1:0][7:0][2:0] table_second;
+  logic [1:0]           table_one;
+  logic [1:0]           table_two;
 
   // sampling period
   assign snapshot_edge = epoch == 10'd0;
@@ -117,8 +129,12 @@ module tsu_sampler (
   // offered units
   always_comb begin
     for (int arc = 0; arc < 2; arc++) begin
-      retarget_unit[arc] = unit_at(arc, first_position[arc]);
-      retarget_alternate[arc] = unit_at(arc, second_position[arc]);
+      retarget_candidate[arc][0] = unit_at(arc, first_position[arc]);
+      retarget_candidate[arc][1] = unit_at(arc, second_position[arc]);
+      retarget_candidate[arc][2] = unit_at(arc, fallback_first[arc]);
+      retarget_candidate[arc][3] = unit_at(arc, fallback_second[arc]);
+      retarget_eligible[arc] = {fallback_second_ok[arc], fallback_first_ok[arc], second_eligible[arc],
+                                first_eligible[arc]};
       steer_unit[0][arc] = unit_at(arc, first_position[arc]);
       steer_unit[1][arc] = unit_at(arc, second_shared[arc] ? first_position[arc] : second_position[arc]);
       steer_allowed[0][arc] = first_ok[arc];
@@ -126,14 +142,27 @@ module tsu_sampler (
     end
   end
 
-  // The arc flags are registers of their own beside the banks and injectors, so that the mask's long wires stay off
-  // the offer and take paths.
+  // mask copy and start table
+  // Neither has a reset: both follow the register at every edge, during a core reset too.
+  always_ff @(posedge clk) begin
+    mask_copy <= steer_mask;
+  end
+
   always_ff @(posedge clk) begin
     for (int arc = 0; arc < 2; arc++) begin
-      arc_masked[arc] <= 1'b0;
+      logic [7:0] open;
+      logic [7:0] entry;
       for (int position = 0; position < 8; position++) begin
-        if (steer_mask[unit_at(arc, 3'(position))]) begin
-          arc_masked[arc] <= 1'b1;
+        open[position] = ~mask_copy[unit_at(arc, 3'(position))];
+      end
+      open_position[arc] <= open;
+      for (int start = 0; start < 8; start++) begin
+        entry = pick(3'(start), open);
+        table_first[arc][start] <= entry[5:3];
+        table_second[arc][start] <= entry[2:0];
+        if (start == 0) begin
+          table_one[arc] <= entry[7];
+          table_two[arc] <= entry[6];
         end
       end
     end
@@ -217,17 +246,41 @@ module tsu_sampler (
   // next offer
   for (genvar arc = 0; arc < 2; arc++) begin : g_offer
     logic [7:0] arc_live;
+    logic [2:0] start;
     logic [7:0] next_offer;
+    logic       any_live;
+    logic [7:0] rotated_open;
+    logic [7:0] rotated_live;
+    logic [7:0] first_onehot;
+    logic       after_first_open;
 
     for (genvar position = 0; position < 8; position++) begin : g_live
       assign arc_live[position] = live[unit_at(arc, 3'(position))];
     end
 
-    // With nothing live the offers move on by one unit a cycle, so that a bank placing alone still meets every
-    // unit of the arc.
-    assign next_offer = pick(first_ok[arc] ? second_position[arc] + 3'd1 : first_position[arc] + 3'd1, arc_live);
+    assign start = first_ok[arc] ? second_position[arc] + 3'd1 : first_position[arc] + 3'd1;
+    assign next_offer = pick(start, arc_live);
+    assign any_live = next_offer[7];
 
-    // With one unit live, bank 1 is offered bank 0's unit too.
+    // With one unit live, the alternate is the position after it, which may be masked. Its bit is taken from the
+    // live pick's one-hot, beside the position encoder, so it adds no level to the loop.
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        rotated_live[i] = arc_live[start + 3'(i)];
+        rotated_open[i] = open_position[arc][start + 3'(i + 1)];
+      end
+      first_onehot = 8'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (rotated_live[i]) begin
+          first_onehot = 8'd1 << i;
+        end
+      end
+    end
+
+    assign after_first_open = |(first_onehot & rotated_open);
+
+    // With one unit live, bank 1 is offered bank 0's unit too. With none, the offers are the table's entry for
+    // their start, which at STEER_MASK 0 is the start and the position after it.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         first_ok[arc] <= 1'b0;
@@ -235,13 +288,27 @@ module tsu_sampler (
         second_shared[arc] <= 1'b0;
         first_position[arc] <= 3'd0;
         second_position[arc] <= 3'd1;
+        first_eligible[arc] <= open_position[arc][0];
+        second_eligible[arc] <= open_position[arc][1];
+        steer_fallback[arc] <= open_position[arc][0] & open_position[arc][1];
       end else begin
-        first_ok[arc] <= next_offer[7];
+        first_ok[arc] <= any_live;
         second_ok[arc] <= next_offer[6];
-        second_shared[arc] <= next_offer[7] & ~next_offer[6];
-        first_position[arc] <= next_offer[5:3];
-        second_position[arc] <= next_offer[2:0];
+        second_shared[arc] <= any_live & ~next_offer[6];
+        first_position[arc] <= any_live ? next_offer[5:3] : table_first[arc][start];
+        second_position[arc] <= any_live ? next_offer[2:0] : table_second[arc][start];
+        first_eligible[arc] <= any_live | table_one[arc];
+        second_eligible[arc] <= any_live ? next_offer[6] | after_first_open : table_two[arc];
+        steer_fallback[arc] <= table_two[arc];
       end
+    end
+
+    // fallback candidates of the retarget
+    always_ff @(posedge clk) begin
+      fallback_first[arc] <= table_first[arc][start];
+      fallback_second[arc] <= table_second[arc][start];
+      fallback_first_ok[arc] <= table_one[arc];
+      fallback_second_ok[arc] <= table_two[arc];
     end
   end
 
