@@ -1,8 +1,10 @@
+import copy
+
 import pytest
 
 from tsu_model import (
-    INJECTOR_INDEX, Tsu, arc_of, arc_units, completion_word, context_command, context_word, task_command,
-    task_record,
+    INJECTOR_INDEX, Sampler, Tsu, arc_of, arc_units, completion_word, context_command, context_word, open_units,
+    record_fields, task_command, task_record,
 )
 
 
@@ -395,6 +397,10 @@ def take_snapshot(tsu):
     tsu.run(1)
 
 
+def pass_lag(tsu):
+    tsu.run(tsu.mask_lag)
+
+
 def untargeted_units(tsu):
     return [entry[0] for entry in tsu.sampler.assignments]
 
@@ -404,6 +410,103 @@ def slot_of(tsu, ident):
         if flit is not None and payload(flit.record) == ident:
             return index, flit
     return None, None
+
+
+def waiting_slots(bank):
+    return {slot for slot in range(512) if bank.pending[slot]} | {slot for slot, _ in bank.q_stage}
+
+
+# Wrong and earlier forms of the function. Each check below runs on the model and on
+# one of these, where it must fail.
+
+def masked_in(mask, arc):
+    return any(mask >> unit & 1 for unit in arc_units(arc))
+
+
+class RoundRobinSampler(Sampler):
+    def choices(self, arc, exclude=None):
+        order = [unit for unit in self._order(arc) if unit != exclude]
+        with_allowance = [unit for unit in order if self.allowance[unit] > 0]
+        return with_allowance + [unit for unit in order if unit not in with_allowance]
+
+
+# a retarget from the two offers alone, whose alternate may be masked
+class TwoOfferSampler(RoundRobinSampler):
+    def retarget(self, arc, missed, cost):
+        first, alternate = self.choices(arc)[:2]
+        chosen = alternate if first == missed else first
+        self.take(chosen, cost)
+        self.allowance[missed] = 0
+        return chosen
+
+
+class Release12Sampler(TwoOfferSampler):
+    def retarget(self, arc, missed, cost):
+        if masked_in(self.steering, arc):
+            return None
+        return super().retarget(arc, missed, cost)
+
+
+class Variant(Tsu):
+    sampler_type = Sampler
+
+    def reset_core(self):
+        super().reset_core()
+        sampler = self.sampler_type(self.snapshot_period)
+        sampler.__dict__.update(self.sampler.__dict__)
+        self.sampler = sampler
+
+
+class Release12(Variant):
+    mask_lag = 1
+    sampler_type = Release12Sampler
+
+    def fallback_open(self, arc):
+        return not masked_in(self.steering_mask, arc)
+
+
+class TwoOffers(Variant):
+    sampler_type = TwoOfferSampler
+
+
+class OneOpenFallback(Variant):
+    def fallback_open(self, arc):
+        return len(open_units(arc, self.steering_mask)) >= 1
+
+
+class MaskedFallback(Variant):
+    sampler_type = RoundRobinSampler
+
+
+class ShortLag(Variant):
+    mask_lag = 1
+
+
+class Unmasked(Variant):
+    sampler_type = TwoOfferSampler
+
+    def fallback_open(self, arc):
+        return True
+
+
+VARIANTS = {
+    "model": Tsu, "release_1_2": Release12, "two_offers": TwoOffers, "one_open_fallback": OneOpenFallback,
+    "masked_fallback": MaskedFallback, "short_lag": ShortLag, "unmasked": Unmasked,
+}
+
+
+def build(variant, **options):
+    tsu = VARIANTS[variant](**options)
+    tsu.run_until_ready()
+    return tsu
+
+
+def expect(variant, check, *arguments):
+    if variant == "model":
+        check(*arguments)
+    else:
+        with pytest.raises(AssertionError):
+            check(*arguments)
 
 
 def test_steer_mask_register():
@@ -424,21 +527,23 @@ def test_steer_mask_register():
     assert tsu.write_register(0x010, 1) == 0b10
 
 
-def test_arc_flags_follow_the_register_one_edge_late(tsu):
-    for unit in range(16):
-        tsu.write_register(STEER_MASK, 1 << unit)
-        tsu.run(1)
-        assert tsu.arc_masked == [arc_of(unit) == 0, arc_of(unit) == 1]
-        tsu.write_register(STEER_MASK, 0)
-        tsu.run(1)
-
-    for mask, flags in [(0x0100, [False, True]), (0x1100, [True, True]), (0x1000, [True, False]),
-                        (0x0000, [False, False])]:
-        before = list(tsu.arc_masked)
+# the fallback opens with two unmasked units in the arc
+def check_copy_lag(variant):
+    tsu = build(variant)
+    for mask, fallback in [(0x0F07, [True, False]), (0x0E0F, [True, False]), (0x0C0F, [True, True]),
+                           (0xEFFF, [False, False]), (0xCFFF, [True, False]), (0x0000, [True, True])]:
+        before = tsu.steering_mask, [tsu.fallback_open(arc) for arc in range(2)]
         tsu.write_register(STEER_MASK, mask)
-        assert tsu.arc_masked == before
-        tsu.run(1)
-        assert tsu.arc_masked == flags
+        for _ in range(3):
+            assert (tsu.steering_mask, [tsu.fallback_open(arc) for arc in range(2)]) == before
+            tsu.run(1)
+        assert tsu.steering_mask == mask
+        assert [tsu.fallback_open(arc) for arc in range(2)] == fallback
+
+
+@pytest.mark.parametrize("variant", ["model", "short_lag"])
+def test_mask_copy_follows_the_register_three_edges_late(variant):
+    expect(variant, check_copy_lag, variant)
 
 
 def test_masked_units_get_no_allowance_at_the_load(tsu):
@@ -461,9 +566,9 @@ def test_mask_write_at_the_load(tsu, seen):
     assert tsu.sampler.allowance[4] == (0 if seen else 0x30)
     assert all(tsu.sampler.allowance[unit] == 0x30 for unit in range(16) if unit != 4)
 
-    tsu.run(1)
-    assert tsu.arc_masked == [True, False]
-    tsu.run(tsu.snapshot_period - 2)
+    pass_lag(tsu)
+    assert tsu.steering_mask == 0x0010
+    tsu.run(tsu.snapshot_period - 1 - tsu.mask_lag)
     assert tsu.sampler.allowance[4] == (0 if seen else 0x30)
     tsu.run(1)
     assert tsu.sampler.allowance[4] == 0
@@ -504,10 +609,10 @@ def test_task_assigned_before_keeps_its_unit(tsu):
     assert [delivery.unit for delivery in tsu.deliveries] == assigned
 
 
-# THRESHOLD 48 and STEER_MASK 0x0F00 with every queue at THRESHOLD, scaled to queues of 4
-def test_saturation_with_units_8_to_11_masked():
-    tsu = Tsu(eject_depth=4)
-    tsu.run_until_ready()
+# THRESHOLD 48 and STEER_MASK 0x0F00 with every queue at THRESHOLD, scaled to queues of 4.
+# Arc 1 falls back round units 0 to 3, and the flit for unit 3 is retargeted among them.
+def check_saturation(variant):
+    tsu = build(variant, eject_depth=4)
     tsu.write_register(0x004, 4)
     tsu.unit_ready = [False] * 16
     core = Core(tsu)
@@ -527,8 +632,8 @@ def test_saturation_with_units_8_to_11_masked():
     assert untargeted_units(tsu) == [3]
     tsu.write_register(STEER_MASK, 0x0F00)
     take_snapshot(tsu)
+    pass_lag(tsu)
     assert tsu.sampler.allowance == [0] * 16
-    assert tsu.arc_masked == [False, True]
     tsu.sampler.assignments.clear()
     tsu.retargets.clear()
 
@@ -536,40 +641,57 @@ def test_saturation_with_units_8_to_11_masked():
         core.task(0, slot, 0, cost=slot % 4)
         core.task(1, slot, 0, cost=slot % 4)
     core.run(600)
-    assert len(untargeted_units(tsu)) > len(tsu.retargets)
-    assert all(arc_of(unit) == 0 for unit in untargeted_units(tsu))
-    assert tsu.retargets and all(arc == 0 for _, arc, _, _ in tsu.retargets)
-    assert len(tsu.blocked_retargets) >= 2
-    assert {(arc, missed) for _, arc, missed in tsu.blocked_retargets} == {(1, 3)}
-    assert slot_of(tsu, task_id(1, 60))[1].destination == 3
+    assigned = untargeted_units(tsu)
+    assert not any(unit in range(8, 12) for unit in assigned)
+    assert any(unit in range(0, 4) for unit in assigned) and any(arc_of(unit) == 0 for unit in assigned)
+    assert any(arc == 1 and missed == 3 for _, arc, missed, _ in tsu.retargets)
+    assert all(chosen not in range(8, 12) for _, _, _, chosen in tsu.retargets)
+    assert tsu.blocked_retargets == []
 
     tsu.unit_ready = [True] * 16
     tsu.run_until_quiet()
     untargeted = [delivery for delivery in tsu.deliveries if (payload(delivery.record) & 0x1FF) >= 100]
     assert len(untargeted) == 48
-    assert all(arc_of(delivery.unit) == 0 for delivery in untargeted)
-    assert tsu.delivered_to(3)[-1] == task_record(payload=task_id(1, 60))
-    assert all(len(tsu.delivered_to(unit)) >= 7 for unit in range(16))
+    assert not any(delivery.unit in range(8, 12) for delivery in untargeted)
+    late = [delivery.unit for delivery in tsu.deliveries if payload(delivery.record) == task_id(1, 60)]
+    assert len(late) == 1 and late[0] in range(0, 4)
 
 
-def test_fallback_skips_every_unit_of_an_arc_with_a_masked_unit(tsu):
+@pytest.mark.parametrize("variant", ["model", "masked_fallback", "release_1_2"])
+def test_saturation_with_units_8_to_11_masked(variant):
+    expect(variant, check_saturation, variant)
+
+
+def check_fallback_round_unmasked(variant):
+    tsu = build(variant)
     tsu.write_register(0x004, 0)
-    tsu.write_register(STEER_MASK, 1 << 8)
+    tsu.write_register(STEER_MASK, 0x0F00)
     take_snapshot(tsu)
+    pass_lag(tsu)
     core = Core(tsu)
     for slot in range(32):
         core.task(slot % 2, slot, 0)
     tsu.run_until_quiet()
     assert len(tsu.deliveries) == 32
-    assert sorted(untargeted_units(tsu)) == sorted(arc_units(0) * 4)
-    assert sorted(delivery.unit for delivery in tsu.deliveries) == sorted(arc_units(0) * 4)
+    counts = [untargeted_units(tsu).count(unit) for unit in range(16)]
+    assert [counts[unit] for unit in range(8, 12)] == [0] * 4
+    assert [counts[unit] for unit in range(0, 4)] == [4] * 4
+    assert [counts[unit] for unit in arc_units(0)] == [2] * 8
+    assert sorted(delivery.unit for delivery in tsu.deliveries) == sorted(
+        unit for unit in range(16) for _ in range(counts[unit]))
 
 
-# an arc with a masked unit is held to its allowances until the next snapshot
-def test_arc_with_a_masked_unit_takes_work_by_allowance(tsu):
+@pytest.mark.parametrize("variant", ["model", "masked_fallback", "release_1_2"])
+def test_fallback_goes_round_the_unmasked_units(variant):
+    expect(variant, check_fallback_round_unmasked, variant)
+
+
+# unit 8 masked: arc 1 spends its allowances, then falls back round the other seven
+def test_arc_with_a_masked_unit_falls_back_after_its_allowances(tsu):
     tsu.write_register(0x004, 4)
     tsu.write_register(STEER_MASK, 1 << 8)
     take_snapshot(tsu)
+    pass_lag(tsu)
     core = Core(tsu)
     for slot in range(100):
         core.task(slot % 2, slot, 0)
@@ -577,9 +699,12 @@ def test_arc_with_a_masked_unit_takes_work_by_allowance(tsu):
     assert len(tsu.deliveries) == 100
 
     counts = [untargeted_units(tsu).count(unit) for unit in range(16)]
-    assert [counts[unit] for unit in arc_units(1)] == [4, 4, 4, 4, 0, 4, 4, 4]
-    assert sum(counts[unit] for unit in arc_units(0)) == 72
-    assert all(counts[unit] >= 4 for unit in arc_units(0))
+    assert counts[8] == 0
+    assert all(counts[unit] >= 4 for unit in range(16) if unit != 8)
+    assert sum(counts[unit] for unit in arc_units(1)) > 7 * 4
+    first_fallback = next(index for index, entry in enumerate(tsu.sampler.assignments) if not entry[3])
+    assert all(entry[2] > 0 for entry in tsu.sampler.assignments[:first_fallback])
+    assert first_fallback == 15 * 4
 
 
 @pytest.mark.parametrize("threshold", [0, 0x30])
@@ -587,6 +712,7 @@ def test_arc_with_every_unit_masked_has_no_room(tsu, threshold):
     tsu.write_register(0x004, threshold)
     tsu.write_register(STEER_MASK, 0x0F0F)
     take_snapshot(tsu)
+    pass_lag(tsu)
     assert not tsu.sampler.has_allowance(1)
     core = Core(tsu)
     for slot in range(32):
@@ -597,29 +723,88 @@ def test_arc_with_every_unit_masked_has_no_room(tsu, threshold):
     assert all(arc_of(unit) == 0 for unit in untargeted_units(tsu))
 
 
-def test_spent_arcs_each_with_a_masked_unit_hold_untargeted_tasks(tsu):
+# STEER_MASK 0x0F07 leaves unit 3 alone in arc 1, so arc 1 has no fallback
+def check_single_open(variant):
+    tsu = build(variant)
+    tsu.write_register(STEER_MASK, 0x0F07)
+    take_snapshot(tsu)
+    pass_lag(tsu)
+    tsu.sampler.allowance = [0] * 16
+    tsu.sampler.allowance[3] = 2
+    core = Core(tsu)
+    for slot in range(40):
+        core.task(slot % 2, slot, 0)
+    tsu.run_until_quiet()
+    assert len(tsu.deliveries) == 40
+    counts = [untargeted_units(tsu).count(unit) for unit in range(16)]
+    assert counts[3] == 2
+    assert sum(counts[unit] for unit in arc_units(1)) == 2
+    assert sum(counts[unit] for unit in arc_units(0)) == 38
+    assert not any(delivery.unit in (0, 1, 2, 8, 9, 10, 11) for delivery in tsu.deliveries)
+
+
+@pytest.mark.parametrize("variant", ["model", "one_open_fallback"])
+def test_single_open_unit_takes_work_by_allowance_alone(variant):
+    expect(variant, check_single_open, variant)
+
+
+# The same mask with unit 3 taking no tasks for 2,000 cycles and an allowance of 1.
+# Targeted work for the reserved units goes on, and no untargeted flit circles for unit 3.
+def check_single_open_stall(variant):
+    tsu = build(variant, eject_depth=2)
+    tsu.write_register(STEER_MASK, 0x0F07)
+    take_snapshot(tsu)
+    pass_lag(tsu)
+    tsu.sampler.allowance = [0] * 16
+    tsu.sampler.allowance[3] = 1
+    tsu.unit_ready[3] = False
+    core = Core(tsu)
+    reserved = (0, 1, 2, 8, 9, 10, 11)
+    for slot in range(60):
+        core.task(slot % 2, slot, 0)
+    for slot in range(100, 128):
+        core.task(slot % 2, slot, 0, targeted=True, unit=reserved[slot % 7])
+
+    circling = 0
+    for _ in range(2000):
+        core.run(1)
+        on_ring = [flit for flit in tsu.slots if flit is not None
+                   and flit.destination == 3 and not record_fields(flit.record)[0]]
+        circling = max(circling, len(on_ring))
+    assert circling <= 1
+    assert untargeted_units(tsu).count(3) == 1
+    targeted = [delivery for delivery in tsu.deliveries if payload(delivery.record) & 0x1FF >= 100]
+    assert len(targeted) == 28
+    assert len(tsu.deliveries) == 28 + 59
+
+    tsu.unit_ready[3] = True
+    tsu.run_until_quiet()
+    assert len(tsu.deliveries) == 88
+
+
+@pytest.mark.parametrize("variant", ["model", "one_open_fallback"])
+def test_single_open_unit_stalled_holds_no_untargeted_flits(variant):
+    expect(variant, check_single_open_stall, variant)
+
+
+# unit 4 and unit 8 masked: both arcs still fall back round their other seven units
+def test_spent_arcs_each_with_a_masked_unit_fall_back_round_the_rest(tsu):
     tsu.write_register(0x004, 0)
     tsu.write_register(STEER_MASK, 1 << 4 | 1 << 8)
     take_snapshot(tsu)
+    pass_lag(tsu)
     core = Core(tsu)
-    for slot in range(8):
+    for slot in range(28):
         core.task(0, slot, 0)
-    core.task(0, 8, 0, targeted=True, unit=8)
-    core.run(300)
-    assert core.order() == [task_id(0, 8)]
-    assert untargeted_units(tsu) == []
-    bank = tsu.banks[0]
-    waiting = {slot for slot in range(512) if bank.pending[slot]} | {slot for slot, _ in bank.q_stage}
-    assert waiting == set(range(8))
-
-    tsu.write_register(STEER_MASK, 1 << 8)
+    core.task(0, 28, 0, targeted=True, unit=8)
     tsu.run_until_quiet()
-    assert len(tsu.deliveries) == 9
-    assert len(untargeted_units(tsu)) == 8
-    assert all(arc_of(unit) == 0 for unit in untargeted_units(tsu))
+    assert len(tsu.deliveries) == 29
+    assert sorted(untargeted_units(tsu)) == sorted([unit for unit in range(16) if unit not in (4, 8)] * 2)
+    assert [delivery.unit for delivery in tsu.deliveries if payload(delivery.record) == task_id(0, 28)] == [8]
 
 
-def test_every_unit_masked_holds_untargeted_tasks(tsu):
+def check_every_unit_masked(variant):
+    tsu = build(variant)
     tsu.unit_ready[8] = False
     core = Core(tsu)
     for slot in range(4):
@@ -637,17 +822,15 @@ def test_every_unit_masked_holds_untargeted_tasks(tsu):
     core.run(400)
     assert sorted(payload(delivery.record) for delivery in tsu.deliveries) == [
         task_id(0, slot) for slot in (8, 10, 11)]
-    bank = tsu.banks[0]
-    waiting = {slot for slot in range(512) if bank.pending[slot]} | {slot for slot, _ in bank.q_stage}
-    assert waiting == set(range(8))
+    assert waiting_slots(tsu.banks[0]) == set(range(8))
     assert untargeted_units(tsu) == []
 
-    # one bit cleared leaves both flags set
+    # unit 3 alone unmasked in arc 1 opens no fallback
     tsu.write_register(STEER_MASK, 0xFFFF & ~(1 << 3))
     core.run(200)
     assert untargeted_units(tsu) == []
 
-    # arc 1 cleared, so its flag clears an edge later and the fallback takes the records
+    # arc 1 cleared, so its fallback takes the records three edges later
     tsu.write_register(STEER_MASK, 0xF0F0)
     tsu.unit_ready[8] = True
     core.run(300)
@@ -657,28 +840,45 @@ def test_every_unit_masked_holds_untargeted_tasks(tsu):
     assert tsu.quiet()
 
 
-def test_fallback_in_the_edge_after_a_write_uses_the_old_flags(tsu):
+@pytest.mark.parametrize("variant", ["model", "unmasked", "one_open_fallback"])
+def test_every_unit_masked_holds_untargeted_tasks(variant):
+    expect(variant, check_every_unit_masked, variant)
+
+
+# The record lands at F in the cycle that starts `delay` edges after the register changes.
+# Every fallback is closed from the cycle that starts three edges after the write.
+def check_fallback_lag(variant, delay):
+    tsu = build(variant)
     tsu.write_register(0x004, 0)
     take_snapshot(tsu)
     core = Core(tsu)
     core.task(0, 1, 0)
-    while not tsu.banks[0].q_stage:
-        core.run(1)
-        assert tsu.cycle < 500
-    tsu.write_register(STEER_MASK, 0x1100)
-    core.run(1)
-    assert len(untargeted_units(tsu)) == 1
+    probe = copy.deepcopy(tsu)
+    steps = 0
+    while not probe.banks[0].q_stage:
+        probe.run(1)
+        steps += 1
+        assert steps < 500
+    core.run(steps - delay)
+    tsu.write_register(STEER_MASK, 0xFFFF)
+    core.run(delay + 1)
+    assert len(untargeted_units(tsu)) == int(delay < 3)
 
     core.task(0, 2, 0)
     core.run(300)
-    assert core.order() == [task_id(0, 1)]
-    assert len(untargeted_units(tsu)) == 1
+    assert core.order() == ([task_id(0, 1)] if delay < 3 else [])
+    assert waiting_slots(tsu.banks[0]) == ({2} if delay < 3 else {1, 2})
+
+
+@pytest.mark.parametrize("variant, delay", [
+    ("model", 0), ("model", 1), ("model", 2), ("model", 3), ("short_lag", 1), ("short_lag", 2)])
+def test_fallback_follows_a_write_three_edges_late(variant, delay):
+    expect(variant, check_fallback_lag, variant, delay)
 
 
 # unit 3 held full, with the allowances given
-def miss_unit_3(allowance):
-    tsu = Tsu(eject_depth=1)
-    tsu.run_until_ready()
+def miss_unit_3(allowance, variant="model"):
+    tsu = build(variant, eject_depth=1)
     take_snapshot(tsu)
     tsu.sampler.allowance = [allowance.get(unit, 0) for unit in range(16)]
     tsu.unit_ready[3] = False
@@ -689,16 +889,72 @@ def miss_unit_3(allowance):
     return tsu, core
 
 
-# unit 3 missed while a unit of arc 1 is masked, whether or not the retarget would take it
-@pytest.mark.parametrize("release", ["mask", "unit"])
-@pytest.mark.parametrize("allowance, mask, offers", [
-    ({3: 2}, 1 << 8, [3, 8]),
-    ({3: 2, 9: 4, 10: 4}, 1 << 9, [9, 10]),
-    ({3: 2, 9: 4, 10: 4}, 1 << 11, [9, 10]),
-], ids=["alternate_masked", "first_masked", "choices_unmasked"])
-def test_blocked_retarget_keeps_unit_and_clears_mark(allowance, mask, offers, release):
+# unit 3 missed with a unit of arc 1 masked: the retarget takes the first unit with
+# allowance that is not unit 3, or else the next unmasked one after it
+@pytest.mark.parametrize("allowance, mask, chosen", [
+    ({3: 2}, 1 << 8, 9),
+    ({3: 2}, 0x0300, 10),
+    ({3: 2, 10: 4}, 1 << 9, 10),
+    ({3: 2, 9: 4, 10: 4}, 1 << 11, 9),
+], ids=["next_masked", "two_next_masked", "offer_after_masked", "offers_unmasked"])
+def test_retarget_skips_masked_units(allowance, mask, chosen):
     tsu, core = miss_unit_3(allowance)
     tsu.write_register(STEER_MASK, mask)
+    pass_lag(tsu)
+    core.task(0, 100, 0)
+    core.run(100)
+    assert tsu.blocked_retargets == []
+    assert [entry[1:] for entry in tsu.retargets] == [(1, 3, chosen)]
+    assert tsu.events["RETARGETS"] == 1
+    assert tsu.sampler.allowance[3] == 0
+    assert tsu.sampler.allowance[chosen] == max(allowance.get(chosen, 0) - 1, 0)
+    assert tsu.delivered_to(chosen) == [task_record(payload=task_id(0, 100))]
+
+
+# THRESHOLD 48 and STEER_MASK 0x0020 with unit 4 the only live unit of arc 0, then full.
+# The first offer is the missed unit and the position after it is masked unit 5.
+def check_retarget_skip(variant):
+    tsu = build(variant, eject_depth=1)
+    assert tsu.read_register(0x004) == (0x30, 0)
+    tsu.write_register(STEER_MASK, 0x0020)
+    take_snapshot(tsu)
+    pass_lag(tsu)
+    tsu.sampler.allowance = [0] * 16
+    tsu.sampler.allowance[4] = 2
+    tsu.unit_ready[4] = False
+    core = Core(tsu)
+    for slot in range(6):
+        core.task(1, slot, 0, targeted=True, unit=4)
+    core.run(60)
+    core.task(0, 100, 0)
+    core.run(100)
+
+    assert untargeted_units(tsu)[0] == 4
+    assert tsu.events["RETARGETS"] == 1
+    assert [entry[1:3] for entry in tsu.retargets] == [(0, 4)]
+    chosen = tsu.retargets[0][3]
+    assert chosen not in (4, 5) and arc_of(chosen) == 0
+    assert tsu.sampler.allowance[4] == 0
+    assert tsu.delivered_to(chosen) == [task_record(payload=task_id(0, 100))]
+    assert tsu.delivered_to(5) == []
+
+    tsu.unit_ready[4] = True
+    tsu.run_until_quiet()
+    assert len(tsu.delivered_to(4)) == 6
+    assert tsu.delivered_to(5) == []
+
+
+@pytest.mark.parametrize("variant", ["model", "two_offers", "release_1_2"])
+def test_retarget_skips_the_missed_and_the_masked_unit(variant):
+    expect(variant, check_retarget_skip, variant)
+
+
+# With unit 3 the only unmasked unit of arc 1 a missed flit keeps it, has its bit cleared
+# and goes round again, and RETARGETS and the allowances stay as they are.
+def check_single_open_retarget(variant, release):
+    tsu, core = miss_unit_3({3: 2}, variant)
+    tsu.write_register(STEER_MASK, 0x0F07)
+    pass_lag(tsu)
     core.task(0, 100, 0)
     while not tsu.blocked_retargets and not tsu.retargets:
         core.run(1)
@@ -716,27 +972,32 @@ def test_blocked_retarget_keeps_unit_and_clears_mark(allowance, mask, offers, re
     assert seen == {(0, 3, True), (1, 3, False)}
 
     assert untargeted_units(tsu) == [3]
-    assert tsu.sampler.allowance[3] == allowance[3] - 1
-    assert tsu.sampler.choices(1)[:2] == offers
+    assert tsu.sampler.allowance[3] == 1
     assert len(tsu.blocked_retargets) >= 6
     assert {(arc, missed) for _, arc, missed in tsu.blocked_retargets} == {(1, 3)}
     assert tsu.events["RETARGETS"] == 0
 
-    if release == "mask":
-        tsu.write_register(STEER_MASK, 0)
+    if release:
+        tsu.write_register(STEER_MASK, 0x0F03)
         core.run(40)
-        expected = offers[1] if offers[0] == 3 else offers[0]
         assert tsu.events["RETARGETS"] == 1
-        assert tsu.retargets[0][1:] == (1, 3, expected)
+        assert tsu.retargets[0][1:] == (1, 3, 2)
         assert tsu.sampler.allowance[3] == 0
+        expected = 2
     else:
         expected = 3
     tsu.unit_ready[3] = True
     core.run(300)
     delivered = [delivery.unit for delivery in tsu.deliveries if payload(delivery.record) == task_id(0, 100)]
     assert delivered == [expected]
-    assert tsu.events["RETARGETS"] == int(release == "mask")
+    assert tsu.events["RETARGETS"] == int(release)
     assert tsu.quiet()
+
+
+@pytest.mark.parametrize("variant", ["model", "two_offers"])
+@pytest.mark.parametrize("release", [False, True], ids=["kept", "unit_2_cleared"])
+def test_single_open_unit_keeps_the_missed_flit(variant, release):
+    expect(variant, check_single_open_retarget, variant, release)
 
 
 def test_mask_in_the_other_arc_leaves_the_retarget():
@@ -751,30 +1012,40 @@ def test_mask_in_the_other_arc_leaves_the_retarget():
     assert tsu.delivered_to(9) == [task_record(payload=task_id(0, 100))]
 
 
-# the injector sees the flag of the edge before, so the first lap after a write goes the old way
-@pytest.mark.parametrize("masked_first", [False, True], ids=["set", "cleared"])
-def test_retarget_in_the_edge_after_a_write_uses_the_old_flag(masked_first):
-    tsu, core = miss_unit_3({3: 2, 9: 4, 10: 4})
+# The flit reaches I1 in the cycle that starts `delay` edges after the register changes.
+# A write of 0x0F07 closes the retarget of unit 3 from the third, and clearing it opens it.
+def check_retarget_lag(variant, masked_first, delay):
+    tsu, core = miss_unit_3({3: 2}, variant)
     if masked_first:
-        tsu.write_register(STEER_MASK, 1 << 11)
+        tsu.write_register(STEER_MASK, 0x0F07)
+        pass_lag(tsu)
     core.task(0, 100, 0)
     while True:
         core.run(1)
         assert tsu.cycle < 1000
         index, flit = slot_of(tsu, task_id(0, 100))
-        if index == INJECTOR_INDEX[1] - 1 and flit.recirculation:
+        if index == INJECTOR_INDEX[1] - 1 - delay and flit.recirculation:
             break
 
-    tsu.write_register(STEER_MASK, 0 if masked_first else 1 << 11)
-    core.run(1)
-    if masked_first:
+    tsu.write_register(STEER_MASK, 0 if masked_first else 0x0F07)
+    core.run(delay + 1)
+    if masked_first == (delay < 3):
         assert tsu.retargets == []
         assert len(tsu.blocked_retargets) >= 1
         core.run(40)
-        assert [entry[1:] for entry in tsu.retargets] == [(1, 3, 9)]
     else:
-        assert [entry[1:] for entry in tsu.retargets] == [(1, 3, 9)]
         assert tsu.blocked_retargets == []
+    if masked_first:
+        assert [entry[1:] for entry in tsu.retargets] == [(1, 3, 8)]
+    else:
+        assert [entry[1:] for entry in tsu.retargets] == ([(1, 3, 8)] if delay < 3 else [])
+
+
+@pytest.mark.parametrize("variant, delay", [
+    ("model", 0), ("model", 1), ("model", 2), ("model", 3), ("short_lag", 1), ("short_lag", 2)])
+@pytest.mark.parametrize("masked_first", [False, True], ids=["set", "cleared"])
+def test_retarget_follows_a_write_three_edges_late(variant, masked_first, delay):
+    expect(variant, check_retarget_lag, variant, masked_first, delay)
 
 
 def test_mask_zero_retargets_as_before():
@@ -812,6 +1083,38 @@ def test_mask_zero_places_as_before():
     assert sorted(unit for unit, _ in traces[1]) == sorted(list(range(16)) * 2)
 
 
+# Allowances, the fallback and retargets under a stalled unit, with the mask written in
+# mid-run, traced edge by edge.
+def steering_trace(variant, mask):
+    tsu = build(variant, eject_depth=2)
+    tsu.write_register(0x004, 2)
+    take_snapshot(tsu)
+    tsu.unit_ready[4] = False
+    core = Core(tsu)
+    for slot in range(8):
+        core.task(1, slot, 0, targeted=True, unit=4)
+    core.run(40)
+    tsu.write_register(STEER_MASK, mask)
+    for slot in range(100, 164):
+        core.task(slot % 2, slot, 0, cost=slot % 4)
+    core.run(300)
+    tsu.unit_ready[4] = True
+    tsu.run_until_quiet()
+    return ([(delivery.unit, delivery.record, delivery.accepted) for delivery in tsu.deliveries],
+            tsu.retargets, tsu.blocked_retargets, tsu.sampler.assignments, tsu.events)
+
+
+def check_same_trace(mask):
+    trace = steering_trace("model", mask)
+    assert trace == steering_trace("release_1_2", mask)
+    assert trace[1]
+
+
+@pytest.mark.parametrize("mask", [0x0000, 0x0100], ids=["mask_0", "mask_0x0100"])
+def test_mask_zero_matches_release_1_2(mask):
+    expect("model" if mask == 0 else "release_1_2", check_same_trace, mask)
+
+
 def test_axi_reset_clears_the_mask(tsu):
     tsu.write_register(0x004, 0)
     tsu.write_register(STEER_MASK, 0xFFFF)
@@ -823,9 +1126,10 @@ def test_axi_reset_clears_the_mask(tsu):
 
     tsu.reset_axi()
     assert tsu.read_register(STEER_MASK) == (0, 0)
-    assert tsu.arc_masked == [True, True]
+    tsu.run(2)
+    assert tsu.steering_mask == 0xFFFF
     tsu.run(1)
-    assert tsu.arc_masked == [False, False]
+    assert tsu.steering_mask == 0
     assert tsu.sampler.allowance == [0] * 16
     core.run(60)
     assert core.order() == [task_id(0, 1)]
@@ -835,24 +1139,24 @@ def test_axi_reset_clears_the_mask(tsu):
 
 def test_core_reset_keeps_the_mask(tsu):
     tsu.write_register(STEER_MASK, 0x00F0)
-    tsu.run(1)
+    pass_lag(tsu)
     tsu.reset_core()
     assert tsu.read_register(STEER_MASK) == (0x00F0, 0)
-    assert tsu.arc_masked == [True, False]
+    assert tsu.steering_mask == 0x00F0
 
-    # the flags keep following the register while the core is in reset
+    # the copy keeps following the register while the core is in reset
     tsu.run(5)
     tsu.write_register(STEER_MASK, 0x0F00)
-    tsu.run(1)
+    pass_lag(tsu)
     assert not tsu.core_ready
-    assert tsu.arc_masked == [False, True]
+    assert tsu.steering_mask == 0x0F00
     tsu.write_register(STEER_MASK, 0x00F0)
-    tsu.run(1)
-    assert tsu.arc_masked == [True, False]
+    pass_lag(tsu)
+    assert tsu.steering_mask == 0x00F0
 
     tsu.run_until_ready()
     tsu.run(1)
     assert [tsu.sampler.allowance[unit] for unit in range(4, 8)] == [0] * 4
     assert all(tsu.sampler.allowance[unit] == 0x30 for unit in range(16) if unit not in range(4, 8))
     assert tsu.read_register(STEER_MASK) == (0x00F0, 0)
-    assert tsu.arc_masked == [True, False]
+    assert tsu.steering_mask == 0x00F0

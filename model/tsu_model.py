@@ -22,6 +22,7 @@ EJECT_DEPTH = 64
 OUTPUT_BUFFER_DEPTH = 2
 ARC_LIMIT = 10
 SNAPSHOT_PERIOD = 1024
+MASK_LAG = 3
 SWEEP_CYCLES = 64
 SKID_DEPTH = 2
 RECEIVE_DEPTH = 2
@@ -53,8 +54,8 @@ def arc_units(arc):
     return [unit for unit in range(UNITS) if arc_of(unit) == arc]
 
 
-def arc_flags(mask):
-    return [any(mask >> unit & 1 for unit in arc_units(arc)) for arc in range(ARCS)]
+def open_units(arc, mask):
+    return [unit for unit in arc_units(arc) if not mask >> unit & 1]
 
 
 # formats
@@ -134,6 +135,7 @@ class Sampler:
         self.pointer = [0, 0]
         self.threshold = 0x30
         self.mask = 0
+        self.steering = 0
         self.assignments = []
 
     def masked(self, unit):
@@ -151,10 +153,13 @@ class Sampler:
         start = self.pointer[arc]
         return units[start:] + units[:start]
 
+    # Units with allowance first, then the fallback candidates, which skip the units
+    # masked in the steering copy. A unit with allowance was unmasked at the last load.
     def choices(self, arc, exclude=None):
         order = [unit for unit in self._order(arc) if unit != exclude]
         with_allowance = [unit for unit in order if self.allowance[unit] > 0]
-        return with_allowance + [unit for unit in order if unit not in with_allowance]
+        fallback = [unit for unit in order if unit not in with_allowance and not self.steering >> unit & 1]
+        return with_allowance + fallback
 
     def has_allowance(self, arc):
         return any(self.allowance[unit] > 0 for unit in arc_units(arc))
@@ -165,9 +170,12 @@ class Sampler:
         units = arc_units(arc_of(unit))
         self.pointer[arc_of(unit)] = (units.index(unit) + 1) % len(units)
 
+    # Returns None when the arc has no unmasked unit but the missed one.
     def retarget(self, arc, missed, cost):
-        first, alternate = self.choices(arc)[:2]
-        chosen = alternate if first == missed else first
+        candidates = self.choices(arc, exclude=missed)
+        if not candidates:
+            return None
+        chosen = candidates[0]
         self.take(chosen, cost)
         self.allowance[missed] = 0
         return chosen
@@ -225,7 +233,7 @@ class Bank:
         if not arcs:
             raise AssertionError("untargeted record finds no ready queue with room")
         preferred = [arc for arc in arcs if sampler.has_allowance(arc)]
-        fallback = [arc for arc in arcs if not self.tsu.arc_masked[arc]]
+        fallback = [arc for arc in arcs if self.tsu.fallback_open(arc)]
         usable = preferred or fallback
         if not usable:
             return None
@@ -494,6 +502,8 @@ class Station:
 
 
 class Tsu:
+    mask_lag = MASK_LAG
+
     def __init__(self, ready_depth=16, eject_depth=EJECT_DEPTH, snapshot_period=SNAPSHOT_PERIOD,
                  arc_limit=ARC_LIMIT):
         if ready_depth % 2 or not 8 <= ready_depth <= 24:
@@ -505,7 +515,7 @@ class Tsu:
         self.control = 0x3
         self.threshold = 0x30
         self.steer_mask = 0
-        self.arc_masked = [False] * ARCS
+        self.mask_copies = deque([0] * self.mask_lag, maxlen=self.mask_lag)
         self.unit_ready = [True] * UNITS
         self.deliveries = []
         self.retargets = []
@@ -520,6 +530,7 @@ class Tsu:
         self.sampler = Sampler(self.snapshot_period)
         self.sampler.threshold = self.threshold
         self.sampler.mask = self.steer_mask
+        self.sampler.steering = self.steering_mask
         self.banks = [Bank(number, self.ready_depth, self) for number in range(BANKS)]
         self.ports = [CompletionPort() for _ in range(UNITS)]
         self.submit_unit = Submit()
@@ -635,10 +646,19 @@ class Tsu:
         self._follow_mask()
         self.cycle += 1
 
-    # The arc flags load from the register at every edge, during a core reset too, so
-    # they lag STEER_MASK by one edge and have no reset of their own.
+    # The mask copy and the start table follow the register at every edge, during a core
+    # reset too, and have no reset of their own. The fallback and the retarget of the
+    # cycle that starts mask_lag edges after a write are the first to see it.
     def _follow_mask(self):
-        self.arc_masked = arc_flags(self.steer_mask)
+        self.mask_copies.append(self.steer_mask)
+        self.sampler.steering = self.steering_mask
+
+    @property
+    def steering_mask(self):
+        return self.mask_copies[0]
+
+    def fallback_open(self, arc):
+        return len(open_units(arc, self.steering_mask)) >= 2
 
     def _ring(self):
         old = list(self.slots)
@@ -664,14 +684,15 @@ class Tsu:
                 if not incoming.recirculation:
                     incoming.recirculation = True
                 elif not targeted:
-                    # A blocked flit keeps its unit but still has the bit cleared, so it
-                    # goes round once more and is marked again at the other injector.
+                    # A flit with no unit to go to keeps its own but still has the bit
+                    # cleared, so it goes round once more and is marked again at the other
+                    # injector.
                     missed = incoming.destination
                     incoming.recirculation = False
-                    if self.arc_masked[arc]:
+                    chosen = self.sampler.retarget(arc, missed, incoming.cost)
+                    if chosen is None:
                         self.blocked_retargets.append((self.cycle, arc, missed))
                     else:
-                        chosen = self.sampler.retarget(arc, missed, incoming.cost)
                         incoming.destination = chosen
                         self.events["RETARGETS"] += 1
                         self.retargets.append((self.cycle, arc, missed, chosen))
