@@ -243,8 +243,9 @@ changes a register.
      - rw
      - 0x0000_0000
      - [15:0] bit u keeps untargeted tasks off unit u. It zeroes the unit's allowance
-       from the next allowance load, and it closes the fallback and the retarget of the
-       unit's arc one ``clk`` edge after the write
+       from the next allowance load, and it takes the unit out of its arc's fallback and
+       retarget after the lag given under Where requests meet, while the arc's other
+       units keep both
    * - 0x010 to 0x01C
      - OCCUPANCY0 to 3
      - ro
@@ -441,9 +442,9 @@ Where requests meet
        queue writes one entry and reads one entry per cycle on separate ports.
    * - flit for a full eject queue
      - The flit passes and goes round. An untargeted flit is retargeted within one
-       circuit, unless STEER_MASK names a unit of its arc. A targeted flit, and an
-       untargeted flit in an arc with a masked unit, comes back every 18 cycles until
-       there is room.
+       circuit, unless STEER_MASK leaves its arc no unmasked unit besides the missed one.
+       A targeted flit, and an untargeted flit with no unit to be retargeted to, comes
+       back every 18 cycles until there is room.
    * - new flit against a flit on the ring at an injector
      - The flit on the ring wins, and the new flit waits.
    * - both banks offering a task to one injector
@@ -463,9 +464,9 @@ Where requests meet
      - The core uses the new value by the edge at which the B response is offered.
        THRESHOLD is applied at the next snapshot.
    * - AXI write to STEER_MASK against the core
-     - The arc flags take the new value at the first ``clk`` edge after the register
-       is written, which is before the earliest B handshake, and the fallback and the
-       retarget use them from then on. The allowances take the new value at the next
+     - The fallback and the retarget follow the new value from the core cycle that
+       starts at the third ``clk`` edge after the register is written, one ``clk`` cycle
+       after the earliest B handshake. The allowances take the new value at the next
        allowance load, one cycle after a snapshot. A write whose register update falls
        on the ``clk`` edge that ends the load cycle is not seen by that load, which uses
        the old value, and is applied at the following snapshot.
@@ -535,8 +536,8 @@ task not taken by E + 3 is lost with the core's state.
      - from A + 3 (the fourth ``aclk`` edge after ``aresetn`` falls) to B + 2
    * - CONTROL, THRESHOLD and STEER_MASK at 0x3, 0x30 and 0
      - from A + 3
-   * - arc flags of STEER_MASK clear
-     - the first ``clk`` edge after A + 3
+   * - fallback and retarget follow STEER_MASK at 0
+     - from the core cycle that starts at the third ``clk`` edge after A + 3
    * - ready raised for a request waiting when ``aresetn`` rises
      - B + 3 (the fourth ``aclk`` edge after ``aresetn`` rises), handshake at B + 4
 
@@ -557,11 +558,11 @@ it sweeps.
      - kept
      - 0x3 and 0x30, and the core runs on with them
    * - STEER_MASK
-     - kept, with its arc flags following it through the reset, and used again from
+     - kept, with its ``clk`` copy following it through the reset, and used again from
        the first allowance load after the core leaves reset
-     - 0, and the arc flags clear one ``clk`` edge later, so the fallback and the
-       retarget work as in release 1.1 from then on. Every unit gets an allowance by its
-       occupancy from the next allowance load
+     - 0, and the fallback and the retarget work as at STEER_MASK 0 once the lag of a
+       write has passed. Every unit gets an allowance by its occupancy from the next
+       allowance load
    * - counters
      - 0
      - kept

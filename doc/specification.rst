@@ -230,8 +230,9 @@ queue has a free entry, and the slot travels on empty. Otherwise the flit passes
 unchanged. An injector first handles the flit that arrives. With the recirculation bit
 clear it sets the bit. With the bit set, an untargeted flit is retargeted to a unit of
 the injector's arc and the bit is cleared, while a targeted flit passes unchanged and
-keeps its unit. While STEER_MASK names any unit of the injector's arc, a marked
-untargeted flit keeps its unit instead and only has the bit cleared (section Steering).
+keeps its unit. When STEER_MASK leaves the arc no unmasked unit besides the one that
+the flit missed, a marked untargeted flit keeps its unit instead and only has the bit
+cleared (section Steering).
 The injector inserts a new flit only into an empty slot, so a flit already on the ring
 always wins.
 
@@ -239,7 +240,7 @@ Each injector takes only tasks of its own arc, the oldest in either bank's queue
 that arc, alternating between the banks when both have one. A fresh flit therefore
 leaves the ring before it reaches the other injector. A flit that missed its unit has
 its bit set at the other injector and is retargeted when it comes back to its own,
-within one circuit, unless STEER_MASK names a unit of its arc.
+within one circuit, unless STEER_MASK leaves its arc no other unit.
 
 An injector keeps at most 10 flits of its arc on the ring. It counts its insertions
 and the eject pulses of its arc's eight stations and inserts only while the difference
@@ -270,12 +271,14 @@ Every 1,024 cycles the sampler takes a snapshot of the 16 eject-queue occupancie
 At each snapshot every unit gets an allowance of THRESHOLD minus its occupancy, or none
 when its occupancy is at or above THRESHOLD or its bit is set in STEER_MASK. For each
 arc the sampler offers two units, chosen round-robin over the units of the arc that have
-allowance left. Bank 0 is offered the first unit and bank 1 the second. When only one
-unit of the arc can be offered with allowance, both banks are offered it. When none can,
-the offers carry no allowance and move on by one unit a cycle, so that a bank placing
-alone still meets every unit of the arc. The offers are registers, computed a cycle
-ahead, and they move on every cycle. Each assignment spends the cost tag plus one from
-the chosen unit's allowance, never going below zero.
+allowance left. The round-robin goes through an arc's units in unit order, units 4 to 7
+and then 12 to 15 for arc 0, and units 0 to 3 and then 8 to 11 for arc 1. Bank 0 is
+offered the first unit and bank 1 the second. When only one unit of the arc can be
+offered with allowance, both banks are offered it. When none can, the offers carry no
+allowance and move on by one unmasked unit a cycle, so that a bank placing alone still
+meets every unmasked unit of the arc. The offers are registers, computed a cycle ahead,
+and they move on every cycle. Each assignment spends the cost tag plus one from the
+chosen unit's allowance, never going below zero.
 
 A bank registers its take before it reports it, so the sampler charges a take when that
 registered pulse arrives, one cycle after the record was placed, against the unit offered
@@ -295,11 +298,12 @@ becomes.
 Each arc also has a spent flag, set when no unit of the arc has allowance left after the
 takes seen so far. A take still on its way can make the flag a cycle late, never early.
 A bank places an untargeted record in an arc whose queue has room and whose candidate
-still has allowance. When neither arc offers one, it falls back to the plain round-robin
-candidate of a spent arc, but only if STEER_MASK names no unit of that arc and the other
-arc is spent as well or has no room. Otherwise the record bounces to the pending map and
-is read again, so the allowances of a snapshot are spent before any unit gets a task
-beyond its own. Which of two usable arcs the bank picks is free.
+still has allowance. When neither arc offers one, it falls back to the round-robin
+candidate of a spent arc, but only if that arc has at least two units that STEER_MASK
+leaves unmasked and the other arc is spent as well or has no room. Otherwise the record
+bounces to the pending map and is read again, so the allowances of a snapshot are spent
+before any unit gets a task beyond its own. Which of two usable arcs the bank picks is
+free.
 
 For example, with one bank assigning 128 cost-0 tasks after a snapshot at which all 16
 units were empty and THRESHOLD was 8, every unit receives exactly eight. Without the
@@ -314,105 +318,179 @@ cycles. An earlier sampler, which held a unit back whenever it had been offered 
 cycle before, kept six of those tasks bouncing until the next snapshot, the last reaching
 its unit 970 cycles after it was queued.
 
-A retarget never picks the unit that the flit just missed. The injector takes the
-sampler's first choice for its arc, or the alternate when the first choice is the
-missed unit. The missed unit loses its whole allowance until the next snapshot, and the
-chosen unit's allowance is spent by the cost tag plus one, as for a bank assignment.
-While STEER_MASK names a unit of the arc, the injector retargets nothing, as described
-below.
+A retarget never picks the unit that the flit just missed. With STEER_MASK at 0 the
+injector takes the sampler's first offer for its arc, or the second when the first is
+the missed unit. The missed unit loses its whole allowance until the next snapshot, and
+the chosen unit's allowance is spent by the cost tag plus one, as for a bank assignment.
+The next section gives the retarget in an arc with masked units.
 
 Steering mask
 -------------
 
 STEER_MASK lets the control core keep untargeted work off units that it reserves for
 targeted work. It holds one bit for each unit, bit u for unit u, and resets to 0. A bit
-takes away its own unit's allowance, and it closes the fallback and the retarget of the
-unit's whole arc. Once the allowance load that follows a write has happened, and the new
-offers have come two cycles after the snapshot, no untargeted task is assigned to a unit
-that was masked at that load and still is, whether by allowance, by the fallback of a
-spent arc or by a retarget. A task is assigned to a unit when it enters a ready queue
-with that unit as its destination, or when a retarget gives it that unit. Targeted tasks
-are not affected and still reach masked units. A task assigned before that load keeps
-its unit and is delivered to it even if the unit is masked by then. The OCCUPANCY
-registers still show every unit. With STEER_MASK at 0 the block behaves exactly as in
-release 1.1, cycle for cycle.
+takes away its own unit's allowance, and it takes the unit out of the fallback and the
+retarget of its arc, while the arc's other units keep both. Once the allowance load that
+follows a write has happened and the new offers have come two cycles after the snapshot,
+and once the lag given below has passed since the write, no untargeted task is assigned
+to a unit that was masked at that load and still is, whether by allowance, by the
+fallback of a spent arc or by a retarget. A task is assigned to a unit when it enters a
+ready queue with that unit as its destination, or when a retarget gives it that unit.
+Targeted tasks are not affected and still reach masked units. A task assigned before
+that load keeps its unit and is delivered to it even if the unit is masked by then. The
+OCCUPANCY registers still show every unit. With STEER_MASK at 0 the block behaves cycle
+for cycle as release 1.2 with STEER_MASK at 0. Release 1.1 differs from both only at
+offset 0x00C, where it answers SLVERR.
 
 The allowances are loaded in the cycle after the snapshot, and the load reads STEER_MASK
 as it reads THRESHOLD, as the register stands in that cycle. A unit whose bit is set
 gets allowance 0, as if its occupancy were at or above THRESHOLD, and it is not offered
 with allowance until a later load finds its bit clear. A write between two loads changes
 no allowance. The offers are computed a cycle ahead, so the first offers built from the
-new allowances come two cycles after the snapshot.
+new allowances come two cycles after the snapshot. A write whose update falls on the
+``clk`` edge that ends the load cycle is not seen by that load, which uses the old value,
+and the allowances take the new value at the following snapshot.
 
-The fallback and the retarget see the mask only by arc. Each arc has a flag register on
-``clk``, loaded at every edge with the OR of the mask bits of its eight units (bits 4 to
-7 and 12 to 15 for arc 0, bits 0 to 3 and 8 to 11 for arc 1). A flag therefore follows
-the register one core cycle late, and it has no reset of its own. Release 1.2 is made in
-the metal layers alone, on the spare cells of release 1.1. A check of each offered unit's
-own bit would need 28 spare multiplexer cells near the sampler and three more logic
-levels in the sampler's critical loop, which the spares cannot carry.
+The fallback of a spent arc goes round that arc's unmasked units only, and it opens only
+in an arc with at least two unmasked units. A record placed beyond allowance needs a
+second unit to be retargeted to when its own is full, and with a single unit it would
+circle until that unit takes a task, holding its injector's flits and the targeted work
+behind them. An arc with one unmasked unit therefore takes untargeted records only by
+allowance, and that unit is never offered to a bank beyond its allowance. Once the
+allowance is spent the arc is spent and no longer holds the other arc back, so the other
+arc takes the untargeted records by its own fallback. An arc whose units are all masked
+gets no allowance and has no fallback, so it has no room for untargeted tasks, which all
+go to the other arc. With both arcs spent and neither open to a fallback, for example
+with all 16 units masked, every untargeted record waits in the pending map until a later
+load gives an unmasked unit an allowance or a write leaves two units of an arc unmasked,
+while targeted records go on as usual.
 
-A bank never falls back to an arc whose flag is set. Such an arc takes untargeted records
-only by allowance, and an offer with allowance never names a unit that was masked at the
-last load. The other arc may still take the record by the usual rules, and with neither
-usable the record bounces to the pending map and is read again. This is what the flags
-cost. An arc with a masked unit gets untargeted work only up to the allowances of its
-unmasked units, until the next snapshot. Once those are spent the arc is spent and no
-longer holds the other arc back, so the other arc takes the untargeted records by its
-fallback as long as its own flag is clear. With a unit masked in each arc and both arcs
-spent, untargeted records wait in the pending map until a later load gives an unmasked
-unit an allowance, or until a write clears every bit of one arc.
+A retarget takes the first unmasked unit of its arc that is not the missed one, from the
+offers or else from the fallback candidates, and keeps the flit's unit only when the arc
+has no such unit. The injector reads four registered candidates in the order of the
+table, each with a registered eligible bit, and takes the first one that is eligible and
+is not the missed unit. An offer with allowance counts as unmasked, because its unit was
+unmasked at the last load.
 
-An arc whose units are all masked gets no allowance and has no fallback, so it has no
-room for untargeted tasks, which all go to the other arc. With all 16 units masked,
-every untargeted record waits in the pending map until the mask changes, while targeted
-records go on as usual. A write that clears every bit of one arc opens that arc's
-fallback to the waiting records one cycle later. A write that clears only some bits lets
-them through by allowance from the next load.
+.. list-table:: Retarget candidates of an arc, in order
+   :header-rows: 1
+   :widths: 25 40 35
 
-While its arc's flag is set an injector retargets nothing, even when the unit that the
-retarget would pick is not masked. A marked untargeted flit then keeps its unit, and its
-recirculation bit is cleared as after a retarget. RETARGETS does not count it, no
-allowance is charged, and the missed unit keeps its allowance. The flit goes round once
-more and is ejected at its own unit on the way if that unit has room by then. Otherwise
-it has its bit set at the other arc's injector, as any flit that missed its unit does,
-and is tried again when it comes back to its own injector. In an arc with a masked unit,
-an untargeted flit whose unit stays full therefore circles like a targeted flit until the
-unit has room. With the flag clear the retarget is exactly that of release 1.1, and it
-never names a masked unit, because the arc has none.
+   * - candidate
+     - unit
+     - eligible when
+   * - first offer
+     - bank 0's offer
+     - it has allowance, or no unit is live and the arc has an unmasked unit
+   * - second offer
+     - the second live unit, the position after a lone live unit, or with none live the
+       next unmasked unit after the first offer
+     - it is live, or it follows a lone live unit and is unmasked, or none is live and
+       the arc has two unmasked units
+   * - first fallback candidate
+     - the first unmasked unit at or after the start of the offers being computed
+     - the arc has an unmasked unit
+   * - second fallback candidate
+     - the next unmasked unit after the first fallback candidate
+     - the arc has two unmasked units
 
-The register is written at the ``aclk`` edge that ends the write's data handshake, which
-is also a ``clk`` edge, because the rising edges of the two clocks are aligned. The arc
-flags take the new value at the next ``clk`` edge, so the fallback and the retarget use
-it one core cycle after the register changes. In the cycle between, a bank can still
-fall back to an arc whose unit has just been masked, and the arc's injector can still
-retarget a flit to that unit. The allowance load takes the register's value during its
-own ``clk`` cycle, so a write whose update falls on the edge that ends the load cycle is
-not seen by that load, which uses the old value. The allowances then take the new value
-at the following snapshot, while the flags take it one cycle after the write as usual.
+.. list-table:: Outcome of a marked untargeted flit at its injector
+   :header-rows: 1
+   :widths: 28 22 12 38
+
+   * - case
+     - destination
+     - RETARGETS
+     - allowances
+   * - an eligible candidate other than the missed unit
+     - that unit, bit cleared
+     - +1
+     - the missed unit's goes to 0 until the next snapshot, and the chosen unit's is
+       spent by the cost tag plus one, never below 0 (a fallback candidate usually has
+       none to spend)
+   * - none, because the arc has no unmasked unit besides the missed one
+     - kept, bit cleared
+     - unchanged
+     - none charged, and the missed unit keeps its allowance
+
+A flit that keeps its unit goes round once more and is ejected at its own unit on the
+way if that unit has room by then. Otherwise it has its bit set at the other arc's
+injector, as any flit that missed its unit does, and is tried again when it comes back to
+its own, 18 cycles after the first try. At STEER_MASK 0 the fallback candidates are never
+reached, because the two offers are different units and both are eligible, so the
+retarget is exactly that of release 1.2.
+
+The fallback and the retarget follow a write three core cycles after the register
+changes. The register is written at the ``aclk`` edge that ends the write's data
+handshake, which is also a ``clk`` edge (call it W), because the rising edges of the two
+clocks are aligned. The mask copy takes the new value at W + 1, the start table at W + 2,
+and the offer registers with their eligible bits, the fallback enables and the fallback
+candidates at W + 3. The fallback and retarget decisions of the core cycle that starts at
+W + 3, for a record that enters a ready queue or a flit that leaves the injector's slot
+at W + 4, are the first to follow the new value. In the three cycles before, a bank can
+still fall back to a unit that has just been masked, and an injector can still retarget a
+flit to it. The invariant above holds from the later of that cycle and the new offers
+after the load.
+
+The mask reaches the offer loop (allowances, live vector, pick and offer registers, the
+block's worst loop) only through registers, so no ``aclk`` wire enters it. The sampler
+keeps a ``clk`` copy of the register and, from the copy, a registered start table. For
+each arc and each start position s it holds the first unmasked position at or after s,
+going round, and the next unmasked position after that one. With one unmasked position u
+the entry is u and the position after it, and with none it is s and s + 1. The table
+also holds whether the arc has one and two unmasked units, and the unmasked bits
+themselves. At STEER_MASK 0 the entry for s is s and s + 1, which is the stepping of
+release 1.2. When a unit of the arc is live the offer registers take the live pick as in
+release 1.2, and when none is they take the table's entry for their own start, so the
+mask adds one 2:1 selection at their inputs and nothing inside the loop. The second
+offer's eligible bit beside a lone live unit comes from the pick's one-hot and the
+table's unmasked bits, in parallel with the position encoder, so it adds no level to the
+loop either. The fallback enable of an arc is the table's bit for two unmasked units.
 
 STEER_MASK is an ``aclk`` register. The AXI reset clears it together with CONTROL and
-THRESHOLD, and a core reset alone leaves it as it is. The arc flags load from the
-register at every ``clk`` edge, during a core reset too. After an AXI reset alone the
-register reads 0 and the flags clear one core cycle later, so from then on the fallback
-and the retarget work as in release 1.1. The allowances already loaded keep the old mask
-until the next load gives every unit an allowance by its occupancy again. After a core
-reset alone the kept value still sets the flags, and the first allowance load after the
+THRESHOLD, and a core reset alone leaves it as it is. The copy and the table have no
+reset and follow the register at every ``clk`` edge, during a core reset too. At a core
+reset the offer registers start at positions 0 and 1, with their eligible bits and the
+fallback enable taken from the table's unmasked bits for those two positions. After an
+AXI reset alone the register reads 0, and after the lag the fallback and the retarget
+work as at STEER_MASK 0. The allowances already loaded keep the old mask until the next
+load gives every unit an allowance by its occupancy again. After a core reset alone the
+kept value still drives the copy and the table, and the first allowance load after the
 core leaves reset uses it.
 
 For example, THRESHOLD is 48 and STEER_MASK is 0x0F00, which reserves units 8 to 11, and
-every eject queue holds 48 tasks or more at a snapshot. Arc 1 (units 0 to 3 and 8 to 11)
-has its flag set. Every allowance is 0, so both arcs are spent. No bank falls back to
-arc 1, and arc 0, whose flag is clear, takes every untargeted record by its fallback
-while its ready queue has room. The other records bounce and wait in the pending map.
-Units 0 to 3 get untargeted work only by allowance, so they get none until a later
-snapshot finds one of them below 48, and units 8 to 11 get none at all. Without the mask,
-units 8 to 11 would take half of arc 1's untargeted work. A flit for unit 3 that was
-placed before the mask was written finds that queue full and comes back to I1 marked. I1
-retargets nothing while arc 1's flag is set, so the flit keeps unit 3 and has its bit
-cleared, RETARGETS does not change and no allowance is touched. It passes unit 3 again
-on its next lap and is ejected there if the queue has room. Otherwise I0 sets its bit and
-the flit is tried again at I1, 18 cycles after the first try.
+every eject queue holds 48 tasks or more at a snapshot. Every allowance is 0, so both
+arcs are spent. Arc 1 keeps four unmasked units, so both arcs are open to the fallback,
+and a bank that falls back to arc 1 meets units 0 to 3 only, one a cycle. Units 8 to 11
+get no untargeted work at all, where without the mask they would take half of arc 1's.
+A flit for unit 3 that was placed before the mask was written finds that queue full and
+comes back to I1 marked. No unit has allowance, so the offers and the fallback
+candidates are all unmasked units, and the flit goes to the first of them that is not
+unit 3, one of units 0 to 2, with RETARGETS counting one. If that queue is full too, the flit is
+retargeted again on its next lap, never to units 8 to 11.
+
+THRESHOLD is 48 and STEER_MASK is 0x0020, which reserves unit 5, and at a snapshot unit 4
+is the only unit of arc 0 below 48. Unit 4 is then the only live unit of its arc, so both
+banks are offered unit 4, and the second offer is the position after it, masked unit 5,
+which is not eligible. Targeted work fills unit 4, and an untargeted flit for unit 4
+misses it and comes back to I0 marked. The first offer is the missed unit and the second
+is masked, so the injector takes the first fallback candidate. The offers' start is the
+position after unit 5, so the flit goes to unit 6, RETARGETS counts one, unit 4's
+allowance goes to 0, and unit 6 has none to spend. Nothing untargeted reaches unit 5.
+
+THRESHOLD is 48, STEER_MASK is 0x0F07, which leaves unit 3 the only unmasked unit of
+arc 1, and every queue is over THRESHOLD at a snapshot. Both arcs are spent. Arc 1 has
+no fallback, so no bank falls back to it, arc 0 takes every untargeted record by its
+fallback while its ready queue has room, and nothing untargeted reaches units 0 to 2 or
+8 to 11. Unit 3 takes untargeted work only by allowance, here none until a later
+snapshot finds it below 48. A flit for unit 3 that misses finds the offers and the
+fallback candidates all on unit 3 or ineligible, so it keeps unit 3 with its bit cleared,
+RETARGETS does not change, and unit 3 keeps its allowance. If unit 3 stops taking tasks,
+only the untargeted flits that its allowance let through circle for it, and targeted
+work for units 0 to 2 and 8 to 11 goes on. A flit placed before the load for one of the
+masked units is different. When it misses, unit 3 is the first unmasked unit that is not
+the missed one, so it is retargeted to unit 3 whatever unit 3's allowance, and it can
+then circle for unit 3 too.
 
 Dependency banks
 ================
@@ -810,7 +888,7 @@ Clocks, modes and test
 ``aclk`` is divided from the core clock in the cluster's clock controller, with rising
 edges aligned, so the two clocks are timed together and no synchronizer is needed. The
 core reads CONTROL, THRESHOLD and STEER_MASK straight from their ``aclk`` registers, with
-the two arc flags of STEER_MASK loaded into ``clk`` registers, and the AXI slave loads
+a ``clk`` copy of STEER_MASK for the fallback and the retarget, and the AXI slave loads
 counters and snapshots straight into its read-data register.
 
 The block has two modes, ``func`` and ``shift``. Scan is full scan with ``scan_en``,
