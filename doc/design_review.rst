@@ -8,7 +8,10 @@ only faults that they could show with a failing case. The plan was fixed for eac
 every fix below is part of *Jarafuel-TSU specification*. A second review of the revised
 plan found the four faults listed after R9, and the plan was fixed again. The plan of
 release 1.2, which adds the STEER_MASK register to release 1.1 as a change in the metal
-layers alone, was reviewed in the same way, and its faults are M1 to M5.
+layers alone, was reviewed in the same way, and its faults are M1 to M5. The plan of
+release 2.0, which makes the mask act per unit and rebuilds the block in new base layers,
+gave N1 to N4. Release 2.0 changes the fix of M1, whose row gives both forms. M2 to M5
+belong to the metal-only change of release 1.2 and are unchanged.
 
 The first review also recomputed and found consistent the macro area, the pin counts on
 each edge, the wires at the widest cut against the free M6 tracks, the inside budgets of
@@ -17,8 +20,9 @@ the ports, the counter loop at SS, and the cell total.
 The last column names the testbench run (``+test=`` name), the reference model's tests,
 the model of the make model run, or the flow run or check that covers each row. It says
 which test covers a finding, not that the test passes. For M1 to M5 it names the tests
-and runs that release 1.2 adds. Runs that do not pass yet are listed with their figures
-among the open items of the sign-off configuration.
+and runs that release 1.2 adds, and for N1 to N4 those that release 2.0 adds. Runs that
+do not pass yet are listed with their figures among the open items of the sign-off
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +172,25 @@ among the open items of the sign-off configuration.
        is tried again on a later lap. The cost is that an arc with a masked unit gets
        untargeted work only up to its unmasked units' allowances until the next
        snapshot. With STEER_MASK at 0 the block behaves cycle for cycle as release
-       1.1. *Jarafuel-TSU specification*, section Steering, gives the one-cycle lag of
-       the flags, each reset alone and a write in the load cycle.
+       1.1, apart from 1.1's SLVERR at 0x00C.
+
+       Changed in release 2.0, which drops the arc flags for the per-unit function of N1
+       to N3. A spent arc falls back round its unmasked units only, and only with two of
+       them or more, and a retarget takes the first unmasked unit other than the missed
+       one. Here arc 1 keeps units 0 to 3, so both banks may fall back to it and meet
+       those four only, and the flit that misses unit 3 is retargeted to one of units 0
+       to 2. *Jarafuel-TSU specification*, section Steering mask, gives the function,
+       its lag, each reset alone and a write in the load cycle.
      - mask_saturation, mask_single, mask_retarget, mask_all, mask_midwrite, mask_reset
-       and mask_register, and the reference model's steering-mask tests
+       and mask_register, and the reference model's steering-mask tests. In release 2.0
+       mask_saturation, mask_single and mask_retarget expect the per-unit function
+       (arc 1's fallback round units 0 to 3, and a retarget in an arc with a masked
+       unit), and the mask rule's window follows the lag. mask_fallback_unit runs the
+       case under saturation and checks that the fallback of each spent arc reaches
+       every unmasked unit of it and no masked one. The masked workload
+       (``+test=masked_workload``, STEER_MASK 0x0011 over two sampling intervals or
+       more) prints ``FIGURE masked_injections_per_cycle`` and ``FIGURE
+       masked_decrements_per_cycle`` against goals of 2.0 each
    * - M2
      - With one spare flop in each cluster, the 16 mask flops reach x = 142 um, while the
        ``aclk`` tree lies at x = 1 to 26 um. Fed from the nearest leaf, a trunk of about
@@ -221,3 +240,77 @@ among the open items of the sign-off configuration.
        a new base-layer order.
      - frozen check of the release that goes out, with its keep list matching what the
        integration notes claim
+   * - N1
+     - THRESHOLD 48 and STEER_MASK 0x0020, and at a snapshot unit 4 is the only live unit
+       of arc 0, so the offers are unit 4 and the position after it, masked unit 5.
+       Targeted work fills unit 4, and an untargeted flit for unit 4 comes back to I0
+       marked. With only the two offers to choose from, the first is the missed unit and
+       the alternate is masked, while units 6, 7 and 12 to 15 are free.
+     - serious
+     - A retarget takes the first unmasked unit of its arc that is not the missed one,
+       from the two offers or else from two registered fallback candidates, the table's
+       first and second unmasked units for the offers' start, each with a registered
+       eligible bit. It keeps the flit's unit only when the arc has no such unit, and then
+       counts no retarget and charges no allowance.
+     - mask_retarget_skip, this case, which expects one retarget to an unmasked unit of
+       arc 0 other than 4 and 5, RETARGETS up by one, unit 4's allowance at 0 and nothing
+       untargeted delivered to unit 5. The reference model's N1 and masked-retarget
+       tests, which must fail on a retarget from the two offers alone
+   * - N2
+     - A core reset alone releases on the other ``aclk`` phase, so load cycles start on
+       ``aclk`` edges, and a write of 0x0010 ends on the edge that starts a load cycle.
+       Release 1.2's load reads the register and gives unit 4 no allowance, but a load
+       that read a ``clk`` copy would still see 0 and give unit 4 up to 48 untargeted
+       tasks. A re-mask in mid-interval reaches the fallback through the copy, the table
+       and the offer registers, two cycles later than release 1.2's arc flags, which the
+       kept check's window did not allow.
+     - serious
+     - The allowance load reads the register itself, as in release 1.2. Only the fallback
+       and the retarget read the copy, three core cycles behind the register, and the
+       specification states that lag and the invariant from the later of the load and
+       the lag. The testbench's mask window follows the lag as a named, changed
+       expectation.
+     - mask_reset_phase, a core reset released on the other ``aclk`` phase with a write
+       of 0x0010 on the load cycle's first edge, which checks unit 4's allowance at 0
+       and no untargeted task to unit 4 from the load. mask_remask, a write in
+       mid-interval, which checks that no fallback or retarget reaches the newly masked
+       unit from the lag on and every task is delivered. The reference model's lag tests,
+       which must fail with a one-cycle lag
+   * - N3
+     - STEER_MASK 0x0F07 and every queue over THRESHOLD, with unit 3, the only unmasked
+       unit of arc 1, taking no tasks for 2,000 cycles. The fallback sends about half the
+       untargeted records to unit 3, its queue fills, the misses cannot be retargeted,
+       ten such flits hold I1 at its limit, and targeted tasks for units 0 to 2 and 8 to
+       11 wait behind them. Neither release 1.1 nor 1.2 stalls here.
+     - serious
+     - The fallback opens only in an arc with at least two unmasked units. An arc with
+       fewer takes untargeted work by allowance alone, so its one unmasked unit is never
+       offered to a bank beyond its allowance.
+     - mask_single_open, both arcs spent under 0x0F07, which checks that neither bank
+       falls back to arc 1 and that nothing untargeted reaches units 0 to 2 or 8 to 11.
+       mask_stall, the same mask with unit 3 taking no tasks for 2,000 cycles, which
+       checks that no untargeted flit circles for unit 3 beyond its allowance and reports
+       the targeted tasks' worst wait against release 1.2's RTL. The reference model's
+       single-open-unit tests, which must fail with a fallback that opens on one unit
+   * - N4
+     - STEER_MASK 0, THRESHOLD 0, and bank 0 alone placing one untargeted record a
+       cycle. Release 1.1 steps its offers s, s + 1, s + 2 from the offer registers
+       themselves. A fallback register computed from the current offers is a cycle
+       stale, and one computed from the next offer puts a second pick after the first in
+       the block's worst loop.
+     - serious
+     - A registered table from a ``clk`` copy of the mask gives, for each start position,
+       the first and second unmasked positions (s and s + 1 at mask 0). With no unit
+       live the offer registers take the entry for their own start, one 2:1 selection at
+       their inputs and nothing inside the loop.
+     - The lockstep simulation (``make lockstep``) of release 2.0's and release 1.2's
+       RTL at STEER_MASK 0, which compares every output on every cycle of the
+       testbench's cases and must fail on a deliberate difference. Setup at SS on the
+       offer loop after placement, in run placement-2.0. The reference model's trace at
+       mask 0 against release 1.2's form
+
+The review of release 2.0 also took three lesser points into the plan. Release 1.1 answers
+SLVERR at 0x00C, so the comparison at STEER_MASK 0 is with release 1.2, as in N4. Hold
+repair may again pad the shared output of ``threshold[0]``, so the pad goes on the branch
+that needs it. The masked workload had no pass figure, and the limits now hold it at 2.0
+injections and 2.0 decrements per cycle, as in M1.
