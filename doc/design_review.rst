@@ -273,8 +273,9 @@ configuration.
      - mask_reset_phase, a core reset released on the other ``aclk`` phase with a write
        of 0x0010 on the load cycle's first edge, which checks unit 4's allowance at 0
        and no untargeted task to unit 4 from the load. mask_remask, a write in
-       mid-interval, which checks that no fallback or retarget reaches the newly masked
-       unit from the lag on and every task is delivered. The reference model's lag tests,
+       mid-interval, which checks that from the lag on the newly masked unit receives
+       untargeted tasks only by what is left of its allowance, that from the next load
+       on it receives none, and that every task is delivered. The reference model's lag tests,
        which must fail with a one-cycle lag
    * - N3
      - STEER_MASK 0x0F07 and every queue over THRESHOLD, with unit 3, the only unmasked

@@ -329,10 +329,11 @@ Steering mask
 
 STEER_MASK lets the control core keep untargeted work off units that it reserves for
 targeted work. It holds one bit for each unit, bit u for unit u, and resets to 0. A bit
-takes away its own unit's allowance, and it takes the unit out of the fallback and the
-retarget of its arc, while the arc's other units keep both. Once the allowance load that
-follows a write has happened and the new offers have come two cycles after the snapshot,
-and once the lag given below has passed since the write, no untargeted task is assigned
+takes away its own unit's allowance and takes the unit out of its arc's fallback and
+retarget. The arc's other units keep the retarget, and the fallback while at least two
+of them are unmasked. Once the allowance load that follows a write has happened and the
+new offers have come two cycles after the snapshot, and once the lag given below has
+passed since the write, no untargeted task is assigned
 to a unit that was masked at that load and still is, whether by allowance, by the
 fallback of a spent arc or by a retarget. A task is assigned to a unit when it enters a
 ready queue with that unit as its destination, or when a retarget gives it that unit.
@@ -346,10 +347,15 @@ The allowances are loaded in the cycle after the snapshot, and the load reads ST
 as it reads THRESHOLD, as the register stands in that cycle. A unit whose bit is set
 gets allowance 0, as if its occupancy were at or above THRESHOLD, and it is not offered
 with allowance until a later load finds its bit clear. A write between two loads changes
-no allowance. The offers are computed a cycle ahead, so the first offers built from the
-new allowances come two cycles after the snapshot. A write whose update falls on the
-``clk`` edge that ends the load cycle is not seen by that load, which uses the old value,
-and the allowances take the new value at the following snapshot.
+no allowance, so a unit masked in mid-interval can still receive untargeted tasks by the
+allowance that the earlier load gave it, from a bank or from a retarget, until the next
+load. The offers are computed a cycle ahead, so the first offers built from the new
+allowances come two cycles after the snapshot. A write whose update falls on the
+``clk`` edge that starts the load cycle is seen by that load. A write whose update falls
+on the edge that ends it is not, and the allowances take the new value at the following
+snapshot. The snapshot period counts from the core's reset, so after a core reset alone
+the load cycle can start on either phase of ``aclk``, and a write can then end on the
+load cycle's first edge. A load that read the ``clk`` copy would miss such a write.
 
 The fallback of a spent arc goes round that arc's unmasked units only, and it opens only
 in an arc with at least two unmasked units. A record placed beyond allowance needs a
@@ -388,7 +394,7 @@ unmasked at the last load.
      - it is live, or it follows a lone live unit and is unmasked, or none is live and
        the arc has two unmasked units
    * - first fallback candidate
-     - the first unmasked unit at or after the start of the offers being computed
+     - the first unmasked unit at or after the start from which the offers were picked
      - the arc has an unmasked unit
    * - second fallback candidate
      - the next unmasked unit after the first fallback candidate
@@ -466,8 +472,8 @@ get no untargeted work at all, where without the mask they would take half of ar
 A flit for unit 3 that was placed before the mask was written finds that queue full and
 comes back to I1 marked. No unit has allowance, so the offers and the fallback
 candidates are all unmasked units, and the flit goes to the first of them that is not
-unit 3, one of units 0 to 2, with RETARGETS counting one. If that queue is full too, the flit is
-retargeted again on its next lap, never to units 8 to 11.
+unit 3, one of units 0 to 2, with RETARGETS counting one. If that queue is full too, the
+flit is retargeted again on its next lap, never to units 8 to 11.
 
 THRESHOLD is 48 and STEER_MASK is 0x0020, which reserves unit 5, and at a snapshot unit 4
 is the only unit of arc 0 below 48. Unit 4 is then the only live unit of its arc, so both
@@ -483,14 +489,14 @@ arc 1, and every queue is over THRESHOLD at a snapshot. Both arcs are spent. Arc
 no fallback, so no bank falls back to it, arc 0 takes every untargeted record by its
 fallback while its ready queue has room, and nothing untargeted reaches units 0 to 2 or
 8 to 11. Unit 3 takes untargeted work only by allowance, here none until a later
-snapshot finds it below 48. A flit for unit 3 that misses finds the offers and the
-fallback candidates all on unit 3 or ineligible, so it keeps unit 3 with its bit cleared,
-RETARGETS does not change, and unit 3 keeps its allowance. If unit 3 stops taking tasks,
-only the untargeted flits that its allowance let through circle for it, and targeted
-work for units 0 to 2 and 8 to 11 goes on. A flit placed before the load for one of the
-masked units is different. When it misses, unit 3 is the first unmasked unit that is not
-the missed one, so it is retargeted to unit 3 whatever unit 3's allowance, and it can
-then circle for unit 3 too.
+snapshot finds it below 48. Once it has an allowance, a flit for unit 3 that misses finds
+the offers and the fallback candidates all on unit 3 or ineligible, so it keeps unit 3
+with its bit cleared, RETARGETS does not change, and unit 3 keeps its allowance. If unit 3
+stops taking tasks, only the untargeted flits that its allowance let through circle for
+it, and targeted work for units 0 to 2 and 8 to 11 goes on. A flit placed before the load
+for one of the masked units is different. When it misses, unit 3 is the first unmasked
+unit that is not the missed one, so it is retargeted to unit 3 whatever unit 3's
+allowance, and it can then circle for unit 3 too.
 
 Dependency banks
 ================
