@@ -423,6 +423,7 @@ def masked_in(mask, arc):
     return any(mask >> unit & 1 for unit in arc_units(arc))
 
 
+# fallback candidates over every unit, masked or not
 class RoundRobinSampler(Sampler):
     def choices(self, arc, exclude=None):
         order = [unit for unit in self._order(arc) if unit != exclude]
@@ -457,6 +458,7 @@ class Variant(Tsu):
         self.sampler = sampler
 
 
+# release 1.2: arc flags one edge late, no fallback and no retarget in a flagged arc
 class Release12(Variant):
     mask_lag = 1
     sampler_type = Release12Sampler
