@@ -69,11 +69,15 @@ repair_timing -setup
 # barred with the other fractional drives, are freed for hold alone. A hook given in HOLD_REPAIR runs
 # the repair with what the router offers for it.
 set hold_margin 5
+# Hold repair keeps the setup slack of every path above 1.0's +78.8 ps at SS. Release 1.1's repair put an
+# 87 ps delay cell on the output of u_axi.threshold[0], which fed both the read-back that needed it and the
+# sampler's worst path.
+set hold_setup_margin 80
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 if {[info exists ::env(HOLD_REPAIR)]} {
   source $::env(HOLD_REPAIR)
 } else {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 }
 set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 detailed_placement
