@@ -678,7 +678,7 @@ def budget(args):
     gate_fanouts = sorted(fanout.get(gate, 0) for gate in gates)
     gated = [flop for flop, (root, gate) in flops.items() if gate]
     free_running = [flop for flop, (root, gate) in flops.items() if not gate]
-    all_flops = [name for name, kind in kinds.items() if kind == "flop"]
+    all_flops = [name for name, kind in kinds.items() if kind == "flop" and not name.startswith("spare_")]
     unclocked = sorted(set(all_flops) - set(flops))
     checks.append(("clocks", not unclocked and not into_logic,
                    f"{len(flops)} flops on {', '.join(roots)}, {len(macro_pins)} SRAM clock pins, "

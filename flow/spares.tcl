@@ -5,7 +5,7 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Masters
-foreach {master count} $spare_cells {
+foreach {master count} [concat $spare_cells $spare_dense_cells] {
   if {[[ord::get_db] findMaster $master] eq "NULL"} {
     error "spares: no master $master"
   }
@@ -23,8 +23,9 @@ foreach master [list $spare_tie_low $spare_tie_high] {
 
 # Cluster centres
 # Two rows run along the strip, each spare_row_inset in from a long edge of the core, with
-# spare_clusters_per_column clusters in every unit column. A centre that falls on a macro or its
-# halo moves to the nearest free point.
+# spare_clusters_per_column clusters for every unit column. spare_dense_clusters of each row stand in the
+# west spare_dense_width, the rest evenly over the remainder. A centre that falls on a macro or its halo
+# moves to the nearest free point.
 set halo [expr {round($macro_halo * $micron)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -48,13 +49,19 @@ proc free_point {x y} {
 }
 
 set row_clusters [expr {$unit_columns * $spare_clusters_per_column}]
-set pitch [expr {double([$core dx]) / $row_clusters}]
+set dense_width [expr {round($spare_dense_width * $micron)}]
+set dense_pitch [expr {double($dense_width) / $spare_dense_clusters}]
+set pitch [expr {double([$core dx] - $dense_width) / ($row_clusters - $spare_dense_clusters)}]
 set inset [expr {round($spare_row_inset * $micron)}]
 set step [expr {round(0.25 * $micron)}]
 set centres {}
 foreach row_y [list [expr {[$core yMin] + $inset}] [expr {[$core yMax] - $inset}]] {
   for {set index 0} {$index < $row_clusters} {incr index} {
-    set x [expr {round([$core xMin] + ($index + 0.5) * $pitch)}]
+    if {$index < $spare_dense_clusters} {
+      set x [expr {round([$core xMin] + ($index + 0.5) * $dense_pitch)}]
+    } else {
+      set x [expr {round([$core xMin] + $dense_width + ($index - $spare_dense_clusters + 0.5) * $pitch)}]
+    }
     set y $row_y
     set found [free_point $x $y]
     for {set radius $step} {!$found && $radius < 40 * $micron} {incr radius $step} {
@@ -72,7 +79,7 @@ foreach row_y [list [expr {[$core yMin] + $inset}] [expr {[$core yMax] - $inset}
     if {!$found} {
       error "spares: no free point near cluster [llength $centres]"
     }
-    lappend centres [list $x $y]
+    lappend centres [list $x $y [expr {$index < $spare_dense_clusters}]]
   }
 }
 
@@ -85,9 +92,12 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spare_insts {}
 set spare_area 0.0
 set cluster 0
+set dense_count 0
 foreach centre $centres {
-  lassign $centre centre_x centre_y
+  lassign $centre centre_x centre_y dense
   set prefix [format "spare_%02d" $cluster]
+  set mix [expr {$dense ? $spare_dense_cells : $spare_cells}]
+  incr dense_count $dense
   set cells {}
   foreach {tie net_name} [list $spare_tie_low low $spare_tie_high high] {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tie] ${prefix}_[lindex [split $tie _] 0]]
@@ -100,7 +110,7 @@ foreach centre $centres {
     set tie_net($net_name) $net
     lappend cells $inst
   }
-  foreach {master count} $spare_cells {
+  foreach {master count} $mix {
     set base [lindex [split $master _] 0]
     for {set copy 0} {$copy < $count} {incr copy} {
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_${base}_$copy]
@@ -185,8 +195,8 @@ foreach inst [$block getInsts] {
   }
 }
 set worst [expr {$worst / $micron}]
-puts [format "spares: %d clusters, %d cells (%d flops, %d ties), %.1f um2" [llength $placed_centres] \
-  [llength $spare_insts] $flops [expr {2 * [llength $placed_centres]}] [expr {$spare_area / $micron / $micron}]]
+puts [format "spares: %d clusters (%d dense), %d cells (%d flops, %d ties), %.1f um2" [llength $placed_centres] \
+  $dense_count [llength $spare_insts] $flops [expr {2 * [llength $placed_centres]}] [expr {$spare_area / $micron / $micron}]]
 puts [format "spares: farthest cell %s, %.1f um from a cluster" $worst_cell $worst]
 if {$worst > $spare_reach} {
   error [format "spares: %s is %.1f um from the nearest cluster, more than %.1f um" $worst_cell $worst $spare_reach]
