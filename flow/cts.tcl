@@ -190,13 +190,15 @@ puts [format "cts: aclk delayed by %d buffers, mean latency %.1f ps against %.1f
 
 # Macros onto the register tree
 # Each macro gets a copy of a driver on the ungated core tree near it, so it is clocked with the
-# flops beside it. The copy is taken two levels above the leaf, which clocks the macro 10 to 50 ps
-# ahead of its neighbours. The macros' hold times come from a typical view that binds at the fast
-# corner too, and the early clock pays part of that hold out of setup slack into the macros.
+# flops beside it. The copy is taken three levels above the leaf, which clocks the macro ahead of its
+# neighbours. The macros' hold times come from a typical view that binds at the fast corner too, and
+# the early clock pays part of that hold out of setup slack into the macros.
 # The copy stands beside the driver that it copies, not at the macro, so the wire to the macro hangs on
 # the copy's own net. At the macro, the copies' inputs had put up to 500 um of stubs on a few trunk
-# nets of the balanced tree, and the registers below those nets came up to 37 ps late.
-set macro_clock_lead 2
+# nets of the balanced tree, and the registers below those nets came up to 37 ps late. Standing by
+# the driver costs the macro the delay of that wire, so the copy is a BUFx12 at least and is taken one
+# level higher than at the macro: two levels left 948 hold cells on the SRAM inputs, three left 237.
+set macro_clock_lead 3
 proc location_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -263,7 +265,11 @@ foreach entry $macro_clocks {
       }
     }
   }
-  set buffer [odb::dbInst_create $block [$driver getMaster] clock_macro_driver_$index]
+  set copy_master [$driver getMaster]
+  if {[[$driver getMaster] getName] in {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}} {
+    set copy_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  }
+  set buffer [odb::dbInst_create $block $copy_master clock_macro_driver_$index]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $input
