@@ -25,9 +25,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $layout_dir/routed.spef
 
-# Port budgets and the SDC are in ps. The target stands 3 ps above the hold that the block must keep at
-# sign-off, because sign-off's own extraction read the worst ends about 3 ps tighter than this session.
-set hold_target 10.5
+# Port budgets and the SDC are in ps. Hold must stay at or above 0 at sign-off, whose own extraction read the
+# worst ends about 3 ps tighter than this session, so the target leaves 2 ps on top of that. Release 1.1 aimed
+# at 10.5 ps, which took 485 delay cells on this netlist.
+set hold_target 5.0
 set before [worst_slack -min]
 puts [format "eco: ff hold before %.1f ps, target %.1f ps" $before $hold_target]
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_hold_before.rpt
@@ -47,7 +48,10 @@ global_route -start_incremental
 
 # Port buffers
 # Timing repair can take an input port's buffer out again, so every input whose net reaches logic other
-# than buffers, delay cells or inverters gets one here, beside its pin. The clock ports keep their trees.
+# than buffers, delay cells or inverters gets one here, beside its pin. So does an input whose buffer
+# repair has moved away from the pin: a slew buffer 120 um from sub_data[54] gave that pin 27 fF in the
+# Liberty model, where the chip's budget holds inputs to 23.6 fF. The clock ports keep their trees.
+set port_buffer_reach 10.0
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -58,19 +62,25 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 0} {
     continue
   }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
   set logic_loads 0
+  set farthest 0.0
   foreach load $loads {
     if {![regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
       incr logic_loads
     }
+    lassign [$load getAvgXY] found load_x load_y
+    if {$found} {
+      set distance [expr {(abs($load_x / $micron - [lindex $location 0]) + abs($load_y / $micron - [lindex $location 1]))}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
   }
-  if {$logic_loads == 0} {
+  if {$logic_loads == 0 && $farthest <= $port_buffer_reach} {
     continue
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set micron [$block getDbUnitsPerMicron]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
-  puts "eco: buffer for [$bterm getName], $logic_loads loads"
+  puts [format "eco: buffer for %s, %d logic loads, farthest load %.1f um" [$bterm getName] $logic_loads $farthest]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location $location \
     -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
   incr port_buffers
