@@ -92,6 +92,26 @@ endif
 bench:
 	signoff run signoff/$(TOP).toml --only design,bench --out $(BUILD)/signoff-bench
 
+# Lockstep with release 1.2 at STEER_MASK 0
+# Both releases take the testbench's inputs together and every output is compared on every cycle, over the cases
+# that leave STEER_MASK at 0. Release 1.2's RTL is taken from its commit at run time, with the prefix r12_ on its
+# module names so that the two elaborate side by side.
+LOCKSTEP_COMMIT := 9820b5b79e070491c48e996d9bb03aecf456ab7e
+LOCKSTEP_DIR := $(BUILD)/lockstep
+LOCKSTEP_CASES := workload latency order targeted steering credits core_reset axi pending errors backpressure mixed
+.PHONY: lockstep lockstep-cases lockstep-sources
+
+lockstep-sources:
+	rm -rf $(LOCKSTEP_DIR)/r12
+	mkdir -p $(LOCKSTEP_DIR)/r12
+	git archive $(LOCKSTEP_COMMIT) rtl | tar -x -C $(LOCKSTEP_DIR)/r12
+	sed -i -E 's/\b(tsu[a-z0-9_]*)\b/r12_\1/g' $(LOCKSTEP_DIR)/r12/rtl/*.sv
+	sed 's/^  tsu dut (/  tsu_lockstep dut (/' tb/tsu_tb.sv > $(LOCKSTEP_DIR)/tsu_tb.sv
+	grep -q "^  tsu_lockstep dut (" $(LOCKSTEP_DIR)/tsu_tb.sv
+	printf '%s\n' $(abspath tests/reset_sim/icg_model.sv sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_64x64.sv \
+	    $(RTL_FILES) $(addprefix $(LOCKSTEP_DIR)/r12/,$(RTL_FILES)) tb/lockstep/tsu_lockstep.sv \
+	    $(LOCKSTEP_DIR)/tsu_tb.sv) > $(LOCKSTEP_DIR)/sources.f
+
 early: $(STITCHED_DEF)
 	signoff run signoff/$(TOP).toml --early $(STITCHED_DEF) --out $(BUILD)/signoff-early
 
