@@ -54,14 +54,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=mask_saturation",
-      "+test=order",
-      "+test=targeted +then=mask_retarget",
-      "+test=steering",
-      "+test=credits +then=mask_midwrite",
-      "+test=core_reset +then=mask_single",
+      "+test=latency +then=mask_saturation:mask_fallback_unit",
+      "+test=order +then=mask_sustained",
+      "+test=targeted +then=mask_retarget:mask_retarget_skip",
+      "+test=steering +then=mask_stall",
+      "+test=credits +then=mask_midwrite:mask_remask",
+      "+test=core_reset +then=mask_single:mask_single_open",
       "+test=axi +then=mask_register",
-      "+test=pending",
+      "+test=pending +then=mask_reset_phase",
       "+test=errors",
       "+test=backpressure +then=mask_reset",
       "+test=mixed +then=mask_all"

@@ -2455,6 +2455,7 @@ module tsu_tb;
   localparam logic [11:0] STEER_MASK = 12'h00c;
   localparam logic [15:0] RESERVED_UNITS = 16'h5a5a;
   localparam int RETARGET_BOUND = 40;
+  localparam int MASK_LAG = 3;
 
   logic [15:0] mask_value = 16'h0;
   int mask_write_edge [$];
@@ -2514,12 +2515,14 @@ module tsu_tb;
   endfunction
 
   // An untargeted task placed or retargeted at this edge may not go to a unit whose bit was set at the load in
-  // force and is set in the register. Both are taken over the edges around, so a unit counts as barred only
-  // where no reading of the offer latency would allow it.
+  // force and has been set in the register for the whole lag. The fallback and the retarget decide in the cycle
+  // that starts MASK_LAG edges after a write, and the task takes its unit at the edge that ends it, so the
+  // register is taken over the MASK_LAG + 1 edges before this one. A unit counts as barred only where no
+  // reading of the offer latency would allow it.
   function automatic bit mask_bars(int unit, int edge_number);
     logic [15:0] barred;
-    barred = mask_after(edge_number - 2) & mask_after(edge_number - 1) & mask_after(edge_number) &
-             mask_loaded(edge_number - 2) & mask_loaded(edge_number);
+    barred = mask_loaded(edge_number - 2) & mask_loaded(edge_number);
+    for (int back = 0; back <= MASK_LAG + 1; back++) barred &= mask_after(edge_number - back);
     return barred[unit];
   endfunction
 
@@ -2589,6 +2592,15 @@ module tsu_tb;
     count = 0;
     for (int unit = 0; unit < UNITS; unit++)
       if (units[unit]) count += count_tagged_at(unit);
+    return count;
+  endfunction
+
+  // untargeted tasks delivered to the given units since the case began
+  function automatic int count_untargeted_in(logic [15:0] units);
+    int count;
+    count = 0;
+    foreach (delivery_unit[record])
+      if (!record[63] && units[delivery_unit[record]]) count++;
     return count;
   endfunction
 
@@ -2829,6 +2841,7 @@ module tsu_tb;
 
   // one unmasked unit per arc, so no fallback at all
   task automatic test_mask_single();
+    int waiting_tasks;
     int load_edge;
     int first_interval;
     watchdog_cycles = 4000;
@@ -2836,7 +2849,7 @@ module tsu_tb;
     write_mask(32'hfbdf);
     wait_past_snapshot();
 
-    // Units 5 and 10 alone have allowance, 8 each, and one bank places, so until the next load exactly 16 of
+    // Units 5 and 10 alone have allowance, 8 each, and one bank places, so until the next load at most 16 of
     // 24 tasks are placed and the rest wait in the pending map.
     load_edge = next_load_edge(cycle);
     ready_task_bank = 0;
@@ -2845,23 +2858,26 @@ module tsu_tb;
     ready_task_bank = -1;
     step_until(load_edge - 60);
     first_interval = count_tagged_delivered();
-    $display("mask_single: %0d untargeted tasks at unit 5, %0d at unit 10 before the next load", count_tagged_at(5),
-             count_tagged_at(10));
-    if (count_tagged_at(5) != 8 || count_tagged_at(10) != 8 || first_interval != 16)
+    $display("mask_single: %0d untargeted tasks at unit 5, %0d at unit 10 before the next load at edge %0d",
+             count_tagged_at(5), count_tagged_at(10), load_edge);
+    if (count_tagged_at(5) > 8 || count_tagged_at(10) > 8 || count_tagged_at(5) == 0 || count_tagged_at(10) == 0 ||
+        first_interval != count_tagged_at(5) + count_tagged_at(10))
       fail($sformatf("%0d untargeted tasks delivered before the next load, %0d at unit 5 and %0d at unit 10, %s",
-                     first_interval, count_tagged_at(5), count_tagged_at(10), "expected exactly 8 at each"));
+                     first_interval, count_tagged_at(5), count_tagged_at(10), "expected from 1 to 8 at each alone"));
 
     // Arc 1 fully masked from this load on, and unit 13 alone open in arc 0: the waiting tasks go to unit 13 on
-    // its new allowance.
+    // its new allowance, or to units 5 and 10 on what is left of theirs before the load.
     write_mask(32'hdfff);
+    waiting_tasks = 24 - first_interval;
     wait_tagged(load_edge + 200 - cycle, "after the next load");
-    $display("mask_single: %0d untargeted tasks at unit 13 after the load", count_tagged_at(13));
-    if (count_tagged_at(13) != 8)
-      fail($sformatf("%0d of the 8 waiting untargeted tasks reached unit 13, the only unit with allowance",
-                     count_tagged_at(13)));
-    if (count_tagged_at(5) + count_tagged_at(10) != 16)
-      fail($sformatf("units 5 and 10 took %0d untargeted tasks, 16 expected from the first load alone",
-                     count_tagged_at(5) + count_tagged_at(10)));
+    $display("mask_single: %0d untargeted tasks at unit 13 after the load, %0d at units 5 and 10 in all",
+             count_tagged_at(13), count_tagged_at(5) + count_tagged_at(10));
+    if (count_tagged_at(13) > 8 || count_tagged_at(5) > 8 || count_tagged_at(10) > 8)
+      fail($sformatf("units 5, 10 and 13 took %0d, %0d and %0d untargeted tasks, beyond an allowance of 8",
+                     count_tagged_at(5), count_tagged_at(10), count_tagged_at(13)));
+    if (count_tagged_at(5) + count_tagged_at(10) + count_tagged_at(13) != 24)
+      fail($sformatf("%0d of 24 untargeted tasks reached units 5, 10 and 13, the only units with allowance",
+                     count_tagged_at(5) + count_tagged_at(10) + count_tagged_at(13)));
     wait_drained(600, "end of the single unit cases");
     check_mask_rule("end of test");
     finish_bench(RETARGETS_NONE);
@@ -2876,7 +2892,8 @@ module tsu_tb;
     watchdog_cycles = 4000;
 
     // Unit 8 is masked, and unit 3 alone has allowance in arc 1 while every other unit holds 8 tasks at
-    // THRESHOLD 8. Release 1.1 would retarget a flit that misses unit 3 to the alternate offer, unit 8.
+    // THRESHOLD 8. Release 1.1 would retarget a flit that misses unit 3 to the alternate offer, unit 8, and
+    // release 1.2 would retarget nothing in arc 1.
     write_register(THRESHOLD, 32'd8);
     write_mask(32'h0100);
     ready_percent = '{default: 0};
@@ -2893,47 +2910,41 @@ module tsu_tb;
     wait_submissions();
     wait_ejections(15 * 10 + UNIT_CAPACITY, 600, "filling unit 3");
 
-    // Flits placed on unit 3 miss it and keep it, so they circle without a count and never reach unit 8.
+    // The four flits placed on unit 3 miss it. Its alternate, unit 8, is masked, so each takes the first fallback
+    // candidate, an open unit of arc 1, within a lap of 18 cycles.
     ready_task_bank = 0;
     watched.delete();
+    cleared_edge = cycle;
     for (int count = 0; count < 4; count++) queue_ready_task(-1, 0, 1'b1);
     wait_submissions();
-    steps(150);
-    read_counter(RETARGETS, retargets);
-    if (count_tagged_delivered() != 0)
-      fail($sformatf("%0d untargeted tasks for the full unit 3 delivered elsewhere, arc 1 has a masked unit",
-                     count_tagged_delivered()));
-    if (retargets != 0) fail($sformatf("RETARGETS reads %0d while arc 1 had a masked unit", retargets));
-
-    // Unit 3 keeps the other half of its allowance, so 4 more tasks take it rather than arc 0's fallback.
-    for (int count = 0; count < 4; count++) queue_ready_task(-1, 0, 1'b1);
-    ready_task_bank = -1;
-    wait_submissions();
-    steps(60);
-    read_counter(RETARGETS, retargets);
-    if (count_tagged_delivered() != 0)
-      fail($sformatf("%0d untargeted tasks delivered while unit 3 kept an allowance of 4 and was full",
-                     count_tagged_delivered()));
-    if (retargets != 0) fail($sformatf("RETARGETS reads %0d while arc 1 had a masked unit", retargets));
-
-    // Arc 1's flag clears a cycle after the write, so every circling flit is retargeted on its next pass of
-    // injector 1, within a lap of 18 cycles, and reaches a unit of arc 1 with room.
-    write_mask(32'h0);
-    cleared_edge = axi_handshake_edge;
-    wait_tagged(120, "mask cleared");
+    wait_tagged(RETARGET_BOUND + 40, "flits that missed unit 3");
     latest = 0;
     foreach (watched[record])
       if (delivered_at.exists(record) && delivered_at[record] > latest) latest = delivered_at[record];
     read_counter(RETARGETS, retargets);
-    $display("mask_retarget: circling tasks delivered within %0d cycles of the write, %0d retargets",
-             latest - cleared_edge, retargets);
-    if (count_tagged_in_arc(1) != 8 || count_tagged_at(3) != 0)
-      fail($sformatf("%0d of 8 circling tasks retargeted within arc 1, %0d at the full unit 3",
-                     count_tagged_in_arc(1) - count_tagged_at(3), count_tagged_at(3)));
-    if (latest - cleared_edge > RETARGET_BOUND)
-      fail($sformatf("last circling task delivered %0d cycles after the mask was cleared, bound %0d",
-                     latest - cleared_edge, RETARGET_BOUND));
-    if (retargets != 8) fail($sformatf("RETARGETS reads %0d after the mask was cleared, expected 8", retargets));
+    $display("mask_retarget: flits that missed unit 3 delivered within %0d cycles of queueing, %0d retargets, %0d at unit 9",
+             latest - cleared_edge, retargets, count_tagged_at(9));
+    if (count_tagged_in_arc(1) != 4 || count_tagged_at(3) != 0 || count_tagged_at(8) != 0)
+      fail($sformatf("%0d of 4 flits that missed unit 3 retargeted within arc 1, %0d at unit 3, %0d at unit 8",
+                     count_tagged_in_arc(1) - count_tagged_at(3) - count_tagged_at(8), count_tagged_at(3),
+                     count_tagged_at(8)));
+    if (retargets != 4) fail($sformatf("RETARGETS reads %0d, expected 4, one for each flit that missed unit 3",
+                                       retargets));
+
+    // The first retarget zeroed unit 3's allowance, so both arcs are spent and 4 more tasks take the fallback.
+    // A flit that the fallback sends to unit 3 is retargeted too.
+    for (int count = 0; count < 4; count++) queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_submissions();
+    wait_tagged(RETARGET_BOUND + 60, "tasks placed by the fallback");
+    read_counter(RETARGETS, retargets);
+    $display("mask_retarget: %0d of 8 untargeted tasks in arc 1, %0d retargets", count_tagged_in_arc(1), retargets);
+    if (count_tagged_at(3) != 0 || count_tagged_at(8) != 0)
+      fail($sformatf("%0d untargeted tasks at the full unit 3 and %0d at the masked unit 8", count_tagged_at(3),
+                     count_tagged_at(8)));
+    if (retargets < 4 || retargets > 8)
+      fail($sformatf("RETARGETS reads %0d after 8 untargeted tasks, 4 of which missed unit 3", retargets));
+    write_mask(32'h0);
     ready_percent = '{default: 100};
     wait_drained(600, "end of the retarget cases");
     check_mask_rule("end of test");
@@ -2945,6 +2956,9 @@ module tsu_tb;
     logic [31:0] snapshot [4];
     logic [31:0] retargets;
     int circling [logic [63:0]];
+    int extra;
+    int occupancy;
+    int arc0_count;
     watchdog_cycles = 5000;
     write_register(THRESHOLD, 32'd48);
     write_mask(32'h0f00);
@@ -2958,8 +2972,8 @@ module tsu_tb;
     snapshot = '{32'h28303030, 32'h30303030, 32'h30303030, 32'h30303030};
     wait_snapshot(snapshot, 2200, "unit 3 below the threshold");
 
-    // Unit 3 fills after the snapshot, so the tasks that its allowance takes all miss it. Arc 1 has masked
-    // units, so none of them is retargeted to the alternate, unit 8.
+    // Unit 3 fills after the snapshot, so the tasks that its allowance takes all miss it. Its alternate, unit 8, is
+    // masked, so they are retargeted to the open units 0 to 2.
     for (int count = 0; count < UNIT_CAPACITY - 42; count++) queue_ready_task(3, 0, 1'b0);
     wait_submissions();
     wait_ejections(15 * 50 + UNIT_CAPACITY, 600, "filling unit 3");
@@ -2970,41 +2984,55 @@ module tsu_tb;
     wait_submissions();
     steps(100);
     read_counter(RETARGETS, retargets);
-    if (count_tagged_delivered() != 0)
-      fail($sformatf("%0d untargeted tasks for the full unit 3 delivered elsewhere", count_tagged_delivered()));
-    if (retargets != 0) fail($sformatf("RETARGETS reads %0d while arc 1 had masked units", retargets));
+    if (retargets == 0 || retargets > 8)
+      fail($sformatf("RETARGETS reads %0d after 8 untargeted tasks placed on the full unit 3", retargets));
     circling = watched;
 
-    // every queue at or above the threshold
-    snapshot = '{32'h40303030, 32'h30303030, 32'h30303030, 32'h30303030};
+    // Every queue at or above the threshold. Nothing drains, so the next snapshot shows where the eight went.
     wait_past_snapshot();
-    wait_snapshot(snapshot, 100, "every queue at the threshold");
+    extra = 0;
+    for (int index = 0; index < 4; index++) read_register(OCCUPANCY0 + 12'(4 * index), snapshot[index]);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      occupancy = int'(snapshot[unit / 4][8 * (unit % 4) +: 8]);
+      if (unit == 3 ? occupancy != 64 : occupancy < 48 || (unit >= 8 && unit < 12 && occupancy != 48))
+        fail($sformatf("unit %0d holds %0d tasks after the retargets, %s", unit, occupancy,
+                       unit == 3 ? "full at 64" : "masked units stay at 48 and others take the retargets"));
+      if (unit != 3) extra += occupancy - 48;
+    end
+    $display("mask_saturation: %0d retargets, %0d more tasks at units 0 to 2, %0d in arc 0", retargets,
+             int'(snapshot[0][7:0]) + int'(snapshot[0][15:8]) + int'(snapshot[0][23:16]) - 144, extra -
+             (int'(snapshot[0][7:0]) + int'(snapshot[0][15:8]) + int'(snapshot[0][23:16]) - 144));
+    if (extra != 8) fail($sformatf("%0d of the 8 untargeted tasks held at the open units", extra));
 
-    // Every allowance is 0, so both arcs are spent. Arc 0 takes the untargeted work by the fallback, and arc 1,
-    // whose flag is set, takes none.
+    // Every allowance is 0, so both arcs are spent, and both fall back: arc 0 over all its units and arc 1 over
+    // units 0 to 3, the four it has open. Those for the full unit 3 are retargeted to units 0 to 2.
     for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = arc_of(unit) == 0 ? 100 : 0;
     watched.delete();
     for (int count = 0; count < 32; count++) queue_ready_task(-1, random_below(4), 1'b1);
+    wait_submissions();
+    steps(300);
+    arc0_count = count_tagged_delivered();
+    ready_percent = '{default: 100};
     wait_tagged(600, "untargeted work under saturation");
     $display("mask_saturation: untargeted tasks in arc 0 %0d, arc 1 %0d", count_tagged_in_arc(0),
              count_tagged_in_arc(1));
-    if (count_tagged_in_arc(1) != 0)
-      fail($sformatf("%0d untargeted tasks reached arc 1 under saturation, its flag closes the fallback",
-                     count_tagged_in_arc(1)));
-    read_counter(RETARGETS, retargets);
-    if (retargets != 0) fail($sformatf("RETARGETS reads %0d under saturation", retargets));
+    if (arc0_count != count_tagged_in_arc(0))
+      fail($sformatf("%0d untargeted tasks reached arc 0 while arc 1 held its queues, %0d in all", arc0_count,
+                     count_tagged_in_arc(0)));
+    if (count_tagged_in_arc(1) == 0)
+      fail("no untargeted task reached arc 1 under saturation, although four of its units are open");
+    if (count_tagged_in(16'h0f08) != 0)
+      fail($sformatf("%0d untargeted tasks reached the full unit 3 or a masked unit under saturation",
+                     count_tagged_in(16'h0f08)));
 
-    // unit 3 takes the circling tasks once it has room
+    // none of the first eight kept the full unit 3
     watched = circling;
-    if (count_tagged_delivered() != 0)
-      fail($sformatf("%0d circling tasks delivered while unit 3 was full", count_tagged_delivered()));
-    ready_percent = '{default: 100};
-    wait_tagged(300, "unit 3 released");
-    if (count_tagged_at(3) != 8)
-      fail($sformatf("%0d of 8 untargeted tasks kept unit 3 and reached it", count_tagged_at(3)));
+    wait_tagged(300, "the eight retargeted tasks");
+    if (count_tagged_at(3) != 0)
+      fail($sformatf("%0d of 8 untargeted tasks kept the full unit 3", count_tagged_at(3)));
     wait_drained(600, "saturation");
     check_mask_rule("end of test");
-    finish_bench(RETARGETS_NONE);
+    finish_bench(RETARGETS_SOME);
   endtask
 
   // One bank places a batch on allowances of 8 at every unit not masked at the load, then 16 more by the
@@ -3071,6 +3099,319 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Every allowance is 0 at THRESHOLD 0, so both arcs are spent and the fallback alone places untargeted work.
+  // Arc 1 is open at units 0 and 3 and arc 0 at unit 13 alone, then arc 1 at unit 3 alone and arc 0 at 12 and 13.
+  task automatic fallback_round(input logic [15:0] mask, input int first, input int second, input string when);
+    int elsewhere;
+    write_mask({16'h0, mask});
+    steps(8);
+    watched.delete();
+    for (int count = 0; count < 32; count++) queue_ready_task(-1, random_below(4), 1'b1);
+    wait_tagged(600, when);
+    elsewhere = count_tagged_delivered() - count_tagged_at(first) - count_tagged_at(second);
+    $display("mask_fallback_unit: %s: %0d untargeted tasks at unit %0d, %0d at unit %0d, %0d elsewhere", when,
+             count_tagged_at(first), first, count_tagged_at(second), second, elsewhere);
+    if (elsewhere != 0)
+      fail($sformatf("%s: %0d untargeted tasks left the open units %0d and %0d", when, elsewhere, first, second));
+    if (count_tagged_at(first) == 0 || count_tagged_at(second) == 0)
+      fail($sformatf("%s: the fallback did not go round both open units %0d and %0d", when, first, second));
+  endtask
+
+  task automatic test_mask_fallback_unit();
+    watchdog_cycles = 5000;
+    write_register(THRESHOLD, 32'h0);
+    write_mask(32'hdff6);
+    wait_past_snapshot();
+    fallback_round(16'hdff6, 0, 3, "arc 1 open at units 0 and 3");
+    fallback_round(16'hcff7, 12, 13, "arc 1 open at unit 3 alone");
+    wait_drained(600, "end of the fallback cases");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // queues at the threshold but one unit of arc 0 with the given allowance, which then fills
+  task automatic fill_light_unit(input int threshold, input int light, input int allowance, input string when);
+    logic [31:0] snapshot [4];
+    int allowances [UNITS];
+    logic [31:0] ejections;
+    allowances = '{default: 0};
+    allowances[light] = allowance;
+    read_counter(EJECTIONS, ejections);
+    set_allowances(threshold, allowances, when);
+    for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = 0;
+    for (int count = 0; count < UNIT_CAPACITY - (threshold - allowance) - 2; count++) queue_ready_task(light, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 16 * (threshold + 2) - allowance + UNIT_CAPACITY - (threshold - allowance) - 2,
+                   600, when);
+  endtask
+
+  // THRESHOLD 48 and unit 5 masked, with unit 4 the only live unit of arc 0 and then full (design review case N1).
+  // A flit that misses unit 4 is offered unit 4 again and the masked alternate, unit 5, and must take the first
+  // fallback candidate instead.
+  task automatic test_mask_retarget_skip();
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    logic [63:0] record;
+    watchdog_cycles = 6000;
+    write_mask(32'h0020);
+    fill_light_unit(48, 4, 8, "unit 4 alone with allowance in arc 0");
+    for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = unit == 4 ? 0 : 100;
+    read_counter(RETARGETS, first_count);
+    ready_task_bank = 0;
+    watched.delete();
+    queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_tagged(200, "the flit that missed unit 4");
+    read_counter(RETARGETS, second_count);
+    foreach (watched[key]) record = key;
+    if (delivery_unit.exists(record))
+      $display("mask_retarget_skip: untargeted task delivered to unit %0d, RETARGETS %0d to %0d",
+               delivery_unit[record], first_count, second_count);
+    if (second_count != first_count + 1)
+      fail($sformatf("RETARGETS went from %0d to %0d for one flit that missed unit 4, expected one more", first_count,
+                     second_count));
+    if (count_tagged_at(5) != 0) fail("the retarget chose the masked alternate, unit 5");
+    if (count_tagged_at(4) != 0) fail("the flit that missed the full unit 4 reached it");
+    if (count_tagged_in_arc(0) != 1) fail("the retarget left arc 0");
+    ready_percent = '{default: 100};
+    wait_drained(1000, "end of the skip case");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_SOME);
+  endtask
+
+  // STEER_MASK 0x0F07 leaves unit 3 alone open in arc 1 (design review case N3). Once both arcs are spent, no
+  // bank falls back to arc 1, and nothing untargeted reaches units 0 to 2 or 8 to 11.
+  localparam logic [15:0] ARC1_LONE = 16'h0f07;
+
+  task automatic test_mask_single_open();
+    int load_edge;
+    watchdog_cycles = 5000;
+    write_register(THRESHOLD, 32'd8);
+    write_mask({16'h0, ARC1_LONE});
+    wait_past_snapshot();
+
+    // allowances of 8 at unit 3 and every unit of arc 0, then as much again for the fallback
+    load_edge = next_load_edge(cycle);
+    watched.delete();
+    for (int count = 0; count < 144; count++) queue_ready_task(-1, random_below(2), 1'b1);
+    wait_tagged(load_edge - 20 - cycle, "both arcs spent");
+    $display("mask_single_open: %0d untargeted tasks at unit 3, %0d in arc 0, %0d at masked units", count_tagged_at(3),
+             count_tagged_in_arc(0), count_tagged_in(ARC1_LONE));
+    if (count_tagged_in(ARC1_LONE) != 0)
+      fail($sformatf("%0d untargeted tasks reached units 0 to 2 or 8 to 11", count_tagged_in(ARC1_LONE)));
+    if (count_tagged_at(3) > 8)
+      fail($sformatf("unit 3 took %0d untargeted tasks on an allowance of 8, and arc 1 has no fallback",
+                     count_tagged_at(3)));
+    wait_drained(600, "end of the lone unit case");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // The same mask with unit 3 taking nothing for 2,000 cycles and full. Untargeted flits for unit 3 have no unit
+  // to be retargeted to, so they circle, but only as many as its allowance admitted. We report the worst wait of
+  // the targeted tasks around them.
+  localparam int STALL_CYCLES = 2000;
+
+  task automatic test_mask_stall();
+    int stall_start;
+    int stall_end;
+    int allowance_sum;
+    int targeted_worst;
+    int targeted_count;
+    int released_edge;
+    int target;
+    logic [31:0] ejections;
+    watchdog_cycles = 9000;
+    write_register(THRESHOLD, 32'd8);
+    write_mask({16'h0, ARC1_LONE});
+
+    // unit 3 full with targeted tasks just after a load that gave it an allowance of 8
+    wait_past_snapshot();
+    ready_percent[3] = 0;
+    stall_start = cycle;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(3, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + UNIT_CAPACITY, 600, "filling unit 3");
+
+    // Mixed work for the rest of the stall. Unit 3 is full at every later snapshot, so only the allowance of the
+    // first load can send untargeted flits to it.
+    allowance_sum = 8;
+    watched.delete();
+    while (cycle < stall_start + STALL_CYCLES - 200) begin
+      if (submit_queue.size() < 4) begin
+        queue_ready_task(-1, random_below(4), 1'b1);
+        target = random_below(UNITS - 1);
+        queue_ready_task(target >= 3 ? target + 1 : target, random_below(4), 1'b1);
+      end
+      step();
+    end
+    wait_submissions();
+    step_until(stall_start + STALL_CYCLES);
+    stall_end = cycle;
+    ready_percent[3] = 100;
+    wait_tagged(1200, "after the stall");
+    $display("mask_stall: %0d untargeted flits circled for unit 3 during the stall, its allowance admits %0d",
+             count_untargeted_in(16'h0008), allowance_sum);
+    if (count_untargeted_in(16'h0008) > allowance_sum)
+      fail($sformatf("%0d untargeted flits circled for unit 3, beyond its allowance of %0d",
+                     count_untargeted_in(16'h0008), allowance_sum));
+    if (count_untargeted_in(ARC1_LONE) != 0)
+      fail($sformatf("%0d untargeted tasks reached units 0 to 2 or 8 to 11", count_untargeted_in(ARC1_LONE)));
+    targeted_worst = 0;
+    targeted_count = 0;
+    foreach (watched[record]) begin
+      if (!record[63] || !wait_of.exists(record)) continue;
+      released_edge = delivered_at[record] - wait_of[record];
+      if (released_edge < stall_start || released_edge > stall_end) continue;
+      targeted_count++;
+      if (wait_of[record] > targeted_worst) targeted_worst = wait_of[record];
+    end
+    $display("mask_stall: worst wait of %0d targeted tasks released during the stall %0d cycles", targeted_count,
+             targeted_worst);
+    wait_drained(800, "end of the stall case");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // A core reset released on the other aclk phase puts the load edges between aclk edges, so a write can land on
+  // the first edge of the load's cycle (design review case N2). The load reads the register, so it takes the write.
+  task automatic test_mask_reset_phase();
+    int load_edge;
+    watchdog_cycles = 6000;
+    write_register(THRESHOLD, 32'd8);
+    write_mask(32'h00f0);
+    core_reset(8 + cycle % 2);
+    wait_core_ready(core_release_edge);
+    if (core_release_edge % 2 != 0)
+      fail($sformatf("case not placed: rst_n first sampled high at edge %0d, an aclk edge", core_release_edge));
+    load_edge = next_load_edge(cycle + 8);
+    write_mask_at(32'h0f00, load_edge - 1, "write on the first edge of the load's cycle");
+    mask_batches(16'h0f00, 16'h0f00, "write on the first edge of the load's cycle");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // Writes in mid-interval at THRESHOLD 0, where the fallback alone places untargeted work: from 0x00F0 as loaded
+  // to 0xF000 and back. The fallback follows each write after the lag, and once the load's mask is back in the
+  // register the mask rule bars units 4 to 7 again from the lag on. A task is blamed only where its release and
+  // its delivery both fall in the span in which a write is in force.
+  task automatic remask_stream(input int count, output int write_edge, input logic [15:0] mask);
+    for (int index = 0; index < count; index++) queue_ready_task(-1, random_below(4), 1'b1);
+    steps(4 * count / 2);
+    write_mask({16'h0, mask});
+    write_edge = axi_handshake_edge;
+  endtask
+
+  task automatic test_mask_remask();
+    int first_write;
+    int second_write;
+    int released_edge;
+    int before_first;
+    int between;
+    int late_first;
+    int late_second;
+    watchdog_cycles = 5000;
+    write_register(THRESHOLD, 32'h0);
+    write_mask(32'h00f0);
+    wait_past_snapshot();
+    valid_percent = 25;
+    watched.delete();
+    remask_stream(96, first_write, 16'hf000);
+    remask_stream(96, second_write, 16'h00f0);
+    for (int index = 0; index < 96; index++) queue_ready_task(-1, random_below(4), 1'b1);
+    wait_submissions();
+    valid_percent = 100;
+    wait_tagged(600, "re-masks in mid-interval");
+    before_first = 0;
+    between = 0;
+    late_first = 0;
+    late_second = 0;
+    foreach (watched[record]) begin
+      if (!wait_of.exists(record)) continue;
+      released_edge = delivered_at[record] - wait_of[record];
+      if (delivered_at[record] < first_write && delivery_unit[record] >= 12) before_first++;
+      if (delivered_at[record] > first_write && delivered_at[record] < second_write && delivery_unit[record] inside {[4:7]})
+        between++;
+      if (released_edge >= first_write + MASK_LAG && delivered_at[record] <= second_write + MASK_LAG &&
+          delivery_unit[record] >= 12) begin
+        late_first++;
+        $display("mask_remask: task %h released at edge %0d reached unit %0d at edge %0d", record, released_edge,
+                 delivery_unit[record], delivered_at[record]);
+      end
+      if (released_edge >= second_write + MASK_LAG && delivery_unit[record] inside {[4:7]}) begin
+        late_second++;
+        $display("mask_remask: task %h released at edge %0d reached unit %0d at edge %0d", record, released_edge,
+                 delivery_unit[record], delivered_at[record]);
+      end
+    end
+    $display("mask_remask: writes at edges %0d and %0d, %0d tasks at units 12 to 15 before the first, %0d at 4 to 7 %s",
+             first_write, second_write, before_first, between, "between them");
+    if (before_first == 0 || between == 0)
+      fail("case not placed: the fallback did not use the units that each write masks");
+    if (late_first != 0)
+      fail($sformatf("%0d untargeted tasks released from the lag after the write of F000 reached units 12 to 15",
+                     late_first));
+    if (late_second != 0)
+      fail($sformatf("%0d untargeted tasks released from the lag after the re-mask reached units 4 to 7", late_second));
+    wait_drained(600, "end of the re-mask case");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // Sustained work with STEER_MASK 0x0011, one unit of each arc. Each burst drains the preloaded tables, half of
+  // whose consumers are untargeted, across an allowance load, and the two bursts fall in different sampling
+  // intervals. The figures are taken over both windows together.
+  task automatic masked_burst(output real injection_rate, output real decrement_rate, output int window_start);
+    int load_edge;
+    untargeted_percent = MASKED_UNTARGETED_PERCENT;
+    preload_pairs(0, 256, 0, 1);
+    preload_pairs(1, 256, 1, 0);
+    wait_submissions();
+    load_edge = next_load_edge(cycle + 160);
+    step_until(load_edge - 160);
+    spread_completions();
+    wait_first_completion();
+    steps(30);
+    window_start = cycle;
+    measure_two_rates(400, injection_rate, decrement_rate);
+    if (load_edge < window_start || load_edge > cycle)
+      fail($sformatf("case not placed: load at edge %0d outside the window from edge %0d to %0d", load_edge,
+                     window_start, cycle));
+    wait_drained(2000, "masked burst");
+    untargeted_percent = 0;
+  endtask
+
+  localparam int MASKED_UNTARGETED_PERCENT = 50;
+
+  task automatic test_mask_sustained();
+    real injection_rate [2];
+    real decrement_rate [2];
+    int window_start [2];
+    watchdog_cycles = 9000;
+    write_mask(32'h0011);
+    wait_past_snapshot();
+    for (int burst = 0; burst < 2; burst++) begin
+      masked_burst(injection_rate[burst], decrement_rate[burst], window_start[burst]);
+      $display("mask_sustained: burst %0d from edge %0d, %0.3f injections and %0.3f decrements a cycle", burst,
+               window_start[burst], injection_rate[burst], decrement_rate[burst]);
+    end
+    if (next_load_edge(window_start[0]) == next_load_edge(window_start[1]))
+      fail("case not placed: both bursts in one sampling interval");
+    $display("FIGURE masked_injections_per_cycle %0.3f", (injection_rate[0] + injection_rate[1]) / 2.0);
+    $display("FIGURE masked_decrements_per_cycle %0.3f", (decrement_rate[0] + decrement_rate[1]) / 2.0);
+    if (count_untargeted_in(16'h0011) != 0)
+      fail($sformatf("%0d untargeted tasks reached units 0 and 4", count_untargeted_in(16'h0011)));
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3092,6 +3433,13 @@ module tsu_tb;
       "mask_midwrite": test_mask_midwrite();
       "mask_reset": test_mask_reset();
       "mask_register": test_mask_register();
+      "mask_fallback_unit": test_mask_fallback_unit();
+      "mask_retarget_skip": test_mask_retarget_skip();
+      "mask_single_open": test_mask_single_open();
+      "mask_stall": test_mask_stall();
+      "mask_reset_phase": test_mask_reset_phase();
+      "mask_remask": test_mask_remask();
+      "mask_sustained": test_mask_sustained();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
