@@ -3100,30 +3100,38 @@ module tsu_tb;
   endtask
 
   // Every allowance is 0 at THRESHOLD 0, so both arcs are spent and the fallback alone places untargeted work.
-  // Arc 1 is open at units 0 and 3 and arc 0 at unit 13 alone, then arc 1 at unit 3 alone and arc 0 at 12 and 13.
-  task automatic fallback_round(input logic [15:0] mask, input int first, input int second, input string when);
+  // Each round writes a mask and checks that the given bank, or both, place every task on the open units of the
+  // arcs that keep two or more, and reach each of those units.
+  task automatic fallback_round(input logic [15:0] mask, input logic [15:0] open_units, input int bank,
+                                input string when);
     int elsewhere;
     write_mask({16'h0, mask});
     steps(8);
+    ready_task_bank = bank;
     watched.delete();
     for (int count = 0; count < 32; count++) queue_ready_task(-1, random_below(4), 1'b1);
+    ready_task_bank = -1;
     wait_tagged(600, when);
-    elsewhere = count_tagged_delivered() - count_tagged_at(first) - count_tagged_at(second);
-    $display("mask_fallback_unit: %s: %0d untargeted tasks at unit %0d, %0d at unit %0d, %0d elsewhere", when,
-             count_tagged_at(first), first, count_tagged_at(second), second, elsewhere);
-    if (elsewhere != 0)
-      fail($sformatf("%s: %0d untargeted tasks left the open units %0d and %0d", when, elsewhere, first, second));
-    if (count_tagged_at(first) == 0 || count_tagged_at(second) == 0)
-      fail($sformatf("%s: the fallback did not go round both open units %0d and %0d", when, first, second));
+    elsewhere = count_tagged_delivered() - count_tagged_in(open_units);
+    $display("mask_fallback_unit: %s: %0d untargeted tasks on the open units %h, %0d elsewhere", when,
+             count_tagged_in(open_units), open_units, elsewhere);
+    if (elsewhere != 0) fail($sformatf("%s: %0d untargeted tasks left the open units %h", when, elsewhere, open_units));
+    for (int unit = 0; unit < UNITS; unit++)
+      if (open_units[unit] && count_tagged_at(unit) == 0)
+        fail($sformatf("%s: the fallback did not go round unit %0d", when, unit));
   endtask
 
+  // Arc 1 is open at units 0 and 3 and arc 0 at unit 13 alone, then arc 1 at unit 3 alone and arc 0 at 12 and 13,
+  // then arc 0 at units 5, 12 and 13, where the fallback's start positions pass over masked units 6, 7 and 14.
   task automatic test_mask_fallback_unit();
-    watchdog_cycles = 5000;
+    watchdog_cycles = 6000;
     write_register(THRESHOLD, 32'h0);
     write_mask(32'hdff6);
     wait_past_snapshot();
-    fallback_round(16'hdff6, 0, 3, "arc 1 open at units 0 and 3");
-    fallback_round(16'hcff7, 12, 13, "arc 1 open at unit 3 alone");
+    fallback_round(16'hdff6, 16'h0009, -1, "arc 1 open at units 0 and 3");
+    fallback_round(16'hcff7, 16'h3000, -1, "arc 1 open at unit 3 alone");
+    fallback_round(16'hcfd7, 16'h3020, 0, "arc 0 open at units 5, 12 and 13, bank 0");
+    fallback_round(16'hcfd7, 16'h3020, 1, "arc 0 open at units 5, 12 and 13, bank 1");
     wait_drained(600, "end of the fallback cases");
     write_mask(32'h0);
     check_mask_rule("end of test");
