@@ -217,8 +217,9 @@ Open points
   a take that may be on its way, so the unit stays held back while it has 4 or less left.
   In mask_single unit 5 keeps 3 and unit 10 keeps 1 from about edge 2500 until the next
   load at edge 3297, neither arc is spent, and the waiting tasks stay in the pending map.
-  Release 1.2 placed exactly 8 at each. The same can happen with two open units and both
-  banks holding records.
+  Release 1.2 placed exactly 8 at each. With two open units in the arc (0xDFD7, both
+  banks placing) the arc was spent and fell back as it should, so only a lone open unit
+  was seen to strand its allowance.
 - The masked workload misses the 2.0 goal by about 1%.
 - The mask rule judges a task over the span from its release to its delivery, so it cannot
   show that the window is no wider than the lag. mask_remask passes with a window of one
