@@ -121,30 +121,44 @@ The cases are chained onto existing runs with ``+then=``, so the bench keeps twe
 Masked workload and the stalled unit
 ------------------------------------
 
+Both releases ran the same chained runs in Verilator, as sign-off does, and in the
+four-state simulator.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2 RTL
      - release 2.0 RTL
-   * - masked injections per cycle (burst 0, burst 1, figure)
+   * - masked injections per cycle, Verilator (burst 0, burst 1, figure)
+     - 1.998, 1.970, 1.984
+     - 1.998, 1.965, 1.981
+   * - the same, four-state simulator
      - 1.995, 1.918, 1.956
      - 1.995, 1.980, 1.988
-   * - masked decrements per cycle
+   * - masked decrements per cycle, both simulators
      - 2.000
      - 2.000
-   * - worst wait of the targeted tasks in mask_stall (cycles)
+   * - worst wait of the targeted tasks in mask_stall, chained after steering (cycles)
      - 25
      - 25
-   * - the same, mask_stall run alone from reset
+   * - the same, mask_stall alone from reset (Verilator)
      - 25
      - 29
+   * - untargeted flits that circled for unit 3, chained and alone
+     - 3 and 5
+     - 3 and 6
 
-These come from the four-state simulator on the bench's chained runs, on the same
-stimulus. The sign-off run, in Verilator, gives 2.0's figure as 1.981 (bursts 1.998 and
-1.965). With STEER_MASK at 0 and every consumer untargeted both releases give 1.980,
-so the sustained rate with untargeted work is short of 2.0 without the mask as well. With
-half the consumers untargeted and the mask at 0, release 2.0 reaches 2.000 in both bursts.
+The two simulators give different figures for the same release because the testbench's
+random stream is drawn by several processes, whose order within a time step differs
+between them. The difference between the releases on this case is within that spread.
+Each burst places 512 untargeted tasks, fewer than the 672 of allowance that the seven
+open units of both arcs get at each load, so release 1.2's closed fallback costs it
+little here. With every consumer untargeted, release 1.2 leaves tasks in the pending map
+until the next load and the run's watchdog expires, and both releases give 1.980 at
+STEER_MASK 0. With half the consumers untargeted and STEER_MASK at 0 both releases give
+1.999 in the four-state simulator, so the mask itself costs between 0.5 and 2% of the
+injection rate on this workload, and the goal of 2.0 is missed.
 
 Lockstep
 --------
@@ -220,7 +234,7 @@ Open points
   Release 1.2 placed exactly 8 at each. With two open units in the arc (0xDFD7, both
   banks placing) the arc was spent and fell back as it should, so only a lone open unit
   was seen to strand its allowance.
-- The masked workload misses the 2.0 goal by about 1%.
+- The masked workload misses the 2.0 goal: 1.981 injections a cycle in sign-off's run.
 - The mask rule judges a task over the span from its release to its delivery, so it cannot
   show that the window is no wider than the lag. mask_remask passes with a window of one
   or two cycles as well.
