@@ -154,11 +154,11 @@ random stream is drawn by several processes, whose order within a time step diff
 between them. The difference between the releases on this case is within that spread.
 Each burst places 512 untargeted tasks, fewer than the 672 of allowance that the seven
 open units of both arcs get at each load, so release 1.2's closed fallback costs it
-little here. With every consumer untargeted, release 1.2 leaves tasks in the pending map
-until the next load and the run's watchdog expires, and both releases give 1.980 at
-STEER_MASK 0. With half the consumers untargeted and STEER_MASK at 0 both releases give
-1.999 in the four-state simulator, so the mask itself costs between 0.5 and 2% of the
-injection rate on this workload, and the goal of 2.0 is missed.
+little here. With every consumer untargeted, release 1.2's run does not finish within its
+watchdog, and both releases give 1.980 at STEER_MASK 0. With half the consumers
+untargeted and STEER_MASK at 0 both releases give 1.999 in the four-state simulator, so
+the mask itself costs between 0.5 and 2% of the injection rate on this workload, and the
+goal of 2.0 is missed.
 
 Lockstep
 --------
@@ -208,7 +208,7 @@ testbench's last commit:
      - 673 of 673, 271 of 271
    * - mutants, all and control
      - not run
-     - 30 of 30, 20 of 20 (28 of 30 and 19 of 20 before the third mask of
+     - 30 of 30, 20 of 20 (29 of 30 and 19 of 20 before the third mask of
        mask_fallback_unit)
    * - lockstep with release 1.2 at STEER_MASK 0
      - none
@@ -229,8 +229,9 @@ Open points
 - An arc with a single open unit can strand the end of that unit's allowance. When nothing
   is live the offers park on the lone open unit, and the sampler counts the parked offer as
   a take that may be on its way, so the unit stays held back while it has 4 or less left.
-  In mask_single unit 5 keeps 3 and unit 10 keeps 1 from about edge 2500 until the next
-  load at edge 3297, neither arc is spent, and the waiting tasks stay in the pending map.
+  In mask_single, in the four-state simulator, unit 5 keeps 3 and unit 10 keeps 1 from
+  about edge 2500 until the next load at edge 3295, while bank 0 is offered both every
+  cycle. Neither arc is spent, and the waiting tasks stay in the pending map.
   Release 1.2 placed exactly 8 at each. With two open units in the arc (0xDFD7, both
   banks placing) the arc was spent and fell back as it should, so only a lone open unit
   was seen to strand its allowance.
