@@ -117,6 +117,10 @@ New cases
      - passes, lower figures (below)
 
 The cases are chained onto existing runs with ``+then=``, so the bench keeps twelve runs.
+Each new check was seen to fail once: mask_fallback_unit, mask_retarget_skip and
+mask_remask on release 1.2's RTL, mask_reset_phase on a copy of the RTL whose allowance
+load reads the ``clk`` copy of the mask (units 4 to 7 got no allowance), and the third mask
+of mask_fallback_unit on the two start-table mutants below.
 
 Masked workload and the stalled unit
 ------------------------------------
