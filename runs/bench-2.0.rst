@@ -164,6 +164,14 @@ untargeted and STEER_MASK at 0 both releases give 1.999 in the four-state simula
 the mask itself costs between 0.5 and 2% of the injection rate on this workload, and the
 goal of 2.0 is missed.
 
+The loss comes where the allowances run out inside the window. In the four-state run
+injector 1 found no ready task in 7 of the 400 cycles of burst 1, and in each of them
+(edges 13082 to 13090) arc 1 was spent while arc 0 still held some allowance that no unit
+could take, so no bank fell back to arc 1 and its queues ran dry. This is the steering
+rule of release 1.2 (an arc is used by the fallback only when the other arc is spent or
+has no room). The seven open units of each arc at 0x0011 exhaust their allowance sooner
+than eight would, which brings that moment into the window.
+
 Lockstep
 --------
 
