@@ -156,9 +156,8 @@ four-state simulator.
 The two simulators give different figures for the same release because the testbench's
 random stream is drawn by several processes, whose order within a time step differs
 between them. The difference between the releases on this case is within that spread.
-Each burst places 512 untargeted tasks, fewer than the 672 of allowance that the seven
-open units of both arcs get at each load, so release 1.2's closed fallback costs it
-little here. With every consumer untargeted, release 1.2's run does not finish within its
+The allowances run out only near the end of each window, so release 1.2's closed
+fallback costs it little here. With every consumer untargeted, release 1.2's run does not finish within its
 watchdog, and both releases give 1.980 at STEER_MASK 0. With half the consumers
 untargeted and STEER_MASK at 0 both releases give 1.999 in the four-state simulator, so
 the mask itself costs between 0.5 and 2% of the injection rate on this workload, and the
