@@ -105,6 +105,8 @@ module tsu_sampler (
   logic [1:0][7:0][2:0] table_second;
   logic [1:0]           table_one;
   logic [1:0]           table_two;
+  logic [1:0]           table_all;
+  logic [1:0][1:0]      offer_counts;
 
   // sampling period
   assign snapshot_edge = epoch == 10'd0;
@@ -165,6 +167,7 @@ module tsu_sampler (
           table_two[arc] <= entry[6];
         end
       end
+      table_all[arc] <= &open;
     end
   end
 
@@ -211,13 +214,24 @@ module tsu_sampler (
   // live units
   // A unit is offered with allowance only if it keeps some after every take that may still be on its way. The
   // allowance seen here holds every take up to this cycle's retargets, and a bank that has a record at F now may
-  // take the unit it is offered, at a cost of up to 4, which is only reported in the next cycle.
+  // take the unit it is offered, at a cost of up to 4, which is only reported in the next cycle. In an arc with a
+  // masked unit the offers without allowance can park on its one or two open units, so there only an offer that a
+  // bank can take counts, or the last of their allowance would wait for the next snapshot. With the arc all open
+  // every offer counts, as in release 1.2.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int arc = 0; arc < 2; arc++) begin
+        offer_counts[bank][arc] = table_all[arc] | steer_allowed[bank][arc] | (steer_spent[arc] & steer_fallback[arc]);
+      end
+    end
+  end
+
   always_comb begin
     for (int unit = 0; unit < 16; unit++) begin
       in_flight[unit] = 2'd0;
       for (int bank = 0; bank < 2; bank++) begin
         for (int arc = 0; arc < 2; arc++) begin
-          if (steer_ready[bank] && steer_unit[bank][arc] == 4'(unit)) begin
+          if (steer_ready[bank] && offer_counts[bank][arc] && steer_unit[bank][arc] == 4'(unit)) begin
             in_flight[unit] = in_flight[unit] + 2'd1;
           end
         end
