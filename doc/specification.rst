@@ -284,7 +284,11 @@ A bank registers its take before it reports it, so the sampler charges a take wh
 registered pulse arrives, one cycle after the record was placed, against the unit offered
 in the cycle before. A unit is offered as having allowance only while its allowance also
 covers every take that may still be on its way, which is a take of up to 4 by each bank
-that is offered the unit and has a record at F in that cycle. Takes in the same cycle
+that is offered the unit and has a record at F in that cycle. In an arc where STEER_MASK
+names a unit, an offer counts only if the bank can take it, that is with allowance or as
+the fallback of a spent arc. The offers without allowance of such an arc can stay on its
+one or two unmasked units cycle after cycle, and counting them would keep the last few
+tasks of those units' allowance back until the next snapshot. Takes in the same cycle
 can together spend the last of an allowance (both banks, or a bank and a retarget), so a
 unit can receive one task more than its allowance in that cycle. Apart from that it
 receives at most its allowance, and a few tasks fewer only where a take it could have
