@@ -87,9 +87,9 @@ Changes to the flow
   cells on the SRAM inputs.
 - The routed repair first evens out the routed trees (74.3 to 63.6 ps on the same block, layout
   timer), before hold and setup are repaired on the extracted wires.
-- Hold repair on global routes keeps every path's setup slack above 80 ps at SS, so no delay
-  cell goes on a net that a setup-critical path shares. ``u_axi.threshold[0]`` now drives a
-  repair buffer and two scan inputs, and no delay cell.
+- Hold repair on global routes and after routing is given a setup margin of 80 ps at SS. On the
+  netlist of build e no delay cell lay on ``u_axi.threshold[0]``'s output, which drove a repair
+  buffer and two scan inputs, but the margin does not guard a padded path (Final build, below).
 - The ECO stage aims at 5 ps of hold at FF (release 1.1: 10.5 ps), which sign-off reads about
   2.5 ps tighter, and it puts a buffer beside every input pin whose loads lie more than 10 um
   away (212 inputs, which repair had left with a slew buffer up to 128 um from the pin).
@@ -185,7 +185,7 @@ timing are sign-off's (``signoff run --only slack,electrical,clocks``) where the
      - +1.9, +8.3, +2.6
      - 1,054
      - inputs up to 27.4 fF
-   * - e: port buffers beside the pins (final)
+   * - e: port buffers beside the pins
      - 58.3
      - +79.9
      - +2.5, +8.4, +2.6
@@ -203,76 +203,101 @@ more insertion, so none of these went into the flow.
 Final build
 -----------
 
-The final build is that of commit 0f08560, whose views are committed. Figures from sign-off's
-timing, electrical, clocks, routing, DRC, frozen, power and IR checks, each run alone, and from
-the project's own checks.
+Commit 57cb129 changed the sampler (an offer that a bank can take counts as a take in an arc with
+a masked unit), and the block was built again from synthesis (45,533 cells, 13,730 registers) in
+``/var/cache/tsu-lay20/r2/layout`` with the flow of commit 24a2cab. Its views are committed. The
+figures of build e above are those of the netlist before that change. Sign-off figures are from
+``signoff run --only slack,electrical,clocks``, the others from the project's own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2
-     - release 2.0
+     - release 2.0, build e
+     - release 2.0, final
    * - setup at SS, func (ps)
      - +40.0
      - +79.9
+     - +31.1
    * - hold at SS, TT, FF (ps)
      - +8.5, +16.3, +7.2
      - +2.5, +8.4, +2.6
+     - +17.0, +9.6, +3.1
    * - hold cells
      - 1,527
-     - 1,054 (SRAM inputs 237, ports 245, functional 498, scan inputs 74)
+     - 1,054
+     - 2,112 (SRAM inputs 1,011)
    * - clock skew at SS (ps)
      - 58
      - 58.3
+     - 54.4
    * - port-register skew at SS (ps), own check
      - 22.2
-     - 28.4 (``u_station_3.task_data[28]``)
+     - 28.4
+     - 29.3 (``u_station_3.read_pointer[4]``)
    * - ``clk`` insertion in the SS Liberty, registers (min, mean, max, ps)
      - 260.82, 290.60, 331.40
      - 294.68, 331.11, 369.50
+     - 264.27, 293.99, 335.31
    * - ``aclk`` spread in the Liberty at SS, TT, FF (ps); release 1.1: 12.29, 8.51, 6.74
      - 40.93, 32.13, 34.23
      - 14.97, 11.10, 9.71
+     - 11.20, 7.52, 5.72
    * - largest input in the SS Liberty (fF)
      - 43.5
      - 14.6
+     - 15.3 (AXI inputs 1.4)
    * - logic power at FF (mW): clock network, sequential, combinational
      - 13.66: 5.34, 6.44, 1.88
      - 13.91: 5.33, 6.58, 2.01
+     - not measured
    * - standard-cell area without spares (um2); release 1.1: 8,681.9
      - 8,681.9
-     - 8,861.1 (synthesis 7,000.8, release 1.1 6,833.5)
-   * - spares
+     - 8,861.1
+     - 8,940.5 (synthesis 7,002.1, release 1.1 6,833.5)
+   * - spares, farthest cell
      - 554 free, 22.7 um
      - 768, 89.8 um2, 21.5 um
+     - 768, 89.8 um2, 21.4 um
    * - static IR at FF
      - 1.93%
      - 1.93% (14.9 mV)
+     - not measured
    * - DRC, routing, frozen check
      - clean, pass
-     - 0 DRC, 0 router violations, pins, pin order and outline as release 1.2
+     - 0 DRC, 0 router violations, frozen check passes
+     - not measured
+
+The final build's worst setup path at SS runs from ``u_axi.threshold[0]`` into
+``u_sampler.second_position[5]`` (+31.1 ps), and it carries four hold buffers (``hold8624`` to
+``hold8627``, about 100 ps) that the repair on global routes put on the register's output, the
+same fault as release 1.1's. The setup margin given to the repair does not stop it: the repair
+aims at that margin for setup and does not hold a padded path to it. Two guards were tried on
+this netlist and left out: holding the nets of paths under 80 ps, and then 180 ps, of setup slack
+with dont_touch during the repair (the repair padded the same nets), and taking the repair's new
+cells off paths under 80 ps with ``remove_buffers`` (four cells found, still in the DEF after the
+stage, run stopped).
 
 What is still open
 ------------------
 
-- Clock skew at SS is 58.3 ps against 36 ps. The macro stubs are gone, and the routed repair
-  takes off about 11 ps, but the slot gates' branches and a late branch below station 3's head
-  gate remain (the tries above).
-- Port-register skew is 28.4 ps by the own check, all of it the ten ``u_station_3.task_data``
-  registers below that head gate, whose ICG sits one level deeper than its neighbours'.
-- The ``aclk`` spread in the Liberty models is above release 1.1's at every corner. The ``aclk``
-  registers lie within 6.0 ps of each other at sign-off, but each register's early and late
-  arrival differ by 8 to 11 ps in the model's timing without derate, and the model takes the
-  earliest early and the latest late. The cause of that gap was not found.
-- The routed repair of the trees raises the ``clk`` insertion by about 26 ps, and ``aclk``, delayed
-  at the root before it, now arrives 27.9 ps ahead of ``clk``'s mean at SS at sign-off (release
-  1.1: 8.6 ps). The paths between the clocks meet setup and hold.
-- Logic power at FF is 13.91 mW against 13.66 mW. Against release 1.2 the sequential power rises
-  by 0.14 mW with the 2.0 netlist's 170 more flops, the combinational power by 0.13 mW with its
-  logic, and the clock network is the same. No power recovery was tried.
-- Hold at SS and FF is +2.5 and +2.6 ps, at or above 0 but below release 1.2's +7.2 ps, because
-  the ECO stage now aims at 5 ps.
-- IR at TT and SS, LVS, equivalence, gate-level simulation and the whole sign-off run were not
-  run on this build. The metal-only side target (``make metal-eco``) was not run since the
-  change of its output folder.
+- Setup at SS is +31.1 ps on the final netlist, under the +40.0 ps asked, because of the hold
+  buffers on ``u_axi.threshold[0]``'s output (above). On the netlist before commit 57cb129 the
+  same flow reached +79.9 ps with no delay cell on that net.
+- Hold cells are 2,112 on the final netlist, over release 1.1's 1,527, 1,011 of them on SRAM
+  inputs; on the netlist before it the same flow used 1,054. The cause of the difference was not
+  found.
+- Clock skew at SS is 54.4 ps against 36 ps. The macro stubs are gone and the routed repair takes
+  off about 11 ps, but the slot gates' branches and a late branch below station 3's head gate
+  remain (the tries above).
+- Port-register skew is 29.3 ps by the own check, all of it registers of station 3 below that
+  head gate, whose ICG sits one level deeper than its neighbours'.
+- Logic power at FF was 13.91 mW against 13.66 mW on build e: the sequential power rises by
+  0.14 mW with the 170 more flops, the combinational power by 0.13 mW, and the clock network is
+  the same. No power recovery was tried, and the final build's power was not measured.
+- Hold at FF is +3.1 ps, at or above 0 but below release 1.2's +7.2 ps, because the ECO stage
+  aims at 5 ps.
+- On the final build, IR, DRC, routing, LVS, equivalence, gate-level simulation and the whole
+  sign-off run were not run. The metal-only side target (``make metal-eco``) was not run since
+  the change of its output folder.
