@@ -251,7 +251,7 @@ figures of build e above are those of the netlist before that change. Sign-off f
    * - logic power at FF (mW): clock network, sequential, combinational
      - 13.66: 5.34, 6.44, 1.88
      - 13.91: 5.33, 6.58, 2.01
-     - not measured
+     - 14.09: 5.42, 6.58, 2.08 (block 152.3)
    * - standard-cell area without spares (um2); release 1.1: 8,681.9
      - 8,681.9
      - 8,861.1
@@ -293,11 +293,12 @@ What is still open
   remain (the tries above).
 - Port-register skew is 29.3 ps by the own check, all of it registers of station 3 below that
   head gate, whose ICG sits one level deeper than its neighbours'.
-- Logic power at FF was 13.91 mW against 13.66 mW on build e: the sequential power rises by
-  0.14 mW with the 170 more flops, the combinational power by 0.13 mW, and the clock network is
-  the same. No power recovery was tried, and the final build's power was not measured.
+- Logic power at FF is 14.09 mW against 13.66 mW (build e: 13.91 mW). Against release 1.2 the
+  sequential power rises by 0.14 mW with the 2.0 netlist's 170 more flops, the combinational
+  power by 0.20 mW with its logic and hold cells, and the clock network by 0.08 mW. No power
+  recovery was tried.
 - Hold at FF is +3.1 ps, at or above 0 but below release 1.2's +7.2 ps, because the ECO stage
   aims at 5 ps.
-- On the final build, IR, DRC, routing, LVS, equivalence, gate-level simulation and the whole
+- On the final build, IR, DRC, routing, the frozen check, LVS, equivalence, gate-level simulation and the whole
   sign-off run were not run. The metal-only side target (``make metal-eco``) was not run since
   the change of its output folder.
