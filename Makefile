@@ -129,7 +129,8 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-reset
-	@echo "ci: 13 passed, 0 failed"
+	$(MAKE) lockstep lockstep-cases
+	@echo "ci: 14 passed, 0 failed"
 
 layout-constraints: $(STITCHED_NETLIST)
 
