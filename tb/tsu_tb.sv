@@ -2841,7 +2841,7 @@ module tsu_tb;
 
   // one unmasked unit per arc, so no fallback at all
   task automatic test_mask_single();
-    int waiting_tasks;
+    logic [31:0] snapshot [4];
     int load_edge;
     int first_interval;
     watchdog_cycles = 4000;
@@ -2849,8 +2849,15 @@ module tsu_tb;
     write_mask(32'hfbdf);
     wait_past_snapshot();
 
-    // Units 5 and 10 alone have allowance, 8 each, and one bank places, so until the next load at most 16 of
-    // 24 tasks are placed and the rest wait in the pending map.
+    // empty open units, so each allowance is 8
+    for (int index = 0; index < 4; index++) read_register(OCCUPANCY0 + 12'(4 * index), snapshot[index]);
+    if (snapshot[1][14:8] != 7'd0 || snapshot[2][22:16] != 7'd0 || snapshot[3][14:8] != 7'd0)
+      fail($sformatf("units 5, 10 and 13 hold %0d, %0d and %0d tasks at the snapshot, expected none",
+                     snapshot[1][14:8], snapshot[2][22:16], snapshot[3][14:8]));
+
+    // Units 5 and 10 alone have allowance and one bank places, so both must take their whole allowance of 8 before
+    // the next load and the other 8 tasks wait in the pending map. The offers park on the lone open unit of each
+    // arc, and an offer that no bank can take must not hold the last of an allowance back.
     load_edge = next_load_edge(cycle);
     ready_task_bank = 0;
     watched.delete();
@@ -2860,21 +2867,19 @@ module tsu_tb;
     first_interval = count_tagged_delivered();
     $display("mask_single: %0d untargeted tasks at unit 5, %0d at unit 10 before the next load at edge %0d",
              count_tagged_at(5), count_tagged_at(10), load_edge);
-    if (count_tagged_at(5) > 8 || count_tagged_at(10) > 8 || count_tagged_at(5) == 0 || count_tagged_at(10) == 0 ||
-        first_interval != count_tagged_at(5) + count_tagged_at(10))
+    if (count_tagged_at(5) != 8 || count_tagged_at(10) != 8 || first_interval != 16)
       fail($sformatf("%0d untargeted tasks delivered before the next load, %0d at unit 5 and %0d at unit 10, %s",
-                     first_interval, count_tagged_at(5), count_tagged_at(10), "expected from 1 to 8 at each alone"));
+                     first_interval, count_tagged_at(5), count_tagged_at(10), "expected exactly 8 at each"));
 
-    // Arc 1 fully masked from this load on, and unit 13 alone open in arc 0: the waiting tasks go to unit 13 on
-    // its new allowance, or to units 5 and 10 on what is left of theirs before the load.
+    // Arc 1 fully masked from this load on, and unit 13 alone open in arc 0: the 8 waiting tasks take unit 13's
+    // new allowance.
     write_mask(32'hdfff);
-    waiting_tasks = 24 - first_interval;
     wait_tagged(load_edge + 200 - cycle, "after the next load");
     $display("mask_single: %0d untargeted tasks at unit 13 after the load, %0d at units 5 and 10 in all",
              count_tagged_at(13), count_tagged_at(5) + count_tagged_at(10));
-    if (count_tagged_at(13) > 8 || count_tagged_at(5) > 8 || count_tagged_at(10) > 8)
-      fail($sformatf("units 5, 10 and 13 took %0d, %0d and %0d untargeted tasks, beyond an allowance of 8",
-                     count_tagged_at(5), count_tagged_at(10), count_tagged_at(13)));
+    if (count_tagged_at(13) != 8)
+      fail($sformatf("%0d of the 8 waiting untargeted tasks reached unit 13, the only unit with allowance",
+                     count_tagged_at(13)));
     if (count_tagged_at(5) + count_tagged_at(10) + count_tagged_at(13) != 24)
       fail($sformatf("%0d of 24 untargeted tasks reached units 5, 10 and 13, the only units with allowance",
                      count_tagged_at(5) + count_tagged_at(10) + count_tagged_at(13)));
