@@ -58,13 +58,33 @@ Changed expectations
      - nothing circles by then, the write changes nothing
    * - mask_single (0xFBDF, THRESHOLD 8)
      - exactly 8 at unit 5 and 8 at unit 10 before the next load
-     - from 1 to 8 at each, never beyond the allowance (5 and 7 seen)
+     - the same since commit 57cb129 (from 1 to 8 at each before it, 5 and 7 seen)
    * - mask_single, after the re-mask to 0xDFFF
      - exactly 8 at unit 13, and 16 at units 5 and 10 from the first load alone
-     - units 5, 10 and 13 take every one of the 24 tasks, at most 8 each
+     - the same since commit 57cb129, with all 24 tasks delivered (before it, at most 8 at
+       each of units 5, 10 and 13)
    * - mask_midwrite, comment only
      - the fallback follows a write at once
      - the fallback follows a write after the lag
+
+mask_single keeps release 1.2's exact counts again. On the first 2.0 RTL (commit
+5113664) it could not. With nothing live, the offers of an arc with one open unit park
+on that unit, and the sampler counted each parked offer to bank 0 as a take of up to 4
+on its way. Units 5 and 10 were therefore never offered again once 4 or less of their
+allowance was left, and they kept 3 and 1 until the next snapshot while the other tasks
+waited in the pending map. We had widened the expectation to 1 to 8 at each. Commit
+57cb129 counts an offer in an arc with a masked unit as a take on its way only when a
+bank can take it, and the case now asks for exactly 8 at units 5 and 10 before the next
+load, exactly 8 at unit 13 after it, and all 24 tasks delivered. It also checks that
+units 5, 10 and 13 are empty at the snapshot, so that each allowance is 8.
+
+On a copy of the RTL with commit 57cb129 reverted, the case fails as before (Verilator, the
+core_reset run alone):
+
+.. code-block:: text
+
+   mask_single: 5 untargeted tasks at unit 5, 7 at unit 10 before the next load at edge 3297
+   BENCH FAIL test=mask_single cycle 3236: 12 untargeted tasks delivered before the next load, 5 at unit 5 and 7 at unit 10, expected exactly 8 at each
 
 New cases
 ---------
@@ -190,7 +210,7 @@ Results
 -------
 
 From ``signoff run signoff/tsu.toml --only design,bench,coverage,mutants -j 6`` on the
-testbench's last commit:
+testbench of commit e254ee7:
 
 .. code-block:: text
 
@@ -201,6 +221,23 @@ testbench's last commit:
    figures: bench_injections_per_cycle=2 bench_decrements_per_cycle=2 bench_completion_to_ring_cycles=9
      bench_masked_injections_per_cycle=1.981 bench_masked_decrements_per_cycle=2
      bench_targeted_injections_per_cycle=2 bench_pending_wait_cycles=141 bench_mixed_injections_per_cycle=0.382
+
+With mask_single's exact counts, ``signoff run signoff/tsu.toml --only design,bench -j 4``
+on the RTL of commit 57cb129 gives:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        16 of 16 items passed, 483 s
+   figures: bench_injections_per_cycle=2 bench_decrements_per_cycle=2 bench_completion_to_ring_cycles=9
+     bench_masked_injections_per_cycle=1.981 bench_masked_decrements_per_cycle=2
+     bench_targeted_injections_per_cycle=2 bench_pending_wait_cycles=141 bench_mixed_injections_per_cycle=0.382
+   mask_single: 8 untargeted tasks at unit 5, 8 at unit 10 before the next load at edge 3297
+   mask_single: 8 untargeted tasks at unit 13 after the load, 16 at units 5 and 10 in all
+
+Coverage and mutants were not run again after this change. The case now reads the
+OCCUPANCY registers before it queues its tasks, which moves the later stimulus of that run
+by a few cycles, so the mutant figures below are those of commit e254ee7.
 
 .. list-table::
    :header-rows: 1
@@ -237,15 +274,6 @@ mask_fallback_unit and mask_reset catch them.
 Open points
 -----------
 
-- An arc with a single open unit can strand the end of that unit's allowance. When nothing
-  is live the offers park on the lone open unit, and the sampler counts the parked offer as
-  a take that may be on its way, so the unit stays held back while it has 4 or less left.
-  In mask_single, in the four-state simulator, unit 5 keeps 3 and unit 10 keeps 1 from
-  about edge 2500 until the next load at edge 3295, while bank 0 is offered both every
-  cycle. Neither arc is spent, and the waiting tasks stay in the pending map.
-  Release 1.2 placed exactly 8 at each. With two open units in the arc (0xDFD7, both
-  banks placing) the arc was spent and fell back as it should, so only a lone open unit
-  was seen to strand its allowance.
 - The masked workload misses the 2.0 goal: 1.981 injections a cycle in sign-off's run.
 - The mask rule judges a task over the span from its release to its delivery, so it cannot
   show that the window is no wider than the lag. mask_remask passes with a window of one
