@@ -14,7 +14,49 @@ The figures in these notes are those of run signoff-1.1, the whole sign-off run 
 release 1.1 block, unless another run is named. That run judges the views, pin order, scan
 chains, spare map and DEF quoted here, so figures read from those files are given as its
 figures too. Section Release 1.2 gives the figures of run signoff-1.2 and of the ECO record
-eco-1.2.
+eco-1.2, and section Release 2.0 those of run signoff-2.0 and its hand-off views.
+
+Release 2.0
+===========
+
+Release 2.0 is a new implementation of the block from its RTL, with STEER_MASK acting per
+unit. It is a drop-in for release 1.2 at the cluster: the outline, the pins, their order,
+the clocks, the modes and the port budgets are those of release 1.2, and sign-off's
+``frozen`` check holds the pins, the pin order and the outline to release 1.2's routed block
+(``signoff/release-1.2.def``, the part of that DEF which the check reads, written by
+``flow/frozen_extract.py``). Every cell is placed anew, so every mask changes, base layers and
+metal alike, and the block needs a new base-layer order.
+
+What changes for the cluster:
+
+- Every mask of the block: diffusion, poly, implants, contacts, M1 to M9 and the vias.
+- STEER_MASK works per unit (*Jarafuel-TSU specification*, section Steering mask). A masked
+  unit gets no allowance from the next load, as in release 1.2. The fallback of a spent arc
+  now goes round that arc's unmasked units, and opens only while the arc has two unmasked
+  units or more, and a retarget takes an unmasked unit of the arc other than the missed one.
+  An arc with a reserved unit therefore keeps its fallback and its retargets, where release
+  1.2 closed both for the whole arc. The fallback and the retarget follow a write three core
+  cycles after the register changes, where release 1.2's arc flags took one, and the
+  allowance load reads the register itself, as before. With STEER_MASK at 0 the block
+  behaves cycle for cycle as release 1.2.
+- The Liberty models, the abstract, the netlist, the SPEF and the spare map are new
+  (``views/``). In the SS model the ``clk`` registers' insertion is 264.3 to 335.3 ps (mean
+  294.0), against 260.8 to 331.4 ps (mean 290.6) in release 1.2, and the ``aclk`` registers'
+  is 320.1 to 331.3 ps (mean 325.9), against 295.2 to 336.1 ps. The ``aclk`` spread is 11.2,
+  7.5 and 5.8 ps at SS, TT and FF, against 40.9, 32.2 and 34.2 ps in release 1.2 and 12.3,
+  8.5 and 6.7 ps in release 1.1. The cluster's clock tree must be balanced again to these
+  figures.
+- Every input presents at most 15.3 fF in the SS model (``u5_cpl_data[31]``), and the AXI
+  inputs about 1.4 fF, because each input's buffer stands beside its pin again. In release
+  1.2 nine write-data inputs presented up to 43.5 fF.
+- The scan chains are new: 16 chains with 13,730 flops in all. Scan patterns must be
+  generated again from the release 2.0 netlist.
+- The spare map lists 768 spare cells in 48 clusters, twelve of them in the west 60 um
+  beside the AXI slave and the sampler, with more AOI22, OAI22 and flops than release 1.1's
+  mix (record clock-2.0, section Spares).
+
+What does not change: the outline, the pins and their order, the clocks, the modes, the port
+budgets, the power grid's straps and bumps, the register map and the reset behaviour.
 
 Release 1.2
 ===========

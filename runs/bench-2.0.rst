@@ -191,6 +191,31 @@ rule of release 1.2 (an arc is used by the fallback only when the other arc is s
 has no room). The seven open units of each arc at 0x0011 exhaust their allowance sooner
 than eight would, which brings that moment into the window.
 
+Three attempts on the masked figure, all on the Verilator run that sign-off makes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - masked injections per cycle
+     - kept
+   * - commit 57cb129: in an arc with a masked unit only an offer that a bank can take counts
+       as a take on its way (it mends mask_single's stranded allowance)
+     - 1.981, unchanged
+     - yes
+   * - release 1.2's RTL on the same case, whose arcs close their fallback outright
+     - 1.984
+     - not a change of 2.0
+   * - a bank no longer held back by a masked arc that has allowance left but no offer
+       with allowance in that cycle, on a copy of the RTL (``make lockstep`` still found no
+       mismatch at STEER_MASK 0)
+     - 1.993
+     - no: it gives units untargeted work beyond their allowance while allowance remains,
+       against the specification's steering rule, and still misses 2.0
+
+The goal stands open in ``signoff/pending``. The injectors idle only where the steering holds
+untargeted records back by its own rule, which no release has changed at STEER_MASK 0.
+
 Lockstep
 --------
 
