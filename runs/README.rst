@@ -7,7 +7,7 @@ Hold before the clock tree is only indicative. The testbench's steering failure 
 are recorded in bench-steering, which is a run of the function checks only. The power and IR
 checks first ran alone on the block of signoff-sampler, one run for each corner, recorded in
 signoff-closure. The ECO builds of release 1.2 and their runs of the timing checks alone are
-recorded in eco-1.2. Area is standard-cell area from synthesis,
+recorded in eco-1.2, and the layout builds of release 2.0 in clock-2.0. Area is standard-cell area from synthesis,
 and the utilization after placement counts cells, taps and macros over the core.
 
 .. list-table::
@@ -383,3 +383,76 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 
      - 
      - 
+   * - release-1.2-rebuild-2.0
+     - 9820b5b
+     - fresh clone, make handoff, views and routed DEF equal to 1.2's (record release-2.0)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 53,239
+     - 56.9%
+   * - bench-2.0
+     - 5113664 to 57cb129
+     - function checks only: bench, coverage, mutants, lockstep (record bench-2.0)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - clock-2.0 b to e
+     - 5113664 with the flow of 812bd40 to 0f08560
+     - whole layout and sign-off's timing checks, four builds (record clock-2.0)
+     - +72 to +80
+     - 0
+     - +2.4 to +7.0 (FF)
+     - 0
+     - 
+     - 
+     - 
+   * - clock-2.0 r2
+     - 57cb129 with the flow of 24a2cab
+     - whole layout and sign-off's timing checks; the block of release 2.0 (record clock-2.0)
+     - +31
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 55,905
+     - 57.7%
+   * - hold-margin-150, allowance-pads
+     - 57cb129, flow changes not committed
+     - route stage only: the hold repair's setup margin at 150 ps, and delay cells at the
+       allowance registers' inputs; neither kept the delay cells off ``u_axi.threshold[0]``'s
+       output (record signoff-2.0)
+     - +18 (layout timer)
+     - 0
+     - +5.2 (FF, layout timer)
+     - 0
+     - 
+     - 
+     - 
+   * - signoff-2.0
+     - 57cb129 with the flow of b3a1aad
+     - whole sign-off, SIGNOFF OPEN (29 passed, the masked workload's goal open), frozen
+       against 1.2
+     - +31
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 55,905
+     - 57.7%
+   * - tt-2.0, ss-2.0
+     - block of signoff-2.0
+     - power and IR alone, 2.32% at TT and 2.87% at SS (record signoff-2.0)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 55,905
+     - 57.7%
