@@ -188,8 +188,7 @@ configuration.
        unit), and the mask rule's window follows the lag. mask_fallback_unit runs the
        case under saturation and checks that the fallback of each spent arc reaches
        every unmasked unit of it and no masked one. The masked workload
-       (``+test=masked_workload``, STEER_MASK 0x0011 over two sampling intervals or
-       more) prints ``FIGURE masked_injections_per_cycle`` and ``FIGURE
+       (bench case mask_sustained, STEER_MASK 0x0011 in two sampling intervals) prints ``FIGURE masked_injections_per_cycle`` and ``FIGURE
        masked_decrements_per_cycle`` against goals of 2.0 each
    * - M2
      - With one spare flop in each cluster, the 16 mask flops reach x = 142 um, while the
@@ -307,7 +306,8 @@ configuration.
      - The lockstep simulation (``make lockstep``) of release 2.0's and release 1.2's
        RTL at STEER_MASK 0, which compares every output on every cycle of the
        testbench's cases and must fail on a deliberate difference. Setup at SS on the
-       offer loop after placement, in run placement-2.0. The reference model's trace at
+       offer loop after placement, in record clock-2.0 (section Offer loop and
+       retarget paths). The reference model's trace at
        mask 0 against release 1.2's form
 
 The review of release 2.0 also took three lesser points into the plan. Release 1.1 answers

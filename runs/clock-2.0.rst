@@ -204,8 +204,8 @@ Final build
 -----------
 
 Commit 57cb129 changed the sampler (an offer that a bank can take counts as a take in an arc with
-a masked unit), and the block was built again from synthesis (45,533 cells, 13,730 registers) in
-``/var/cache/tsu-lay20/r2/layout`` with the flow of commit 24a2cab. Its views are committed. The
+a masked unit), and the block was built again from synthesis (45,533 cells, 13,730 registers) in a
+build folder of its own (build r2) with the flow of commit 24a2cab. Its views are committed. The
 figures of build e above are those of the netlist before that change. Sign-off figures are from
 ``signoff run --only slack,electrical,clocks``, the others from the project's own checks.
 
@@ -263,11 +263,11 @@ figures of build e above are those of the netlist before that change. Sign-off f
    * - static IR at FF
      - 1.93%
      - 1.93% (14.9 mV)
-     - not measured
+     - 1.93% (14.8 mV), run signoff-2.0
    * - DRC, routing, frozen check
      - clean, pass
      - 0 DRC, 0 router violations, frozen check passes
-     - not measured
+     - the same, run signoff-2.0
 
 The final build's worst setup path at SS runs from ``u_axi.threshold[0]`` into
 ``u_sampler.second_position[5]`` (+31.1 ps), and it carries four hold buffers (``hold8624`` to
@@ -299,6 +299,6 @@ What is still open
   recovery was tried.
 - Hold at FF is +3.1 ps, at or above 0 but below release 1.2's +7.2 ps, because the ECO stage
   aims at 5 ps.
-- On the final build, IR, DRC, routing, the frozen check, LVS, equivalence, gate-level simulation and the whole
-  sign-off run were not run. The metal-only side target (``make metal-eco``) was not run since
-  the change of its output folder.
+- The whole sign-off run of the final block is run signoff-2.0, made on a build of commit
+  b3a1aad whose routed DEF equals build r2's. The metal-only side target (``make metal-eco``)
+  was not run since the change of its output folder.
