@@ -260,9 +260,11 @@ on the RTL of commit 57cb129 gives:
    mask_single: 8 untargeted tasks at unit 5, 8 at unit 10 before the next load at edge 3297
    mask_single: 8 untargeted tasks at unit 13 after the load, 16 at units 5 and 10 in all
 
-Coverage and mutants were not run again after this change. The case now reads the
-OCCUPANCY registers before it queues its tasks, which moves the later stimulus of that run
-by a few cycles, so the mutant figures below are those of commit e254ee7.
+The case now reads the OCCUPANCY registers before it queues its tasks, which moves the
+later stimulus of that run by a few cycles. ``signoff run signoff/tsu.toml --only
+design,coverage,mutants -j 4`` on commit 9905652 with main's records merged gave the same
+figures as before: lines 678 of 678, branches 271 of 271, mutants 30 of 30 and control 20 of
+20. The mutant figures below are those of commit e254ee7.
 
 .. list-table::
    :header-rows: 1
