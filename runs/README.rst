@@ -456,3 +456,14 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 
      - 55,905
      - 57.7%
+   * - release-build-2.0, release-2.0
+     - b3a1aad, then 0497bd7
+     - fresh clone, make handoff (block equal to signoff-2.0's), then make signoff, SIGNOFF
+       OPEN (29 passed, the masked workload's goal open), own checks pass (record release-2.0)
+     - +31
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 55,905
+     - 57.7%
