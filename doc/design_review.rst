@@ -187,8 +187,9 @@ configuration.
        (arc 1's fallback round units 0 to 3, and a retarget in an arc with a masked
        unit), and the mask rule's window follows the lag. mask_fallback_unit runs the
        case under saturation and checks that the fallback of each spent arc reaches
-       every unmasked unit of it and no masked one. The masked workload
-       (bench case mask_sustained, STEER_MASK 0x0011 in two sampling intervals) prints ``FIGURE masked_injections_per_cycle`` and ``FIGURE
+       every unmasked unit of it and no masked one. The masked workload (bench
+       case mask_sustained, STEER_MASK 0x0011 in two sampling intervals) prints
+       ``FIGURE masked_injections_per_cycle`` and ``FIGURE
        masked_decrements_per_cycle`` against goals of 2.0 each
    * - M2
      - With one spare flop in each cluster, the 16 mask flops reach x = 142 um, while the
