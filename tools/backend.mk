@@ -36,15 +36,19 @@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(STAMPS)/layout-cts.hash
 	grep -h "^cts:\|CTS-0901\|RSZ-0032" $(LAYOUT_LOGS)/cts.log
 
 # Global and detailed routing, fill and the routed views
-# The hook repairs timing on the extracted wires with the router's own command.
+# The hooks repair timing on the extracted wires with the router's own command, and set the estimates on
+# global routes from the extraction rules.
 ROUTE_REPAIR := tools/route_repair.tcl
 HOLD_REPAIR := tools/hold_repair.tcl
-layout-route_inputs = $(LAYOUT_DIR)/cts.odb $(layout_common) flow/route.tcl constraints/func.sdc $(ROUTE_REPAIR) $(HOLD_REPAIR)
+ESTIMATE_RULES := tools/estimate_rules.tcl
+route_hooks = ROUTE_REPAIR=$(ROUTE_REPAIR) HOLD_REPAIR=$(HOLD_REPAIR) ESTIMATE_RULES=$(ESTIMATE_RULES)
+layout-route_inputs = $(LAYOUT_DIR)/cts.odb $(layout_common) flow/route.tcl constraints/func.sdc $(ROUTE_REPAIR) $(HOLD_REPAIR) \
+    $(ESTIMATE_RULES)
 layout-route_values = $(LAYOUT_VERSION)
 $(STAMPS)/layout-route.hash: $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def $(LAYOUT_DIR)/routed.v $(LAYOUT_DIR)/routed.spef \
     $(LAYOUT_DIR)/groute.def &: $(STAMPS)/layout-route.hash
-	$(call backend_stage,route,flow/route.tcl,ROUTE_REPAIR=$(ROUTE_REPAIR) HOLD_REPAIR=$(HOLD_REPAIR))
+	$(call backend_stage,route,flow/route.tcl,$(route_hooks))
 	grep -h "^groute:\|^routed:\|GRT-9012\|DRT-0199\|ANT-0002" $(LAYOUT_LOGS)/route.log
 
 # ECO on the routed database: hold at the fast corner in a session of its own
