@@ -41,6 +41,15 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Estimates on global routes from the extraction rules
+# With the layer values above, the global routes clock the clk registers 55 ps later at SS and 35 ps later
+# at FF than extraction of the routed block does, and leave the small aclk tree where it will be, so paths
+# from aclk into clk read about 40 ps short of hold at FF and were padded. The hook given in ESTIMATE_RULES
+# has the estimates follow the extraction rules instead.
+if {[info exists ::env(ESTIMATE_RULES)]} {
+  source $::env(ESTIMATE_RULES)
+}
+
 proc report_stage {stage} {
   global report_dir
   set summary [open $report_dir/${stage}_summary.rpt w]
