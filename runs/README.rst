@@ -7,8 +7,9 @@ Hold before the clock tree is only indicative. The testbench's steering failure 
 are recorded in bench-steering, which is a run of the function checks only. The power and IR
 checks first ran alone on the block of signoff-sampler, one run for each corner, recorded in
 signoff-closure. The ECO builds of release 1.2 and their runs of the timing checks alone are
-recorded in eco-1.2, and the layout builds of release 2.0 in clock-2.0. Area is standard-cell area from synthesis,
-and the utilization after placement counts cells, taps and macros over the core.
+recorded in eco-1.2, the layout builds of release 2.0 in clock-2.0 and the repair of its hold
+on global routes in hold-2.0. Area is standard-cell area from synthesis, and the utilization
+after placement counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +468,14 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 0
      - 55,905
      - 57.7%
+   * - hold-2.0
+     - 57cb129 with the flow of ee4e748
+     - route stage to hand-off on clock-2.0 r2's clock-tree database, estimates on global routes from
+       the extraction rules, sign-off's timing checks (record hold-2.0)
+     - +90
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 
+     - 54,781
+     - 57.4%
