@@ -69,11 +69,12 @@ the routed and extracted block of this run, with no delay cell on the net, ``all
 of hold at FF alone.
 
 The cells were not inserted by the hold repair itself. The setup repair that comes before it ends with
-hold passes of its own, which keep no setup margin, and on build r2 these added 1,237 cells, the four on
-``threshold[0]`` among them. That is why a setup margin of 80 or 150 ps for the hold repair, dont_touch on
-the critical nets and delay cells at the allowance registers' inputs left the four buffers in place.
-On build e the same setup repair ended differently and padded 75 cells, and the hold repair, which keeps
-the setup margin, did the rest (Tools, section Hold repair hooks).
+hold passes of its own, which keep only the setup repair's own setup margin, and the flow gives it none.
+On build r2 these added 1,237 cells, the four on ``threshold[0]`` among them. That is why a setup margin
+of 80 or 150 ps for the hold repair could not keep them off. The earlier tries with dont_touch on the
+critical nets and with delay cells at the allowance registers' inputs were not replayed, so why those
+failed is not known. On build e the same setup repair ended differently and padded 75 cells, and the hold
+repair, which keeps the setup margin, did the rest (Tools, section Hold repair hooks).
 
 Both corners or one
 -------------------
