@@ -208,10 +208,12 @@ with the rules it only resizes more cells for 4 ps, so neither went in.
 The build
 ---------
 
-``make handoff THREADS=4`` rebuilt the block from the route stage on. Synthesis, placement and the clock
-tree were build r2's, copied with their stamps, which this change leaves as they are. Sign-off's timing
-checks then ran alone (``signoff run signoff/tsu.toml --only slack,electrical,clocks -j 4``), and all
-three passed. The route stage printed:
+``make handoff THREADS=4`` rebuilt the block from the route stage on, with synthesis, placement and the
+clock tree of build r2, copied with their stamps, which this change leaves as they are. A second build
+from synthesis in a build folder of its own, also at four threads, gave the same netlist and clock-tree
+DEF as build r2 and the same routed and final DEF as the first, byte for byte. Sign-off's timing checks
+then ran alone on the first (``signoff run signoff/tsu.toml --only slack,electrical,clocks -j 4``), and
+all three passed. The route stage printed:
 
 .. code-block:: text
 
@@ -272,10 +274,10 @@ What failed or was not checked
   +3.6 ps after one round against its 5 ps aim, and sign-off reads it about 2.5 ps tighter, as before.
   Its worst end is an eject queue's write data (``u_station_7.slot_body[22]`` into queue 15).
 - Only the timing checks ran on this build. The whole sign-off run (equivalence, gate-level simulation,
-  routing, DRC, LVS, power, IR and the rest), ``make signoff``'s own scripts and the views' comparison
-  with ``views/`` were not run, and the committed views were not refreshed.
-- The build started at the route stage. A build from synthesis at four threads was not made, so the
-  placement and clock tree are build r2's, made at eight.
+  routing, DRC, LVS, power, IR and the rest) and the own scripts of ``make signoff`` were not run.
+- The hand-off views of this build differ from those in ``views/`` (the three Liberty views, both SDC
+  views and the spare map; the abstract and the pin table are equal), and they were not committed, so
+  sign-off's ``rebuilt`` check will fail until they are refreshed from the release build.
 - The clock tree stage still adds 241 hold cells. They come from the same closing hold passes of its setup
   repair, on placement estimates, which put ``clk`` 9 ps later than routing at FF. That stage was not
   changed.
