@@ -4,9 +4,8 @@ hold-2.0: the hold repair on global routes and the delay cells on ``u_axi.thresh
 The final build of release 2.0 (build r2 of record clock-2.0, judged in run signoff-2.0) missed two
 targets of the release. Setup at SS was +31.1 ps against +40.0 ps, because four hold buffers
 (``hold8624`` to ``hold8627``, about 100 ps at SS) sat on ``u_axi.threshold[0]``'s output, which the
-offer loop shares. Hold cells were 2,112 against release 1.1's 1,527. Both came from the repair on
-global routes, and both had one cause: the wire estimates on global routes put the ``clk`` tree far later
-than routing does.
+offer loop shares. Hold cells were 2,112 against release 1.1's 1,527. Both came from the repair on global
+routes, and both go back to its wire estimates, which put the ``clk`` tree far later than routing does.
 
 Which ends asked for the pad
 ----------------------------
@@ -79,13 +78,13 @@ repair, which keeps the setup margin, did the rest (Tools, section Hold repair h
 Both corners or one
 -------------------
 
-The block has no divided clock in its constraints: ``aclk`` is a clock of its own port, delayed at its
-root to the ``clk`` tree's mean. The trap of a generated clock that takes the slow corner's latency at the
+The block's constraints have no divided clock. ``aclk`` is a clock of its own port, delayed at its root
+to the ``clk`` tree's mean. The trap of a generated clock that takes the slow corner's latency at the
 fast one does not arise here. A session with both corners loaded read the allowance paths 1.8 ps worse
-than a session with FF alone. It read the port inputs better (220 ends under the margin against 320).
-On ``u0_cpl_data[1]`` into ``u_cpl_port_0.second_entry[1]``, for example, it gave a long input wire 37.0 ps
-where FF alone gave 15.2 ps, and the port's reference clock 7 ps more, so +31.8 ps against +4.1 ps. The ECO
-stage times FF alone and pads what the repair on global routes leaves at the ports.
+than a session with FF alone. It read the port inputs better (220 ends under the margin against 320). On
+``u0_cpl_data[1]`` into ``u_cpl_port_0.second_entry[1]``, for example, it gave a long input wire 37.0 ps
+where FF alone gave 15.2 ps, and the port's reference clock 7 ps more, so +31.8 ps against +4.1 ps. The
+ECO stage times FF alone and pads what the repair on global routes leaves at the ports.
 
 The cause
 ---------
@@ -259,13 +258,13 @@ A hold cell counts for an SRAM input when the cone of its output, followed throu
 register, reaches a macro pin. That count gives 1,018 on build r2, where record clock-2.0 gives 1,011
 by a count that it does not state. 457 of the 600 are chains that end right at the macro pin.
 
-The worst setup path at SS now runs from the port ``u5_task_ready`` into
-``u_station_5.occupancy[5]`` (+90.3 ps). What holds it there is the port budget: 470 ps outside,
-counted from the reference register's clock (350.5 ps, late), into a register clocked at 297.4 ps (early),
-through the ECO stage's port buffer, a 51 ps hold cell on the input and the occupancy update. The offer
-loop's worst end, ``u_sampler.second_position[5]``, is at +102.6 ps from ``u_sampler.previous_unit[7]``
-and at +126.2 ps from ``u_axi.threshold[0]``, whose output carries no delay cell (layout timer on
-sign-off's SS parasitics).
+The worst setup path at SS now runs from the port ``u5_task_ready`` into ``u_station_5.occupancy[5]``
+(+90.3 ps). What holds it there is the port budget. The input has 470 ps outside, counted from the
+reference register's clock (350.5 ps, late), and the capturing register is clocked at 297.4 ps (early).
+On the way lie the ECO stage's port buffer, a 51 ps hold cell and the occupancy update. The offer loop's
+worst end, ``u_sampler.second_position[5]``, is at +102.6 ps from ``u_sampler.previous_unit[7]`` and at
++126.2 ps from ``u_axi.threshold[0]``, whose output carries no delay cell (layout timer on sign-off's SS
+parasitics).
 
 What failed or was not checked
 ------------------------------
@@ -276,7 +275,7 @@ What failed or was not checked
 - Only the timing checks ran on this build. The whole sign-off run (equivalence, gate-level simulation,
   routing, DRC, LVS, power, IR and the rest) and the own scripts of ``make signoff`` were not run.
 - The hand-off views of this build differ from those in ``views/`` (the three Liberty views, both SDC
-  views and the spare map; the abstract and the pin table are equal), and they were not committed, so
+  views and the spare map, while the abstract and the pin table are equal). They were not committed, so
   sign-off's ``rebuilt`` check will fail until they are refreshed from the release build.
 - The clock tree stage still adds 241 hold cells. They come from the same closing hold passes of its setup
   repair, on placement estimates, which put ``clk`` 9 ps later than routing at FF. That stage was not
