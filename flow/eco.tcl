@@ -26,9 +26,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $layout_dir/routed.spef
 
 # Port budgets and the SDC are in ps. Hold must stay at or above 0 at sign-off, whose own extraction read the
-# worst ends about 3 ps tighter than this session, so the target leaves 2 ps on top of that. Release 1.1 aimed
-# at 10.5 ps, which took 485 delay cells on this netlist.
-set hold_target 5.0
+# worst ends 2.5 to 3 ps tighter than this session, and the detailed route after the delay cells left the worst
+# end 1.4 ps under the target (record hold-2.0), so the target leaves about 4 ps on top of both. Release 1.1
+# aimed at 10.5 ps, which took 485 delay cells on a netlist padded by the estimates of the time.
+set hold_target 8.0
 set before [worst_slack -min]
 puts [format "eco: ff hold before %.1f ps, target %.1f ps" $before $hold_target]
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_hold_before.rpt
