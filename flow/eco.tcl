@@ -87,63 +87,91 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "eco: $port_buffers input ports buffered"
-unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 # The delay cell is sized to the shortfall, about 10 ps a step at FF, so most ends take one cell.
 set delay_cells {9 HB1xp67_ASAP7_75t_L 17 HB2xp67_ASAP7_75t_L 25 HB3xp67_ASAP7_75t_L inf HB4xp67_ASAP7_75t_L}
-set new_cells {}
-for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
-    break
+proc pad_hold_ends {pass} {
+  global hold_target delay_cells
+  set added 0
+  unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      set shortfall [expr {$hold_target - [get_property $end slack]}]
+      foreach {limit delay_cell} $delay_cells {
+        if {$shortfall <= $limit} {
+          break
+        }
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_${pass}_$added \
+        -net_name eco_hold_net_${pass}_$added
+      incr added
+    }
+    puts "eco: pass $pass round $round, [llength $ends] endpoints under the target"
   }
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    set shortfall [expr {$hold_target - [get_property $end slack]}]
-    foreach {limit delay_cell} $delay_cells {
-      if {$shortfall <= $limit} {
-        break
+  set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
+}
+
+# New cells are legalised with the old ones locked, and only the nets of new cells are routed again.
+proc route_new_cells {old_cells} {
+  set block [ord::get_db_block]
+  set new_cells [lmap inst [$block getInsts] { expr {[dict exists $old_cells [$inst getName]] ? [continue] : $inst} }]
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name]} {
+      $inst setPlacementStatus [dict get $old_cells $name]
+    }
+  }
+  set touched [dict create]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
       }
     }
-    set index [llength $new_cells]
-    lappend new_cells [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$index \
-      -net_name eco_hold_net_$index]
   }
-  puts "eco: round $round, [llength $ends] endpoints under the target"
-}
-set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-set new_cells [lmap inst [$block getInsts] { expr {[dict exists $old_cells [$inst getName]] ? [continue] : $inst} }]
-
-foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name]} {
-    $inst setPlacementStatus [dict get $old_cells $name]
-  }
-}
-
-set touched [dict create]
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
+  puts "eco: [llength $new_cells] cells added, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::report_dir/eco_drc.rpt -verbose 1
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+pad_hold_ends 1
+route_new_cells $old_cells
+
+# Second pass on the extracted routes
+# Rerouting a padded net can shorten the wire to a load that kept its timing: the first build at an 8 ps target
+# left a write-data input of eject queue 11 at -2.8 ps, on a net whose flop load had been padded. Ends under
+# the floor after extraction get one more pass, and its detailed route touches only their nets.
+set hold_floor 5.0
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/eco_pass1.spef
+read_spef $layout_dir/eco_pass1.spef
+puts [format "eco: ff hold after the first pass %.1f ps" [worst_slack -min]]
+if {[worst_slack -min] < $hold_floor} {
+  set old_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [$inst getPlacementStatus]
   }
+  global_route -start_incremental
+  pad_hold_ends 2
+  route_new_cells $old_cells
 }
-puts "eco: [llength $new_cells] delay cells added, [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 
 # Fill
 set fillers {}
