@@ -162,6 +162,7 @@ module tsu #(
   logic [1:0][1:0]       steer_allowed;
   logic [1:0]            steer_fallback;
   logic [1:0]            steer_spent;
+  logic [1:0]            steer_masked;
   logic [1:0]            steer_ready;
   logic [1:0]            steer_take;
   logic [1:0]            steer_take_arc;
@@ -707,6 +708,7 @@ module tsu #(
     .steer_allowed        (steer_allowed[0]),
     .steer_fallback       (steer_fallback),
     .steer_spent          (steer_spent),
+    .steer_masked         (steer_masked),
     .steer_ready          (steer_ready[0]),
     .steer_take           (steer_take[0]),
     .steer_take_arc       (steer_take_arc[0]),
@@ -739,6 +741,7 @@ module tsu #(
     .steer_allowed        (steer_allowed[1]),
     .steer_fallback       (steer_fallback),
     .steer_spent          (steer_spent),
+    .steer_masked         (steer_masked),
     .steer_ready          (steer_ready[1]),
     .steer_take           (steer_take[1]),
     .steer_take_arc       (steer_take_arc[1]),
@@ -823,6 +826,7 @@ module tsu #(
     .steer_fallback     (steer_fallback),
     .steer_ready        (steer_ready),
     .steer_spent        (steer_spent),
+    .steer_masked       (steer_masked),
     .steer_take         (steer_take),
     .steer_take_arc     (steer_take_arc),
     .steer_take_cost    (steer_take_cost),

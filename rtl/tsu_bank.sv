@@ -29,6 +29,7 @@ module tsu_bank #(
   input  logic [1:0]        steer_allowed,
   input  logic [1:0]        steer_fallback,
   input  logic [1:0]        steer_spent,
+  input  logic [1:0]        steer_masked,
   output logic              steer_ready,
   output logic              steer_take,
   output logic              steer_take_arc,
@@ -555,6 +556,7 @@ module tsu_bank #(
   logic [1:0]  arc_room;
   logic [1:0]  arc_held;
   logic [1:0]  arc_usable;
+  logic [1:0]  arc_refill;
   logic        untargeted_arc;
   logic        steer_toggle;
   logic [63:0] record;
@@ -573,11 +575,25 @@ module tsu_bank #(
   // open has no fallback.
   assign arc_room = ~queue_full;
   assign arc_held = arc_room & ~steer_spent;
-  assign arc_usable = arc_room & (steer_allowed | (steer_spent & ~{arc_held[0], arc_held[1]} & steer_fallback));
+
+  // In an arc where STEER_MASK names a unit, an empty queue of ours takes the
+  // record on the arc's fallback offer while our queue for the other arc holds
+  // work, even though the other arc may still have allowance. Otherwise the
+  // arc that runs out first leaves its injector idle until the other arc is
+  // spent too.
+  for (genvar arc = 0; arc < 2; arc++) begin : g_refill
+    assign arc_refill[arc] = steer_masked[arc] & steer_fallback[arc] & (queue_count[arc] == 5'd0) &
+                             (queue_count[1 - arc] != 5'd0);
+  end
+
+  assign arc_usable = arc_room & (steer_allowed | arc_refill |
+                                  (steer_spent & ~{arc_held[0], arc_held[1]} & steer_fallback));
 
   always_comb begin
     if (arc_usable[0] != arc_usable[1]) begin
       untargeted_arc = arc_usable[1];
+    end else if (arc_refill[0] != arc_refill[1]) begin
+      untargeted_arc = arc_refill[1];
     end else if (steer_allowed[0] != steer_allowed[1]) begin
       untargeted_arc = steer_allowed[1];
     end else if (queue_count[0] != queue_count[1]) begin

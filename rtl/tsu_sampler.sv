@@ -6,7 +6,9 @@
 // is the only one, and with none the offers step round the arc's unmasked units one a cycle. Every assignment spends
 // cost tag + 1 of its unit's allowance, and a retarget also zeroes the allowance of the unit that the flit missed
 // until the next snapshot. A bank falls back to an arc's offer only when steer_spent says that no unit of the arc has
-// allowance left and the arc has two unmasked units or more.
+// allowance left and the arc has two unmasked units or more. In an arc with a masked unit, a bank whose own ready
+// queue for the arc is empty, while its queue for the other arc is not, also takes the fallback offer, so that the
+// injector of the arc that runs out first is not starved while the other arc still holds allowance.
 //
 // STEER_MASK reaches the allowance load straight from its register, as THRESHOLD does. The fallback and the retarget
 // read it through a clk copy and a registered table of each start position's first two unmasked positions, which
@@ -23,6 +25,7 @@ module tsu_sampler (
   output logic [1:0][1:0]      steer_allowed,
   output logic [1:0]           steer_fallback,
   output logic [1:0]           steer_spent,
+  output logic [1:0]           steer_masked,
   input  logic [1:0]           steer_ready,
   input  logic [1:0]           steer_take,
   input  logic [1:0]           steer_take_arc,
@@ -317,12 +320,13 @@ module tsu_sampler (
       end
     end
 
-    // fallback candidates of the retarget
+    // fallback candidates of the retarget and the banks' refill
     always_ff @(posedge clk) begin
       fallback_first[arc] <= table_first[arc][start];
       fallback_second[arc] <= table_second[arc][start];
       fallback_first_ok[arc] <= table_one[arc];
       fallback_second_ok[arc] <= table_two[arc];
+      steer_masked[arc] <= ~table_all[arc];
     end
   end
 
