@@ -491,9 +491,26 @@ class Unmasked(Variant):
         return True
 
 
+# release 2.0 before the refill, which holds every record for the arc with allowance
+class NoRefill(Variant):
+    def refill_open(self, arc):
+        return False
+
+
+class RefillUnmasked(Variant):
+    def refill_open(self, arc):
+        return self.fallback_open(arc)
+
+
+class RefillOneOpen(Variant):
+    def refill_open(self, arc):
+        return masked_in(self.steering_mask, arc) and len(open_units(arc, self.steering_mask)) >= 1
+
+
 VARIANTS = {
     "model": Tsu, "release_1_2": Release12, "two_offers": TwoOffers, "one_open_fallback": OneOpenFallback,
-    "masked_fallback": MaskedFallback, "short_lag": ShortLag, "unmasked": Unmasked,
+    "masked_fallback": MaskedFallback, "short_lag": ShortLag, "unmasked": Unmasked, "no_refill": NoRefill,
+    "refill_unmasked": RefillUnmasked, "refill_one_open": RefillOneOpen,
 }
 
 
@@ -803,6 +820,41 @@ def test_spent_arcs_each_with_a_masked_unit_fall_back_round_the_rest(tsu):
     assert len(tsu.deliveries) == 29
     assert sorted(untargeted_units(tsu)) == sorted([unit for unit in range(16) if unit not in (4, 8)] * 2)
     assert [delivery.unit for delivery in tsu.deliveries if payload(delivery.record) == task_id(0, 28)] == [8]
+
+
+# Arc 1 is spent and arc 0 holds allowance, with injector 0 stopped so that arc 0's ready
+# queues keep what they take. Under 0x0011 each bank refills its empty arc-1 queue as soon
+# as its arc-0 queue holds a record. At mask 0, and in an arc with one open unit, arc 0
+# takes records until its queues are full.
+def check_refill(variant, mask, arc_0, arc_1):
+    tsu = build(variant)
+    tsu.write_register(STEER_MASK, mask)
+    take_snapshot(tsu)
+    pass_lag(tsu)
+    tsu.sampler.allowance = [40 if arc_of(unit) == 0 and not mask >> unit & 1 else 0 for unit in range(16)]
+    tsu.write_register(0x000, 0b10)
+    core = Core(tsu)
+    for slot in range(24):
+        core.task(slot % 2, slot, 0)
+    core.run(200)
+    assigned = untargeted_units(tsu)
+    assert len([unit for unit in assigned if arc_of(unit) == 0]) == arc_0
+    assert len([unit for unit in assigned if arc_of(unit) == 1]) == arc_1
+    assert not any(mask >> unit & 1 for unit in assigned)
+
+    tsu.write_register(0x000, 3)
+    tsu.run_until_quiet()
+    assert len(tsu.deliveries) == 24
+    assert not any(mask >> delivery.unit & 1 for delivery in tsu.deliveries)
+
+
+@pytest.mark.parametrize("variant, mask, arc_0, arc_1", [
+    ("model", 0x0011, 2, 22), ("no_refill", 0x0011, 2, 22),
+    ("model", 0x0000, 16, 8), ("refill_unmasked", 0x0000, 16, 8),
+    ("model", 0x0F07, 16, 0), ("refill_one_open", 0x0F07, 16, 0),
+])
+def test_empty_queue_of_a_masked_arc_is_refilled(variant, mask, arc_0, arc_1):
+    expect(variant, check_refill, variant, mask, arc_0, arc_1)
 
 
 def check_every_unit_masked(variant):

@@ -225,16 +225,18 @@ class Bank:
                                   "cost": cost, "record": record})
         self.q_stage = []
 
-    # Returns None when the record must bounce to the pending map.
+    # Returns None when the record must bounce to the pending map. An empty queue of an
+    # arc with a masked unit is refilled ahead of the other arc's allowance.
     def _steer_arc(self):
         sampler = self.tsu.sampler
         arcs = [arc for arc in (self.steer_toggle, 1 - self.steer_toggle)
                 if len(self.ready[arc]) < self.queue_depth]
         if not arcs:
             raise AssertionError("untargeted record finds no ready queue with room")
+        refill = [arc for arc in arcs if self.tsu.refill_open(arc) and not self.ready[arc] and self.ready[1 - arc]]
         preferred = [arc for arc in arcs if sampler.has_allowance(arc)]
         fallback = [arc for arc in arcs if self.tsu.fallback_open(arc)]
-        usable = preferred or fallback
+        usable = refill or preferred or fallback
         if not usable:
             return None
         arc = usable[0]
@@ -659,6 +661,9 @@ class Tsu:
 
     def fallback_open(self, arc):
         return len(open_units(arc, self.steering_mask)) >= 2
+
+    def refill_open(self, arc):
+        return self.fallback_open(arc) and len(open_units(arc, self.steering_mask)) < len(arc_units(arc))
 
     def _ring(self):
         old = list(self.slots)
