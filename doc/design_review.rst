@@ -181,6 +181,14 @@ configuration.
        those four only, and the flit that misses unit 3 is retargeted to one of units 0
        to 2. *Jarafuel-TSU specification*, section Steering mask, gives the function,
        its lag, each reset alone and a write in the load cycle.
+
+       Release 2.0 also adds the refill. Under STEER_MASK 0x0011 the arc that ran out of
+       allowance first got only targeted records while the other arc kept its allowance
+       and its fallback shut, and its injector idled (1.981 injections per cycle against
+       2.0). In an arc with a masked unit and at least two unmasked units, a bank whose
+       ready queue for that arc is empty, while its queue for the other arc is not, now
+       places the record there ahead of the other arc's allowance. Its units can then get
+       untargeted tasks beyond their allowance while the other arc still has some.
      - mask_saturation, mask_single, mask_retarget, mask_all, mask_midwrite, mask_reset
        and mask_register, and the reference model's steering-mask tests. In release 2.0
        mask_saturation, mask_single and mask_retarget expect the per-unit function
@@ -190,7 +198,9 @@ configuration.
        every unmasked unit of it and no masked one. The masked workload (bench
        case mask_sustained, STEER_MASK 0x0011 in two sampling intervals) prints
        ``FIGURE masked_injections_per_cycle`` and ``FIGURE
-       masked_decrements_per_cycle`` against goals of 2.0 each
+       masked_decrements_per_cycle`` against goals of 2.0 each. The reference model's
+       refill test, which must fail with no refill, with a refill at mask 0 and with a
+       refill in an arc with one unmasked unit
    * - M2
      - With one spare flop in each cluster, the 16 mask flops reach x = 142 um, while the
        ``aclk`` tree lies at x = 1 to 26 um. Fed from the nearest leaf, a trunk of about

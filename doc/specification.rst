@@ -306,7 +306,8 @@ still has allowance. When neither arc offers one, it falls back to the round-rob
 candidate of a spent arc, but only if that arc has at least two units that STEER_MASK
 leaves unmasked and the other arc is spent as well or has no room. Otherwise the record
 bounces to the pending map and is read again, so the allowances of a snapshot are spent
-before any unit gets a task beyond its own. Which of two usable arcs the bank picks is
+before any unit gets a task beyond its own. The one exception is the refill of an arc with
+a masked unit, given in the next section. Which of two usable arcs the bank picks is
 free.
 
 For example, with one bank assigning 128 cost-0 tasks after a snapshot at which all 16
@@ -375,6 +376,24 @@ with all 16 units masked, every untargeted record waits in the pending map until
 load gives an unmasked unit an allowance or a write leaves two units of an arc unmasked,
 while targeted records go on as usual.
 
+In an arc where STEER_MASK names a unit and leaves at least two units unmasked, a bank
+whose ready queue for that arc is empty, while its queue for the other arc is not, places
+its untargeted record in that arc even when the other arc still has allowance. This is
+the refill. It comes ahead of the other arc's allowance, and the record takes the bank's
+offer for the arc, which is a unit with allowance if one is live and otherwise the next
+unmasked unit of the fallback round, so no masked unit is chosen. Without it the arc whose
+units run out of allowance first gets only targeted records until the other arc is spent
+too, and its injector stands idle about every other cycle. At STEER_MASK 0 there is no
+refill, which keeps the block cycle for cycle with release 1.2.
+
+The refill is the exception to the allowance rule of section Steering. A unit of such an
+arc can receive untargeted tasks beyond its allowance while units of the other arc still
+have allowance. Each refill puts a record into an empty queue, so a bank refills an arc
+at most once for each record that the arc's injector takes from it, plus once. The arc
+then gets, beyond allowance, only what its injector needs besides the targeted records,
+at most one task a cycle. An arc with one unmasked unit gets no refill, so that unit is
+still never offered beyond its allowance.
+
 A retarget takes the first unmasked unit of its arc that is not the missed one, from the
 offers or else from the fallback candidates, and keeps the flit's unit only when the arc
 has no such unit. The injector reads four registered candidates in the order of the
@@ -430,17 +449,17 @@ its own, 18 cycles after the first try. At STEER_MASK 0 the fallback candidates 
 reached, because the two offers are different units and both are eligible, so the
 retarget is exactly that of release 1.2.
 
-The fallback and the retarget follow a write three core cycles after the register
-changes. The register is written at the ``aclk`` edge that ends the write's data
-handshake, which is also a ``clk`` edge (call it W), because the rising edges of the two
-clocks are aligned. The mask copy takes the new value at W + 1, the start table at W + 2,
-and the offer registers with their eligible bits, the fallback enables and the fallback
-candidates at W + 3. The fallback and retarget decisions of the core cycle that starts at
-W + 3, for a record that enters a ready queue or a flit that leaves the injector's slot
-at W + 4, are the first to follow the new value. In the three cycles before, a bank can
-still fall back to a unit that has just been masked, and an injector can still retarget a
-flit to it. The invariant above holds from the later of that cycle and the new offers
-after the load.
+The fallback, the refill and the retarget follow a write three core cycles after the
+register changes. The register is written at the ``aclk`` edge that ends the write's
+data handshake, which is also a ``clk`` edge (call it W), because the rising edges of
+the two clocks are aligned. The mask copy takes the new value at W + 1, the start table
+at W + 2, and the offer registers with their eligible bits, the fallback enables, the
+refill flags and the fallback candidates at W + 3. The fallback, refill and retarget
+decisions of the core cycle that starts at W + 3, for a record that enters a ready queue
+or a flit that leaves the injector's slot at W + 4, are the first to follow the new
+value. In the three cycles before, a bank can still fall back to a unit that has just
+been masked, and an injector can still retarget a flit to it. The invariant above holds
+from the later of that cycle and the new offers after the load.
 
 The mask reaches the offer loop (allowances, live vector, pick and offer registers, the
 block's worst loop) only through registers, so no ``aclk`` wire enters it. The sampler
@@ -448,14 +467,17 @@ keeps a ``clk`` copy of the register and, from the copy, a registered start tabl
 each arc and each start position s it holds the first unmasked position at or after s,
 going round, and the next unmasked position after that one. With one unmasked position u
 the entry is u and the position after it, and with none it is s and s + 1. The table
-also holds whether the arc has one and two unmasked units, and the unmasked bits
+also holds whether the arc has one, two and all units unmasked, and the unmasked bits
 themselves. At STEER_MASK 0 the entry for s is s and s + 1, which is the stepping of
 release 1.2. When a unit of the arc is live the offer registers take the live pick as in
 release 1.2, and when none is they take the table's entry for their own start, so the
 mask adds one 2:1 selection at their inputs and nothing inside the loop. The second
 offer's eligible bit beside a lone live unit comes from the pick's one-hot and the
 table's unmasked bits, in parallel with the position encoder, so it adds no level to the
-loop either. The fallback enable of an arc is the table's bit for two unmasked units.
+loop either. The fallback enable of an arc is the table's bit for two unmasked units, and
+its refill flag, registered beside the fallback candidates, is set when the table's bit
+for all units unmasked is clear. A bank decides the refill from that flag, the fallback
+enable and its own two queue counts, all of them registers.
 
 STEER_MASK is an ``aclk`` register. The AXI reset clears it together with CONTROL and
 THRESHOLD, and a core reset alone leaves it as it is. The copy and the table have no
