@@ -403,6 +403,16 @@ and the utilization after placement counts cells, taps and macros over the core.
      - 
      - 
      - 
+   * - bench-refill
+     - 529f20c
+     - function checks only: bench, coverage, mutants, lockstep (record bench-refill)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - clock-2.0 b to e
      - 5113664 with the flow of 812bd40 to 0f08560
      - whole layout and sign-off's timing checks, four builds (record clock-2.0)
