@@ -563,6 +563,7 @@ module tsu_bank #(
   logic        targeted;
   logic        arrival_arc;
   logic        arrival_room;
+  logic        untargeted_room;
   logic [3:0]  destination;
   logic [69:0] arrival_entry;
 
@@ -605,8 +606,12 @@ module tsu_bank #(
 
   assign record = q_from_pipeline ? q_data : (q_odd ? odd_read_data : even_read_data);
   assign targeted = record[63];
+
+  // The untargeted record's room is picked before the record arrives, so the
+  // record's bits only choose between it and the targeted arc's room.
+  assign untargeted_room = arc_usable[untargeted_arc];
   assign arrival_arc = targeted ? !record[61] : untargeted_arc;
-  assign arrival_room = targeted ? arc_room[arrival_arc] : arc_usable[arrival_arc];
+  assign arrival_room = targeted ? arc_room[!record[61]] : untargeted_room;
   assign accept = q_valid && arrival_room;
   assign steer_ready = q_valid;
   assign bounce = q_valid && !arrival_room;
