@@ -87,29 +87,61 @@ rule would have kept the record for the other arc's allowance. The other 118 cam
 both arcs were spent or the other arc was full, where the fallback was open anyway. The
 case judged 1005 untargeted tasks under the mask, none at units 0 or 4.
 
+Timing
+------
+
+The refill's terms come from registers (the queue counts and the sampler's flags), but
+they changed how synthesis built the room of an arriving record. It became a choice
+indexed by the arrival arc, so the record store's data passed the whole arc choice on its
+way to the ready queues, the injectors and the other bank's room register. Commit 0dc65fc
+picks the untargeted record's room from registers first and leaves the record's bits one
+2:1 choice, with the same function. Synthesis and placement (``make layout-place``, ideal
+clocks, SS) of each form:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - synthesis estimate (ps)
+     - placed worst core-clock slack (ps)
+     - its path
+   * - release 2.0 (8a4867c)
+     - -19.1
+     - +40.1
+     - bank 1's room register to its pending map's summary
+   * - refill (529f20c)
+     - -65.5
+     - +0.6
+     - bank 0's record select (q_from_pipeline) to bank 1's room register
+   * - refill with the room picked first (0dc65fc)
+     - -15.6
+     - +35.4
+     - bank 1's room register to its pending map's summary
+
 Results
 -------
 
-``signoff run signoff/tsu.toml --only design,bench -j 4`` on commit 529f20c:
+``signoff run signoff/tsu.toml --only design,bench -j 4`` on commit 0dc65fc:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 11 s
-   PASS  bench        16 of 16 items passed, 476 s
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  bench        16 of 16 items passed, 491 s
    figures: bench_injections_per_cycle=2 bench_decrements_per_cycle=2 bench_completion_to_ring_cycles=9
      bench_masked_injections_per_cycle=2 bench_masked_decrements_per_cycle=2
      bench_targeted_injections_per_cycle=2 bench_pending_wait_cycles=141 bench_mixed_injections_per_cycle=0.382
 
-Every other bench run printed the same lines as on release 2.0's RTL. ``make lockstep``
-compared 43,779 cycles with 0 mismatches, and ``make lockstep-cases`` caught the delayed
-``sub_ready``. ``signoff run signoff/tsu.toml --only design,coverage,mutants -j 4`` on the
-same RTL:
+Commit 529f20c gave the same lines in every run. Every other bench run printed the same
+lines as on release 2.0's RTL. ``make lockstep`` compared 43,779 cycles with 0 mismatches,
+and ``make lockstep-cases`` caught the delayed ``sub_ready``, on both commits. ``signoff
+run signoff/tsu.toml --only design,coverage,mutants -j 4`` on commit 0dc65fc (529f20c gave
+the same items and the same survivor):
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 9 s
-   PASS  coverage     3 of 3 items passed, 1020 s
-   PASS  mutants      2 of 2 items passed, 1232 s
+   PASS  design       14 of 14 items passed, 30 s
+   PASS  coverage     3 of 3 items passed, 1088 s
+   PASS  mutants      2 of 2 items passed, 1315 s
            note: survivor 99 (control): rtl/tsu_sampler.sv:329: '~table_all[arc]' inverted, in the logic of u_sampler.steer_masked
 
 Lines are 681 of 681 and branches 272 of 272. Mutants are 30 of 30 and control mutants 19
@@ -152,5 +184,5 @@ Open points
   its queues are full at STEER_MASK 0.
 - A refill in an arc that is not yet spent takes an offer that the sampler does not count
   as a take on its way, so such a unit can get one task more than its allowance.
-- Synthesis and timing of the new terms in the bank's arc choice were not run. They come
-  from registers only (the queue counts and the sampler's flags).
+- Timing was checked only through placement with ideal clocks. The clock tree, routing
+  and sign-off's timing checks were not run on this RTL.
