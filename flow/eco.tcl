@@ -52,7 +52,11 @@ global_route -start_incremental
 # than buffers, delay cells or inverters gets one here, beside its pin. So does an input whose buffer
 # repair has moved away from the pin: a slew buffer 120 um from sub_data[54] gave that pin 27 fF in the
 # Liberty model, where the chip's budget holds inputs to 23.6 fF. The clock ports keep their trees.
-set port_buffer_reach 10.0
+# A reach of 10 um buffered 205 inputs, mostly completion data whose input buffer stood 10 to 30 um in from
+# the pin, and the new buffers crowded M6 at the north pins of units 1 and 2 so much that the ECO's detailed
+# route did not close (record signoff-2.0-refill). Beyond 40 um only 33 inputs are left, and 40 um of wire
+# keeps a pin well under the 23.6 fF budget.
+set port_buffer_reach 40.0
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -149,6 +153,17 @@ proc route_new_cells {old_cells} {
   puts "eco: [llength $new_cells] cells added, [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $::report_dir/eco_drc.rpt -verbose 1
+
+  # A detailed route that ends with violations is run again from its own wires. On the first build of the
+  # refill netlist the first call left 133 spacing faults on M6 among the completion ports of units 1 and 2.
+  for {set retry 1} {$retry <= 2 && [detailed_route_num_drvs] > 0} {incr retry} {
+    puts "eco: [detailed_route_num_drvs] routing violations left, detailed route again ($retry)"
+    detailed_route -output_drc $::report_dir/eco_drc.rpt -verbose 1
+  }
+  if {[detailed_route_num_drvs] > 0} {
+    puts "eco: FAIL, [detailed_route_num_drvs] routing violations left"
+    exit 1
+  }
 }
 
 pad_hold_ends 1
