@@ -192,8 +192,10 @@ views-commit: views $(LAYOUT_DIR)/$(TOP)_spares.csv
 	cp $(addprefix $(LAYOUT_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # Sign-off of the whole block from a clean checkout, and the project's own checks
+# SIGNOFF_OPTIONS passes --release or --record to the run (make signoff SIGNOFF_OPTIONS="--release --record").
+SIGNOFF_OPTIONS ?=
 signoff: handoff $(SYNTH_NETLIST)
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan check-cells layout-check \
 	    equiv-counters equiv-counters-cases check-spares
 
