@@ -54,8 +54,9 @@ global_route -start_incremental
 # Liberty model, where the chip's budget holds inputs to 23.6 fF. The clock ports keep their trees.
 # A reach of 10 um buffered 205 inputs, mostly completion data whose input buffer stood 10 to 30 um in from
 # the pin, and the new buffers crowded M6 at the north pins of units 1 and 2 so much that the ECO's detailed
-# route did not close (record signoff-2.0-refill). Beyond 40 um only 33 inputs are left, and 40 um of wire
-# keeps a pin well under the 23.6 fF budget.
+# route did not close (record signoff-2.0-refill). A reach of 40 um buffered 46 inputs on the routed block
+# of that record (33 on the block before its last route repair), and 40 um of wire keeps a pin well under
+# the 23.6 fF budget.
 set port_buffer_reach 40.0
 set port_buffers 0
 foreach bterm [$block getBTerms] {
