@@ -489,3 +489,14 @@ after placement counts cells, taps and macros over the core.
      - 
      - 54,781
      - 57.4%
+   * - signoff-2.0-refill
+     - cf9757d (RTL 0dc65fc)
+     - fresh clone, make signoff with --record, SIGNOFF FAIL (29 passed, static IR on VDD at FF
+       3.22%, pending), own checks and --release not run (record signoff-2.0-refill)
+     - +102
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 54,618
+     - 

@@ -3,19 +3,19 @@ tsu,bench_completion_to_ring_cycles,9
 tsu,bench_decrements_per_cycle,2
 tsu,bench_injections_per_cycle,2
 tsu,bench_masked_decrements_per_cycle,2
-tsu,bench_masked_injections_per_cycle,1.981
+tsu,bench_masked_injections_per_cycle,2
 tsu,bench_mixed_injections_per_cycle,0.382
 tsu,bench_pending_wait_cycles,141
 tsu,bench_targeted_injections_per_cycle,2
-tsu,cell_area_um2,9030.3
+tsu,cell_area_um2,8888.77
 tsu,core_area_um2,30530.6
 tsu,die_area_um2,31623.2
 tsu,excepted_endpoints,0
 tsu,exceptions,2
-tsu,hold_slack_ns,0.003109
+tsu,hold_slack_ns,0.003571
 tsu,period_ns,1.176
-tsu,power_mw,152.307
-tsu,setup_slack_ns,0.031051
-tsu,synth_cells,45533
-tsu,timed_endpoints,61520
-tsu,wire_length_um,639544
+tsu,power_mw,152.259
+tsu,setup_slack_ns,0.101938
+tsu,synth_cells,45300
+tsu,timed_endpoints,61528
+tsu,wire_length_um,631284
