@@ -182,9 +182,9 @@ AXI4-Lite port and registers
 The slave serves one transaction at a time. A write is accepted only when AW and W are
 valid together, and the slave then raises ``axi_awready`` and ``axi_wready`` together for
 one cycle. A read raises ``axi_arready`` for one cycle. When a read and a write wait
-together they are served alternately, the write first after an AXI reset. The response is
-raised on the edge of the request handshake and held until it is taken, and no new
-request is taken before that.
+together, the type not served last goes first, and the write after an AXI reset. The
+response is raised on the edge of the request handshake and held until it is taken, and
+no new request is taken before that.
 
 .. list-table:: One transaction (``aclk`` edges, slave idle and request valid before
    edge k)
@@ -475,8 +475,8 @@ Where requests meet
        pulse came at least two ``clk`` edges before it. Exact counts are compared only
        while the block is idle.
    * - AXI read and write waiting together
-     - They are served alternately, the write first after an AXI reset. A read taken after a
-       write's B response returns the written value.
+     - The type not served last goes first, and the write after an AXI reset. A read taken
+       after a write's B response returns the written value.
 
 Resets
 ======
