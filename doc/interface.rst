@@ -298,8 +298,9 @@ an event two ``clk`` edges after the event's pulse, and a read returns the value
 edge of its AR handshake. No access is taken while ``core_ready`` is low, so STATUS[0]
 reads 0 only for a read whose handshake comes just as a core reset begins. Writes to
 CONTROL, THRESHOLD and STEER_MASK answer OKAY, as do reads of mapped offsets. A write
-whose strobes are all low changes nothing and still answers OKAY. A write to a read-only
-or unmapped offset answers SLVERR and changes nothing. A read of an unmapped offset
+whose strobes are all low changes nothing, and answers OKAY at CONTROL, THRESHOLD and
+STEER_MASK and SLVERR at any other offset. A write to a read-only or unmapped offset
+answers SLVERR and changes nothing. A read of an unmapped offset
 returns 0 with SLVERR. Offset 0x00C was unmapped up to release 1.1, where it answered
 SLVERR and read 0. It now holds STEER_MASK, which answers OKAY and reads back its 16
 bits with bits 31:16 at 0.
