@@ -270,7 +270,7 @@ changes a register.
      - DECREMENTS
      - ro
      - 0
-     - counter decrements written back
+     - decrements of a counter above zero (one at zero counts in ERR_COUNTER only)
    * - 0x030
      - ERR_CONTEXT
      - ro
