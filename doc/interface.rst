@@ -296,7 +296,8 @@ changes a register.
 Counters are 32 bits wide, wrap, and are cleared only by the core reset. A counter shows
 an event two ``clk`` edges after the event's pulse, and a read returns the value at the
 edge of its AR handshake. No access is taken while ``core_ready`` is low, so STATUS[0]
-reads 0 only for a read whose handshake comes just as a core reset begins. Writes to
+reads 0 only for a read whose handshake is at E + 2 of a core reset (its ready rose at
+E), and 1 for one at E + 1, with E as in section Resets. Writes to
 CONTROL, THRESHOLD and STEER_MASK answer OKAY, as do reads of mapped offsets. A write
 whose strobes are all low changes nothing, and answers OKAY at CONTROL, THRESHOLD and
 STEER_MASK and SLVERR at any other offset. A write to a read-only or unmapped offset
