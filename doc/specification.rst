@@ -267,7 +267,9 @@ A task's destination is fixed when it enters a ready queue. A targeted task goes
 the unit in its record. An untargeted task gets its arc and unit from the sampler.
 
 Every 1,024 cycles the sampler takes a snapshot of the 16 eject-queue occupancies (0 to
-64 entries). The first snapshot is taken on the first cycle after the core leaves reset.
+64 entries). Snapshots are taken at ``clk`` edge Q + 3 + 1,024k (Q as in
+*Jarafuel-TSU interface*, section Resets), counting ejections up to the edge before,
+and the allowances are loaded at the next edge.
 At each snapshot every unit gets an allowance of THRESHOLD minus its occupancy, or none
 when its occupancy is at or above THRESHOLD or its bit is set in STEER_MASK. For each
 arc the sampler offers two units, chosen round-robin over the units of the arc that have
