@@ -321,7 +321,8 @@ A record is held back only for takes that are on their way, which are charged a 
 later, so steering never holds untargeted records until the next snapshot. For example,
 with THRESHOLD at 12, six units empty and the other ten at 12 entries at a snapshot, and
 both banks assigning 72 cost-0 untargeted tasks, every task reaches its unit within 300
-cycles. An earlier sampler, which held a unit back whenever it had been offered in the
+cycles of the task command or completion that makes it ready. An earlier sampler, which
+held a unit back whenever it had been offered in the
 cycle before, kept six of those tasks bouncing until the next snapshot, the last reaching
 its unit 970 cycles after it was queued.
 
