@@ -292,8 +292,9 @@ the fallback of a spent arc. The offers without allowance of such an arc can sta
 one or two unmasked units cycle after cycle, and counting them would keep the last few
 tasks of those units' allowance back until the next snapshot. Takes in the same cycle
 can together spend the last of an allowance (both banks, or a bank and a retarget), so a
-unit can receive one task more than its allowance in that cycle. Apart from that it
-receives at most its allowance, and a few tasks fewer only where a take it could have
+unit can receive one task more than its allowance in that cycle. Apart from that and the
+two exceptions given below, it receives at most its allowance, and a few tasks fewer
+only where a take it could have
 had was held back for one that was still on its way.
 
 For example, with THRESHOLD at its reset value of 48, a unit that holds 40 tasks at a
@@ -308,8 +309,11 @@ still has allowance. When neither arc offers one, it falls back to the round-rob
 candidate of a spent arc, but only if that arc has at least two units that STEER_MASK
 leaves unmasked and the other arc is spent as well or has no room. Otherwise the record
 bounces to the pending map and is read again, so the allowances of a snapshot are spent
-before any unit gets a task beyond its own. The one exception is the refill of an arc with
-a masked unit, given in the next section. Which of two usable arcs the bank picks is
+before any unit gets a task beyond its own. There are two exceptions. One is the refill of
+an arc with a masked unit, given in the next section. The other is a fallback taken
+because the bank's queue for the other arc is full while that arc still has allowance.
+It keeps the bank moving, and gives units of the spent arc tasks beyond their own.
+Which of two usable arcs the bank picks is
 free.
 
 For example, with one bank assigning 128 cost-0 tasks after a snapshot at which all 16
