@@ -393,7 +393,8 @@ units run out of allowance first gets only targeted records until the other arc 
 too, and its injector stands idle about every other cycle. At STEER_MASK 0 there is no
 refill, which keeps the block cycle for cycle with release 1.2.
 
-The refill is the exception to the allowance rule of section Steering. A unit of such an
+The refill is one of the two exceptions to the allowance rule of section Steering. A unit
+of such an
 arc can receive untargeted tasks beyond its allowance while units of the other arc still
 have allowance. Each refill puts a record into an empty queue, so a bank refills an arc
 at most once for each record that the arc's injector takes from it, plus once. The arc
