@@ -138,8 +138,10 @@ module tsu #(
 
   logic [11:0]           core_reset_n;
   logic                  core_reset_sampled_n;
+  logic                  core_reset_branch_n;
   logic                  axi_reset_n;
   logic                  axi_reset_sampled_n;
+  logic                  axi_reset_branch_n;
   logic                  core_ready;
   logic [1:0]            sweep_done;
 
@@ -203,18 +205,21 @@ module tsu #(
     .aclk                 (aclk),
     .aresetn              (aresetn),
     .core_reset_sampled_n (core_reset_sampled_n),
+    .core_reset_branch_n  (core_reset_branch_n),
     .core_reset_n         (core_reset_n),
     .axi_reset_sampled_n  (axi_reset_sampled_n),
+    .axi_reset_branch_n   (axi_reset_branch_n),
     .axi_reset_n          (axi_reset_n)
   );
 
   // The sampled reset term drops core_ready one edge after rst_n is sampled low, so the port ready registers are
-  // already low on the edge at which the leaves reset the core.
+  // already low on the edge at which the leaves reset the core. The branch term keeps it low until the leaves have
+  // reset the sweep, since after a reset one edge long the sampled term is high again first.
   always_ff @(posedge clk) begin
     if (!core_reset_n[11]) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= sweep_done[0] & sweep_done[1] & core_reset_sampled_n;
+      core_ready <= sweep_done[0] & sweep_done[1] & core_reset_sampled_n & core_reset_branch_n;
     end
   end
 
@@ -873,6 +878,7 @@ module tsu #(
     .aclk                 (aclk),
     .reset_n              (axi_reset_n),
     .reset_sampled_n      (axi_reset_sampled_n),
+    .reset_branch_n       (axi_reset_branch_n),
     .scan_en              (scan_en),
     .core_ready           (core_ready),
     .core_reset_sampled_n (core_reset_sampled_n),

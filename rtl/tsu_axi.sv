@@ -3,11 +3,14 @@
 // One transaction is handled at a time. From idle we raise awready and wready together once both channels are
 // valid, or arready for a read, for one cycle, and then hold the response until it is taken. When reads and
 // writes wait together they alternate. Counter and snapshot values come straight from core-domain flops, which is
-// safe because aclk is divided from clk with aligned rising edges.
+// safe because aclk is divided from clk with aligned rising edges. While any stage of the AXI reset is low, the core
+// sees the reset values of CONTROL, THRESHOLD and STEER_MASK, so a core released first never reads the registers
+// before they are reset.
 module tsu_axi (
   input  logic             aclk,
   input  logic             reset_n,
   input  logic             reset_sampled_n,
+  input  logic             reset_branch_n,
   input  logic             scan_en,
   input  logic             core_ready,
   input  logic             core_reset_sampled_n,
@@ -44,6 +47,10 @@ module tsu_axi (
   localparam logic [15:0] STATUS_ID = 16'h5453;
 
   logic        write_ready;
+  logic        settled;
+  logic [1:0]  enable_register;
+  logic [6:0]  threshold_register;
+  logic [15:0] mask_register;
   logic        accept_allowed;
   logic        idle;
   logic        write_request;
@@ -62,9 +69,10 @@ module tsu_axi (
   logic        write_response_error;
   logic        read_response_error;
 
-  // Both reset terms are taken from the first register stages, so the readies fall before either domain's logic is
-  // reset and no handshake lands on a reset edge.
-  assign accept_allowed = core_ready & core_reset_sampled_n & reset_sampled_n;
+  // Every stage of the AXI reset gates the readies, so they fall before the logic is reset and rise only once it is
+  // out of reset, for a reset of any length. core_ready carries the core tree's branch stage in the same way.
+  assign settled = reset_sampled_n & reset_branch_n & reset_n;
+  assign accept_allowed = core_ready & core_reset_sampled_n & settled;
 
   // channel arbitration
   assign idle = ~(write_ready | axi_arready | axi_bvalid | axi_rvalid);
@@ -115,26 +123,31 @@ module tsu_axi (
 
   always_ff @(posedge aclk) begin
     if (!reset_n) begin
-      inject_enable <= 2'b11;
-      threshold <= 7'h30;
-      steer_mask <= 16'h0000;
+      enable_register <= 2'b11;
+      threshold_register <= 7'h30;
+      mask_register <= 16'h0000;
       write_response_error <= 1'b0;
     end else if (write_fire) begin
       if (write_word == CONTROL && axi_wstrb[0]) begin
-        inject_enable <= axi_wdata[1:0];
+        enable_register <= axi_wdata[1:0];
       end
       if (write_word == THRESHOLD && axi_wstrb[0]) begin
-        threshold <= axi_wdata[6:0];
+        threshold_register <= axi_wdata[6:0];
       end
       if (write_word == STEER_MASK && axi_wstrb[0]) begin
-        steer_mask[7:0] <= axi_wdata[7:0];
+        mask_register[7:0] <= axi_wdata[7:0];
       end
       if (write_word == STEER_MASK && axi_wstrb[1]) begin
-        steer_mask[15:8] <= axi_wdata[15:8];
+        mask_register[15:8] <= axi_wdata[15:8];
       end
       write_response_error <= write_error;
     end
   end
+
+  // values seen by the core
+  assign inject_enable = settled ? enable_register : 2'b11;
+  assign threshold = settled ? threshold_register : 7'h30;
+  assign steer_mask = settled ? mask_register : 16'h0000;
 
   // read decode
   assign read_word = axi_araddr[11:2];
@@ -143,10 +156,10 @@ module tsu_axi (
     read_value = 32'd0;
     read_error = 1'b0;
     case (read_word)
-      10'h000: read_value = {30'd0, inject_enable};
-      10'h001: read_value = {25'd0, threshold};
+      10'h000: read_value = {30'd0, enable_register};
+      10'h001: read_value = {25'd0, threshold_register};
       10'h002: read_value = {STATUS_ID, 15'd0, core_ready};
-      10'h003: read_value = {16'd0, steer_mask};
+      10'h003: read_value = {16'd0, mask_register};
       10'h004: read_value = {1'b0, snapshot[3], 1'b0, snapshot[2], 1'b0, snapshot[1], 1'b0, snapshot[0]};
       10'h005: read_value = {1'b0, snapshot[7], 1'b0, snapshot[6], 1'b0, snapshot[5], 1'b0, snapshot[4]};
       10'h006: read_value = {1'b0, snapshot[11], 1'b0, snapshot[10], 1'b0, snapshot[9], 1'b0, snapshot[8]};

@@ -2,8 +2,9 @@
 //
 // rst_n is sampled by one register at the west edge and fanned out through a branch stage and a leaf stage, so
 // every region's logic enters and leaves reset on the third edge after rst_n is sampled. aresetn goes through a
-// chain of the same depth on aclk. The sampled stage is also brought out, because the port ready registers must
-// drop before the leaves assert (no handshake on the edge at which the logic behind a port is reset).
+// chain of the same depth on aclk. The sampled and branch stages are also brought out, because the port ready
+// registers must drop before the leaves assert and stay low until the leaves release, whatever the reset's length
+// (no handshake on the edge at which the logic behind a port is reset).
 //
 // Core leaves:
 //   0..7  unit column c (station and completion port of units c and c + 8)
@@ -18,15 +19,16 @@ module tsu_reset (
   input  logic        aclk,
   input  logic        aresetn,
   output logic        core_reset_sampled_n,
+  output logic        core_reset_branch_n,
   output logic [11:0] core_reset_n,
   output logic        axi_reset_sampled_n,
+  output logic        axi_reset_branch_n,
   output logic        axi_reset_n
 );
 
   logic branch_west_n;
   logic branch_centre_n;
   logic branch_east_n;
-  logic axi_branch_n;
 
   // core tree
   always_ff @(posedge clk) begin
@@ -54,11 +56,13 @@ module tsu_reset (
     core_reset_n[11] <= branch_west_n;
   end
 
+  assign core_reset_branch_n = branch_west_n;
+
   // AXI chain
   always_ff @(posedge aclk) begin
     axi_reset_sampled_n <= aresetn;
-    axi_branch_n <= axi_reset_sampled_n;
-    axi_reset_n <= axi_branch_n;
+    axi_reset_branch_n <= axi_reset_sampled_n;
+    axi_reset_n <= axi_reset_branch_n;
   end
 
 endmodule

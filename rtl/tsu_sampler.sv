@@ -1,14 +1,17 @@
 // Occupancy sampler and steering for untargeted tasks.
 //
 // Every 1,024 cycles we capture the 16 eject-queue occupancies and give each unit below the threshold an allowance
-// of the threshold minus its occupancy. Each arc offers a first unit (bank 0, retarget) and a second unit (bank 1,
-// retarget alternate). The offers move on by two units with allowance every cycle, both banks get the first when it
-// is the only one, and with none the offers step round the arc's unmasked units one a cycle. Every assignment spends
-// cost tag + 1 of its unit's allowance, and a retarget also zeroes the allowance of the unit that the flit missed
-// until the next snapshot. A bank falls back to an arc's offer only when steer_spent says that no unit of the arc has
+// of the threshold minus its occupancy. Each bank keeps its own round-robin position in each arc, moved past every
+// unit it takes there, and is offered the first unit with allowance from that position (bank 1 the next one when
+// bank 0 has the same and a record to place). Bank 0's offer and the unit after it are also the retarget's first two candidates, and a
+// retarget to bank 0's offer moves bank 0's position on too. With no unit live the offers are the first unmasked
+// units from the positions. Every assignment spends cost tag + 1 of its unit's allowance, and a retarget also zeroes
+// the allowance of the unit that the flit missed until the next snapshot. A bank falls back to an arc's offer only when steer_spent says that no unit of the arc has
 // allowance left and the arc has two unmasked units or more. In an arc with a masked unit, a bank whose own ready
 // queue for the arc is empty, while its queue for the other arc is not, also takes the fallback offer, so that the
-// injector of the arc that runs out first is not starved while the other arc still holds allowance.
+// injector of the arc that runs out first is not starved while the other arc still holds allowance. An arc with a
+// masked unit takes no untargeted record while every unmasked unit of it is nearly full, since those records would
+// only circle and keep the targeted work for its masked units out of the injector.
 //
 // STEER_MASK reaches the allowance load straight from its register, as THRESHOLD does. The fallback and the retarget
 // read it through a clk copy and a registered table of each start position's first two unmasked positions, which
@@ -92,8 +95,6 @@ module tsu_sampler (
   logic [1:0][2:0]  first_position;
   logic [1:0][2:0]  second_position;
   logic [1:0]       first_ok;
-  logic [1:0]       second_ok;
-  logic [1:0]       second_shared;
   logic [1:0][1:0][3:0] previous_unit;
   logic [1:0]       first_eligible;
   logic [1:0]       second_eligible;
@@ -110,6 +111,14 @@ module tsu_sampler (
   logic [1:0]           table_two;
   logic [1:0]           table_all;
   logic [1:0][1:0]      offer_counts;
+
+  logic [1:0][1:0][2:0] pointer;
+  logic [1:0][2:0]      bank1_position;
+  logic [1:0]           bank1_ok;
+  logic [1:0]           spent;
+  logic [1:0]           fallback_open;
+  logic [15:0]          nearly_full;
+  logic [1:0]           arc_full;
 
   // sampling period
   assign snapshot_edge = epoch == 10'd0;
@@ -141,9 +150,11 @@ module tsu_sampler (
       retarget_eligible[arc] = {fallback_second_ok[arc], fallback_first_ok[arc], second_eligible[arc],
                                 first_eligible[arc]};
       steer_unit[0][arc] = unit_at(arc, first_position[arc]);
-      steer_unit[1][arc] = unit_at(arc, second_shared[arc] ? first_position[arc] : second_position[arc]);
-      steer_allowed[0][arc] = first_ok[arc];
-      steer_allowed[1][arc] = second_ok[arc] | second_shared[arc];
+      steer_unit[1][arc] = unit_at(arc, bank1_position[arc]);
+      steer_allowed[0][arc] = first_ok[arc] & ~arc_full[arc];
+      steer_allowed[1][arc] = bank1_ok[arc] & ~arc_full[arc];
+      steer_fallback[arc] = fallback_open[arc] & ~arc_full[arc];
+      steer_spent[arc] = spent[arc] | arc_full[arc];
     end
   end
 
@@ -224,7 +235,8 @@ module tsu_sampler (
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int arc = 0; arc < 2; arc++) begin
-        offer_counts[bank][arc] = table_all[arc] | steer_allowed[bank][arc] | (steer_spent[arc] & steer_fallback[arc]);
+        offer_counts[bank][arc] = table_all[arc] | (bank == 0 ? first_ok[arc] : bank1_ok[arc]) |
+                                  (spent[arc] & fallback_open[arc]);
       end
     end
   end
@@ -253,10 +265,54 @@ module tsu_sampler (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      steer_spent <= 2'b11;
+      spent <= 2'b11;
     end else begin
-      steer_spent[0] <= ~|{left[15:12], left[7:4]};
-      steer_spent[1] <= ~|{left[11:8], left[3:0]};
+      spent[0] <= ~|{left[15:12], left[7:4]};
+      spent[1] <= ~|{left[11:8], left[3:0]};
+    end
+  end
+
+  // nearly full arcs
+  // An arc with a masked unit and at least one unmasked unit is closed to untargeted records while every unmasked
+  // unit holds 56 tasks or more. With a single unmasked unit, or a few, that stop taking tasks, the records placed
+  // by allowance or fallback would otherwise circle at the injector's limit and hold the arc's ready queues.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      nearly_full <= '0;
+      arc_full <= 2'b00;
+    end else begin
+      for (int unit = 0; unit < 16; unit++) begin
+        nearly_full[unit] <= occupancy[unit] >= 7'd56;
+      end
+      for (int arc = 0; arc < 2; arc++) begin
+        logic all_full;
+        all_full = 1'b1;
+        for (int position = 0; position < 8; position++) begin
+          if (open_position[arc][position] && !nearly_full[unit_at(arc, 3'(position))]) begin
+            all_full = 1'b0;
+          end
+        end
+        arc_full[arc] <= ~table_all[arc] & table_one[arc] & all_full;
+      end
+    end
+  end
+
+  // round-robin positions
+  // A bank's take is reported a cycle late and names the unit it was offered in the cycle before, so the position
+  // moves past that unit. A retarget to bank 0's offer is seen in its own cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pointer <= {3'd1, 3'd1, 3'd0, 3'd0};
+    end else begin
+      for (int arc = 0; arc < 2; arc++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          if (bank == 0 && retarget_take[arc] && retarget_chosen[arc] == unit_at(arc, first_position[arc])) begin
+            pointer[bank][arc] <= first_position[arc] + 3'd1;
+          end else if (steer_take[bank] && steer_take_arc[bank] == 1'(arc)) begin
+            pointer[bank][arc] <= {previous_unit[bank][arc][3], previous_unit[bank][arc][1:0]} + 3'd1;
+          end
+        end
+      end
     end
   end
 
@@ -270,14 +326,24 @@ module tsu_sampler (
     logic [7:0] rotated_live;
     logic [7:0] first_onehot;
     logic       after_first_open;
+    logic [2:0] bank1_start;
+    logic [6:0] bank1_offer;
+    logic [2:0] table_own;
 
     for (genvar position = 0; position < 8; position++) begin : g_live
       assign arc_live[position] = live[unit_at(arc, 3'(position))];
     end
 
-    assign start = first_ok[arc] ? second_position[arc] + 3'd1 : first_position[arc] + 3'd1;
+    assign start = pointer[0][arc];
     assign next_offer = pick(start, arc_live);
     assign any_live = next_offer[7];
+
+    // Bank 1 starts from its own position and steps past bank 0's unit while bank 0 has a record to place, so the
+    // banks share a unit only when it is the one live. An idle bank 0 would otherwise hide its parked unit from bank 1
+    // for good. With none live it does the same over the unmasked units.
+    assign bank1_start = pointer[1][arc];
+    assign bank1_offer = 7'(pick(bank1_start, arc_live));
+    assign table_own = table_first[arc][bank1_start];
 
     // With one unit live, the alternate is the position after it, which may be masked. Its bit is taken from the
     // live pick's one-hot, beside the position encoder, so it adds no level to the loop.
@@ -301,22 +367,31 @@ module tsu_sampler (
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         first_ok[arc] <= 1'b0;
-        second_ok[arc] <= 1'b0;
-        second_shared[arc] <= 1'b0;
         first_position[arc] <= 3'd0;
         second_position[arc] <= 3'd1;
+        bank1_ok[arc] <= 1'b0;
+        bank1_position[arc] <= 3'd1;
         first_eligible[arc] <= open_position[arc][0];
         second_eligible[arc] <= open_position[arc][1];
-        steer_fallback[arc] <= open_position[arc][0] & open_position[arc][1];
+        fallback_open[arc] <= open_position[arc][0] & open_position[arc][1];
       end else begin
         first_ok[arc] <= any_live;
-        second_ok[arc] <= next_offer[6];
-        second_shared[arc] <= any_live & ~next_offer[6];
         first_position[arc] <= any_live ? next_offer[5:3] : table_first[arc][start];
         second_position[arc] <= any_live ? next_offer[2:0] : table_second[arc][start];
+        bank1_ok[arc] <= any_live;
+        if (any_live) begin
+          if (bank1_offer[5:3] != next_offer[5:3] || !steer_ready[0]) begin
+            bank1_position[arc] <= bank1_offer[5:3];
+          end else begin
+            bank1_position[arc] <= bank1_offer[6] ? bank1_offer[2:0] : next_offer[5:3];
+          end
+        end else begin
+          bank1_position[arc] <= table_own != table_first[arc][start] || !steer_ready[0] ? table_own :
+                                 table_second[arc][bank1_start];
+        end
         first_eligible[arc] <= any_live | table_one[arc];
         second_eligible[arc] <= any_live ? next_offer[6] | after_first_open : table_two[arc];
-        steer_fallback[arc] <= table_two[arc];
+        fallback_open[arc] <= table_two[arc];
       end
     end
 
