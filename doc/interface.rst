@@ -487,7 +487,11 @@ Each reset is sampled at a rising edge of its own clock and must be sampled low 
 least one edge. Either may be asserted alone, and at power-up both are asserted and may
 be released in either order. Each reset passes a tree three registers deep, the core's
 on ``clk`` and the AXI slave's on ``aclk``. The first (sampled) stage already drops the
-ports' ready registers, so that they are low before the logic behind them is reset.
+ports' ready registers, so that they are low before the logic behind them is reset, and
+the ready registers rise again only once every stage is high, for a reset of any length.
+Until the AXI logic has left reset the core acts on the reset values of CONTROL,
+THRESHOLD and STEER_MASK, so the order in which the two resets are released at power-up
+changes no allowance.
 
 In the tables, E and Q are the ``clk`` edges at which ``rst_n`` is first sampled low and
 then high, and A and B the ``aclk`` edges at which ``aresetn`` is first sampled low and
@@ -538,6 +542,8 @@ task not taken by E + 3 is lost with the core's state.
      - from A + 3 (the fourth ``aclk`` edge after ``aresetn`` falls) to B + 2
    * - CONTROL, THRESHOLD and STEER_MASK at 0x3, 0x30 and 0
      - from A + 3
+   * - core acts on 0x3, 0x30 and 0 in place of the three registers
+     - at every ``clk`` edge after A up to the one at B + 2
    * - fallback and retarget follow STEER_MASK at 0
      - from the core cycle that starts at the third ``clk`` edge after A + 3
    * - ready raised for a request waiting when ``aresetn`` rises

@@ -271,16 +271,23 @@ Every 1,024 cycles the sampler takes a snapshot of the 16 eject-queue occupancie
 *Jarafuel-TSU interface*, section Resets), counting ejections up to the edge before,
 and the allowances are loaded at the next edge.
 At each snapshot every unit gets an allowance of THRESHOLD minus its occupancy, or none
-when its occupancy is at or above THRESHOLD or its bit is set in STEER_MASK. For each
-arc the sampler offers two units, chosen round-robin over the units of the arc that have
-allowance left. The round-robin goes through an arc's units in unit order, units 4 to 7
-and then 12 to 15 for arc 0, and units 0 to 3 and then 8 to 11 for arc 1. Bank 0 is
-offered the first unit and bank 1 the second. When only one unit of the arc can be
-offered with allowance, both banks are offered it. When none can, the offers carry no
-allowance and move on by one unmasked unit a cycle, so that a bank placing alone still
-meets every unmasked unit of the arc. The offers are registers, computed a cycle ahead,
-and they move on every cycle. Each assignment spends the cost tag plus one from the
-chosen unit's allowance, never going below zero.
+when its occupancy is at or above THRESHOLD or its bit is set in STEER_MASK. In each
+arc the sampler offers each bank a unit, chosen round-robin over the units of the arc
+that have allowance left. The round-robin goes through an arc's units in unit order,
+units 4 to 7 and then 12 to 15 for arc 0, and units 0 to 3 and then 8 to 11 for arc 1.
+Each bank has its own position in each arc, which moves on past every unit that the bank
+takes there, so successive takes of a bank reach successive units whatever the other
+arc and the other bank do. A retarget to bank 0's unit moves bank 0's position on too.
+Bank 0 is offered the first unit with allowance at or after its position. Bank 1 is
+offered the first at or after its own position, or the next one when that is bank 0's
+unit and bank 0 has a record at F. When only one unit of the arc can be offered with
+allowance, both banks are offered it. When none can, the offers carry no allowance and
+are the first unmasked units from the same positions, so that a bank placing alone still
+meets every unmasked unit of the arc in turn. The offers are registers, computed a cycle
+ahead from the positions as they stand. A take moves its bank's position a cycle later,
+so a bank that places in one arc on consecutive cycles can be offered the same unit twice
+running. Each assignment spends the cost tag plus one from the chosen unit's allowance,
+never going below zero.
 
 A bank registers its take before it reports it, so the sampler charges a take when that
 registered pulse arrives, one cycle after the record was placed, against the unit offered
@@ -331,8 +338,8 @@ cycle before, kept six of those tasks bouncing until the next snapshot, the last
 its unit 970 cycles after it was queued.
 
 A retarget never picks the unit that the flit just missed. With STEER_MASK at 0 the
-injector takes the sampler's first offer for its arc, or the second when the first is
-the missed unit. The missed unit loses its whole allowance until the next snapshot, and
+injector takes bank 0's offer for its arc, or the next unit with allowance after it when
+bank 0's offer is the missed unit. The missed unit loses its whole allowance until the next snapshot, and
 the chosen unit's allowance is spent by the cost tag plus one, as for a bank assignment.
 The next section gives the retarget in an arc with masked units.
 
@@ -361,8 +368,11 @@ gets allowance 0, as if its occupancy were at or above THRESHOLD, and it is not 
 with allowance until a later load finds its bit clear. A write between two loads changes
 no allowance, so a unit masked in mid-interval can still receive untargeted tasks by the
 allowance that the earlier load gave it, from a bank or from a retarget, until the next
-load. The offers are computed a cycle ahead, so the first offers built from the new
-allowances come two cycles after the snapshot. A write whose update falls on the
+load. While any stage of the AXI reset is low, the load reads the reset values of
+THRESHOLD and STEER_MASK, and the injectors read CONTROL's, so a load that comes before
+the AXI reset has acted, as at power-up with the core released first, gives every unit
+0x30 minus its occupancy. The offers are computed a cycle ahead, so the first offers
+built from the new allowances come two cycles after the snapshot. A write whose update falls on the
 ``clk`` edge that starts the load cycle is seen by that load. A write whose update falls
 on the edge that ends it is not, and the allowances take the new value at the following
 snapshot. The snapshot period counts from the core's reset, so after a core reset alone
@@ -383,6 +393,17 @@ with all 16 units masked, every untargeted record waits in the pending map until
 load gives an unmasked unit an allowance or a write leaves two units of an arc unmasked,
 while targeted records go on as usual.
 
+An arc with a masked unit and at least one unmasked unit takes no untargeted record, by
+allowance, fallback or refill, while every unmasked unit of the arc holds 56 tasks or
+more. The sampler reads the occupancies every cycle for this, and the arc closes two
+cycles after the last of them reaches 56 and opens again two cycles after one falls
+below. A closed arc counts as spent for the other arc's fallback. Without this, unmasked
+units that stop taking tasks, one or a few, would still receive untargeted records by
+their allowance, or by the fallback without end, and beyond the 10 flits that can circle
+those records would wait in the arc's ready queues ahead of the targeted work for the
+masked units. An arc with every unit unmasked never closes, because a marked flit there
+is retargeted to any unit with allowance or room.
+
 In an arc where STEER_MASK names a unit and leaves at least two units unmasked, a bank
 whose ready queue for that arc is empty, while its queue for the other arc is not, places
 its untargeted record in that arc even when the other arc still has allowance. This is
@@ -391,7 +412,7 @@ offer for the arc, which is a unit with allowance if one is live and otherwise t
 unmasked unit of the fallback round, so no masked unit is chosen. Without it the arc whose
 units run out of allowance first gets only targeted records until the other arc is spent
 too, and its injector stands idle about every other cycle. At STEER_MASK 0 there is no
-refill, which keeps the block cycle for cycle with release 1.2.
+refill.
 
 The refill is one of the two exceptions to the allowance rule of section Steering. A unit
 of such an
@@ -416,16 +437,17 @@ unmasked at the last load.
    * - candidate
      - unit
      - eligible when
-   * - first offer
-     - bank 0's offer
+   * - bank 0's offer
+     - the first live unit from bank 0's position, or with none live the first unmasked
+       unit from there
      - it has allowance, or no unit is live and the arc has an unmasked unit
-   * - second offer
-     - the second live unit, the position after a lone live unit, or with none live the
-       next unmasked unit after the first offer
+   * - second candidate
+     - the next live unit after bank 0's offer, the position after a lone live unit, or
+       with none live the next unmasked unit after bank 0's offer
      - it is live, or it follows a lone live unit and is unmasked, or none is live and
        the arc has two unmasked units
    * - first fallback candidate
-     - the first unmasked unit at or after the start from which the offers were picked
+     - the first unmasked unit at or after bank 0's position
      - the arc has an unmasked unit
    * - second fallback candidate
      - the next unmasked unit after the first fallback candidate
@@ -454,8 +476,8 @@ A flit that keeps its unit goes round once more and is ejected at its own unit o
 way if that unit has room by then. Otherwise it has its bit set at the other arc's
 injector, as any flit that missed its unit does, and is tried again when it comes back to
 its own, 18 cycles after the first try. At STEER_MASK 0 the fallback candidates are never
-reached, because the two offers are different units and both are eligible, so the
-retarget is exactly that of release 1.2.
+reached, because bank 0's offer and the second candidate are different units and both
+are eligible.
 
 The fallback, the refill and the retarget follow a write three core cycles after the
 register changes. The register is written at the ``aclk`` edge that ends the write's
@@ -476,11 +498,10 @@ each arc and each start position s it holds the first unmasked position at or af
 going round, and the next unmasked position after that one. With one unmasked position u
 the entry is u and the position after it, and with none it is s and s + 1. The table
 also holds whether the arc has one, two and all units unmasked, and the unmasked bits
-themselves. At STEER_MASK 0 the entry for s is s and s + 1, which is the stepping of
-release 1.2. When a unit of the arc is live the offer registers take the live pick as in
-release 1.2, and when none is they take the table's entry for their own start, so the
-mask adds one 2:1 selection at their inputs and nothing inside the loop. The second
-offer's eligible bit beside a lone live unit comes from the pick's one-hot and the
+themselves. At STEER_MASK 0 the entry for s is s and s + 1. When a unit of the arc is
+live the offer registers take the live pick from their bank's position, and when none is
+they take the table's entry for that position, so the mask adds one 2:1 selection at
+their inputs and nothing inside the loop. The second candidate's eligible bit beside a lone live unit comes from the pick's one-hot and the
 table's unmasked bits, in parallel with the position encoder, so it adds no level to the
 loop either. The fallback enable of an arc is the table's bit for two unmasked units, and
 its refill flag, registered beside the fallback candidates, is set when the table's bit
@@ -490,7 +511,8 @@ enable and its own two queue counts, all of them registers.
 STEER_MASK is an ``aclk`` register. The AXI reset clears it together with CONTROL and
 THRESHOLD, and a core reset alone leaves it as it is. The copy and the table have no
 reset and follow the register at every ``clk`` edge, during a core reset too. At a core
-reset the offer registers start at positions 0 and 1, with their eligible bits and the
+reset bank 0's positions and offers start at position 0 and bank 1's at position 1,
+with the eligible bits and the
 fallback enable taken from the table's unmasked bits for those two positions. After an
 AXI reset alone the register reads 0, and after the lag the fallback and the retarget
 work as at STEER_MASK 0. The allowances already loaded keep the old mask until the next
@@ -501,7 +523,7 @@ core leaves reset uses it.
 For example, THRESHOLD is 48 and STEER_MASK is 0x0F00, which reserves units 8 to 11, and
 every eject queue holds 48 tasks or more at a snapshot. Every allowance is 0, so both
 arcs are spent. Arc 1 keeps four unmasked units, so both arcs are open to the fallback,
-and a bank that falls back to arc 1 meets units 0 to 3 only, one a cycle. Units 8 to 11
+and a bank that falls back to arc 1 meets units 0 to 3 only, in turn. Units 8 to 11
 get no untargeted work at all, where without the mask they would take half of arc 1's.
 A flit for unit 3 that was placed before the mask was written finds that queue full and
 comes back to I1 marked. No unit has allowance, so the offers and the fallback
@@ -511,11 +533,11 @@ flit is retargeted again on its next lap, never to units 8 to 11.
 
 THRESHOLD is 48 and STEER_MASK is 0x0020, which reserves unit 5, and at a snapshot unit 4
 is the only unit of arc 0 below 48. Unit 4 is then the only live unit of its arc, so both
-banks are offered unit 4, and the second offer is the position after it, masked unit 5,
-which is not eligible. Targeted work fills unit 4, and an untargeted flit for unit 4
-misses it and comes back to I0 marked. The first offer is the missed unit and the second
-is masked, so the injector takes the first fallback candidate. The offers' start is the
-position after unit 5, so the flit goes to unit 6, RETARGETS counts one, unit 4's
+banks are offered unit 4, and the second candidate is the position after it, masked unit
+5, which is not eligible. Targeted work fills unit 4, and an untargeted flit for unit 4
+misses it and comes back to I0 marked. Bank 0's offer is the missed unit and the second
+candidate is masked, so the injector takes the first fallback candidate. If bank 0's last
+take in arc 0 was unit 4, its position is unit 5, so the flit goes to unit 6, RETARGETS counts one, unit 4's
 allowance goes to 0, and unit 6 has none to spend. Nothing untargeted reaches unit 5.
 
 THRESHOLD is 48, STEER_MASK is 0x0F07, which leaves unit 3 the only unmasked unit of
@@ -527,7 +549,9 @@ snapshot finds it below 48. Once it has an allowance, a flit for unit 3 that mis
 the offers and the fallback candidates all on unit 3 or ineligible, so it keeps unit 3
 with its bit cleared, RETARGETS does not change, and unit 3 keeps its allowance. If unit 3
 stops taking tasks, only the untargeted flits that its allowance let through circle for
-it, and targeted work for units 0 to 2 and 8 to 11 goes on. A flit placed before the load
+it, and targeted work for units 0 to 2 and 8 to 11 goes on. Once unit 3 holds 56 tasks
+or more, arc 1 takes no untargeted record, so the rest of the allowance stays unused and
+the records go to arc 0 or wait in the pending map. A flit placed before the load
 for one of the masked units is different. When it misses, unit 3 is the first unmasked
 unit that is not the missed one, so it is retargeted to unit 3 whatever unit 3's
 allowance, and it can then circle for unit 3 too.
