@@ -425,8 +425,8 @@ def masked_in(mask, arc):
 
 # fallback candidates over every unit, masked or not
 class RoundRobinSampler(Sampler):
-    def choices(self, arc, exclude=None):
-        order = [unit for unit in self._order(arc) if unit != exclude]
+    def choices(self, arc, exclude=None, bank=0):
+        order = [unit for unit in self._order(arc, bank) if unit != exclude]
         with_allowance = [unit for unit in order if self.allowance[unit] > 0]
         return with_allowance + [unit for unit in order if unit not in with_allowance]
 
@@ -1111,7 +1111,7 @@ def test_mask_zero_retargets_as_before():
         for pointer in range(8):
             for pattern in range(256):
                 for missed in units:
-                    sampler.pointer[arc] = pointer
+                    sampler.pointer[0][arc] = pointer
                     sampler.allowance = [0] * 16
                     for position, unit in enumerate(units):
                         sampler.allowance[unit] = 8 * (pattern >> position & 1)

@@ -132,7 +132,8 @@ class Sampler:
         self.timer = 0
         self.snapshot = [0] * UNITS
         self.allowance = [0] * UNITS
-        self.pointer = [0, 0]
+        # round-robin position of each bank in each arc
+        self.pointer = [[0, 0], [1, 1]]
         self.threshold = 0x30
         self.mask = 0
         self.steering = 0
@@ -148,15 +149,15 @@ class Sampler:
                               for unit, value in enumerate(occupancy)]
         self.timer = (self.timer + 1) % self.snapshot_period
 
-    def _order(self, arc):
+    def _order(self, arc, bank=0):
         units = arc_units(arc)
-        start = self.pointer[arc]
+        start = self.pointer[bank][arc]
         return units[start:] + units[:start]
 
     # Units with allowance first, then the fallback candidates, which skip the units
     # masked in the steering copy. A unit with allowance was unmasked at the last load.
-    def choices(self, arc, exclude=None):
-        order = [unit for unit in self._order(arc) if unit != exclude]
+    def choices(self, arc, exclude=None, bank=0):
+        order = [unit for unit in self._order(arc, bank) if unit != exclude]
         with_allowance = [unit for unit in order if self.allowance[unit] > 0]
         fallback = [unit for unit in order if unit not in with_allowance and not self.steering >> unit & 1]
         return with_allowance + fallback
@@ -164,11 +165,11 @@ class Sampler:
     def has_allowance(self, arc):
         return any(self.allowance[unit] > 0 for unit in arc_units(arc))
 
-    def take(self, unit, cost):
+    def take(self, unit, cost, bank=0):
         self.assignments.append((unit, cost, self.allowance[unit], self.has_allowance(arc_of(unit))))
         self.allowance[unit] = max(self.allowance[unit] - (cost + 1), 0)
         units = arc_units(arc_of(unit))
-        self.pointer[arc_of(unit)] = (units.index(unit) + 1) % len(units)
+        self.pointer[bank][arc_of(unit)] = (units.index(unit) + 1) % len(units)
 
     # Returns None when the arc has no unmasked unit but the missed one.
     def retarget(self, arc, missed, cost):
@@ -219,8 +220,8 @@ class Bank:
                 arc = self._steer_arc()
                 destination = None
                 if arc is not None:
-                    destination = self.tsu.sampler.choices(arc)[0]
-                    self.tsu.sampler.take(destination, cost)
+                    destination = self.tsu.sampler.choices(arc, bank=self.number)[0]
+                    self.tsu.sampler.take(destination, cost, bank=self.number)
             self.arrivals.append({"slot": slot, "arc": arc, "destination": destination,
                                   "cost": cost, "record": record})
         self.q_stage = []
