@@ -37,8 +37,22 @@ What changes for the cluster:
   An arc with a reserved unit therefore keeps its fallback and its retargets, where release
   1.2 closed both for the whole arc. The fallback and the retarget follow a write three core
   cycles after the register changes, where release 1.2's arc flags took one, and the
-  allowance load reads the register itself, as before. With STEER_MASK at 0 the block
-  behaves cycle for cycle as release 1.2.
+  allowance load reads the register itself, as before.
+- Each bank keeps its own round-robin position in each arc and moves it past every unit it
+  takes, so untargeted tasks spread over all the units with allowance of the arc that a bank
+  picks. Release 1.2's offers moved on by two units every cycle, and a bank that alternated
+  between the arcs met the same quarter or half of each arc's units every time. The units
+  that receive untargeted tasks therefore differ from release 1.2's at every STEER_MASK.
+- An arc with a masked unit takes no untargeted task while every unmasked unit of it holds 56
+  tasks or more, so reserved units keep getting their targeted work when the arc's unmasked
+  units stop taking tasks.
+- A reset that is sampled low on one edge alone now keeps every ready low until the logic
+  behind it has left reset, as the reset tables of *Jarafuel-TSU interface* give. In
+  release 1.2 such a reset let an AXI handshake land on the edge at which the slave was
+  reset, or during the core's counter sweep, and the transaction was lost. Until the AXI
+  logic has left reset, the core acts on the reset values of CONTROL, THRESHOLD and
+  STEER_MASK, so a core released first at power-up no longer loads allowances from the
+  registers' power-up state.
 - The Liberty models, the abstract, the netlist, the SPEF and the spare map are new
   (``views/``). In the SS model the ``clk`` registers' insertion is 264.3 to 335.3 ps (mean
   294.0), against 260.8 to 331.4 ps (mean 290.6) in release 1.2, and the ``aclk`` registers'
@@ -56,7 +70,8 @@ What changes for the cluster:
   mix (record clock-2.0, section Spares).
 
 What does not change: the outline, the pins and their order, the clocks, the modes, the port
-budgets, the power grid's straps and bumps, the register map and the reset behaviour.
+budgets, the power grid's straps and bumps, the register map, and the reset behaviour for
+resets sampled low on two edges or more.
 
 Release 1.2
 ===========
