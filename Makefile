@@ -14,14 +14,6 @@ PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 STITCHED_NETLIST := $(LAYOUT_DIR)/stitch.v
 STITCHED_DEF := $(LAYOUT_DIR)/stitch.def
 
-# Base of a metal-only change: release 1.1's routed block, rebuilt from its commit
-BASE_COMMIT := 4edad3b939572190b445d16917bc42343de4113e
-BASE_DIR := $(BUILD)/base
-BASE_LAYOUT := $(BASE_DIR)/build/layout
-ECO_DIR := $(BUILD)/eco
-BASE_FILES := $(addprefix $(BASE_LAYOUT)/,final.odb final.def final.v cts.odb place.def floorplan.def \
-    scan_chains.txt $(TOP)_spares.csv)
-
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak" -o
 
@@ -49,26 +41,6 @@ FORCE:
 
 # Stages
 synth: $(SYNTH_NETLIST)
-
-# Release 1.1's routed block, from a copy of its commit built by its own flow
-# The copy's stamp holds the commit, so the base is rebuilt only when BASE_COMMIT changes. Run release-1.1 showed
-# that a fresh build of that commit is byte for byte the block of release 1.1, at the 8 threads pinned here.
-BASE_THREADS := 8
-.PHONY: base
-base: $(BASE_FILES)
-
-$(BASE_DIR)/commit.txt: FORCE
-	@mkdir -p $(BASE_DIR)
-	@echo $(BASE_COMMIT) | cmp -s - $@ || echo $(BASE_COMMIT) > $@
-
-$(BASE_FILES) &: $(BASE_DIR)/commit.txt
-	rm -rf $(BASE_DIR)/src $(BASE_DIR)/build
-	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	$(MAKE) -C $(BASE_DIR)/src BUILD=$(abspath $(BASE_DIR))/build THREADS=$(BASE_THREADS) \
-	    $(addprefix $(abspath $(BASE_LAYOUT))/,final.def final.v $(TOP)_spares.csv) > $(BASE_DIR)/build.log 2>&1 \
-	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
-	grep -h "^routed:\|^eco:" $(BASE_DIR)/build.log | tail -n 3
 
 layout-place: $(PLACED_DEF) $(PLACED_NETLIST)
 
@@ -124,13 +96,12 @@ ci:
 	python3 -m pytest model -q
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) layout-constraints
-	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases check-views-cases check-budget-cases check-spares-cases \
-	    check-held-route-cases
+	$(MAKE) layout-check layout-check-cases check-cells-cases check-bus-plan-cases check-views-cases check-budget-cases check-spares-cases
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-reset
 	$(MAKE) lockstep lockstep-cases
-	@echo "ci: 14 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 layout-constraints: $(STITCHED_NETLIST)
 
@@ -173,10 +144,6 @@ check-spares: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
 
 check-spares-cases:
 	python3 flow/spare_map.py --self-test tests/cases/spares
-
-# The held route's count of violations, on reports with and without a routed net among the sources
-check-held-route-cases:
-	tclsh tests/held_route/run.tcl
 
 # Views for chip integration: GDS, abstract, Liberty by corner, netlist, SPEF, SDC by mode and pin order
 # The manifest is written only when every view is present and passes the views check.
