@@ -1115,6 +1115,7 @@ module tsu_tb;
       $display("bench: test=%s passed at cycle %0d, next %s", test_name, cycle, then_tests[0]);
       return;
     end
+    $display("bench: test=%s passed at cycle %0d", test_name, cycle);
     $display("BENCH PASS");
     $finish;
   endtask
