@@ -3426,6 +3426,142 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Resets sampled low on one edge. An AXI request raised at the first edge after aresetn rises may not see a
+  // ready before B + 3 and is handshaken at B + 4, and its response follows. A read waiting through a core reset
+  // of one edge may not see a ready before the first aclk edge after Q + 67.
+  task automatic one_edge_axi_request(input bit write, input logic [31:0] data, input logic [31:0] wanted);
+    string kind;
+    int a_edge;
+    int b_edge;
+    int handshake_edge;
+    int response_edge;
+    int edge_number;
+    bit early;
+    kind = write ? "write" : "read";
+    axi_monitor_on = 1'b0;
+    aclk_drive();
+    aresetn = 1'b0;
+    a_edge = cycle + 2;
+    aclk_drive();
+    aresetn = 1'b1;
+    b_edge = cycle + 2;
+    aclk_drive();
+    axi_awvalid = write;
+    axi_wvalid = write;
+    axi_awaddr = THRESHOLD;
+    axi_wdata = data;
+    axi_wstrb = 4'hf;
+    axi_bready = 1'b1;
+    axi_arvalid = !write;
+    axi_araddr = THRESHOLD;
+    axi_rready = 1'b1;
+    handshake_edge = 0;
+    response_edge = 0;
+    early = 1'b0;
+    for (int count = 1; count <= 12 && response_edge == 0; count++) begin
+      aclk_sample();
+      edge_number = cycle + 1;
+      if (handshake_edge == 0) begin
+        if ((axi_awready || axi_wready || axi_arready) && edge_number <= b_edge + 6 && !early) begin
+          early = 1'b1;
+          fail($sformatf("aresetn low at aclk edge %0d only: %s ready high at B + %0d (edge %0d), none may rise before B + 3",
+                         a_edge, kind, (edge_number - b_edge) / 2, edge_number));
+        end
+        if (write ? axi_awready && axi_wready : axi_arready) handshake_edge = edge_number;
+      end else if (write ? axi_bvalid : axi_rvalid) begin
+        response_edge = edge_number;
+        if (write && axi_bresp != OKAY) fail($sformatf("%s after a reset of one edge answered %b", kind, axi_bresp));
+        if (!write && (axi_rresp != OKAY || axi_rdata != wanted))
+          fail($sformatf("%s after a reset of one edge returned %h (%b), expected %h", kind, axi_rdata, axi_rresp,
+                         wanted));
+      end
+      aclk_drive();
+      if (handshake_edge != 0) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    $display("reset_one_edge: aresetn low at edge %0d only, %s raised at B + 1, handshake at B + %0d, response at B + %0d",
+             a_edge, kind, handshake_edge == 0 ? -1 : (handshake_edge - b_edge) / 2,
+             response_edge == 0 ? -1 : (response_edge - b_edge) / 2);
+    if (handshake_edge == 0) fail($sformatf("%s raised after a reset of one edge not taken by B + 12", kind));
+    else if (handshake_edge != b_edge + 8)
+      fail($sformatf("%s raised after a reset of one edge handshaken at B + %0d (edge %0d), expected B + 4", kind,
+                     (handshake_edge - b_edge) / 2, handshake_edge));
+    if (handshake_edge != 0 && response_edge != handshake_edge + 2)
+      fail($sformatf("%s handshaken at edge %0d after a reset of one edge: %s", kind, handshake_edge,
+                     response_edge == 0 ? "no response" : $sformatf("response at edge %0d", response_edge)));
+    steps(4);
+    axi_monitor_on = 1'b1;
+  endtask
+
+  // rst_n low at E only, with E between aclk edges (phase 0) or on one (phase 1), and a read raised at once
+  task automatic one_edge_core_reset(input int phase, input logic [31:0] threshold);
+    int open_edge;
+    int handshake_edge;
+    int response_edge;
+    int edge_number;
+    bit early;
+    write_register(THRESHOLD, threshold);
+    steps(4);
+    while ((cycle + 2) % 2 != phase) step();
+    core_reset(1);
+    open_edge = core_release_edge + 68;
+    if (open_edge % 2 == 0) open_edge++;
+    axi_arvalid = 1'b1;
+    axi_araddr = THRESHOLD;
+    axi_rready = 1'b1;
+    handshake_edge = 0;
+    response_edge = 0;
+    early = 1'b0;
+    while (response_edge == 0 && cycle < core_release_edge + 90) begin
+      aclk_sample();
+      edge_number = cycle + 1;
+      if (handshake_edge == 0) begin
+        if ((axi_awready || axi_wready || axi_arready) && edge_number <= open_edge && !early) begin
+          early = 1'b1;
+          fail($sformatf("rst_n low at edge %0d only: AXI ready high at edge %0d, none may rise before edge %0d %s",
+                         core_reset_edge, edge_number, open_edge, "(the first aclk edge after Q + 67)"));
+        end
+        if (axi_arready) handshake_edge = edge_number;
+      end else if (axi_rvalid) begin
+        response_edge = edge_number;
+        if (axi_rresp != OKAY || axi_rdata != threshold)
+          fail($sformatf("read across a core reset of one edge returned %h (%b), THRESHOLD holds %h", axi_rdata,
+                         axi_rresp, threshold));
+      end
+      aclk_drive();
+      if (handshake_edge != 0) axi_arvalid = 1'b0;
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    $display("reset_one_edge: rst_n low at edge %0d only (phase %0d), read handshaken at edge %0d, Q + %0d",
+             core_reset_edge, phase, handshake_edge, handshake_edge - core_release_edge);
+    if (handshake_edge == 0 || response_edge == 0)
+      fail($sformatf("read waiting through a core reset of one edge not answered by edge %0d", cycle));
+    else if (handshake_edge > core_release_edge + 72)
+      fail($sformatf("read waiting through a core reset of one edge taken at edge %0d, Q + %0d, later than Q + 72",
+                     handshake_edge, handshake_edge - core_release_edge));
+    wait_core_ready(core_release_edge);
+  endtask
+
+  task automatic test_reset_one_edge();
+    watchdog_cycles = 3000;
+    write_register(THRESHOLD, 32'h21);
+    one_edge_axi_request(1'b1, 32'h15, 32'h0);
+    expect_register(THRESHOLD, 32'h15, "write taken after a reset of one edge");
+    write_register(THRESHOLD, 32'h21);
+    one_edge_axi_request(1'b0, 32'h0, THRESHOLD_RESET);
+    for (int phase = 0; phase < 2; phase++) one_edge_core_reset(phase, 32'h22 + 32'(phase));
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3454,6 +3590,7 @@ module tsu_tb;
       "mask_reset_phase": test_mask_reset_phase();
       "mask_remask": test_mask_remask();
       "mask_sustained": test_mask_sustained();
+      "reset_one_edge": test_reset_one_edge();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
