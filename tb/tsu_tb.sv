@@ -3562,6 +3562,48 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Power-up with the core released first: rst_n low on two clk edges, aresetn on five aclk edges from the next
+  // aclk edge. The simulator's start state is not the registers' power-up state, so values written before both
+  // resets stand in for it. The first allowance load comes before the AXI reset has acted and must still give
+  // every unit the reset THRESHOLD of 48, so 192 cost-3 tasks from one bank reach exactly 12 at each.
+  task automatic test_powerup_allowance();
+    int allowance [UNITS];
+    watchdog_cycles = 4000;
+    write_register(CONTROL, 32'h0);
+    write_register(THRESHOLD, 32'h7f);
+    write_mask(32'h00ff);
+    if (cycle % 2 != 0) step();
+    axi_monitor_on = 1'b0;
+    fork
+      core_reset(2);
+      begin
+        step();
+        aresetn = 1'b0;
+        axi_reset_edge = cycle + 2;
+        steps(10);
+        aresetn = 1'b1;
+        axi_release_edge = cycle + 2;
+      end
+    join
+    mask_value = 16'h0;
+    mask_write_edge.push_back(axi_reset_edge);
+    mask_write_value.push_back(16'h0);
+    $display("powerup_allowance: rst_n low at edges %0d and %0d, aresetn from edge %0d to %0d", core_reset_edge,
+             core_release_edge - 1, axi_reset_edge, axi_release_edge - 2);
+    if (axi_reset_edge != core_reset_edge + 1 || axi_release_edge <= core_release_edge)
+      fail("case not placed: the AXI reset does not start one edge after the core's and end after it");
+    wait_core_ready(core_release_edge);
+    axi_monitor_on = 1'b1;
+    if (cycle > core_release_edge + 3 + 1024 - 400) fail("case not placed: too close to the second snapshot");
+    steer_batch(0, 16 * 12, 3, "192 cost-3 tasks after power-up");
+    allowance = '{default: 48};
+    expect_exact(allowance, 3, "192 cost-3 tasks after power-up");
+    expect_register(CONTROL, CONTROL_RESET, "CONTROL after power-up");
+    expect_register(THRESHOLD, THRESHOLD_RESET, "THRESHOLD after power-up");
+    expect_mask("STEER_MASK after power-up");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3591,6 +3633,7 @@ module tsu_tb;
       "mask_remask": test_mask_remask();
       "mask_sustained": test_mask_sustained();
       "reset_one_edge": test_reset_one_edge();
+      "powerup_allowance": test_powerup_allowance();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
