@@ -3604,6 +3604,79 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Within the arc that a bank picks, the round-robin over the units with allowance gives each unit its turn, so
+  // the counts of an arc's units may differ only by what a partial round leaves. We allow one for each bank.
+  localparam int SPREAD_LIMIT = 2;
+
+  function automatic void check_spread(string when);
+    int count;
+    int least;
+    int most;
+    string counts;
+    for (int arc = 0; arc < 2; arc++) begin
+      least = 1 << 30;
+      most = 0;
+      counts = "";
+      for (int index = 0; index < 8; index++) begin
+        count = count_tagged_at(arc_unit(arc, index));
+        counts = $sformatf("%s %0d", counts, count);
+        if (count < least) least = count;
+        if (count > most) most = count;
+      end
+      $display("untargeted_spread: %s: arc %0d units %s received%s", when, arc,
+               arc == 0 ? "4 to 7 and 12 to 15" : "0 to 3 and 8 to 11", counts);
+      if (most - least > SPREAD_LIMIT)
+        fail($sformatf("%s: arc %0d units %s received%s untargeted tasks, a spread of %0d, more than %0d", when, arc,
+                       arc == 0 ? "4 to 7 and 12 to 15" : "0 to 3 and 8 to 11", counts, most - least, SPREAD_LIMIT));
+    end
+  endfunction
+
+  task automatic test_untargeted_spread();
+    int load_edge;
+    int slot;
+    int producer;
+    int consumers [4];
+    logic [63:0] record;
+    watchdog_cycles = 4000;
+
+    // one bank, 64 cost-0 tasks back to back from the cycle after the allowance load
+    wait_past_snapshot();
+    load_edge = next_load_edge(cycle);
+    step_until(load_edge);
+    ready_task_bank = 0;
+    watched.delete();
+    for (int count = 0; count < 64; count++) queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_tagged(600, "one bank");
+    check_spread("one bank");
+
+    // 32 tasks at count 1 in each bank, four to a context, released by 16 completions on one edge
+    watched.delete();
+    for (int bank = 0; bank < 2; bank++)
+      for (int index = 0; index < 8; index++) begin
+        for (int consumer = 0; consumer < 4; consumer++) begin
+          slot = free_slots[bank].pop_front();
+          record = make_record(bank, slot, -1, 0);
+          queue_task(bank, slot, record, 1);
+          watched[record] = 1;
+          consumers[consumer] = slot;
+        end
+        producer = random_below(1024);
+        claim_context(bank, index);
+        queue_context(bank, index, context_word(producer, consumers[0], consumers[1], consumers[2], consumers[3], 4));
+        preloaded.push_back('{bank, index, producer});
+      end
+    wait_submissions();
+    load_edge = next_load_edge(cycle);
+    foreach (preloaded[position])
+      queue_completion(position, completion_word(preloaded[position].bank, preloaded[position].index,
+                                                 preloaded[position].producer), load_edge + 1);
+    preloaded.delete();
+    wait_tagged(load_edge + 600 - cycle, "both banks");
+    check_spread("both banks");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3634,6 +3707,7 @@ module tsu_tb;
       "mask_sustained": test_mask_sustained();
       "reset_one_edge": test_reset_one_edge();
       "powerup_allowance": test_powerup_allowance();
+      "untargeted_spread": test_untargeted_spread();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
