@@ -3677,6 +3677,54 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // STEER_MASK 0x0F07 leaves unit 3 alone unmasked in arc 1. With unit 3 stalled and full, and arc 0 stalled at
+  // its threshold, untargeted work may not hold arc 1's targeted work for units 0 to 2 and 8 to 11.
+  localparam int LONE_STALL_BOUND = 600;
+  localparam int LONE_MASKED_UNITS [7] = '{0, 1, 2, 8, 9, 10, 11};
+
+  task automatic test_mask_lone_stall();
+    logic [31:0] snapshot [4];
+    logic [31:0] ejections;
+    watchdog_cycles = 7000;
+    write_register(THRESHOLD, 32'd48);
+    write_mask({16'h0, ARC1_LONE});
+
+    // unit 3 empty and every other unit at 48 or more at a snapshot
+    ready_percent = '{default: 0};
+    for (int count = 0; count < 50; count++)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (unit != 3) queue_ready_task(unit, 0, 1'b0);
+    wait_submissions();
+    snapshot = '{32'h00303030, 32'h30303030, 32'h30303030, 32'h30303030};
+    wait_snapshot(snapshot, 2200, "unit 3 empty, the rest at 48");
+
+    // units 0 to 2 and 8 to 11 take tasks again, and unit 3 stops and fills with targeted work
+    for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = ARC1_LONE[unit] ? 100 : 0;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(3, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + UNIT_CAPACITY, 600, "filling unit 3");
+
+    // 24 untargeted tasks from alternate banks, then targeted work for the masked units of arc 1
+    for (int count = 0; count < 24; count++) begin
+      ready_task_bank = count % 2;
+      queue_ready_task(-1, 0, 1'b0);
+    end
+    ready_task_bank = -1;
+    steps(200);
+    watched.delete();
+    for (int count = 0; count < 14; count++) queue_ready_task(LONE_MASKED_UNITS[count % 7], 0, 1'b1);
+    wait_tagged(LONE_STALL_BOUND, "targeted work for units 0 to 2 and 8 to 11 while unit 3 is stalled");
+    $display("mask_lone_stall: %0d of %0d targeted tasks delivered while unit 3 was stalled",
+             count_tagged_delivered(), watched.size());
+    if (count_untargeted_in(ARC1_LONE) != 0)
+      fail($sformatf("%0d untargeted tasks reached units 0 to 2 or 8 to 11", count_untargeted_in(ARC1_LONE)));
+    ready_percent = '{default: 100};
+    wait_drained(2000, "end of the lone stall case");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3708,6 +3756,7 @@ module tsu_tb;
       "reset_one_edge": test_reset_one_edge();
       "powerup_allowance": test_powerup_allowance();
       "untargeted_spread": test_untargeted_spread();
+      "mask_lone_stall": test_mask_lone_stall();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
