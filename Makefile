@@ -92,13 +92,18 @@ endif
 bench:
 	signoff run signoff/$(TOP).toml --only design,bench --out $(BUILD)/signoff-bench
 
-# Lockstep with release 1.2 at STEER_MASK 0
+# Lockstep with release 1.2 at STEER_MASK 0, with every task targeted
 # Both releases take the testbench's inputs together and every output is compared on every cycle, over the cases
-# that leave STEER_MASK at 0. Release 1.2's RTL is taken from its commit at run time, with the prefix r12_ on its
-# module names so that the two elaborate side by side.
+# that leave STEER_MASK at 0. Untargeted tasks are steered by a round-robin of each bank since release 2.0, so the
+# cases run with +all_targeted, which targets the generated traffic and fails a case that asks for an untargeted
+# task, and the steering and backpressure cases, which are about untargeted work, are left out. The comparison
+# ends at the first AXI reset alone, so the axi case, which has one near its end, runs last. Release 1.2's RTL is
+# taken from its commit at run time, with the prefix r12_ on its module names so that the two elaborate side by
+# side.
 LOCKSTEP_COMMIT := 9820b5b79e070491c48e996d9bb03aecf456ab7e
 LOCKSTEP_DIR := $(BUILD)/lockstep
-LOCKSTEP_CASES := workload latency order targeted steering credits core_reset axi pending errors backpressure mixed
+LOCKSTEP_CASES := workload latency order targeted credits core_reset pending errors mixed axi
+LOCKSTEP_OPTIONS := +all_targeted
 .PHONY: lockstep lockstep-cases lockstep-sources
 
 lockstep-sources:

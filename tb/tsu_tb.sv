@@ -217,8 +217,13 @@ module tsu_tb;
   // formats
   int record_serial;
 
+  // With +all_targeted every task names its unit, so the sampler's offers are never used. A case that still asks
+  // for an untargeted task then fails.
+  bit all_targeted;
+
   function automatic logic [63:0] make_record(int bank, int slot, int unit, int cost);
     logic [63:0] record;
+    if (all_targeted && unit < 0) fail("untargeted task asked for under +all_targeted");
     record_serial++;
     record[63] = unit >= 0;
     record[62:59] = unit >= 0 ? 4'(unit) : 4'(next_random());
@@ -1895,6 +1900,7 @@ module tsu_tb;
     int index;
     int producer;
     int batch;
+    int unit;
     command_t command;
     bank = 0;
     batch = 0;
@@ -1904,9 +1910,9 @@ module tsu_tb;
         slot_second = free_slots[bank].pop_front();
         index = free_contexts[bank].pop_front();
         producer = random_below(1024);
-        queue_task(bank, slot_first, make_record(bank, slot_first,
-                                                 random_below(3) == 0 ? -1 : random_below(UNITS),
-                                                 random_below(4)), 1);
+        unit = random_below(3) == 0 ? -1 : random_below(UNITS);
+        if (all_targeted && unit < 0) unit = random_below(UNITS);
+        queue_task(bank, slot_first, make_record(bank, slot_first, unit, random_below(4)), 1);
         queue_task(bank, slot_second, make_record(bank, slot_second, random_below(UNITS), random_below(4)), 1);
         command = '{context_command(bank, index, context_word(producer, slot_first, slot_second, 0, 0, 2)), 0,
                     random_below(UNITS), completion_word(bank, index, producer)};
@@ -3764,6 +3770,7 @@ module tsu_tb;
   initial begin
     string then_list;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    all_targeted = $test$plusargs("all_targeted");
     if ($value$plusargs("then=%s", then_list)) begin
       int start;
       start = 0;

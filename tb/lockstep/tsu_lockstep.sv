@@ -296,8 +296,12 @@ module tsu_lockstep (
 
   // comparison
   // It starts once both resets have been low, and takes every output at the falling edge, where both clocks'
-  // outputs have settled.
+  // outputs have settled. It ends at the first AXI reset alone. From the first stage of that reset on, this
+  // release takes the reset values of CONTROL, THRESHOLD and STEER_MASK, and release 1.2 only from the
+  // register's own reset three aclk edges later, so their task ports part, and task data that no reset clears
+  // can differ long after.
   bit started;
+  bit ended;
   longint compared;
   int mismatches;
 
@@ -309,8 +313,12 @@ module tsu_lockstep (
   endfunction
 
   always @(negedge clk) begin
+    if (started && !ended && rst_n && !aresetn) begin
+      ended = 1'b1;
+      $display("lockstep: comparison ended at %0t by an AXI reset alone", $realtime);
+    end
     if (!rst_n && !aresetn) started = 1'b1;
-    if (started) begin
+    if (started && !ended) begin
       compared++;
       if (new_scan_out !== old_scan_out) differ("scan_out", 128'(new_scan_out), 128'(old_scan_out));
       for (int unit = 0; unit < 16; unit++) begin
