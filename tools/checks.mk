@@ -65,7 +65,7 @@ grid-probe:
 # A run passes on BENCH PASS with no mismatch. The bad case delays release 1.2's sub_ready by a cycle and must fail.
 LOCKSTEP_SIMULATE = $(SIMULATE) --timescale 1ns/1ps --top tsu_tb -f $(LOCKSTEP_DIR)/sources.f
 LOCKSTEP_PLUSARGS = +test=$(firstword $(LOCKSTEP_CASES)) +then=$(subst $(space),:,$(wordlist 2,99,$(LOCKSTEP_CASES))) \
-    +period_ns=1.176
+    $(LOCKSTEP_OPTIONS) +period_ns=1.176
 
 lockstep: lockstep-sources
 	$(LOCKSTEP_SIMULATE) $(LOCKSTEP_PLUSARGS) > $(LOCKSTEP_DIR)/lockstep.log 2>&1; \
@@ -74,7 +74,7 @@ lockstep: lockstep-sources
 	    grep -q "^lockstep: [1-9][0-9]* cycles compared, 0 mismatches" $(LOCKSTEP_DIR)/lockstep.log
 
 lockstep-cases: lockstep-sources
-	$(LOCKSTEP_SIMULATE) -DLOCKSTEP_FAULT +test=workload +period_ns=1.176 > $(LOCKSTEP_DIR)/fault.log 2>&1; \
+	$(LOCKSTEP_SIMULATE) -DLOCKSTEP_FAULT +test=workload $(LOCKSTEP_OPTIONS) +period_ns=1.176 > $(LOCKSTEP_DIR)/fault.log 2>&1; \
 	    status=$$?; grep "^lockstep:" $(LOCKSTEP_DIR)/fault.log; \
 	    test $$status -ne 0 && grep -q "^LOCKSTEP FAIL .* sub_ready" $(LOCKSTEP_DIR)/fault.log && \
 	    echo "lockstep-cases: the delayed sub_ready was caught"
