@@ -8,6 +8,9 @@ module reset_tb;
   localparam int READY_TIMEOUT = 200;
   localparam int TRAFFIC_CYCLES = 400;
   localparam int EXPECTED_TASKS = 2 * UNITS;
+  localparam int SPREAD_TASKS = 192;
+  localparam int SPREAD_SHARE = SPREAD_TASKS / UNITS;
+  localparam int SPREAD_CYCLES = 700;
   localparam real PERIOD = 1.176;
 
   // clk, and aclk at half its rate with aligned rising edges
@@ -114,6 +117,7 @@ module reset_tb;
 
   bit checking = 1'b0;
   int checked_cycles = 0;
+  bit core_first;
   int unknown_count = 0;
   int unknown_by_name [string];
 
@@ -133,12 +137,25 @@ module reset_tb;
           unknown_by_name[bits[index].name]++;
         end
       end
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (task_valid[unit] === 1'b1 && $isunknown(task_data[unit])) begin
+          unknown_count++;
+          if (!unknown_by_name.exists($sformatf("u%0d_task_data", unit))) begin
+            unknown_by_name[$sformatf("u%0d_task_data", unit)] = 0;
+            $display("reset_sim: cycle %0d: u%0d_task_data is %h while valid", cycle, unit, task_data[unit]);
+          end
+          unknown_by_name[$sformatf("u%0d_task_data", unit)]++;
+        end
+      end
     end
   end
 
   // Each unit takes its tasks on a random pattern, and answers the first task of a pair with the completion
   // that releases the second.
   int delivered = 0;
+  int spread_delivered [UNITS];
+  int share_misses = 0;
+  int commands_taken = 0;
   int completions = 0;
   logic [31:0] pending_completion [UNITS][$];
 
@@ -147,6 +164,7 @@ module reset_tb;
       for (int unit = 0; unit < UNITS; unit++) begin
         if (task_valid[unit] === 1'b1 && task_ready[unit]) begin
           delivered++;
+          if (task_data[unit][15:12] == 4'h3) spread_delivered[unit]++;
           if (task_data[unit][15:12] == 4'h1) begin
             pending_completion[unit].push_back({13'd0, task_data[unit][9:0], task_data[unit][9], task_data[unit][8:1]});
           end
@@ -190,8 +208,20 @@ module reset_tb;
     sub_valid <= 1'b1;
     sub_data <= command;
     do @(edge_ahead); while (sub_ready !== 1'b1);
+    commands_taken++;
     @(negedge clk);
     sub_valid <= 1'b0;
+  endtask
+
+  // untargeted cost-3 tasks at count 0, all in bank 0
+  function automatic logic [127:0] untargeted_command(int slot);
+    logic [63:0] record;
+    record = {1'b0, 4'd0, 2'b11, 41'd0, 4'h3, 2'b00, 1'b0, 9'(slot)};
+    return {2'b01, 44'd0, 8'd0, 1'b0, 9'(slot), record};
+  endfunction
+
+  task automatic submit_untargeted();
+    for (int slot = 0; slot < SPREAD_TASKS; slot++) submit(untargeted_command(slot));
   endtask
 
   task automatic submit_pairs();
@@ -266,10 +296,22 @@ module reset_tb;
     axi_araddr = '0;
     axi_rready = 1'b1;
 
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    aresetn = 1'b1;
+    // With +core_first, rst_n is sampled low on clk edges 1 and 2 and aresetn on aclk edges 1 to 9, so the first
+    // allowance load comes before the AXI reset has set THRESHOLD and STEER_MASK.
+    core_first = $test$plusargs("core_first");
+    if (core_first) begin
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (8) @(posedge clk);
+      @(negedge clk);
+      aresetn = 1'b1;
+    end else begin
+      repeat (RESET_CYCLES) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      aresetn = 1'b1;
+    end
     checking = 1'b1;
     $display("reset_sim: resets released at cycle %0d", cycle);
 
@@ -289,20 +331,35 @@ module reset_tb;
 
     // traffic
     fork
-      submit_pairs();
+      if (core_first) submit_untargeted();
+      else submit_pairs();
       axi_traffic();
     join_none
-    repeat (TRAFFIC_CYCLES) @(posedge clk);
+    repeat (core_first ? SPREAD_CYCLES : TRAFFIC_CYCLES) @(posedge clk);
 
     checking = 1'b0;
-    $display("reset_sim: %0d cycles checked, %0d tasks delivered of %0d, %0d completions, %0d AXI responses",
-             checked_cycles, delivered, EXPECTED_TASKS, completions, axi_responses);
+    $display("reset_sim: %0d cycles checked, %0d commands taken, %0d tasks delivered of %0d, %0d completions, %0d AXI %s",
+             checked_cycles, commands_taken, delivered, core_first ? SPREAD_TASKS : EXPECTED_TASKS, completions,
+             axi_responses, "responses");
     foreach (unknown_by_name[name]) begin
       $display("reset_sim: %s unknown in %0d of %0d cycles", name, unknown_by_name[name], checked_cycles);
     end
+    // Every unit has an allowance of 48 from the first load, and one bank takes every task, so each gets 12.
+    if (core_first) begin
+      $display("reset_sim: untargeted tasks by unit %p", spread_delivered);
+      foreach (spread_delivered[unit]) begin
+        if (spread_delivered[unit] !== SPREAD_SHARE) begin
+          share_misses++;
+          $display("reset_sim: unit %0d received %0d untargeted cost-3 tasks, an allowance of 48 admits exactly %0d",
+                   unit, spread_delivered[unit], SPREAD_SHARE);
+        end
+      end
+    end
     if (unknown_count > 0) begin
       $error("reset_sim: FAIL, %0d unknown control output samples", unknown_count);
-    end else if (delivered != EXPECTED_TASKS || axi_responses != 6) begin
+    end else if (share_misses > 0) begin
+      $error("reset_sim: FAIL, %0d units without their share of the untargeted tasks", share_misses);
+    end else if (delivered != (core_first ? SPREAD_TASKS : EXPECTED_TASKS) || axi_responses != 6) begin
       $error("reset_sim: FAIL, the traffic did not complete, so the check is void");
     end else begin
       $display("reset_sim: PASS");

@@ -14,6 +14,12 @@ ROOT = HERE.parents[1]
 sys.path.insert(0, str(HERE))
 import cell_models  # noqa: E402
 
+# reset sequences from power-up: name, plusargs, log
+SEQUENCES = [
+    ("both resets released together", [], "sim.log"),
+    ("core released first", ["+core_first"], "sim_core_first.log"),
+]
+
 
 def fail(message):
     print(f"reset_sim: FAIL, {message}")
@@ -69,27 +75,32 @@ def main():
     run_list = out / "run.f"
     run_list.write_text("\n".join(sources) + "\n")
 
-    # simulation
-    full = shlex.split(command) + ["-f", str(run_list)]
-    log = out / "sim.log"
-    print(f"reset_sim: simulating {design}")
-    print(f"reset_sim: {shlex.join(full)} > {log}")
-    with open(log, "w") as handle:
-        status = subprocess.run(full, cwd=out, stdout=handle, stderr=subprocess.STDOUT).returncode
+    # simulation, once with both resets released together and once with the core released first
+    failed = []
+    for name, plusargs, log_name in SEQUENCES:
+        full = shlex.split(command) + ["-f", str(run_list)] + plusargs
+        log = out / log_name
+        print(f"reset_sim: simulating {design}, {name}")
+        print(f"reset_sim: {shlex.join(full)} > {log}")
+        with open(log, "w") as handle:
+            status = subprocess.run(full, cwd=out, stdout=handle, stderr=subprocess.STDOUT).returncode
+
+        lines = log.read_text(errors="replace").splitlines()
+        for line in lines:
+            if "reset_sim:" in line:
+                print(line.strip())
+        passed = any(line.strip() == "reset_sim: PASS" for line in lines)
+        if status != 0 or not passed:
+            if not passed and not any("reset_sim:" in line for line in lines):
+                print("\n".join(lines[-20:]))
+            failed.append(f"{name}: simulator exit {status}, see {log}")
 
     # verdict
-    lines = log.read_text(errors="replace").splitlines()
-    for line in lines:
-        if "reset_sim:" in line:
-            print(line.strip())
-    passed = any(line.strip() == "reset_sim: PASS" for line in lines)
     not_run = "the netlist (none given)" if kind == "rtl" else "the RTL"
     print(f"reset_sim: not run here: {not_run}")
-    if status != 0 or not passed:
-        if not passed and not any("reset_sim:" in line for line in lines):
-            print("\n".join(lines[-20:]))
-        fail(f"simulator exit {status}, see {log}")
-    print(f"reset_sim: PASS on {design}")
+    if failed:
+        fail("; ".join(failed))
+    print(f"reset_sim: PASS on {design}, {len(SEQUENCES)} reset sequences")
 
 
 if __name__ == "__main__":
