@@ -60,11 +60,11 @@
       "+test=steering +then=mask_stall",
       "+test=credits +then=mask_midwrite:mask_remask",
       "+test=core_reset +then=mask_single:mask_single_open",
-      "+test=axi +then=mask_register",
+      "+test=axi +then=mask_register:powerup_allowance",
       "+test=pending +then=mask_reset_phase",
-      "+test=errors",
-      "+test=backpressure +then=mask_reset",
-      "+test=mixed +then=mask_all"
+      "+test=errors +then=untargeted_spread",
+      "+test=backpressure +then=mask_reset:reset_one_edge",
+      "+test=mixed +then=mask_all:mask_lone_stall"
     ]
   },
   "spec": "doc/specification.rst",
