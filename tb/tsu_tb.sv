@@ -3493,9 +3493,8 @@ module tsu_tb;
     axi_arvalid = 1'b0;
     axi_bready = 1'b0;
     axi_rready = 1'b0;
-    $display("reset_one_edge: aresetn low at edge %0d only, %s raised at B + 1, handshake at B + %0d, response at B + %0d",
-             a_edge, kind, handshake_edge == 0 ? -1 : (handshake_edge - b_edge) / 2,
-             response_edge == 0 ? -1 : (response_edge - b_edge) / 2);
+    $display("reset_one_edge: aresetn low at edge %0d only, B at edge %0d, %s raised at B + 1, handshake at edge %0d, %s %0d",
+             a_edge, b_edge, kind, handshake_edge, "response (0 for none) at edge", response_edge);
     if (handshake_edge == 0) fail($sformatf("%s raised after a reset of one edge not taken by B + 12", kind));
     else if (handshake_edge != b_edge + 8)
       fail($sformatf("%s raised after a reset of one edge handshaken at B + %0d (edge %0d), expected B + 4", kind,
@@ -3619,21 +3618,23 @@ module tsu_tb;
     int least;
     int most;
     string counts;
+    string units;
     for (int arc = 0; arc < 2; arc++) begin
       least = 1 << 30;
       most = 0;
       counts = "";
+      if (arc == 0) units = "4 to 7 and 12 to 15";
+      else units = "0 to 3 and 8 to 11";
       for (int index = 0; index < 8; index++) begin
         count = count_tagged_at(arc_unit(arc, index));
         counts = $sformatf("%s %0d", counts, count);
         if (count < least) least = count;
         if (count > most) most = count;
       end
-      $display("untargeted_spread: %s: arc %0d units %s received%s", when, arc,
-               arc == 0 ? "4 to 7 and 12 to 15" : "0 to 3 and 8 to 11", counts);
+      $display("untargeted_spread: %s: arc %0d units %s received%s", when, arc, units, counts);
       if (most - least > SPREAD_LIMIT)
         fail($sformatf("%s: arc %0d units %s received%s untargeted tasks, a spread of %0d, more than %0d", when, arc,
-                       arc == 0 ? "4 to 7 and 12 to 15" : "0 to 3 and 8 to 11", counts, most - least, SPREAD_LIMIT));
+                       units, counts, most - least, SPREAD_LIMIT));
     end
   endfunction
 
