@@ -217,8 +217,13 @@ module tsu_tb;
   // formats
   int record_serial;
 
+  // With +all_targeted every task names its unit, so the sampler's offers are never used. A case that still asks
+  // for an untargeted task then fails.
+  bit all_targeted;
+
   function automatic logic [63:0] make_record(int bank, int slot, int unit, int cost);
     logic [63:0] record;
+    if (all_targeted && unit < 0) fail("untargeted task asked for under +all_targeted");
     record_serial++;
     record[63] = unit >= 0;
     record[62:59] = unit >= 0 ? 4'(unit) : 4'(next_random());
@@ -1115,6 +1120,7 @@ module tsu_tb;
       $display("bench: test=%s passed at cycle %0d, next %s", test_name, cycle, then_tests[0]);
       return;
     end
+    $display("bench: test=%s passed at cycle %0d", test_name, cycle);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1894,6 +1900,7 @@ module tsu_tb;
     int index;
     int producer;
     int batch;
+    int unit;
     command_t command;
     bank = 0;
     batch = 0;
@@ -1903,9 +1910,9 @@ module tsu_tb;
         slot_second = free_slots[bank].pop_front();
         index = free_contexts[bank].pop_front();
         producer = random_below(1024);
-        queue_task(bank, slot_first, make_record(bank, slot_first,
-                                                 random_below(3) == 0 ? -1 : random_below(UNITS),
-                                                 random_below(4)), 1);
+        unit = random_below(3) == 0 ? -1 : random_below(UNITS);
+        if (all_targeted && unit < 0) unit = random_below(UNITS);
+        queue_task(bank, slot_first, make_record(bank, slot_first, unit, random_below(4)), 1);
         queue_task(bank, slot_second, make_record(bank, slot_second, random_below(UNITS), random_below(4)), 1);
         command = '{context_command(bank, index, context_word(producer, slot_first, slot_second, 0, 0, 2)), 0,
                     random_below(UNITS), completion_word(bank, index, producer)};
@@ -3425,6 +3432,306 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Resets sampled low on one edge. An AXI request raised at the first edge after aresetn rises may not see a
+  // ready before B + 3 and is handshaken at B + 4, and its response follows. A read waiting through a core reset
+  // of one edge may not see a ready before the first aclk edge after Q + 67.
+  task automatic one_edge_axi_request(input bit write, input logic [31:0] data, input logic [31:0] wanted);
+    string kind;
+    int a_edge;
+    int b_edge;
+    int handshake_edge;
+    int response_edge;
+    int edge_number;
+    bit early;
+    kind = write ? "write" : "read";
+    axi_monitor_on = 1'b0;
+    aclk_drive();
+    aresetn = 1'b0;
+    a_edge = cycle + 2;
+    aclk_drive();
+    aresetn = 1'b1;
+    b_edge = cycle + 2;
+    aclk_drive();
+    axi_awvalid = write;
+    axi_wvalid = write;
+    axi_awaddr = THRESHOLD;
+    axi_wdata = data;
+    axi_wstrb = 4'hf;
+    axi_bready = 1'b1;
+    axi_arvalid = !write;
+    axi_araddr = THRESHOLD;
+    axi_rready = 1'b1;
+    handshake_edge = 0;
+    response_edge = 0;
+    early = 1'b0;
+    for (int count = 1; count <= 12 && response_edge == 0; count++) begin
+      aclk_sample();
+      edge_number = cycle + 1;
+      if (handshake_edge == 0) begin
+        if ((axi_awready || axi_wready || axi_arready) && edge_number <= b_edge + 6 && !early) begin
+          early = 1'b1;
+          fail($sformatf("aresetn low at aclk edge %0d only: %s ready high at B + %0d (edge %0d), none may rise before B + 3",
+                         a_edge, kind, (edge_number - b_edge) / 2, edge_number));
+        end
+        if (write ? axi_awready && axi_wready : axi_arready) handshake_edge = edge_number;
+      end else if (write ? axi_bvalid : axi_rvalid) begin
+        response_edge = edge_number;
+        if (write && axi_bresp != OKAY) fail($sformatf("%s after a reset of one edge answered %b", kind, axi_bresp));
+        if (!write && (axi_rresp != OKAY || axi_rdata != wanted))
+          fail($sformatf("%s after a reset of one edge returned %h (%b), expected %h", kind, axi_rdata, axi_rresp,
+                         wanted));
+      end
+      aclk_drive();
+      if (handshake_edge != 0) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    $display("reset_one_edge: aresetn low at edge %0d only, B at edge %0d, %s raised at B + 1, handshake at edge %0d, %s %0d",
+             a_edge, b_edge, kind, handshake_edge, "response (0 for none) at edge", response_edge);
+    if (handshake_edge == 0) fail($sformatf("%s raised after a reset of one edge not taken by B + 12", kind));
+    else if (handshake_edge != b_edge + 8)
+      fail($sformatf("%s raised after a reset of one edge handshaken at B + %0d (edge %0d), expected B + 4", kind,
+                     (handshake_edge - b_edge) / 2, handshake_edge));
+    if (handshake_edge != 0 && response_edge != handshake_edge + 2)
+      fail($sformatf("%s handshaken at edge %0d after a reset of one edge: %s", kind, handshake_edge,
+                     response_edge == 0 ? "no response" : $sformatf("response at edge %0d", response_edge)));
+    steps(4);
+    axi_monitor_on = 1'b1;
+  endtask
+
+  // rst_n low at E only, with E between aclk edges (phase 0) or on one (phase 1), and a read raised at once
+  task automatic one_edge_core_reset(input int phase, input logic [31:0] threshold);
+    int open_edge;
+    int handshake_edge;
+    int response_edge;
+    int edge_number;
+    bit early;
+    write_register(THRESHOLD, threshold);
+    steps(4);
+    while ((cycle + 2) % 2 != phase) step();
+    core_reset(1);
+    open_edge = core_release_edge + 68;
+    if (open_edge % 2 == 0) open_edge++;
+    axi_arvalid = 1'b1;
+    axi_araddr = THRESHOLD;
+    axi_rready = 1'b1;
+    handshake_edge = 0;
+    response_edge = 0;
+    early = 1'b0;
+    while (response_edge == 0 && cycle < core_release_edge + 90) begin
+      aclk_sample();
+      edge_number = cycle + 1;
+      if (handshake_edge == 0) begin
+        if ((axi_awready || axi_wready || axi_arready) && edge_number <= open_edge && !early) begin
+          early = 1'b1;
+          fail($sformatf("rst_n low at edge %0d only: AXI ready high at edge %0d, none may rise before edge %0d %s",
+                         core_reset_edge, edge_number, open_edge, "(the first aclk edge after Q + 67)"));
+        end
+        if (axi_arready) handshake_edge = edge_number;
+      end else if (axi_rvalid) begin
+        response_edge = edge_number;
+        if (axi_rresp != OKAY || axi_rdata != threshold)
+          fail($sformatf("read across a core reset of one edge returned %h (%b), THRESHOLD holds %h", axi_rdata,
+                         axi_rresp, threshold));
+      end
+      aclk_drive();
+      if (handshake_edge != 0) axi_arvalid = 1'b0;
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    $display("reset_one_edge: rst_n low at edge %0d only (phase %0d), read handshaken at edge %0d, Q + %0d",
+             core_reset_edge, phase, handshake_edge, handshake_edge - core_release_edge);
+    if (handshake_edge == 0 || response_edge == 0)
+      fail($sformatf("read waiting through a core reset of one edge not answered by edge %0d", cycle));
+    else if (handshake_edge > core_release_edge + 72)
+      fail($sformatf("read waiting through a core reset of one edge taken at edge %0d, Q + %0d, later than Q + 72",
+                     handshake_edge, handshake_edge - core_release_edge));
+    wait_core_ready(core_release_edge);
+  endtask
+
+  task automatic test_reset_one_edge();
+    watchdog_cycles = 3000;
+    write_register(THRESHOLD, 32'h21);
+    one_edge_axi_request(1'b1, 32'h15, 32'h0);
+    expect_register(THRESHOLD, 32'h15, "write taken after a reset of one edge");
+    write_register(THRESHOLD, 32'h21);
+    one_edge_axi_request(1'b0, 32'h0, THRESHOLD_RESET);
+    for (int phase = 0; phase < 2; phase++) one_edge_core_reset(phase, 32'h22 + 32'(phase));
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // Power-up with the core released first: rst_n low on two clk edges, aresetn on five aclk edges from the next
+  // aclk edge. The simulator's start state is not the registers' power-up state, so values written before both
+  // resets stand in for it. The first allowance load comes before the AXI reset has acted and must still give
+  // every unit the reset THRESHOLD of 48, so 192 cost-3 tasks from one bank reach exactly 12 at each.
+  task automatic test_powerup_allowance();
+    int allowance [UNITS];
+    watchdog_cycles = 4000;
+    write_register(CONTROL, 32'h0);
+    write_register(THRESHOLD, 32'h7f);
+    write_mask(32'h00ff);
+    if (cycle % 2 != 0) step();
+    axi_monitor_on = 1'b0;
+    fork
+      core_reset(2);
+      begin
+        step();
+        aresetn = 1'b0;
+        axi_reset_edge = cycle + 2;
+        steps(10);
+        aresetn = 1'b1;
+        axi_release_edge = cycle + 2;
+      end
+    join
+    mask_value = 16'h0;
+    mask_write_edge.push_back(axi_reset_edge);
+    mask_write_value.push_back(16'h0);
+    $display("powerup_allowance: rst_n low at edges %0d and %0d, aresetn from edge %0d to %0d", core_reset_edge,
+             core_release_edge - 1, axi_reset_edge, axi_release_edge - 2);
+    if (axi_reset_edge != core_reset_edge + 1 || axi_release_edge <= core_release_edge)
+      fail("case not placed: the AXI reset does not start one edge after the core's and end after it");
+    wait_core_ready(core_release_edge);
+    axi_monitor_on = 1'b1;
+    if (cycle > core_release_edge + 3 + 1024 - 400) fail("case not placed: too close to the second snapshot");
+    steer_batch(0, 16 * 12, 3, "192 cost-3 tasks after power-up");
+    allowance = '{default: 48};
+    expect_exact(allowance, 3, "192 cost-3 tasks after power-up");
+    expect_register(CONTROL, CONTROL_RESET, "CONTROL after power-up");
+    expect_register(THRESHOLD, THRESHOLD_RESET, "THRESHOLD after power-up");
+    expect_mask("STEER_MASK after power-up");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // Within the arc that a bank picks, the round-robin over the units with allowance gives each unit its turn, so
+  // the counts of an arc's units may differ only by what a partial round leaves. We allow one for each bank.
+  localparam int SPREAD_LIMIT = 2;
+
+  function automatic void check_spread(string when);
+    int count;
+    int least;
+    int most;
+    string counts;
+    string units;
+    for (int arc = 0; arc < 2; arc++) begin
+      least = 1 << 30;
+      most = 0;
+      counts = "";
+      if (arc == 0) units = "4 to 7 and 12 to 15";
+      else units = "0 to 3 and 8 to 11";
+      for (int index = 0; index < 8; index++) begin
+        count = count_tagged_at(arc_unit(arc, index));
+        counts = $sformatf("%s %0d", counts, count);
+        if (count < least) least = count;
+        if (count > most) most = count;
+      end
+      $display("untargeted_spread: %s: arc %0d units %s received%s", when, arc, units, counts);
+      if (most - least > SPREAD_LIMIT)
+        fail($sformatf("%s: arc %0d units %s received%s untargeted tasks, a spread of %0d, more than %0d", when, arc,
+                       units, counts, most - least, SPREAD_LIMIT));
+    end
+  endfunction
+
+  task automatic test_untargeted_spread();
+    int load_edge;
+    int slot;
+    int producer;
+    int consumers [4];
+    logic [63:0] record;
+    watchdog_cycles = 4000;
+
+    // one bank, 64 cost-0 tasks back to back from the cycle after the allowance load
+    wait_past_snapshot();
+    load_edge = next_load_edge(cycle);
+    step_until(load_edge);
+    ready_task_bank = 0;
+    watched.delete();
+    for (int count = 0; count < 64; count++) queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_tagged(600, "one bank");
+    check_spread("one bank");
+
+    // 32 tasks at count 1 in each bank, four to a context, released by 16 completions on one edge
+    watched.delete();
+    for (int bank = 0; bank < 2; bank++)
+      for (int index = 0; index < 8; index++) begin
+        for (int consumer = 0; consumer < 4; consumer++) begin
+          slot = free_slots[bank].pop_front();
+          record = make_record(bank, slot, -1, 0);
+          queue_task(bank, slot, record, 1);
+          watched[record] = 1;
+          consumers[consumer] = slot;
+        end
+        producer = random_below(1024);
+        claim_context(bank, index);
+        queue_context(bank, index, context_word(producer, consumers[0], consumers[1], consumers[2], consumers[3], 4));
+        preloaded.push_back('{bank, index, producer});
+      end
+    wait_submissions();
+    load_edge = next_load_edge(cycle);
+    foreach (preloaded[position])
+      queue_completion(position, completion_word(preloaded[position].bank, preloaded[position].index,
+                                                 preloaded[position].producer), load_edge + 1);
+    preloaded.delete();
+    wait_tagged(load_edge + 600 - cycle, "both banks");
+    check_spread("both banks");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // STEER_MASK 0x0F07 leaves unit 3 alone unmasked in arc 1. With unit 3 stalled and full, and arc 0 stalled at
+  // its threshold, untargeted work may not hold arc 1's targeted work for units 0 to 2 and 8 to 11.
+  localparam int LONE_STALL_BOUND = 600;
+  localparam int LONE_MASKED_UNITS [7] = '{0, 1, 2, 8, 9, 10, 11};
+
+  task automatic test_mask_lone_stall();
+    logic [31:0] snapshot [4];
+    logic [31:0] ejections;
+    watchdog_cycles = 7000;
+    write_register(THRESHOLD, 32'd48);
+    write_mask({16'h0, ARC1_LONE});
+
+    // unit 3 empty and every other unit at 48 or more at a snapshot
+    ready_percent = '{default: 0};
+    for (int count = 0; count < 50; count++)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (unit != 3) queue_ready_task(unit, 0, 1'b0);
+    wait_submissions();
+    snapshot = '{32'h00303030, 32'h30303030, 32'h30303030, 32'h30303030};
+    wait_snapshot(snapshot, 2200, "unit 3 empty, the rest at 48");
+
+    // units 0 to 2 and 8 to 11 take tasks again, and unit 3 stops and fills with targeted work
+    for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = ARC1_LONE[unit] ? 100 : 0;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(3, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + UNIT_CAPACITY, 600, "filling unit 3");
+
+    // 24 untargeted tasks from alternate banks, then targeted work for the masked units of arc 1
+    for (int count = 0; count < 24; count++) begin
+      ready_task_bank = count % 2;
+      queue_ready_task(-1, 0, 1'b0);
+    end
+    ready_task_bank = -1;
+    steps(200);
+    watched.delete();
+    for (int count = 0; count < 14; count++) queue_ready_task(LONE_MASKED_UNITS[count % 7], 0, 1'b1);
+    wait_tagged(LONE_STALL_BOUND, "targeted work for units 0 to 2 and 8 to 11 while unit 3 is stalled");
+    $display("mask_lone_stall: %0d of %0d targeted tasks delivered while unit 3 was stalled",
+             count_tagged_delivered(), watched.size());
+    if (count_untargeted_in(ARC1_LONE) != 0)
+      fail($sformatf("%0d untargeted tasks reached units 0 to 2 or 8 to 11", count_untargeted_in(ARC1_LONE)));
+    ready_percent = '{default: 100};
+    wait_drained(2000, "end of the lone stall case");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3453,6 +3760,10 @@ module tsu_tb;
       "mask_reset_phase": test_mask_reset_phase();
       "mask_remask": test_mask_remask();
       "mask_sustained": test_mask_sustained();
+      "reset_one_edge": test_reset_one_edge();
+      "powerup_allowance": test_powerup_allowance();
+      "untargeted_spread": test_untargeted_spread();
+      "mask_lone_stall": test_mask_lone_stall();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3460,6 +3771,7 @@ module tsu_tb;
   initial begin
     string then_list;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    all_targeted = $test$plusargs("all_targeted");
     if ($value$plusargs("then=%s", then_list)) begin
       int start;
       start = 0;
