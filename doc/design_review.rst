@@ -296,13 +296,20 @@ configuration.
      - serious
      - The fallback opens only in an arc with at least two unmasked units. An arc with
        fewer takes untargeted work by allowance alone, so its one unmasked unit is never
-       offered to a bank beyond its allowance.
+       offered to a bank beyond its allowance. An arc with a masked unit also takes no
+       untargeted record while every unmasked unit holds 56 tasks or more, so an allowance
+       that the lone unit can no longer take does not fill I1's limit and the arc's ready
+       queues ahead of the targeted work.
      - mask_single_open, both arcs spent under 0x0F07, which checks that neither bank
        falls back to arc 1 and that nothing untargeted reaches units 0 to 2 or 8 to 11.
        mask_stall, the same mask with unit 3 taking no tasks for 2,000 cycles, which
        checks that no untargeted flit circles for unit 3 beyond its allowance and reports
-       the targeted tasks' worst wait against release 1.2's RTL. The reference model's
-       single-open-unit tests, which must fail with a fallback that opens on one unit
+       the targeted tasks' worst wait against release 1.2's RTL. mask_lone_stall, the same
+       mask with unit 3 empty at the snapshot and then filled with 66 targeted tasks, 24
+       untargeted tasks and, 200 cycles later, 14 targeted tasks for units 0 to 2 and 8 to
+       11, which must all be delivered within 600 cycles while unit 3 stays stalled. The
+       reference model's single-open-unit tests, which must fail with a fallback that
+       opens on one unit
    * - N4
      - STEER_MASK 0, THRESHOLD 0, and bank 0 alone placing one untargeted record a
        cycle. Release 1.1 steps its offers s, s + 1, s + 2 from the offer registers
@@ -316,7 +323,9 @@ configuration.
        their inputs and nothing inside the loop.
      - The lockstep simulation (``make lockstep``) of release 2.0's and release 1.2's
        RTL at STEER_MASK 0, which compares every output on every cycle of the
-       testbench's cases and must fail on a deliberate difference. Setup at SS on the
+       testbench's cases with every task targeted, up to the first AXI reset alone, and
+       must fail on a deliberate difference. Untargeted steering is not compared, since
+       release 2.0 moves each bank's round-robin only past the units it takes. Setup at SS on the
        offer loop after placement, in record clock-2.0 (section Offer loop and
        retarget paths). The reference model's trace at
        mask 0 against release 1.2's form
