@@ -158,7 +158,8 @@ puts "cts: [llength $macro_clocks] macros off the clock tree"
 
 # Trees for clk and aclk
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 \
+set tree_root_buffer BUFx16f_ASAP7_75t_L
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -sink_clustering_size 24 \
   -apply_ndr half
 
 # aclk root delay
@@ -202,6 +203,53 @@ set macro_clock_lead 3
 proc location_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc distance_to_line {x y start_x start_y end_x end_y} {
+  set along_x [expr {double($end_x - $start_x)}]
+  set along_y [expr {double($end_y - $start_y)}]
+  set length [expr {$along_x * $along_x + $along_y * $along_y}]
+  set share 0.0
+  if {$length > 0} {
+    set share [expr {max(0.0, min(1.0, (($x - $start_x) * $along_x + ($y - $start_y) * $along_y) / $length))}]
+  }
+  expr {hypot($x - $start_x - $share * $along_x, $y - $start_y - $share * $along_y)}
+}
+
+# Spots for the copies
+# Copies of one driver stacked on its spot draw from the same rails and strap vias: ten BUFx12 copies
+# and their driver within 3 x 2 um read 3.2% of static drop at FF, against 1.9% with the copies at
+# the macros. Each copy therefore keeps one M5 strap pitch in x or four rows in y from every other
+# copy and from the tree's strongest buffers, so no two share a stretch of rail. Of the spots left
+# near the driver it takes the one that adds least wire to the trunk, counted to the line from the
+# driver to the source of its input net, and to the macro, so the copy still stands by its driver and
+# on the macro's side of it. Copies on the far side clocked their macros up to 13 ps late at placement.
+set copy_rows 4
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set copy_spacing_x [expr {round([dict get $m5_strap pitch] * $dbu)}]
+set copy_spacing_y [expr {$copy_rows * $row_height}]
+set copy_reach [expr {4 * $copy_spacing_x}]
+set core [$block getCoreArea]
+set strong_masters [list [lindex $tree_buffers end] $tree_root_buffer]
+set strong_sites {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $strong_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend strong_sites [location_of $inst]
+    }
+  }
 }
 
 set leaves {}
@@ -282,9 +330,54 @@ foreach entry $macro_clocks {
   foreach pin $pins {
     $pin connect $output
   }
-  lassign [location_of $driver] copy_x copy_y
-  $buffer setLocation $copy_x $copy_y
+
+  # Spot beside the driver
+  lassign [location_of $driver] driver_x driver_y
+  set source [driver_of $input]
+  lassign [expr {$source eq "" ? [list $driver_x $driver_y] : [location_of [$source getInst]]}] source_x source_y
+  set sites [concat $strong_sites [list [list $driver_x $driver_y]]]
+  set copy_x $driver_x
+  set copy_y $driver_y
+  set best_cost inf
+  for {set dx -$copy_reach} {$dx <= $copy_reach} {incr dx [expr {$copy_spacing_x / 4}]} {
+    for {set dy -$copy_reach} {$dy <= $copy_reach} {incr dy $row_height} {
+      set x [expr {$driver_x + $dx}]
+      set y [expr {$driver_y + $dy}]
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        continue
+      }
+      set blocked 0
+      foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      set clearance inf
+      foreach site $sites {
+        set clearance [expr {min($clearance, max(abs([lindex $site 0] - $x) / double($copy_spacing_x), \
+          abs([lindex $site 1] - $y) / double($copy_spacing_y)))}]
+      }
+      set stub [distance_to_line $x $y $driver_x $driver_y $source_x $source_y]
+      set cost [expr {$stub + 2 * (abs($dx) + abs($dy)) + abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$clearance < 1.0} {
+        # A spot short of the spacing is taken only where none in reach keeps it, the clearest first.
+        set cost [expr {1e12 - $clearance}]
+      }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set copy_x $x
+        set copy_y $y
+      }
+    }
+  }
+  $buffer setLocation [expr {$copy_x - [$copy_master getWidth] / 2}] [expr {$copy_y - [$copy_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
+  lappend strong_sites [list $copy_x $copy_y]
   incr index
 }
 global_connect
@@ -297,15 +390,6 @@ detailed_placement
 # first, and cut into the same chains with the same lengths. Neighbours then share a leaf or its parent,
 # and only the steps between branches need hold padding. Each chain keeps the flop that it ended on,
 # because stitching chose it as one the reset makes known.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc next_in_chain {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
