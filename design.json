@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=latency +then=mask_saturation:mask_fallback_unit",
       "+test=order +then=mask_sustained",
-      "+test=targeted +then=mask_retarget:mask_retarget_skip",
+      "+test=targeted +then=mask_retarget:mask_retarget_skip:mask_retarget_second",
       "+test=steering +then=mask_stall",
       "+test=credits +then=mask_midwrite:mask_remask",
       "+test=core_reset +then=mask_single:mask_single_open",

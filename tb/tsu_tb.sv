@@ -3732,6 +3732,53 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // The allowance load at q + 4 after a core reset alone reads THRESHOLD and STEER_MASK as they stand, so a case can
+  // set the allowances without waiting for a snapshot.
+  task automatic load_after_core_reset(input logic [31:0] threshold, input logic [15:0] mask);
+    write_register(THRESHOLD, threshold);
+    write_mask({16'h0, mask});
+    core_reset(8);
+    wait_core_ready(core_release_edge);
+  endtask
+
+  // STEER_MASK 0xEFBF masks arc 1 and leaves arc 0 open at units 6 and 12, positions 2 and 4. With no allowance, bank
+  // 0's offer from its reset position is unit 6, two masked positions on, and the next open unit after it is unit 12,
+  // whose position differs from 6's plus one. Bank 0 stays idle, so a flit that misses the full unit 6 finds bank
+  // 0's offer on the missed unit and must take the second candidate, unit 12.
+  localparam logic [15:0] SECOND_OPEN = 16'hefbf;
+
+  task automatic test_mask_retarget_second();
+    logic [31:0] ejections;
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    watchdog_cycles = 3000;
+    load_after_core_reset(32'h0, SECOND_OPEN);
+    ready_percent[6] = 0;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(6, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + UNIT_CAPACITY, 600, "filling unit 6");
+    read_counter(RETARGETS, first_count);
+    ready_task_bank = 1;
+    watched.delete();
+    queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_tagged(RETARGET_BOUND + 60, "the flit that missed unit 6");
+    read_counter(RETARGETS, second_count);
+    $display("mask_retarget_second: untargeted task at unit 12 %0d, unit 6 %0d, RETARGETS %0d to %0d",
+             count_tagged_at(12), count_tagged_at(6), first_count, second_count);
+    if (count_tagged_at(12) != 1)
+      fail("the flit that missed unit 6 did not go to unit 12, the next open unit after bank 0's offer");
+    if (second_count != first_count + 1)
+      fail($sformatf("RETARGETS went from %0d to %0d for one flit that missed unit 6, expected one more", first_count,
+                     second_count));
+    ready_percent = '{default: 100};
+    wait_drained(600, "end of the second candidate case");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_SOME);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3764,6 +3811,7 @@ module tsu_tb;
       "powerup_allowance": test_powerup_allowance();
       "untargeted_spread": test_untargeted_spread();
       "mask_lone_stall": test_mask_lone_stall();
+      "mask_retarget_second": test_mask_retarget_second();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
