@@ -64,7 +64,7 @@
       "+test=pending +then=mask_reset_phase",
       "+test=errors +then=untargeted_spread",
       "+test=backpressure +then=mask_reset:reset_one_edge",
-      "+test=mixed +then=mask_all:mask_lone_stall"
+      "+test=mixed +then=mask_all:mask_lone_stall:mask_nearly_full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3779,6 +3779,43 @@ module tsu_tb;
     finish_bench(RETARGETS_SOME);
   endtask
 
+  // STEER_MASK 0xFFF7 leaves unit 3 alone open, with an allowance of 16 from the load. Unit 3 takes no tasks. At 55
+  // entries its arc is open and one untargeted task reaches it, and at 56 the arc closes, so two more wait in the
+  // pending map until unit 3 drains.
+  task automatic test_mask_nearly_full();
+    logic [31:0] ejections;
+    logic [31:0] value;
+    watchdog_cycles = 3000;
+    load_after_core_reset(32'd16, 16'hfff7);
+    ready_percent[3] = 0;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < 57; count++) queue_ready_task(3, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 57, 600, "unit 3 at 55 entries");
+    watched.delete();
+    ready_task_bank = 0;
+    queue_ready_task(-1, 0, 1'b1);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 58, 200, "one untargeted task at 55 entries");
+    queue_ready_task(-1, 0, 1'b1);
+    queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_submissions();
+    steps(100);
+    read_counter(EJECTIONS, value);
+    $display("mask_nearly_full: %0d ejections with unit 3 at 56 entries, %0d expected", value - ejections, 58);
+    if (value != ejections + 58)
+      fail($sformatf("%0d untargeted tasks reached unit 3 at 56 entries, where its arc takes none",
+                     value - ejections - 58));
+    ready_percent[3] = 100;
+    wait_tagged(300, "untargeted tasks once unit 3 drains");
+    if (count_tagged_at(3) != 3) fail($sformatf("%0d of 3 untargeted tasks reached unit 3", count_tagged_at(3)));
+    wait_drained(600, "end of the nearly full case");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3812,6 +3849,7 @@ module tsu_tb;
       "untargeted_spread": test_untargeted_spread();
       "mask_lone_stall": test_mask_lone_stall();
       "mask_retarget_second": test_mask_retarget_second();
+      "mask_nearly_full": test_mask_nearly_full();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
