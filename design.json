@@ -60,7 +60,7 @@
       "+test=steering +then=mask_stall",
       "+test=credits +then=mask_midwrite:mask_remask",
       "+test=core_reset +then=mask_single:mask_single_open",
-      "+test=axi +then=mask_register:powerup_allowance",
+      "+test=axi +then=mask_register:powerup_allowance:refill_mask_zero",
       "+test=pending +then=mask_reset_phase",
       "+test=errors +then=untargeted_spread",
       "+test=backpressure +then=mask_reset:reset_one_edge",

@@ -3816,6 +3816,48 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // The load after a core reset with arc 1 masked gives allowances to arc 0 alone, and the register is then cleared.
+  // Arc 1 is spent and has every unit open, so it takes no refill. Completions release 16 untargeted tasks in bank 0
+  // and 16 tasks targeted at arc 0 in bank 1 back to back, so bank 0's queue for arc 0 holds records while its
+  // queue for arc 1 is empty, and never fills. Every untargeted task must take arc 0's allowance.
+  task automatic test_refill_mask_zero();
+    int slot;
+    int producer;
+    int consumers [4];
+    logic [63:0] record;
+    watchdog_cycles = 3000;
+    load_after_core_reset(THRESHOLD_RESET, 16'h0f0f);
+    write_mask(32'h0);
+    watched.delete();
+    for (int bank = 0; bank < 2; bank++)
+      for (int index = 0; index < 4; index++) begin
+        for (int consumer = 0; consumer < 4; consumer++) begin
+          slot = free_slots[bank].pop_front();
+          record = make_record(bank, slot, bank == 0 ? -1 : arc_unit(0, index + consumer), 0);
+          queue_task(bank, slot, record, 1);
+          if (bank == 0) watched[record] = 1;
+          consumers[consumer] = slot;
+        end
+        producer = random_below(1024);
+        claim_context(bank, index);
+        queue_context(bank, index, context_word(producer, consumers[0], consumers[1], consumers[2], consumers[3], 4));
+        preloaded.push_back('{bank, index, producer});
+      end
+    wait_submissions();
+    foreach (preloaded[position])
+      queue_completion(position, completion_word(preloaded[position].bank, preloaded[position].index,
+                                                 preloaded[position].producer));
+    preloaded.delete();
+    wait_tagged(400, "one bank at STEER_MASK 0");
+    $display("refill_mask_zero: %0d untargeted tasks in arc 0, %0d in arc 1", count_tagged_in_arc(0),
+             count_tagged_in_arc(1));
+    if (count_tagged_in_arc(1) != 0)
+      fail($sformatf("%0d untargeted tasks reached arc 1, spent at STEER_MASK 0, while arc 0 had allowance",
+                     count_tagged_in_arc(1)));
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3850,6 +3892,7 @@ module tsu_tb;
       "mask_lone_stall": test_mask_lone_stall();
       "mask_retarget_second": test_mask_retarget_second();
       "mask_nearly_full": test_mask_nearly_full();
+      "refill_mask_zero": test_refill_mask_zero();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
