@@ -1258,19 +1258,44 @@ module tsu_tb;
   endtask
 
   // preloaded tables drained by the units at full rate
+  // Options for measurement runs, all off by default: +untargeted leaves every consumer untargeted, +steer_mask=HEX
+  // writes STEER_MASK before the tables are loaded, and +seed=N restarts the random stream from N.
   task automatic test_workload();
     real injection_rate;
     real decrement_rate;
+    int seed;
+    logic [15:0] mask;
+    bit masked;
+    int write_edge;
+    int window_start;
     watchdog_cycles = 8000;
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+      if (random_state == 0) fail($sformatf("seed %0d leaves the random stream at 0", seed));
+    end
+    if ($test$plusargs("untargeted")) untargeted_percent = 100;
+    masked = $value$plusargs("steer_mask=%h", mask);
+    if (masked) begin
+      write_mask({16'h0, mask});
+      write_edge = axi_handshake_edge;
+    end
     preload_pairs(0, 256, 0, 1);
     preload_pairs(1, 256, 1, 0);
     wait_submissions();
     spread_completions();
     wait_first_completion();
     steps(30);
+    window_start = cycle;
     measure_two_rates(400, injection_rate, decrement_rate);
     $display("FIGURE injections_per_cycle %0.3f", injection_rate);
     $display("FIGURE decrements_per_cycle %0.3f", decrement_rate);
+    if (masked) begin
+      if (next_load_edge(write_edge) > window_start)
+        fail($sformatf("case not placed: no allowance load between the STEER_MASK write at edge %0d and the window",
+                       write_edge));
+      wait_drained(3000, "end of test");
+      check_mask_rule("end of test");
+    end
     finish_bench(RETARGETS_NONE);
   endtask
 
