@@ -1,6 +1,6 @@
 # The project's own checks that run a tool, included by the root Makefile after tools.mk
 
-.PHONY: check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan
+.PHONY: check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan workload-rates
 
 CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
@@ -17,6 +17,10 @@ check-reset:
 
 check-reset-netlist: $(CHECK_NETLIST)
 	env SIMULATE="$(RESET_SIMULATE)" FLOW_HOME=$(FLOW_HOME) python3 tests/reset_sim/run.py --netlist $(CHECK_NETLIST)
+
+# Workload rates with every consumer untargeted, ten seeds at two masks
+workload-rates:
+	env SIMULATE="$(SIMULATE) --timescale 1ns/1ps --top tsu_tb --seed $(CHECK_SEED)" python3 tests/workload_rates/run.py
 
 # Scan shift through every stitched chain
 check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS)
