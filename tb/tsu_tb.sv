@@ -3766,36 +3766,62 @@ module tsu_tb;
     wait_core_ready(core_release_edge);
   endtask
 
-  // STEER_MASK 0xEFBF masks arc 1 and leaves arc 0 open at units 6 and 12, positions 2 and 4. With no allowance, bank
-  // 0's offer from its reset position is unit 6, two masked positions on, and the next open unit after it is unit 12,
-  // whose position differs from 6's plus one. Bank 0 stays idle, so a flit that misses the full unit 6 finds bank
-  // 0's offer on the missed unit and must take the second candidate, unit 12.
-  localparam logic [15:0] SECOND_OPEN = 16'hefbf;
+  // One untargeted task from the given bank, delivered before the next is placed
+  task automatic place_one(input int bank, input int unit, input string when);
+    watched.delete();
+    ready_task_bank = bank;
+    queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_tagged(RETARGET_BOUND + 60, when);
+    if (count_tagged_at(unit) != 1) fail($sformatf("%s: the task did not reach unit %0d", when, unit));
+  endtask
+
+  // With no allowance, a flit that misses bank 0's offer must take the second candidate, the next open unit after
+  // the offer, which these masks put where the offer's position plus one is masked. Arc 0 is open at units 5 and 12
+  // (positions 1 and 4) and arc 1 at units 0 and 8 (positions 0 and 4), each with the other arc masked whole so that
+  // every record takes the open arc. Bank 0 first takes unit 5 and unit 0, which leaves its positions at 2 in arc 0,
+  // two masked positions before unit 12, and at 1 in arc 1, where the unit after its offer, unit 8, wraps round to
+  // unit 0. Bank 1 takes unit 5 too, so that its next offer in arc 0 is unit 12. Units 12 and 8 are then full, and
+  // bank 1's next task in each arc misses bank 0's offer.
+  localparam logic [15:0] ARC0_OPEN_5_12 = 16'hefdf;
+  localparam logic [15:0] ARC1_OPEN_0_8 = 16'hfefe;
 
   task automatic test_mask_retarget_second();
     logic [31:0] ejections;
     logic [31:0] first_count;
     logic [31:0] second_count;
     watchdog_cycles = 3000;
-    load_after_core_reset(32'h0, SECOND_OPEN);
-    ready_percent[6] = 0;
+    load_after_core_reset(32'h0, ARC0_OPEN_5_12);
+    place_one(0, 5, "bank 0 in arc 0");
+    place_one(1, 5, "bank 1 in arc 0");
+    write_mask({16'h0, ARC1_OPEN_0_8});
+    steps(8);
+    place_one(0, 0, "bank 0 in arc 1");
+
+    // units 12 and 8 full
+    ready_percent[12] = 0;
+    ready_percent[8] = 0;
     read_counter(EJECTIONS, ejections);
-    for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(6, 0, 1'b0);
+    for (int count = 0; count < UNIT_CAPACITY; count++) begin
+      queue_ready_task(12, 0, 1'b0);
+      queue_ready_task(8, 0, 1'b0);
+    end
     wait_submissions();
-    wait_ejections(longint'(ejections) + UNIT_CAPACITY, 600, "filling unit 6");
+    wait_ejections(longint'(ejections) + 2 * UNIT_CAPACITY, 600, "filling units 12 and 8");
+
+    // one miss in each arc
     read_counter(RETARGETS, first_count);
-    ready_task_bank = 1;
-    watched.delete();
-    queue_ready_task(-1, 0, 1'b1);
-    ready_task_bank = -1;
-    wait_tagged(RETARGET_BOUND + 60, "the flit that missed unit 6");
+    write_mask({16'h0, ARC0_OPEN_5_12});
+    steps(8);
+    place_one(1, 5, "the flit that missed unit 12");
+    write_mask({16'h0, ARC1_OPEN_0_8});
+    steps(8);
+    place_one(1, 0, "the flit that missed unit 8");
     read_counter(RETARGETS, second_count);
-    $display("mask_retarget_second: untargeted task at unit 12 %0d, unit 6 %0d, RETARGETS %0d to %0d",
-             count_tagged_at(12), count_tagged_at(6), first_count, second_count);
-    if (count_tagged_at(12) != 1)
-      fail("the flit that missed unit 6 did not go to unit 12, the next open unit after bank 0's offer");
-    if (second_count != first_count + 1)
-      fail($sformatf("RETARGETS went from %0d to %0d for one flit that missed unit 6, expected one more", first_count,
+    $display("mask_retarget_second: flits that missed units 12 and 8 retargeted, RETARGETS %0d to %0d", first_count,
+             second_count);
+    if (second_count != first_count + 2)
+      fail($sformatf("RETARGETS went from %0d to %0d for two flits that missed, expected two more", first_count,
                      second_count));
     ready_percent = '{default: 100};
     wait_drained(600, "end of the second candidate case");
@@ -3804,61 +3830,70 @@ module tsu_tb;
     finish_bench(RETARGETS_SOME);
   endtask
 
-  // STEER_MASK 0xFFF7 leaves unit 3 alone open, with an allowance of 16 from the load. Unit 3 takes no tasks. At 55
-  // entries its arc is open and one untargeted task reaches it, and at 56 the arc closes, so two more wait in the
-  // pending map until unit 3 drains.
+  // STEER_MASK 0x7FF7 leaves units 3 and 15 alone open in their arcs, each with an allowance of 16 from the load.
+  // Neither unit takes tasks. Unit 15 holds 56 entries, so arc 0 is closed, and unit 3 holds 55, so one untargeted
+  // task reaches it. At 56 arc 1 closes too, and two more wait in the pending map until the units drain.
   task automatic test_mask_nearly_full();
     logic [31:0] ejections;
     logic [31:0] value;
+    logic [63:0] first;
     watchdog_cycles = 3000;
-    load_after_core_reset(32'd16, 16'hfff7);
+    load_after_core_reset(32'd16, 16'h7ff7);
     ready_percent[3] = 0;
+    ready_percent[15] = 0;
     read_counter(EJECTIONS, ejections);
-    for (int count = 0; count < 57; count++) queue_ready_task(3, 0, 1'b0);
+    for (int count = 0; count < 58; count++) begin
+      queue_ready_task(15, 0, 1'b0);
+      if (count < 57) queue_ready_task(3, 0, 1'b0);
+    end
     wait_submissions();
-    wait_ejections(longint'(ejections) + 57, 600, "unit 3 at 55 entries");
+    wait_ejections(longint'(ejections) + 115, 600, "unit 15 at 56 entries and unit 3 at 55");
     watched.delete();
     ready_task_bank = 0;
     queue_ready_task(-1, 0, 1'b1);
+    foreach (watched[record]) first = record;
     wait_submissions();
-    wait_ejections(longint'(ejections) + 58, 200, "one untargeted task at 55 entries");
+    wait_ejections(longint'(ejections) + 116, 200, "one untargeted task at 55 entries");
     queue_ready_task(-1, 0, 1'b1);
     queue_ready_task(-1, 0, 1'b1);
     ready_task_bank = -1;
     wait_submissions();
     steps(100);
     read_counter(EJECTIONS, value);
-    $display("mask_nearly_full: %0d ejections with unit 3 at 56 entries, %0d expected", value - ejections, 58);
-    if (value != ejections + 58)
-      fail($sformatf("%0d untargeted tasks reached unit 3 at 56 entries, where its arc takes none",
-                     value - ejections - 58));
-    ready_percent[3] = 100;
-    wait_tagged(300, "untargeted tasks once unit 3 drains");
-    if (count_tagged_at(3) != 3) fail($sformatf("%0d of 3 untargeted tasks reached unit 3", count_tagged_at(3)));
+    $display("mask_nearly_full: %0d ejections with units 3 and 15 at 56 entries, %0d expected", value - ejections, 116);
+    if (value != ejections + 116)
+      fail($sformatf("%0d untargeted tasks reached units 3 and 15 at 56 entries, where their arcs take none",
+                     value - ejections - 116));
+    ready_percent = '{default: 100};
+    wait_tagged(300, "untargeted tasks once units 3 and 15 drain");
+    if (count_tagged_in(16'h8008) != 3)
+      fail($sformatf("%0d of 3 untargeted tasks reached units 3 and 15", count_tagged_in(16'h8008)));
+    if (!delivery_unit.exists(first) || delivery_unit[first] != 3)
+      fail("the untargeted task placed while unit 15 held 56 entries did not reach unit 3");
     wait_drained(600, "end of the nearly full case");
     write_mask(32'h0);
     check_mask_rule("end of test");
     finish_bench(RETARGETS_NONE);
   endtask
 
-  // The load after a core reset with arc 1 masked gives allowances to arc 0 alone, and the register is then cleared.
-  // Arc 1 is spent and has every unit open, so it takes no refill. Completions release 16 untargeted tasks in bank 0
-  // and 16 tasks targeted at arc 0 in bank 1 back to back, so bank 0's queue for arc 0 holds records while its
-  // queue for arc 1 is empty, and never fills. Every untargeted task must take arc 0's allowance.
-  task automatic test_refill_mask_zero();
+  // The load after a core reset with one arc masked gives allowances to the other alone, and the register is then
+  // cleared. The spent arc has every unit open, so it takes no refill. Completions release 16 untargeted tasks in
+  // bank 0 and 16 tasks targeted at the other arc in bank 1 back to back, so bank 0's queue for the other arc holds
+  // records while its queue for the spent arc is empty, and never fills. Every untargeted task must take the other
+  // arc's allowance. Each arc is spent in turn.
+  task automatic refill_round(input int spent_arc);
     int slot;
     int producer;
     int consumers [4];
     logic [63:0] record;
-    watchdog_cycles = 3000;
-    load_after_core_reset(THRESHOLD_RESET, 16'h0f0f);
+    load_after_core_reset(THRESHOLD_RESET, spent_arc == 0 ? 16'hf0f0 : 16'h0f0f);
     write_mask(32'h0);
     watched.delete();
     for (int bank = 0; bank < 2; bank++)
       for (int index = 0; index < 4; index++) begin
         for (int consumer = 0; consumer < 4; consumer++) begin
           slot = free_slots[bank].pop_front();
-          record = make_record(bank, slot, bank == 0 ? -1 : arc_unit(0, index + consumer), 0);
+          record = make_record(bank, slot, bank == 0 ? -1 : arc_unit(1 - spent_arc, index + consumer), 0);
           queue_task(bank, slot, record, 1);
           if (bank == 0) watched[record] = 1;
           consumers[consumer] = slot;
@@ -3873,12 +3908,19 @@ module tsu_tb;
       queue_completion(position, completion_word(preloaded[position].bank, preloaded[position].index,
                                                  preloaded[position].producer));
     preloaded.delete();
-    wait_tagged(400, "one bank at STEER_MASK 0");
-    $display("refill_mask_zero: %0d untargeted tasks in arc 0, %0d in arc 1", count_tagged_in_arc(0),
-             count_tagged_in_arc(1));
-    if (count_tagged_in_arc(1) != 0)
-      fail($sformatf("%0d untargeted tasks reached arc 1, spent at STEER_MASK 0, while arc 0 had allowance",
-                     count_tagged_in_arc(1)));
+    wait_tagged(400, $sformatf("one bank at STEER_MASK 0, arc %0d spent", spent_arc));
+    $display("refill_mask_zero: arc %0d spent, %0d untargeted tasks in arc 0, %0d in arc 1", spent_arc,
+             count_tagged_in_arc(0), count_tagged_in_arc(1));
+    if (count_tagged_in_arc(spent_arc) != 0)
+      fail($sformatf("%0d untargeted tasks reached arc %0d, spent at STEER_MASK 0, while arc %0d had allowance",
+                     count_tagged_in_arc(spent_arc), spent_arc, 1 - spent_arc));
+    wait_drained(600, $sformatf("arc %0d spent", spent_arc));
+  endtask
+
+  task automatic test_refill_mask_zero();
+    watchdog_cycles = 3000;
+    refill_round(1);
+    refill_round(0);
     check_mask_rule("end of test");
     finish_bench(RETARGETS_NONE);
   endtask
