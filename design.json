@@ -56,15 +56,15 @@
       "+test=workload",
       "+test=latency +then=mask_saturation:mask_fallback_unit",
       "+test=order +then=mask_sustained",
-      "+test=targeted +then=mask_retarget:mask_retarget_skip",
+      "+test=targeted +then=mask_retarget:mask_retarget_skip:mask_retarget_second",
       "+test=steering +then=mask_stall",
       "+test=credits +then=mask_midwrite:mask_remask",
       "+test=core_reset +then=mask_single:mask_single_open",
-      "+test=axi +then=mask_register:powerup_allowance",
+      "+test=axi +then=mask_register:powerup_allowance:refill_mask_zero",
       "+test=pending +then=mask_reset_phase",
       "+test=errors +then=untargeted_spread",
       "+test=backpressure +then=mask_reset:reset_one_edge",
-      "+test=mixed +then=mask_all:mask_lone_stall"
+      "+test=mixed +then=mask_all:mask_lone_stall:mask_nearly_full"
     ]
   },
   "spec": "doc/specification.rst",

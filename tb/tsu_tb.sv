@@ -1258,19 +1258,44 @@ module tsu_tb;
   endtask
 
   // preloaded tables drained by the units at full rate
+  // Options for measurement runs, all off by default: +untargeted leaves every consumer untargeted, +steer_mask=HEX
+  // writes STEER_MASK before the tables are loaded, and +seed=N restarts the random stream from N.
   task automatic test_workload();
     real injection_rate;
     real decrement_rate;
+    int seed;
+    logic [15:0] mask;
+    bit masked;
+    int write_edge;
+    int window_start;
     watchdog_cycles = 8000;
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+      if (random_state == 0) fail($sformatf("seed %0d leaves the random stream at 0", seed));
+    end
+    if ($test$plusargs("untargeted")) untargeted_percent = 100;
+    masked = $value$plusargs("steer_mask=%h", mask);
+    if (masked) begin
+      write_mask({16'h0, mask});
+      write_edge = axi_handshake_edge;
+    end
     preload_pairs(0, 256, 0, 1);
     preload_pairs(1, 256, 1, 0);
     wait_submissions();
     spread_completions();
     wait_first_completion();
     steps(30);
+    window_start = cycle;
     measure_two_rates(400, injection_rate, decrement_rate);
     $display("FIGURE injections_per_cycle %0.3f", injection_rate);
     $display("FIGURE decrements_per_cycle %0.3f", decrement_rate);
+    if (masked) begin
+      if (next_load_edge(write_edge) > window_start)
+        fail($sformatf("case not placed: no allowance load between the STEER_MASK write at edge %0d and the window",
+                       write_edge));
+      wait_drained(3000, "end of test");
+      check_mask_rule("end of test");
+    end
     finish_bench(RETARGETS_NONE);
   endtask
 
@@ -3732,6 +3757,174 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // The allowance load at q + 4 after a core reset alone reads THRESHOLD and STEER_MASK as they stand, so a case can
+  // set the allowances without waiting for a snapshot.
+  task automatic load_after_core_reset(input logic [31:0] threshold, input logic [15:0] mask);
+    write_register(THRESHOLD, threshold);
+    write_mask({16'h0, mask});
+    core_reset(8);
+    wait_core_ready(core_release_edge);
+  endtask
+
+  // One untargeted task from the given bank, delivered before the next is placed
+  task automatic place_one(input int bank, input int unit, input string when);
+    watched.delete();
+    ready_task_bank = bank;
+    queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_tagged(RETARGET_BOUND + 60, when);
+    if (count_tagged_at(unit) != 1) fail($sformatf("%s: the task did not reach unit %0d", when, unit));
+  endtask
+
+  // With no allowance, a flit that misses bank 0's offer must take the second candidate, the next open unit after
+  // the offer, which these masks put where the offer's position plus one is masked. Arc 0 is open at units 5 and 12
+  // (positions 1 and 4) and arc 1 at units 0 and 8 (positions 0 and 4), each with the other arc masked whole so that
+  // every record takes the open arc. Bank 0 first takes unit 5 and unit 0, which leaves its positions at 2 in arc 0,
+  // two masked positions before unit 12, and at 1 in arc 1, where the unit after its offer, unit 8, wraps round to
+  // unit 0. Bank 1 takes unit 5 too, so that its next offer in arc 0 is unit 12. Units 12 and 8 are then full, and
+  // bank 1's next task in each arc misses bank 0's offer.
+  localparam logic [15:0] ARC0_OPEN_5_12 = 16'hefdf;
+  localparam logic [15:0] ARC1_OPEN_0_8 = 16'hfefe;
+
+  task automatic test_mask_retarget_second();
+    logic [31:0] ejections;
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    watchdog_cycles = 3000;
+    load_after_core_reset(32'h0, ARC0_OPEN_5_12);
+    place_one(0, 5, "bank 0 in arc 0");
+    place_one(1, 5, "bank 1 in arc 0");
+    write_mask({16'h0, ARC1_OPEN_0_8});
+    steps(8);
+    place_one(0, 0, "bank 0 in arc 1");
+
+    // units 12 and 8 full
+    ready_percent[12] = 0;
+    ready_percent[8] = 0;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < UNIT_CAPACITY; count++) begin
+      queue_ready_task(12, 0, 1'b0);
+      queue_ready_task(8, 0, 1'b0);
+    end
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 2 * UNIT_CAPACITY, 600, "filling units 12 and 8");
+
+    // one miss in each arc
+    read_counter(RETARGETS, first_count);
+    write_mask({16'h0, ARC0_OPEN_5_12});
+    steps(8);
+    place_one(1, 5, "the flit that missed unit 12");
+    write_mask({16'h0, ARC1_OPEN_0_8});
+    steps(8);
+    place_one(1, 0, "the flit that missed unit 8");
+    read_counter(RETARGETS, second_count);
+    $display("mask_retarget_second: flits that missed units 12 and 8 retargeted, RETARGETS %0d to %0d", first_count,
+             second_count);
+    if (second_count != first_count + 2)
+      fail($sformatf("RETARGETS went from %0d to %0d for two flits that missed, expected two more", first_count,
+                     second_count));
+    ready_percent = '{default: 100};
+    wait_drained(600, "end of the second candidate case");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_SOME);
+  endtask
+
+  // STEER_MASK 0x7FF7 leaves units 3 and 15 alone open in their arcs, each with an allowance of 16 from the load.
+  // Neither unit takes tasks. Unit 15 holds 56 entries, so arc 0 is closed, and unit 3 holds 55, so one untargeted
+  // task reaches it. At 56 arc 1 closes too, and two more wait in the pending map until the units drain.
+  task automatic test_mask_nearly_full();
+    logic [31:0] ejections;
+    logic [31:0] value;
+    logic [63:0] first;
+    watchdog_cycles = 3000;
+    load_after_core_reset(32'd16, 16'h7ff7);
+    ready_percent[3] = 0;
+    ready_percent[15] = 0;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < 58; count++) begin
+      queue_ready_task(15, 0, 1'b0);
+      if (count < 57) queue_ready_task(3, 0, 1'b0);
+    end
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 115, 600, "unit 15 at 56 entries and unit 3 at 55");
+    watched.delete();
+    ready_task_bank = 0;
+    queue_ready_task(-1, 0, 1'b1);
+    foreach (watched[record]) first = record;
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 116, 200, "one untargeted task at 55 entries");
+    queue_ready_task(-1, 0, 1'b1);
+    queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_submissions();
+    steps(100);
+    read_counter(EJECTIONS, value);
+    $display("mask_nearly_full: %0d ejections with units 3 and 15 at 56 entries, %0d expected", value - ejections, 116);
+    if (value != ejections + 116)
+      fail($sformatf("%0d untargeted tasks reached units 3 and 15 at 56 entries, where their arcs take none",
+                     value - ejections - 116));
+    ready_percent = '{default: 100};
+    wait_tagged(300, "untargeted tasks once units 3 and 15 drain");
+    if (count_tagged_in(16'h8008) != 3)
+      fail($sformatf("%0d of 3 untargeted tasks reached units 3 and 15", count_tagged_in(16'h8008)));
+    if (!delivery_unit.exists(first) || delivery_unit[first] != 3)
+      fail("the untargeted task placed while unit 15 held 56 entries did not reach unit 3");
+    wait_drained(600, "end of the nearly full case");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // The load after a core reset with one arc masked gives allowances to the other alone, and the register is then
+  // cleared. The spent arc has every unit open, so it takes no refill. Completions release 16 untargeted tasks in
+  // bank 0 and 16 tasks targeted at the other arc in bank 1 back to back, so bank 0's queue for the other arc holds
+  // records while its queue for the spent arc is empty, and never fills. Every untargeted task must take the other
+  // arc's allowance. Each arc is spent in turn.
+  task automatic refill_round(input int spent_arc);
+    int slot;
+    int producer;
+    int consumers [4];
+    logic [63:0] record;
+    load_after_core_reset(THRESHOLD_RESET, spent_arc == 0 ? 16'hf0f0 : 16'h0f0f);
+    write_mask(32'h0);
+    watched.delete();
+    for (int bank = 0; bank < 2; bank++)
+      for (int index = 0; index < 4; index++) begin
+        for (int consumer = 0; consumer < 4; consumer++) begin
+          slot = free_slots[bank].pop_front();
+          record = make_record(bank, slot, bank == 0 ? -1 : arc_unit(1 - spent_arc, index + consumer), 0);
+          queue_task(bank, slot, record, 1);
+          if (bank == 0) watched[record] = 1;
+          consumers[consumer] = slot;
+        end
+        producer = random_below(1024);
+        claim_context(bank, index);
+        queue_context(bank, index, context_word(producer, consumers[0], consumers[1], consumers[2], consumers[3], 4));
+        preloaded.push_back('{bank, index, producer});
+      end
+    wait_submissions();
+    foreach (preloaded[position])
+      queue_completion(position, completion_word(preloaded[position].bank, preloaded[position].index,
+                                                 preloaded[position].producer));
+    preloaded.delete();
+    wait_tagged(400, $sformatf("one bank at STEER_MASK 0, arc %0d spent", spent_arc));
+    $display("refill_mask_zero: arc %0d spent, %0d untargeted tasks in arc 0, %0d in arc 1", spent_arc,
+             count_tagged_in_arc(0), count_tagged_in_arc(1));
+    if (count_tagged_in_arc(spent_arc) != 0)
+      fail($sformatf("%0d untargeted tasks reached arc %0d, spent at STEER_MASK 0, while arc %0d had allowance",
+                     count_tagged_in_arc(spent_arc), spent_arc, 1 - spent_arc));
+    wait_drained(600, $sformatf("arc %0d spent", spent_arc));
+  endtask
+
+  task automatic test_refill_mask_zero();
+    watchdog_cycles = 3000;
+    refill_round(1);
+    refill_round(0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3764,6 +3957,9 @@ module tsu_tb;
       "powerup_allowance": test_powerup_allowance();
       "untargeted_spread": test_untargeted_spread();
       "mask_lone_stall": test_mask_lone_stall();
+      "mask_retarget_second": test_mask_retarget_second();
+      "mask_nearly_full": test_mask_nearly_full();
+      "refill_mask_zero": test_refill_mask_zero();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
