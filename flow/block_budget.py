@@ -22,7 +22,7 @@ NAME_RULES = [
     ("port buffers, output", r"output\d+$"),
     ("port buffers, ECO stage", r"eco_port_\d+$"),
     ("hold cells", r"hold\d+$"),
-    ("hold cells, ECO stage", r"eco_hold_\d+$"),
+    ("hold cells, ECO stage", r"eco_hold_(\d+_)?\d+$"),
     ("repair buffers", r"(rebuffer|split|clone|buffer)\d+$"),
     ("rebuilt logic", r"remap\d+$"),
     ("slew and capacitance buffers", r"(load_slew|wire|max_cap|fanout|load)\d+$"),
