@@ -500,3 +500,48 @@ after placement counts cells, taps and macros over the core.
      - 0
      - 54,618
      - 
+   * - bench-2.1
+     - 3655585, then 3700bb8 to eb58953
+     - function checks and single cases: the four mends' cases fail before the mend and pass
+       after; three cases for surviving mutants; lockstep on all-targeted traffic (record
+       bench-2.1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - workload-rates-2.1
+     - d0b451b
+     - the workload with every consumer untargeted, ten seeds at STEER_MASK 0x0011 and 0:
+       1.990 and 1.975 to 1.980 injections a cycle (record workload-rates-2.1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-2.1
+     - d0b451b
+     - fresh clone, make signoff with --record, SIGNOFF PASS (30 passed), static IR 1.92% at
+       FF, own checks pass (record signoff-2.1)
+     - +99.5
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 54,992
+     - 
+   * - release-2.1
+     - f2dbb62 (block of d0b451b)
+     - the clone of signoff-2.1 at the commit of its record, make signoff with --release,
+       SIGNOFF PASS (31 passed), own checks pass (record release-2.1)
+     - +99.5
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 54,992
+     - 
