@@ -14,7 +14,50 @@ The figures in these notes are those of run signoff-1.1, the whole sign-off run 
 release 1.1 block, unless another run is named. That run judges the views, pin order, scan
 chains, spare map and DEF quoted here, so figures read from those files are given as its
 figures too. Section Release 1.2 gives the figures of run signoff-1.2 and of the ECO record
-eco-1.2, and section Release 2.0 those of run signoff-2.0 and its hand-off views.
+eco-1.2, section Release 2.0 those of run signoff-2.0 and its hand-off views, and section
+Release 2.1 those of run signoff-2.1.
+
+Release 2.1
+===========
+
+Release 2.1 replaces release 2.0 and, like it, is a drop-in for release 1.2 at the cluster:
+the outline, the pins, their order, the clocks, the modes and the port budgets are release
+1.2's, and sign-off's ``frozen`` check holds the pins, the pin order and the outline to
+release 1.2's routed block. Its RTL carries four mends and its layout is new, so every mask
+changes again. The figures are those of run signoff-2.1 and its hand-off views.
+
+What changes for the cluster, against release 2.0:
+
+- A reset that is sampled low on one edge alone keeps every ready low until the logic
+  behind it has left reset, as the reset tables of *Jarafuel-TSU interface* give. In
+  releases 1.2 and 2.0 such a reset let an AXI handshake land on the edge at which the
+  slave was reset, or during the core's counter sweep, and the transaction was lost.
+- Until the AXI logic has left reset, the core acts on the reset values of CONTROL,
+  THRESHOLD and STEER_MASK, so a core released first at power-up loads allowances of 0x30
+  minus the occupancy, and not from the registers' power-up state.
+- Each bank keeps its own round-robin position in each arc and moves it past every unit it
+  takes, so untargeted tasks spread over all the units with allowance of the arc that a bank
+  picks. The offers of releases 1.2 and 2.0 moved on by two units every cycle, and a bank
+  that alternated between the arcs met the same quarter or half of each arc's units every
+  time. The units that receive untargeted tasks therefore differ from those releases' at
+  every STEER_MASK.
+- An arc with a masked unit takes no untargeted task while every unmasked unit of it holds
+  56 tasks or more, so the reserved units keep getting their targeted work when the arc's
+  unmasked units stop taking tasks.
+- The Liberty models, the netlist, the SPEF and the spare map are new (``views/``); the
+  abstract and the pin table are release 2.0's. In the SS model the ``clk`` registers'
+  insertion is 266.6 to 348.1 ps (mean 295.4), against 264.3 to 335.3 ps (mean 294.0) in
+  release 2.0, and the ``aclk`` registers' 321.0 to 335.7 ps (mean 328.4). The ``aclk``
+  spread is 14.7, 10.1 and 7.8 ps at SS, TT and FF, against 11.2, 7.5 and 5.8 ps in release
+  2.0. The cluster's clock tree must be balanced again to these figures.
+- Every input presents at most 13.4 fF in the SS model (``u5_cpl_data[11]``), and the AXI
+  inputs at most 1.2 fF.
+- The scan chains are new: 16 chains with 13,766 flops in all. Scan patterns must be
+  generated again from the release 2.1 netlist.
+
+What does not change: the outline, the pins and their order, the clocks, the modes, the port
+budgets, the power grid's straps and bumps, the register map and the reset behaviour for
+resets sampled low on two edges or more.
 
 Release 2.0
 ===========
@@ -37,22 +80,8 @@ What changes for the cluster:
   An arc with a reserved unit therefore keeps its fallback and its retargets, where release
   1.2 closed both for the whole arc. The fallback and the retarget follow a write three core
   cycles after the register changes, where release 1.2's arc flags took one, and the
-  allowance load reads the register itself, as before.
-- Each bank keeps its own round-robin position in each arc and moves it past every unit it
-  takes, so untargeted tasks spread over all the units with allowance of the arc that a bank
-  picks. Release 1.2's offers moved on by two units every cycle, and a bank that alternated
-  between the arcs met the same quarter or half of each arc's units every time. The units
-  that receive untargeted tasks therefore differ from release 1.2's at every STEER_MASK.
-- An arc with a masked unit takes no untargeted task while every unmasked unit of it holds 56
-  tasks or more, so reserved units keep getting their targeted work when the arc's unmasked
-  units stop taking tasks.
-- A reset that is sampled low on one edge alone now keeps every ready low until the logic
-  behind it has left reset, as the reset tables of *Jarafuel-TSU interface* give. In
-  release 1.2 such a reset let an AXI handshake land on the edge at which the slave was
-  reset, or during the core's counter sweep, and the transaction was lost. Until the AXI
-  logic has left reset, the core acts on the reset values of CONTROL, THRESHOLD and
-  STEER_MASK, so a core released first at power-up no longer loads allowances from the
-  registers' power-up state.
+  allowance load reads the register itself, as before. With STEER_MASK at 0 the block
+  behaves cycle for cycle as release 1.2.
 - The Liberty models, the abstract, the netlist, the SPEF and the spare map are new
   (``views/``). In the SS model the ``clk`` registers' insertion is 264.3 to 335.3 ps (mean
   294.0), against 260.8 to 331.4 ps (mean 290.6) in release 1.2, and the ``aclk`` registers'
@@ -70,8 +99,7 @@ What changes for the cluster:
   mix (record clock-2.0, section Spares).
 
 What does not change: the outline, the pins and their order, the clocks, the modes, the port
-budgets, the power grid's straps and bumps, the register map, and the reset behaviour for
-resets sampled low on two edges or more.
+budgets, the power grid's straps and bumps, the register map and the reset behaviour.
 
 Release 1.2
 ===========
