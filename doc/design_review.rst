@@ -259,7 +259,7 @@ configuration.
      - serious
      - A retarget takes the first unmasked unit of its arc that is not the missed one,
        from the two offers or else from two registered fallback candidates, the table's
-       first and second unmasked units for the offers' start, each with a registered
+       first and second unmasked units from bank 0's position, each with a registered
        eligible bit. It keeps the flit's unit only when the arc has no such unit, and then
        counts no retarget and charges no allowance.
      - mask_retarget_skip, this case, which expects one retarget to an unmasked unit of

@@ -360,9 +360,9 @@ Targeted tasks are not affected and still reach masked units. A task assigned be
 that load keeps its unit and is delivered to it even if the unit is masked by then. The
 OCCUPANCY registers still show every unit. With STEER_MASK at 0, every task targeted and
 both resets held low for three edges or more, the block's outputs match release 1.2's on
-every cycle up to the first AXI reset alone. Untargeted tasks are steered differently,
-because release 1.2's offers moved on by two units every cycle. Release 1.1 differs from
-release 1.2 only at offset 0x00C, where it answers SLVERR.
+every cycle up to the first AXI reset alone. Untargeted tasks are steered differently from
+release 1.2. Release 1.1 differs from release 1.2 only at offset 0x00C, where it answers
+SLVERR.
 
 The allowances are loaded in the cycle after the snapshot, and the load reads STEER_MASK
 as it reads THRESHOLD, as the register stands in that cycle. A unit whose bit is set
