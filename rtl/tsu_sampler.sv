@@ -1,22 +1,22 @@
 // Occupancy sampler and steering for untargeted tasks.
 //
-// Every 1,024 cycles we capture the 16 eject-queue occupancies and give each unit below the threshold an allowance
-// of the threshold minus its occupancy. Each bank keeps its own round-robin position in each arc, moved past every
-// unit it takes there, and is offered the first unit with allowance from that position (bank 1 the next one when
-// bank 0 has the same and a record to place). Bank 0's offer and the unit after it are also the retarget's first two candidates, and a
-// retarget to bank 0's offer moves bank 0's position on too. With no unit live the offers are the first unmasked
-// units from the positions. Every assignment spends cost tag + 1 of its unit's allowance, and a retarget also zeroes
-// the allowance of the unit that the flit missed until the next snapshot. A bank falls back to an arc's offer only when steer_spent says that no unit of the arc has
-// allowance left and the arc has two unmasked units or more. In an arc with a masked unit, a bank whose own ready
-// queue for the arc is empty, while its queue for the other arc is not, also takes the fallback offer, so that the
-// injector of the arc that runs out first is not starved while the other arc still holds allowance. An arc with a
-// masked unit takes no untargeted record while every unmasked unit of it is nearly full, since those records would
-// only circle and keep the targeted work for its masked units out of the injector.
+// Every 1,024 cycles we capture the 16 eject-queue occupancies and give each unit below the threshold an allowance of
+// the threshold minus its occupancy. Each bank keeps its own round-robin position in each arc, moved past every unit it
+// takes there, and is offered the first unit with allowance from that position (bank 1 the next one when bank 0 has the
+// same and a record to place). Bank 0's offer and the unit after it are also the retarget's first two candidates, and a
+// retarget to bank 0's offer moves bank 0's position on too. With no unit live the offers are the first unmasked units
+// from the positions. Every assignment spends cost tag + 1 of its unit's allowance, and a retarget also zeroes the
+// allowance of the unit that the flit missed until the next snapshot. A bank falls back to an arc's offer only when
+// steer_spent says that no unit of the arc has allowance left and the arc has two unmasked units or more. In an arc
+// with a masked unit, a bank whose own ready queue for the arc is empty, while its queue for the other arc is not, also
+// takes the fallback offer, so that the injector of the arc that runs out first is not starved while the other arc
+// still holds allowance. An arc with a masked unit takes no untargeted record while every unmasked unit of it is nearly
+// full, since those records would only circle and keep the targeted work for its masked units out of the injector.
 //
-// STEER_MASK reaches the allowance load straight from its register, as THRESHOLD does. The fallback and the retarget
-// read it through a clk copy and a registered table of each start position's first two unmasked positions, which
-// the offer registers select when nothing is live, so the mask adds one 2:1 selection at their inputs and no logic
-// inside the offer loop. They follow a write three core cycles after the register changes.
+// STEER_MASK reaches the allowance load from the AXI slave, as THRESHOLD does. The fallback and the retarget read it
+// through a clk copy and a registered table of each start position's first two unmasked positions, which the offer
+// registers select when nothing is live, so the mask adds one 2:1 selection at their inputs and no logic inside the
+// offer loop. They follow a write three core cycles after the register changes.
 module tsu_sampler (
   input  logic                 clk,
   input  logic                 reset_n,
