@@ -545,3 +545,13 @@ after placement counts cells, taps and macros over the core.
      - 0
      - 54,992
      - 
+   * - tt-2.1, ss-2.1
+     - block of signoff-2.1
+     - power and IR alone, 2.32% at TT and 2.86% at SS (record signoff-2.1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 54,992
+     - 

@@ -23,4 +23,5 @@ flops, the counters' proof on 275 registers with its bad case failing, the bus p
 31, the cell and layout checks, and the spare map.
 
 Not run: a rebuild of an earlier release from its commit, which record release-2.0 last did
-for release 1.2, and static IR at TT and SS.
+for release 1.2. Static IR at TT and SS ran afterwards on this build (runs tt-2.1 and ss-2.1,
+record signoff-2.1).

@@ -48,6 +48,17 @@ rows in y, from every other copy and from the tree's BUFx12 and BUFx16f buffers,
 the free spot within four pitches that adds the least wire to the trunk and to its macro.
 The worst drop moved back to the eject-queue macros, as in release 2.0 before the refill.
 
+The TT and SS figures come from two runs of the power and IR checks alone on the release
+build, ``signoff run --only power,ir -j 3`` with ``[power] corner`` set to TT and to SS in a
+scratch copy of the configuration (runs tt-2.1 and ss-2.1, 148.8 and 147.7 mW). Both passed:
+
+.. code-block:: text
+
+   tt-2.1  drop/VDD  2.311 % (at most 3), 16.2 mV at u_station_5.u_eject_queue.u_macro (333.761, 57.456)
+           drop/VSS  2.3221 % (at most 3), 16.3 mV at u_station_3.u_eject_queue.u_macro (114.001, 57.456)
+   ss-2.1  drop/VDD  2.8479 % (at most 3), 17.9 mV at u_station_5.u_eject_queue.u_macro (333.761, 57.456)
+           drop/VSS  2.864 % (at most 3), 18 mV at u_station_3.u_eject_queue.u_macro (114.001, 57.456)
+
 Before and after
 ----------------
 
@@ -97,8 +108,7 @@ Before and after
 What was not run
 ----------------
 
-Static IR at TT and SS was not run for this block; the figure is at FF only. The tree's
-clock skew was not measured as in record clock-2.0, so only the port-register skew is given.
+The tree's clock skew was not measured as in record clock-2.0, so only the port-register skew is given.
 The ``aclk`` spread in the Liberty is wider than release 1.1's (12.3, 8.5, 6.7 ps), a target
 that release 2.0 set and this block misses, and logic power at FF is 0.03 mW above release
 1.2's 13.66 mW; neither was worked on. ``signoff run --release`` is recorded in record
