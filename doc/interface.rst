@@ -545,7 +545,7 @@ task not taken by E + 3 is lost with the core's state.
    * - core acts on 0x3, 0x30 and 0 in place of the three registers
      - at every ``clk`` edge after A up to the one at B + 2
    * - fallback and retarget follow STEER_MASK at 0
-     - from the core cycle that starts at the third ``clk`` edge after A + 3
+     - from the core cycle that starts at the third ``clk`` edge after A
    * - ready raised for a request waiting when ``aresetn`` rises
      - B + 3 (the fourth ``aclk`` edge after ``aresetn`` rises), handshake at B + 4
 
