@@ -62,7 +62,7 @@
       "+test=core_reset +then=mask_single:mask_single_open",
       "+test=axi +then=mask_register:powerup_allowance:refill_mask_zero",
       "+test=pending +then=mask_reset_phase",
-      "+test=errors +then=untargeted_spread",
+      "+test=errors +then=untargeted_spread:steer_parked_offer",
       "+test=backpressure +then=mask_reset:reset_one_edge",
       "+test=mixed +then=mask_all:mask_lone_stall:mask_nearly_full"
     ]

@@ -3925,6 +3925,162 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Contexts of four consumers, every task at count 1, added to the preloaded list. Consumers go to the units of
+  // the given arc in turn, or are untargeted for arc -1, and a cost of -1 is drawn for each task.
+  function automatic void preload_fours(int bank, int contexts, int arc, int cost, bit tag);
+    int slot;
+    int index;
+    int producer;
+    int consumers [4];
+    logic [63:0] record;
+    for (int group = 0; group < contexts; group++) begin
+      for (int consumer = 0; consumer < 4; consumer++) begin
+        slot = free_slots[bank].pop_front();
+        record = make_record(bank, slot, arc < 0 ? -1 : arc_unit(arc, 4 * group + consumer),
+                             cost < 0 ? random_below(4) : cost);
+        queue_task(bank, slot, record, 1);
+        if (tag) watched[record] = 1;
+        consumers[consumer] = slot;
+      end
+      index = free_contexts[bank].pop_front();
+      producer = random_below(1024);
+      queue_context(bank, index, context_word(producer, consumers[0], consumers[1], consumers[2], consumers[3], 4));
+      preloaded.push_back('{bank, index, producer});
+    end
+  endfunction
+
+  // completions offered together from the given edge, one per port and cycle
+  function automatic void release_contexts(context_t contexts [$], int edge_number);
+    foreach (contexts[position])
+      queue_completion(position % UNITS, completion_word(contexts[position].bank, contexts[position].index,
+                                                         contexts[position].producer), edge_number);
+  endfunction
+
+  function automatic int snapshot_after(int edge_number);
+    int boundary;
+    boundary = core_release_edge + 3;
+    while (boundary <= edge_number) boundary += 1024;
+    return boundary;
+  endfunction
+
+  function automatic logic [31:0] snapshot_word(int index, int occupancy, int light_unit);
+    logic [31:0] word;
+    for (int unit = 4 * index; unit < 4 * index + 4; unit++)
+      word[8 * (unit % 4) +: 8] = unit == light_unit ? 8'h0 : 8'(occupancy);
+    return word;
+  endfunction
+
+  task automatic expect_snapshot(input int occupancy, input int light_unit, input string when);
+    for (int index = 0; index < 4; index++)
+      expect_register(OCCUPANCY0 + 12'(4 * index), snapshot_word(index, occupancy, light_unit),
+                      $sformatf("case not placed, %s", when));
+  endtask
+
+  // Waits until every watched task has reached its unit or has been ready for longer than the bound. A task's
+  // wait runs from the completion that made it ready.
+  task automatic wait_ready_bound(input int bound, input int limit, input string when, output int late,
+                                  output int longest, output int reached);
+    int open;
+    int start;
+    int waited;
+    start = cycle;
+    forever begin
+      open = 0;
+      foreach (watched[record])
+        if (!delivered_at.exists(record) &&
+            (!released.exists(record) || cycle + 1 - released[record].edge_number <= bound)) open++;
+      if (open == 0 || cycle - start > limit) break;
+      steps(4);
+    end
+    late = 0;
+    longest = 0;
+    reached = 0;
+    foreach (watched[record]) begin
+      if (delivered_at.exists(record)) begin
+        waited = wait_of[record];
+        reached++;
+      end else if (released.exists(record)) begin
+        waited = cycle + 1 - released[record].edge_number;
+      end else begin
+        fail($sformatf("%s: task %h never became ready", when, record));
+        continue;
+      end
+      if (waited > longest) longest = waited;
+      if (waited > bound) late++;
+    end
+  endtask
+
+  // from the completion that makes a task ready to its unit
+  localparam int READY_TO_UNIT_BOUND = 300;
+
+  task automatic check_ready_bound(input string when);
+    int late;
+    int longest;
+    int reached;
+    wait_ready_bound(READY_TO_UNIT_BOUND, 1000, when, late, longest, reached);
+    $display("steer_parked_offer: %s: %0d of %0d untargeted tasks reached a unit, longest wait %0d", when, reached,
+             watched.size(), longest);
+    if (late != 0)
+      fail($sformatf({"%s: %0d of %0d untargeted tasks waited more than %0d cycles from the completion that made ",
+                      "them ready (longest %0d, %0d reached a unit), the figure of the example in section Steering ",
+                      "of the specification"}, when, late, watched.size(), READY_TO_UNIT_BOUND, longest, reached));
+  endtask
+
+  // From power-up at THRESHOLD 10, unit 5 is the only unit with allowance at a snapshot, so arc 1 is spent and
+  // arc 0 offers unit 5 to both banks. Bank 1 is busy with 96 targeted tasks for arc 1 while bank 0 places 12
+  // untargeted ones, and 60 cycles later bank 1 places 12 of its own. Once unit 5's allowance of 10 is spent
+  // both arcs are spent, and the fallback must place the rest at once.
+  task automatic test_steer_parked_offer();
+    logic [31:0] ejections;
+    context_t first_contexts [$];
+    int snapshot_edge;
+    watchdog_cycles = 9000;
+    write_register(THRESHOLD, 32'd10);
+
+    // every unit but unit 5 stopped with 12 targeted tasks
+    ready_percent = '{default: 0};
+    ready_percent[5] = 100;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < 12; count++)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (unit != 5) queue_ready_task(unit, 0, 1'b0);
+
+    // tables for the two releases
+    watched.delete();
+    preload_fours(0, 3, -1, 0, 1'b1);
+    preload_fours(1, 24, 1, 0, 1'b0);
+    first_contexts = preloaded;
+    preloaded.delete();
+    preload_fours(1, 3, -1, 0, 1'b1);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 15 * 12, 600, "units stopped with 12 tasks");
+
+    // every unit takes tasks from S + 8, and the completions follow at S + 68 and S + 128
+    snapshot_edge = snapshot_after(cycle + 20);
+    step_until(snapshot_edge + 8);
+    ready_percent = '{default: 100};
+    release_contexts(first_contexts, snapshot_edge + 68);
+    release_contexts(preloaded, snapshot_edge + 128);
+    preloaded.delete();
+    expect_snapshot(10, 5, "unit 5 empty and the rest at 10");
+    check_ready_bound("unit 5 alone with allowance");
+    $display("steer_parked_offer: unit 5 received %0d untargeted tasks on an allowance of 10", count_tagged_at(5));
+    wait_drained(1500, "unit 5 alone with allowance");
+
+    // Every unit empty and taking tasks at THRESHOLD 4, with the positions of a core reset, and 96 untargeted tasks
+    // of random cost in each bank. The allowances run out after about 30 tasks and the fallback places the rest.
+    load_after_core_reset(32'd4, 16'h0);
+    watched.delete();
+    preload_fours(0, 24, -1, -1, 1'b1);
+    preload_fours(1, 24, -1, -1, 1'b1);
+    wait_submissions();
+    release_contexts(preloaded, cycle + 8);
+    preloaded.delete();
+    expect_snapshot(0, -1, "every unit empty");
+    check_ready_bound("every unit at THRESHOLD 4");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3960,6 +4116,7 @@ module tsu_tb;
       "mask_retarget_second": test_mask_retarget_second();
       "mask_nearly_full": test_mask_nearly_full();
       "refill_mask_zero": test_refill_mask_zero();
+      "steer_parked_offer": test_steer_parked_offer();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
