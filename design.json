@@ -59,7 +59,7 @@
       "+test=targeted +then=mask_retarget:mask_retarget_skip:mask_retarget_second",
       "+test=steering +then=mask_stall",
       "+test=credits +then=mask_midwrite:mask_remask",
-      "+test=core_reset +then=mask_single:mask_single_open",
+      "+test=core_reset +then=mask_single:mask_single_open:mask_lone_room",
       "+test=axi +then=mask_register:powerup_allowance:refill_mask_zero",
       "+test=pending +then=mask_reset_phase",
       "+test=errors +then=untargeted_spread:steer_parked_offer",

@@ -4081,6 +4081,75 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Unit 3 is the only unmasked unit of arc 1 and has its allowance from the load. It then stops and takes 30
+  // targeted tasks, well below 56, so arc 1 stays open while 48 untargeted tasks are placed. Only what unit 3 can
+  // still hold may be sent there, so targeted work for units 0 to 2 and 8 to 11 goes on.
+  task automatic lone_room_round(input string when);
+    logic [31:0] ejections;
+    logic [31:0] value;
+    int release_edge;
+    int start;
+    for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = ARC1_LONE[unit] ? 100 : 0;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < 30; count++) queue_ready_task(3, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 30, 300, $sformatf("%s: unit 3 at 30 entries", when));
+
+    // the 12 completions on one edge, and the targeted work 200 cycles later
+    release_edge = cycle + 150;
+    release_contexts(preloaded, release_edge);
+    preloaded.delete();
+    step_until(release_edge + 200);
+    watched.delete();
+    for (int count = 0; count < 14; count++) queue_ready_task(LONE_MASKED_UNITS[count % 7], 0, 1'b1);
+    start = cycle;
+    while (count_tagged_delivered() < watched.size() && cycle - start <= LONE_STALL_BOUND) steps(4);
+    read_counter(EJECTIONS, value);
+    $display("mask_lone_room: %s: %0d of %0d targeted tasks delivered in %0d cycles, %0d ejections after unit 3's 30",
+             when, count_tagged_delivered(), watched.size(), cycle - start, value - ejections - 30);
+    if (count_tagged_delivered() < watched.size())
+      fail($sformatf({"%s: %0d of %0d targeted tasks for units 0 to 2 and 8 to 11 delivered within %0d cycles, ",
+                      "the testbench's bound of mask_lone_stall, while unit 3 stopped with room left"}, when,
+                     count_tagged_delivered(), watched.size(), LONE_STALL_BOUND));
+    if (count_untargeted_in(ARC1_LONE) != 0)
+      fail($sformatf("%s: %0d untargeted tasks reached units 0 to 2 or 8 to 11", when,
+                     count_untargeted_in(ARC1_LONE)));
+    ready_percent = '{default: 100};
+    wait_drained(2000, when);
+  endtask
+
+  task automatic test_mask_lone_room();
+    logic [31:0] snapshot [4];
+    watchdog_cycles = 9000;
+    write_register(THRESHOLD, 32'd48);
+    write_mask({16'h0, ARC1_LONE});
+
+    // unit 3 empty and every other unit at 48 at a snapshot, with 24 untargeted tasks waiting in each bank
+    ready_percent = '{default: 0};
+    for (int count = 0; count < 50; count++)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (unit != 3) queue_ready_task(unit, 0, 1'b0);
+    preload_fours(0, 6, -1, 0, 1'b0);
+    preload_fours(1, 6, -1, 0, 1'b0);
+    wait_submissions();
+    snapshot = '{32'h00303030, 32'h30303030, 32'h30303030, 32'h30303030};
+    wait_snapshot(snapshot, 2200, "unit 3 empty, the rest at 48");
+    lone_room_round("THRESHOLD 48");
+
+    // Unit 3 alone unmasked at THRESHOLD 127, where its allowance outlasts its room and only the closing of arc 1
+    // can keep the untargeted tasks back.
+    write_register(THRESHOLD, 32'd127);
+    write_mask(32'hfff7);
+    preload_fours(0, 6, -1, 0, 1'b0);
+    preload_fours(1, 6, -1, 0, 1'b0);
+    wait_submissions();
+    wait_past_snapshot();
+    expect_snapshot(0, -1, "every unit empty at THRESHOLD 127");
+    lone_room_round("THRESHOLD 127");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -4117,6 +4186,7 @@ module tsu_tb;
       "mask_nearly_full": test_mask_nearly_full();
       "refill_mask_zero": test_refill_mask_zero();
       "steer_parked_offer": test_steer_parked_offer();
+      "mask_lone_room": test_mask_lone_room();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
