@@ -3977,7 +3977,8 @@ module tsu_tb;
   endtask
 
   // Waits until every watched task has reached its unit or has been ready for longer than the bound. A task's
-  // wait runs from the completion that made it ready.
+  // wait runs from the completion that made it ready. The released list is read only after exists(), because a
+  // read of a missing key adds it in Verilator, even behind a short-circuit operator.
   task automatic wait_ready_bound(input int bound, input int limit, input string when, output int late,
                                   output int longest, output int reached);
     int open;
@@ -3986,9 +3987,11 @@ module tsu_tb;
     start = cycle;
     forever begin
       open = 0;
-      foreach (watched[record])
-        if (!delivered_at.exists(record) &&
-            (!released.exists(record) || cycle + 1 - released[record].edge_number <= bound)) open++;
+      foreach (watched[record]) begin
+        if (delivered_at.exists(record)) continue;
+        if (!released.exists(record)) open++;
+        else if (cycle + 1 - released[record].edge_number <= bound) open++;
+      end
       if (open == 0 || cycle - start > limit) break;
       steps(4);
     end
@@ -4021,9 +4024,9 @@ module tsu_tb;
     $display("steer_parked_offer: %s: %0d of %0d untargeted tasks reached a unit, longest wait %0d", when, reached,
              watched.size(), longest);
     if (late != 0)
-      fail($sformatf({"%s: %0d of %0d untargeted tasks waited more than %0d cycles from the completion that made ",
-                      "them ready (longest %0d, %0d reached a unit), the figure of the example in section Steering ",
-                      "of the specification"}, when, late, watched.size(), READY_TO_UNIT_BOUND, longest, reached));
+      fail($sformatf("%s: %0d of %0d untargeted tasks waited more than %0d cycles %s (longest %0d, %0d reached), %s",
+                     when, late, watched.size(), READY_TO_UNIT_BOUND, "from the completion that made them ready",
+                     longest, reached, "the figure of the example in section Steering of the specification"));
   endtask
 
   // From power-up at THRESHOLD 10, unit 5 is the only unit with allowance at a snapshot, so arc 1 is spent and
@@ -4108,9 +4111,9 @@ module tsu_tb;
     $display("mask_lone_room: %s: %0d of %0d targeted tasks delivered in %0d cycles, %0d ejections after unit 3's 30",
              when, count_tagged_delivered(), watched.size(), cycle - start, value - ejections - 30);
     if (count_tagged_delivered() < watched.size())
-      fail($sformatf({"%s: %0d of %0d targeted tasks for units 0 to 2 and 8 to 11 delivered within %0d cycles, ",
-                      "the testbench's bound of mask_lone_stall, while unit 3 stopped with room left"}, when,
-                     count_tagged_delivered(), watched.size(), LONE_STALL_BOUND));
+      fail($sformatf("%s: %0d of %0d targeted tasks for units 0 to 2 and 8 to 11 delivered within %0d cycles, %s",
+                     when, count_tagged_delivered(), watched.size(), LONE_STALL_BOUND,
+                     "the testbench's bound of mask_lone_stall, while unit 3 stopped with room left"));
     if (count_untargeted_in(ARC1_LONE) != 0)
       fail($sformatf("%s: %0d untargeted tasks reached units 0 to 2 or 8 to 11", when,
                      count_untargeted_in(ARC1_LONE)));
