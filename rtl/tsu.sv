@@ -180,6 +180,7 @@ module tsu #(
   logic [17:0][71:0]     ring_slot;
   logic [15:0][6:0]      occupancy;
   logic [15:0]           eject;
+  logic [15:0]           eject_untargeted;
   logic [15:0][6:0]      snapshot;
   logic [1:0][7:0]       arc_eject;
 
@@ -230,257 +231,273 @@ module tsu #(
   tsu_station #(
     .UNIT (0)
   ) u_station_0 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[0]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[17]),
-    .flit_out   (ring_slot[0]),
-    .task_valid (u0_task_valid),
-    .task_data  (u0_task_data),
-    .task_ready (u0_task_ready),
-    .occupancy  (occupancy[0]),
-    .eject      (eject[0])
+    .clk              (clk),
+    .reset_n          (core_reset_n[0]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[17]),
+    .flit_out         (ring_slot[0]),
+    .task_valid       (u0_task_valid),
+    .task_data        (u0_task_data),
+    .task_ready       (u0_task_ready),
+    .occupancy        (occupancy[0]),
+    .eject            (eject[0]),
+    .eject_untargeted (eject_untargeted[0])
   );
 
   tsu_station #(
     .UNIT (1)
   ) u_station_1 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[1]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[0]),
-    .flit_out   (ring_slot[1]),
-    .task_valid (u1_task_valid),
-    .task_data  (u1_task_data),
-    .task_ready (u1_task_ready),
-    .occupancy  (occupancy[1]),
-    .eject      (eject[1])
+    .clk              (clk),
+    .reset_n          (core_reset_n[1]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[0]),
+    .flit_out         (ring_slot[1]),
+    .task_valid       (u1_task_valid),
+    .task_data        (u1_task_data),
+    .task_ready       (u1_task_ready),
+    .occupancy        (occupancy[1]),
+    .eject            (eject[1]),
+    .eject_untargeted (eject_untargeted[1])
   );
 
   tsu_station #(
     .UNIT (2)
   ) u_station_2 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[2]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[1]),
-    .flit_out   (ring_slot[2]),
-    .task_valid (u2_task_valid),
-    .task_data  (u2_task_data),
-    .task_ready (u2_task_ready),
-    .occupancy  (occupancy[2]),
-    .eject      (eject[2])
+    .clk              (clk),
+    .reset_n          (core_reset_n[2]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[1]),
+    .flit_out         (ring_slot[2]),
+    .task_valid       (u2_task_valid),
+    .task_data        (u2_task_data),
+    .task_ready       (u2_task_ready),
+    .occupancy        (occupancy[2]),
+    .eject            (eject[2]),
+    .eject_untargeted (eject_untargeted[2])
   );
 
   tsu_station #(
     .UNIT (3)
   ) u_station_3 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[3]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[2]),
-    .flit_out   (ring_slot[3]),
-    .task_valid (u3_task_valid),
-    .task_data  (u3_task_data),
-    .task_ready (u3_task_ready),
-    .occupancy  (occupancy[3]),
-    .eject      (eject[3])
+    .clk              (clk),
+    .reset_n          (core_reset_n[3]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[2]),
+    .flit_out         (ring_slot[3]),
+    .task_valid       (u3_task_valid),
+    .task_data        (u3_task_data),
+    .task_ready       (u3_task_ready),
+    .occupancy        (occupancy[3]),
+    .eject            (eject[3]),
+    .eject_untargeted (eject_untargeted[3])
   );
 
   tsu_station #(
     .UNIT (4)
   ) u_station_4 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[4]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[4]),
-    .flit_out   (ring_slot[5]),
-    .task_valid (u4_task_valid),
-    .task_data  (u4_task_data),
-    .task_ready (u4_task_ready),
-    .occupancy  (occupancy[4]),
-    .eject      (eject[4])
+    .clk              (clk),
+    .reset_n          (core_reset_n[4]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[4]),
+    .flit_out         (ring_slot[5]),
+    .task_valid       (u4_task_valid),
+    .task_data        (u4_task_data),
+    .task_ready       (u4_task_ready),
+    .occupancy        (occupancy[4]),
+    .eject            (eject[4]),
+    .eject_untargeted (eject_untargeted[4])
   );
 
   tsu_station #(
     .UNIT (5)
   ) u_station_5 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[5]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[5]),
-    .flit_out   (ring_slot[6]),
-    .task_valid (u5_task_valid),
-    .task_data  (u5_task_data),
-    .task_ready (u5_task_ready),
-    .occupancy  (occupancy[5]),
-    .eject      (eject[5])
+    .clk              (clk),
+    .reset_n          (core_reset_n[5]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[5]),
+    .flit_out         (ring_slot[6]),
+    .task_valid       (u5_task_valid),
+    .task_data        (u5_task_data),
+    .task_ready       (u5_task_ready),
+    .occupancy        (occupancy[5]),
+    .eject            (eject[5]),
+    .eject_untargeted (eject_untargeted[5])
   );
 
   tsu_station #(
     .UNIT (6)
   ) u_station_6 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[6]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[6]),
-    .flit_out   (ring_slot[7]),
-    .task_valid (u6_task_valid),
-    .task_data  (u6_task_data),
-    .task_ready (u6_task_ready),
-    .occupancy  (occupancy[6]),
-    .eject      (eject[6])
+    .clk              (clk),
+    .reset_n          (core_reset_n[6]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[6]),
+    .flit_out         (ring_slot[7]),
+    .task_valid       (u6_task_valid),
+    .task_data        (u6_task_data),
+    .task_ready       (u6_task_ready),
+    .occupancy        (occupancy[6]),
+    .eject            (eject[6]),
+    .eject_untargeted (eject_untargeted[6])
   );
 
   tsu_station #(
     .UNIT (7)
   ) u_station_7 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[7]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[7]),
-    .flit_out   (ring_slot[8]),
-    .task_valid (u7_task_valid),
-    .task_data  (u7_task_data),
-    .task_ready (u7_task_ready),
-    .occupancy  (occupancy[7]),
-    .eject      (eject[7])
+    .clk              (clk),
+    .reset_n          (core_reset_n[7]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[7]),
+    .flit_out         (ring_slot[8]),
+    .task_valid       (u7_task_valid),
+    .task_data        (u7_task_data),
+    .task_ready       (u7_task_ready),
+    .occupancy        (occupancy[7]),
+    .eject            (eject[7]),
+    .eject_untargeted (eject_untargeted[7])
   );
 
   tsu_station #(
     .UNIT (8)
   ) u_station_8 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[0]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[16]),
-    .flit_out   (ring_slot[17]),
-    .task_valid (u8_task_valid),
-    .task_data  (u8_task_data),
-    .task_ready (u8_task_ready),
-    .occupancy  (occupancy[8]),
-    .eject      (eject[8])
+    .clk              (clk),
+    .reset_n          (core_reset_n[0]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[16]),
+    .flit_out         (ring_slot[17]),
+    .task_valid       (u8_task_valid),
+    .task_data        (u8_task_data),
+    .task_ready       (u8_task_ready),
+    .occupancy        (occupancy[8]),
+    .eject            (eject[8]),
+    .eject_untargeted (eject_untargeted[8])
   );
 
   tsu_station #(
     .UNIT (9)
   ) u_station_9 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[1]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[15]),
-    .flit_out   (ring_slot[16]),
-    .task_valid (u9_task_valid),
-    .task_data  (u9_task_data),
-    .task_ready (u9_task_ready),
-    .occupancy  (occupancy[9]),
-    .eject      (eject[9])
+    .clk              (clk),
+    .reset_n          (core_reset_n[1]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[15]),
+    .flit_out         (ring_slot[16]),
+    .task_valid       (u9_task_valid),
+    .task_data        (u9_task_data),
+    .task_ready       (u9_task_ready),
+    .occupancy        (occupancy[9]),
+    .eject            (eject[9]),
+    .eject_untargeted (eject_untargeted[9])
   );
 
   tsu_station #(
     .UNIT (10)
   ) u_station_10 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[2]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[14]),
-    .flit_out   (ring_slot[15]),
-    .task_valid (u10_task_valid),
-    .task_data  (u10_task_data),
-    .task_ready (u10_task_ready),
-    .occupancy  (occupancy[10]),
-    .eject      (eject[10])
+    .clk              (clk),
+    .reset_n          (core_reset_n[2]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[14]),
+    .flit_out         (ring_slot[15]),
+    .task_valid       (u10_task_valid),
+    .task_data        (u10_task_data),
+    .task_ready       (u10_task_ready),
+    .occupancy        (occupancy[10]),
+    .eject            (eject[10]),
+    .eject_untargeted (eject_untargeted[10])
   );
 
   tsu_station #(
     .UNIT (11)
   ) u_station_11 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[3]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[13]),
-    .flit_out   (ring_slot[14]),
-    .task_valid (u11_task_valid),
-    .task_data  (u11_task_data),
-    .task_ready (u11_task_ready),
-    .occupancy  (occupancy[11]),
-    .eject      (eject[11])
+    .clk              (clk),
+    .reset_n          (core_reset_n[3]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[13]),
+    .flit_out         (ring_slot[14]),
+    .task_valid       (u11_task_valid),
+    .task_data        (u11_task_data),
+    .task_ready       (u11_task_ready),
+    .occupancy        (occupancy[11]),
+    .eject            (eject[11]),
+    .eject_untargeted (eject_untargeted[11])
   );
 
   tsu_station #(
     .UNIT (12)
   ) u_station_12 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[4]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[11]),
-    .flit_out   (ring_slot[12]),
-    .task_valid (u12_task_valid),
-    .task_data  (u12_task_data),
-    .task_ready (u12_task_ready),
-    .occupancy  (occupancy[12]),
-    .eject      (eject[12])
+    .clk              (clk),
+    .reset_n          (core_reset_n[4]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[11]),
+    .flit_out         (ring_slot[12]),
+    .task_valid       (u12_task_valid),
+    .task_data        (u12_task_data),
+    .task_ready       (u12_task_ready),
+    .occupancy        (occupancy[12]),
+    .eject            (eject[12]),
+    .eject_untargeted (eject_untargeted[12])
   );
 
   tsu_station #(
     .UNIT (13)
   ) u_station_13 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[5]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[10]),
-    .flit_out   (ring_slot[11]),
-    .task_valid (u13_task_valid),
-    .task_data  (u13_task_data),
-    .task_ready (u13_task_ready),
-    .occupancy  (occupancy[13]),
-    .eject      (eject[13])
+    .clk              (clk),
+    .reset_n          (core_reset_n[5]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[10]),
+    .flit_out         (ring_slot[11]),
+    .task_valid       (u13_task_valid),
+    .task_data        (u13_task_data),
+    .task_ready       (u13_task_ready),
+    .occupancy        (occupancy[13]),
+    .eject            (eject[13]),
+    .eject_untargeted (eject_untargeted[13])
   );
 
   tsu_station #(
     .UNIT (14)
   ) u_station_14 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[6]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[9]),
-    .flit_out   (ring_slot[10]),
-    .task_valid (u14_task_valid),
-    .task_data  (u14_task_data),
-    .task_ready (u14_task_ready),
-    .occupancy  (occupancy[14]),
-    .eject      (eject[14])
+    .clk              (clk),
+    .reset_n          (core_reset_n[6]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[9]),
+    .flit_out         (ring_slot[10]),
+    .task_valid       (u14_task_valid),
+    .task_data        (u14_task_data),
+    .task_ready       (u14_task_ready),
+    .occupancy        (occupancy[14]),
+    .eject            (eject[14]),
+    .eject_untargeted (eject_untargeted[14])
   );
 
   tsu_station #(
     .UNIT (15)
   ) u_station_15 (
-    .clk        (clk),
-    .reset_n    (core_reset_n[7]),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .flit_in    (ring_slot[8]),
-    .flit_out   (ring_slot[9]),
-    .task_valid (u15_task_valid),
-    .task_data  (u15_task_data),
-    .task_ready (u15_task_ready),
-    .occupancy  (occupancy[15]),
-    .eject      (eject[15])
+    .clk              (clk),
+    .reset_n          (core_reset_n[7]),
+    .scan_en          (scan_en),
+    .core_ready       (core_ready),
+    .flit_in          (ring_slot[8]),
+    .flit_out         (ring_slot[9]),
+    .task_valid       (u15_task_valid),
+    .task_data        (u15_task_data),
+    .task_ready       (u15_task_ready),
+    .occupancy        (occupancy[15]),
+    .eject            (eject[15]),
+    .eject_untargeted (eject_untargeted[15])
   );
 
   // completion ports
@@ -823,6 +840,7 @@ module tsu #(
     .clk                (clk),
     .reset_n            (core_reset_n[10]),
     .occupancy          (occupancy),
+    .untargeted_eject   (eject_untargeted),
     .threshold          (threshold),
     .steer_mask         (steer_mask),
     .snapshot           (snapshot),

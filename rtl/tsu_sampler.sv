@@ -11,7 +11,8 @@
 // with a masked unit, a bank whose own ready queue for the arc is empty, while its queue for the other arc is not, also
 // takes the fallback offer, so that the injector of the arc that runs out first is not starved while the other arc
 // still holds allowance. An arc with a masked unit takes no untargeted record while every unmasked unit of it is nearly
-// full, since those records would only circle and keep the targeted work for its masked units out of the injector.
+// full, counting the untargeted tasks already assigned to it and not yet ejected, since further records would only
+// circle and keep the targeted work for its masked units out of the injector.
 //
 // STEER_MASK reaches the allowance load from the AXI slave, as THRESHOLD does. The fallback and the retarget read it
 // through a clk copy and a registered table of each start position's first two unmasked positions, which the offer
@@ -21,6 +22,7 @@ module tsu_sampler (
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic [15:0][6:0]     occupancy,
+  input  logic [15:0]          untargeted_eject,
   input  logic [6:0]           threshold,
   input  logic [15:0]          steer_mask,
   output logic [15:0][6:0]     snapshot,
@@ -117,6 +119,8 @@ module tsu_sampler (
   logic [1:0]           bank1_ok;
   logic [1:0]           spent;
   logic [1:0]           fallback_open;
+  logic [15:0][5:0]     on_way;
+  logic [15:0][5:0]     on_way_next;
   logic [15:0]          nearly_full;
   logic [1:0]           arc_full;
 
@@ -228,15 +232,14 @@ module tsu_sampler (
   // live units
   // A unit is offered with allowance only if it keeps some after every take that may still be on its way. The
   // allowance seen here holds every take up to this cycle's retargets, and a bank that has a record at F now may
-  // take the unit it is offered, at a cost of up to 4, which is only reported in the next cycle. In an arc with a
-  // masked unit the offers without allowance can park on its one or two open units, so there only an offer that a
-  // bank can take counts, or the last of their allowance would wait for the next snapshot. With the arc all open
-  // every offer counts, as in release 1.2.
+  // take the unit it is offered, at a cost of up to 4, which is only reported in the next cycle. Only an offer that
+  // the bank can take counts, with allowance or as the fallback of a spent arc. The offers without allowance stay
+  // where the positions are until a bank takes, so counting them could keep a unit with a little allowance from
+  // being offered, and its arc from being spent, until the next snapshot.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int arc = 0; arc < 2; arc++) begin
-        offer_counts[bank][arc] = table_all[arc] | (bank == 0 ? first_ok[arc] : bank1_ok[arc]) |
-                                  (spent[arc] & fallback_open[arc]);
+        offer_counts[bank][arc] = (bank == 0 ? first_ok[arc] : bank1_ok[arc]) | (spent[arc] & fallback_open[arc]);
       end
     end
   end
@@ -272,17 +275,54 @@ module tsu_sampler (
     end
   end
 
+  // untargeted tasks on their way
+  // Each unit counts the untargeted tasks assigned to it that it has not ejected yet, in the banks' ready queues or
+  // on the ring. A bank take is counted when it is reported, a cycle after it, and a retarget moves its task from
+  // the missed unit to the chosen one. The count stays within two queues of 12 and the 18 ring slots.
+  always_comb begin
+    for (int unit = 0; unit < 16; unit++) begin
+      logic       arc;
+      logic [5:0] count;
+      arc = ~unit[2];
+      count = on_way[unit];
+      for (int bank = 0; bank < 2; bank++) begin
+        if (steer_take[bank] && steer_take_arc[bank] == arc && previous_unit[bank][arc] == 4'(unit)) begin
+          count = count + 6'd1;
+        end
+      end
+      if (retarget_take[arc] && retarget_chosen[arc] == 4'(unit)) begin
+        count = count + 6'd1;
+      end
+      if (retarget_take[arc] && retarget_missed[arc] == 4'(unit)) begin
+        count = count - 6'd1;
+      end
+      if (untargeted_eject[unit]) begin
+        count = count - 6'd1;
+      end
+      on_way_next[unit] = count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      on_way <= '0;
+    end else begin
+      on_way <= on_way_next;
+    end
+  end
+
   // nearly full arcs
   // An arc with a masked unit and at least one unmasked unit is closed to untargeted records while every unmasked
-  // unit holds 56 tasks or more. With a single unmasked unit, or a few, that stop taking tasks, the records placed
-  // by allowance or fallback would otherwise circle at the injector's limit and hold the arc's ready queues.
+  // unit holds 56 tasks or more, counting those on their way. With a single unmasked unit, or a few, that stop
+  // taking tasks, the records placed by allowance or fallback would otherwise circle at the injector's limit and
+  // hold the arc's ready queues.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       nearly_full <= '0;
       arc_full <= 2'b00;
     end else begin
       for (int unit = 0; unit < 16; unit++) begin
-        nearly_full[unit] <= occupancy[unit] >= 7'd56;
+        nearly_full[unit] <= occupancy[unit] + 7'(on_way[unit]) >= 7'd56;
       end
       for (int arc = 0; arc < 2; arc++) begin
         logic all_full;
@@ -403,6 +443,12 @@ module tsu_sampler (
       fallback_second_ok[arc] <= table_two[arc];
       steer_masked[arc] <= ~table_all[arc];
     end
+  end
+
+  // on-way counts neither wrap nor go below zero
+  // The implication keeps the check quiet while reset_n is still unknown at power-up.
+  for (genvar unit = 0; unit < 16; unit++) begin : g_on_way_check
+    on_way_bounded: assert property (@(posedge clk) disable iff (!reset_n) reset_n |-> on_way[unit] <= 6'd42);
   end
 
 endmodule

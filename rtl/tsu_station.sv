@@ -18,7 +18,8 @@ module tsu_station #(
   output logic [63:0] task_data,
   input  logic        task_ready,
   output logic [6:0]  occupancy,
-  output logic        eject
+  output logic        eject,
+  output logic        eject_untargeted
 );
 
   localparam logic [3:0] UNIT_ID = 4'(UNIT);
@@ -110,6 +111,7 @@ module tsu_station #(
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
       eject <= 1'b0;
+      eject_untargeted <= 1'b0;
     end else begin
       if (eject_now) begin
         write_pointer <= write_pointer + 6'd1;
@@ -135,6 +137,7 @@ module tsu_station #(
       end
 
       eject <= eject_now;
+      eject_untargeted <= eject_now & ~flit_in[63];
     end
   end
 
