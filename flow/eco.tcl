@@ -1,4 +1,4 @@
-# ECO on the routed block: hold at the fast corner, timed alone
+# ECO on the routed block: hold at one corner, timed alone
 
 source flow/layout.cfg
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
@@ -8,13 +8,17 @@ if {[info exists ::env(SDC_FILE)]} {
 set report_dir $layout_dir/reports
 file mkdir $report_dir
 
-read_db $layout_dir/routed.odb
+# The stage runs twice, at FF on the routed block and then at SS on the result.
+set corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "FF"}]
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
+set corner_name [string tolower $corner]
+read_db $layout_dir/$eco_input.odb
 
-# Fast corner alone
+# One corner alone
 # The port budgets take their reference pin from the mean clock arrival of the corner that is loaded.
 # With both corners in one session the route stage times the fast corner's port paths against the slow
 # corner's pin, which read a scan input 7 ps better than a session of its own does.
-set corner FF
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -23,16 +27,19 @@ set_false_path -setup -from [get_ports $scan_enable_port]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $layout_dir/routed.spef
+read_spef $layout_dir/$eco_input.spef
 
 # Port budgets and the SDC are in ps. Hold must stay at or above 0 at sign-off, whose own extraction read the
 # worst ends 2.5 to 3 ps tighter than this session, and the detailed route after the delay cells left the worst
 # end 1.4 ps under the target (record hold-2.0), so the target leaves about 4 ps on top of both. Release 1.1
 # aimed at 10.5 ps, which took 485 delay cells on a netlist padded by the estimates of the time.
-set hold_target 8.0
+# At SS the sign-off read the slow-slew port paths into the completion ports' skid registers up to 8.1 ps
+# tighter than this session, from 15% less wire and pin capacitance on the input buffer's net (run
+# signoff-pre-2.2 in record signoff-2.2), so the slow pass aims 4 ps above that.
+set hold_target [dict get {FF 8.0 SS 12.0} $corner]
 set before [worst_slack -min]
-puts [format "eco: ff hold before %.1f ps, target %.1f ps" $before $hold_target]
-report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_hold_before.rpt
+puts [format "eco: %s hold before %.1f ps, target %.1f ps" $corner_name $before $hold_target]
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_${corner_name}_hold_before.rpt
 
 # Hold repair by delay cells
 # Each endpoint under the target gets a delay cell in front of its own pin, so other loads of the net keep
@@ -92,7 +99,8 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "eco: $port_buffers input ports buffered"
-# The delay cell is sized to the shortfall, about 10 ps a step at FF, so most ends take one cell.
+# The delay cell is sized to the shortfall, about 10 ps a step at FF, so most ends take one cell. Passes at SS
+# are numbered on from those at FF, so that the cells' names stay unique.
 set delay_cells {9 HB1xp67_ASAP7_75t_L 17 HB2xp67_ASAP7_75t_L 25 HB3xp67_ASAP7_75t_L inf HB4xp67_ASAP7_75t_L}
 proc pad_hold_ends {pass} {
   global hold_target delay_cells
@@ -167,25 +175,26 @@ proc route_new_cells {old_cells} {
   }
 }
 
-pad_hold_ends 1
+set first_pass [dict get {FF 1 SS 3} $corner]
+pad_hold_ends $first_pass
 route_new_cells $old_cells
 
 # Second pass on the extracted routes
 # Rerouting a padded net can shorten the wire to a load that kept its timing: the first build at an 8 ps target
 # left a write-data input of eject queue 11 at -2.8 ps, on a net whose flop load had been padded. Ends under
 # the floor after extraction get one more pass, and its detailed route touches only their nets.
-set hold_floor 5.0
+set hold_floor [expr {$hold_target - 3.0}]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/eco_pass1.spef
-read_spef $layout_dir/eco_pass1.spef
-puts [format "eco: ff hold after the first pass %.1f ps" [worst_slack -min]]
+write_spef $layout_dir/eco_${corner_name}_pass1.spef
+read_spef $layout_dir/eco_${corner_name}_pass1.spef
+puts [format "eco: %s hold after the first pass %.1f ps" $corner_name [worst_slack -min]]
 if {[worst_slack -min] < $hold_floor} {
   set old_cells [dict create]
   foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [$inst getPlacementStatus]
   }
   global_route -start_incremental
-  pad_hold_ends 2
+  pad_hold_ends [expr {$first_pass + 1}]
   route_new_cells $old_cells
 }
 
@@ -199,12 +208,12 @@ global_connect
 check_placement -report_file_name $report_dir/final_legality.rpt
 
 # Final views
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells {TAPCELL_* FILLER*} $layout_dir/final.v
+write_db $layout_dir/$eco_output.odb
+write_def $layout_dir/$eco_output.def
+write_verilog -remove_cells {TAPCELL_* FILLER*} $layout_dir/$eco_output.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/final.spef
-read_spef $layout_dir/final.spef
-report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_hold_after.rpt
-puts [format "eco: ff hold after %.1f ps" [worst_slack -min]]
+write_spef $layout_dir/$eco_output.spef
+read_spef $layout_dir/$eco_output.spef
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_${corner_name}_hold_after.rpt
+puts [format "eco: %s hold after %.1f ps" $corner_name [worst_slack -min]]
