@@ -51,13 +51,21 @@ $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def $(LAYOUT_DIR)/routed.v $(LAYOU
 	$(call backend_stage,route,flow/route.tcl,$(route_hooks))
 	grep -h "^groute:\|^routed:\|GRT-9012\|DRT-0199\|ANT-0002" $(LAYOUT_LOGS)/route.log
 
-# ECO on the routed database: hold at the fast corner in a session of its own
-layout-eco_inputs = $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef $(layout_common) flow/eco.tcl constraints/func.sdc
-layout-eco_values = $(LAYOUT_VERSION)
-$(STAMPS)/layout-eco.hash: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(STAMPS)/layout-eco.hash
-	$(call backend_stage,eco,flow/eco.tcl,FLOW_HOME=$(FLOW_HOME))
+# ECO on the routed database: hold at the fast corner and then at the slow one, each in a session of its own
+layout-eco-fast_inputs = $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef $(layout_common) flow/eco.tcl constraints/func.sdc
+layout-eco-fast_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-eco-fast.hash: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef
+$(LAYOUT_DIR)/eco_fast.odb $(LAYOUT_DIR)/eco_fast.def $(LAYOUT_DIR)/eco_fast.v $(LAYOUT_DIR)/eco_fast.spef &: \
+    $(STAMPS)/layout-eco-fast.hash
+	$(call backend_stage,eco,flow/eco.tcl,FLOW_HOME=$(FLOW_HOME) ECO_CORNER=FF ECO_INPUT=routed ECO_OUTPUT=eco_fast)
 	grep -h "^eco:\|DRT-0199" $(LAYOUT_LOGS)/eco.log | tail -n 4
+
+layout-eco_inputs = $(LAYOUT_DIR)/eco_fast.odb $(LAYOUT_DIR)/eco_fast.spef $(layout_common) flow/eco.tcl constraints/func.sdc
+layout-eco_values = $(LAYOUT_VERSION)
+$(STAMPS)/layout-eco.hash: $(LAYOUT_DIR)/eco_fast.odb $(LAYOUT_DIR)/eco_fast.spef
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(STAMPS)/layout-eco.hash
+	$(call backend_stage,eco_slow,flow/eco.tcl,FLOW_HOME=$(FLOW_HOME) ECO_CORNER=SS ECO_INPUT=eco_fast ECO_OUTPUT=final)
+	grep -h "^eco:\|DRT-0199" $(LAYOUT_LOGS)/eco_slow.log | tail -n 4
 
 # GDS merge, by KLayout
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py flow/layout.cfg
