@@ -161,10 +161,11 @@ Buses
      - submission output register
      - command queue, and submission credit counter for the issued pulse
    * - sampler
-     - 16 x 7
-     - each station to the sampler, M6
-     - station occupancy register
-     - sampler snapshot register
+     - 16 x 8
+     - each station to the sampler, M6. The occupancy and a pulse for each untargeted
+       task ejected
+     - station occupancy and eject registers
+     - sampler snapshot, nearly-full and on-way registers
    * - eject pulses
      - 16
      - each station to its arc's injector (arc 1 from the west half to I1, arc 0 from the

@@ -60,7 +60,7 @@ def rules(segment):
     if segment.startswith("credit,") and group:
         return [(BANKS, cpl_ports)]
     if segment.startswith("sampler,") and group:
-        return [(stations(group, "occupancy*"), "u_sampler.*")]
+        return [(f'{stations(group, "occupancy*")} {stations(group, "eject_untargeted*")}', "u_sampler.*")]
     if segment.startswith("eject pulse,") and group:
         return [(stations(group, "eject*"), INJECTORS)]
     if segment == "submission":
