@@ -73,10 +73,15 @@ configuration.
        cost. A retarget never picks the unit just missed, which loses its allowance until
        the next snapshot. A bank falls back to plain round-robin only once the arcs it can
        use have no allowance left, so no unit is sent more than its allowance while
-       another still has some.
+       another still has some. Only an offer that a bank can take holds a unit's
+       allowance back for takes on their way, so an offer without allowance never keeps
+       a unit's last few tasks, or its arc's fallback, waiting for the next snapshot.
      - steering (one light unit at a snapshot, a unit that fills after it, exact
        allowance counts with one bank assigning, and six units with allowance under
-       both banks, served within 300 cycles), and the ring model
+       both banks, served within 300 cycles), steer_parked_offer (a lone unit with
+       allowance at STEER_MASK 0 while the other bank has never taken in its arc, and
+       every unit at THRESHOLD 4 with 192 tasks released on one edge, each task placed
+       within 300 cycles), and the ring model
    * - R5
      - Decrements issue one per cycle, so the fourth consumer of a context from U0 or U7
        reached the ring at edge 12, exactly the bound, and any stage added for timing
@@ -297,9 +302,10 @@ configuration.
      - The fallback opens only in an arc with at least two unmasked units. An arc with
        fewer takes untargeted work by allowance alone, so its one unmasked unit is never
        offered to a bank beyond its allowance. An arc with a masked unit also takes no
-       untargeted record while every unmasked unit holds 56 tasks or more, so an allowance
-       that the lone unit can no longer take does not fill I1's limit and the arc's ready
-       queues ahead of the targeted work.
+       untargeted record while every unmasked unit holds 56 tasks or more, counting the
+       untargeted tasks on their way to it, so an allowance that the lone unit can no
+       longer take does not fill I1's limit and the arc's ready queues ahead of the
+       targeted work, whatever the unit holds when it stops.
      - mask_single_open, both arcs spent under 0x0F07, which checks that neither bank
        falls back to arc 1 and that nothing untargeted reaches units 0 to 2 or 8 to 11.
        mask_stall, the same mask with unit 3 taking no tasks for 2,000 cycles, which
@@ -307,8 +313,11 @@ configuration.
        the targeted tasks' worst wait against release 1.2's RTL. mask_lone_stall, the same
        mask with unit 3 empty at the snapshot and then filled with 66 targeted tasks, 24
        untargeted tasks and, 200 cycles later, 14 targeted tasks for units 0 to 2 and 8 to
-       11, which must all be delivered within 600 cycles while unit 3 stays stalled. The
-       reference model's single-open-unit tests, which must fail with a fallback that
+       11, which must all be delivered within 600 cycles while unit 3 stays stalled.
+       mask_lone_room, the same mask with unit 3 stopping at 30 tasks after a snapshot
+       that gave it 48 of allowance, at THRESHOLD 48 and 127, with 48 untargeted tasks
+       released on one edge and 14 targeted tasks for units 0 to 2 and 8 to 11 that must
+       be delivered within 600 cycles. The reference model's single-open-unit tests, which must fail with a fallback that
        opens on one unit
    * - N4
      - STEER_MASK 0, THRESHOLD 0, and bank 0 alone placing one untargeted record a

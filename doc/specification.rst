@@ -293,11 +293,11 @@ A bank registers its take before it reports it, so the sampler charges a take wh
 registered pulse arrives, one cycle after the record was placed, against the unit offered
 in the cycle before. A unit is offered as having allowance only while its allowance also
 covers every take that may still be on its way, which is a take of up to 4 by each bank
-that is offered the unit and has a record at F in that cycle. In an arc where STEER_MASK
-names a unit, an offer counts only if the bank can take it, that is with allowance or as
-the fallback of a spent arc. The offers without allowance of such an arc can stay on its
-one or two unmasked units cycle after cycle, and counting them would keep the last few
-tasks of those units' allowance back until the next snapshot. Takes in the same cycle
+that is offered the unit and has a record at F in that cycle. An offer counts only if
+the bank can take it, that is with allowance or as the fallback of a spent arc. The
+offers without allowance stay where the positions are until a bank takes in the arc, so
+counting them could keep the last few tasks of a unit's allowance back, and its arc from
+being spent, until the next snapshot. Takes in the same cycle
 can together spend the last of an allowance (both banks, or a bank and a retarget), so a
 unit can receive one task more than its allowance in that cycle. Apart from that and the
 two exceptions given below, it receives at most its allowance, and a few tasks fewer
@@ -397,9 +397,18 @@ while targeted records go on as usual.
 
 An arc with a masked unit and at least one unmasked unit takes no untargeted record, by
 allowance, fallback or refill, while every unmasked unit of the arc holds 56 tasks or
-more. The sampler reads the occupancies every cycle for this, and the arc closes two
-cycles after the last of them reaches 56 and opens again two cycles after one falls
-below. A closed arc counts as spent for the other arc's fallback. Without this, unmasked
+more, counting the untargeted tasks on their way to it. A task is on its way from when it
+is assigned to the unit until the unit ejects it, so it may be in a bank's ready queue or
+on the ring. The sampler keeps this count for every unit. It adds a bank's take when the
+take is reported, a cycle after the record was placed, moves a retargeted task from the
+missed unit to the chosen one in the retarget's own cycle, and subtracts an ejection a
+cycle after it. It reads the occupancies every cycle, and the arc closes two cycles after
+the last unit's sum reaches 56 and opens again two cycles after one falls below. The
+banks can therefore place up to seven more records after the one that brings a unit to
+56. For a unit that has stopped taking tasks, its queue and the untargeted tasks on their
+way to it then come to at most 63, so each of those tasks finds an entry unless targeted
+tasks for the unit take the entries first. A closed arc counts as spent for the other
+arc's fallback. Without this, unmasked
 units that stop taking tasks, one or a few, would still receive untargeted records by
 their allowance, or by the fallback without end, and beyond the 10 flits that can circle
 those records would wait in the arc's ready queues ahead of the targeted work for the
@@ -552,8 +561,10 @@ the offers and the fallback candidates all on unit 3 or ineligible, so it keeps 
 with its bit cleared, RETARGETS does not change, and unit 3 keeps its allowance. If unit 3
 stops taking tasks, only the untargeted flits that its allowance let through circle for
 it, and targeted work for units 0 to 2 and 8 to 11 goes on. Once unit 3 holds 56 tasks
-or more, arc 1 takes no untargeted record, so the rest of the allowance stays unused and
-the records go to arc 0 or wait in the pending map. A flit placed before the load
+or more, counting those on their way to it, arc 1 takes no untargeted record, so the
+rest of the allowance stays unused and the records go to arc 0 or wait in the pending
+map. If unit 3 stops with 30 tasks in its queue and an allowance of 48, it is given 26
+to 33 untargeted tasks, and they all fit in the 34 free entries. A flit placed before the load
 for one of the masked units is different. When it misses, unit 3 is the first unmasked
 unit that is not the missed one, so it is retargeted to unit 3 whatever unit 3's
 allowance, and it can then circle for unit 3 too.
