@@ -315,9 +315,10 @@ configuration.
        untargeted tasks and, 200 cycles later, 14 targeted tasks for units 0 to 2 and 8 to
        11, which must all be delivered within 600 cycles while unit 3 stays stalled.
        mask_lone_room, the same mask with unit 3 stopping at 30 tasks after a snapshot
-       that gave it 48 of allowance, at THRESHOLD 48 and 127, with 48 untargeted tasks
-       released on one edge and 14 targeted tasks for units 0 to 2 and 8 to 11 that must
-       be delivered within 600 cycles. The reference model's single-open-unit tests, which must fail with a fallback that
+       that gave it 48 of allowance, and again at THRESHOLD 127 with every unit but unit
+       3 masked, each with 48 untargeted tasks released on one edge and 14 targeted tasks
+       for units 0 to 2 and 8 to 11 that must be delivered within 600 cycles. The
+       reference model's single-open-unit tests, which must fail with a fallback that
        opens on one unit
    * - N4
      - STEER_MASK 0, THRESHOLD 0, and bank 0 alone placing one untargeted record a
