@@ -151,6 +151,8 @@ module tsu_tb;
   // verdict
   string test_name;
   string then_tests[$];
+  string second_name;
+  bit second_busy;
   int failures;
   int watchdog_cycles;
   bit verdict_given;
@@ -4167,6 +4169,24 @@ module tsu_tb;
       "errors": test_errors();
       "backpressure": test_backpressure();
       "mixed": test_mixed();
+      "reset_one_edge": test_reset_one_edge();
+      "powerup_allowance": test_powerup_allowance();
+      "untargeted_spread": test_untargeted_spread();
+      "refill_mask_zero": test_refill_mask_zero();
+      "mask_saturation", "mask_single", "mask_retarget", "mask_all", "mask_midwrite", "mask_reset", "mask_register",
+      "mask_fallback_unit", "mask_retarget_skip", "mask_single_open", "mask_stall", "mask_reset_phase",
+      "mask_remask", "mask_sustained", "mask_lone_stall", "mask_retarget_second", "mask_nearly_full",
+      "steer_parked_offer", "mask_lone_room": begin
+        second_name = name;
+        second_busy = 1'b1;
+        wait (!second_busy);
+      end
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  task automatic run_second_test(input string name);
+    case (name)
       "mask_saturation": test_mask_saturation();
       "mask_single": test_mask_single();
       "mask_retarget": test_mask_retarget();
@@ -4181,18 +4201,24 @@ module tsu_tb;
       "mask_reset_phase": test_mask_reset_phase();
       "mask_remask": test_mask_remask();
       "mask_sustained": test_mask_sustained();
-      "reset_one_edge": test_reset_one_edge();
-      "powerup_allowance": test_powerup_allowance();
-      "untargeted_spread": test_untargeted_spread();
       "mask_lone_stall": test_mask_lone_stall();
       "mask_retarget_second": test_mask_retarget_second();
       "mask_nearly_full": test_mask_nearly_full();
-      "refill_mask_zero": test_refill_mask_zero();
       "steer_parked_offer": test_steer_parked_offer();
       "mask_lone_room": test_mask_lone_room();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
+
+  // Second test thread
+  // The Verilator build inlines every task into the initial block that calls it, and with all cases in one
+  // block its C++ compiler failed on a local symbol defined twice. The masked cases therefore run in a block
+  // of their own, which the first block starts and waits for.
+  initial forever begin
+    wait (second_busy);
+    run_second_test(second_name);
+    second_busy = 1'b0;
+  end
 
   initial begin
     string then_list;
