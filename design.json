@@ -60,7 +60,7 @@
       "+test=steering +then=mask_stall",
       "+test=credits +then=mask_midwrite:mask_remask",
       "+test=core_reset +then=mask_single:mask_single_open:mask_lone_room",
-      "+test=axi +then=mask_register:powerup_allowance:refill_mask_zero",
+      "+test=axi +then=mask_register:powerup_allowance:refill_mask_zero:mask_retarget_count",
       "+test=pending +then=mask_reset_phase",
       "+test=errors +then=untargeted_spread:steer_parked_offer",
       "+test=backpressure +then=mask_reset:reset_one_edge",

@@ -3878,6 +3878,62 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // STEER_MASK 0xFFF6 leaves units 0 and 3 alone open in arc 1 and masks arc 0 whole. In each round one of the two
+  // is the only live unit at a snapshot and then fills, so eight untargeted flits placed on it miss and are
+  // retargeted back to back to the other, which ejects them. Once both are empty, the next load gives each an
+  // allowance and arc 1 must take the untargeted records again. A count on the way that ends below the true one
+  // wraps and shows both units nearly full, which would close the arc for good. We keep to eight flits a round, so
+  // that a count that missed every one of them still ends at 56 or more and closes the arc at empty units.
+  localparam logic [15:0] ARC1_OPEN_0_3 = 16'hfff6;
+
+  task automatic retarget_count_round(input int full_unit, input int other_unit, input string when);
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    fill_light_unit(20, full_unit, 16, when);
+    for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = unit == full_unit ? 0 : 100;
+    read_counter(RETARGETS, first_count);
+    ready_task_bank = 0;
+    watched.delete();
+    for (int count = 0; count < 8; count++) queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_tagged(RETARGET_BOUND + 100, when);
+    read_counter(RETARGETS, second_count);
+    $display("mask_retarget_count: %s: %0d untargeted tasks at unit %0d, RETARGETS %0d to %0d", when,
+             count_tagged_at(other_unit), other_unit, first_count, second_count);
+    if (count_tagged_at(other_unit) != 8)
+      fail($sformatf("%s: %0d of 8 flits that missed unit %0d retargeted to unit %0d", when,
+                     count_tagged_at(other_unit), full_unit, other_unit));
+    if (second_count != first_count + 8)
+      fail($sformatf("%s: RETARGETS went from %0d to %0d, expected one more for each of 8 flits", when, first_count,
+                     second_count));
+    ready_percent = '{default: 100};
+    wait_drained(1000, when);
+  endtask
+
+  task automatic test_mask_retarget_count();
+    int allowances [UNITS];
+    watchdog_cycles = 8000;
+    write_mask({16'h0, ARC1_OPEN_0_3});
+    for (int round = 0; round < 2; round++)
+      retarget_count_round(round == 0 ? 3 : 0, round == 0 ? 0 : 3,
+                           $sformatf("flits that missed unit %0d", round == 0 ? 3 : 0));
+
+    // both units empty at THRESHOLD 8
+    write_register(THRESHOLD, 32'd8);
+    wait_past_snapshot();
+    expect_snapshot(0, -1, "every unit empty after the retargets");
+    allowances = '{default: 0};
+    allowances[0] = 8;
+    allowances[3] = 8;
+    steer_batch(0, 16, 0, "allowances of units 0 and 3 after the retargets");
+    $display("mask_retarget_count: %0d untargeted tasks at unit 0 and %0d at unit 3 after the load",
+             count_tagged_at(0), count_tagged_at(3));
+    expect_exact(allowances, 0, "allowances of units 0 and 3 after the retargets");
+    write_mask(32'h0);
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_SOME);
+  endtask
+
   // The load after a core reset with one arc masked gives allowances to the other alone, and the register is then
   // cleared. The spent arc has every unit open, so it takes no refill. Completions release 16 untargeted tasks in
   // bank 0 and 16 tasks targeted at the other arc in bank 1 back to back, so bank 0's queue for the other arc holds
@@ -4176,7 +4232,7 @@ module tsu_tb;
       "mask_saturation", "mask_single", "mask_retarget", "mask_all", "mask_midwrite", "mask_reset", "mask_register",
       "mask_fallback_unit", "mask_retarget_skip", "mask_single_open", "mask_stall", "mask_reset_phase",
       "mask_remask", "mask_sustained", "mask_lone_stall", "mask_retarget_second", "mask_nearly_full",
-      "steer_parked_offer", "mask_lone_room": begin
+      "steer_parked_offer", "mask_lone_room", "mask_retarget_count": begin
         second_name = name;
         second_busy = 1'b1;
         wait (!second_busy);
@@ -4206,6 +4262,7 @@ module tsu_tb;
       "mask_nearly_full": test_mask_nearly_full();
       "steer_parked_offer": test_steer_parked_offer();
       "mask_lone_room": test_mask_lone_room();
+      "mask_retarget_count": test_mask_retarget_count();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
