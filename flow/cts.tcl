@@ -127,6 +127,49 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "cts: $moved_buffers port buffers moved clear of the macros towards their logic"
+
+# Task-port clock gates at their registers
+# Each station's head gate clocks the 64 task-port registers, which the placer spreads along the unit's pins.
+# Placed at one end of them, the gate sent the far registers' clock back over its own route: on the first
+# layout of release 2.2 station 10's gate stood 37 um from its farthest register, and the far half came 40 ps
+# after the mean arrival at SS, outside the 30 ps that the task port's budget assumes (record signoff-2.2). A
+# head gate more than 30 um from one of its registers is moved to the centre of its registers before
+# legalization, and the tree builder then places the gate's own buffers from there.
+set gate_reach 30.0
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match {u_station_*.u_head_gate.u_cell} [$inst getName]]} {
+    continue
+  }
+  set gated NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gated [$iterm getNet]
+    }
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set farthest 0.0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+      set farthest [expr {max($farthest, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+    }
+  }
+  if {$count > 0 && $farthest > $gate_reach} {
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    incr moved_gates
+  }
+}
+puts "cts: $moved_gates task-port clock gates moved to the centre of their registers"
 detailed_placement
 
 # Clock wires are priced on M5, where the trunks run, instead of the platform's average of
