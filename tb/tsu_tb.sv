@@ -3910,6 +3910,64 @@ module tsu_tb;
     wait_drained(1000, when);
   endtask
 
+  // In the rounds below, each arc has one unit stopped and full, and every other unit but the unit under test is
+  // masked. Flits placed by allowance on the full unit miss it and are retargeted to the unit under test, which
+  // ejects them. Its count on the way must then be back at 0, so that the arc stays open to untargeted records.
+  // Six flits a round, back to back, put four or more on their way to a unit two hops or more past the injector,
+  // and a count that lost up to eight still ends at 56 or more. At units 4 and 11, one hop past their injectors,
+  // no more than two are on their way at once. Units 4 and 0 are the full ones until they are tested themselves.
+  localparam int RETARGET_OPEN_ORDER [UNITS] = '{1, 2, 3, 8, 9, 10, 11, 5, 6, 7, 12, 13, 14, 15, 0, 4};
+  localparam int RETARGET_OPEN_FLITS = 6;
+
+  int missed_units [2];
+
+  task automatic hold_missed_units(input int arc0_unit, input int arc1_unit);
+    logic [31:0] ejections;
+    ready_percent = '{default: 100};
+    missed_units = '{arc0_unit, arc1_unit};
+    read_counter(EJECTIONS, ejections);
+    for (int arc = 0; arc < 2; arc++) begin
+      ready_percent[missed_units[arc]] = 0;
+      for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(missed_units[arc], 0, 1'b0);
+    end
+    wait_submissions();
+    wait_ejections(longint'(ejections) + 2 * UNIT_CAPACITY, 800,
+                   $sformatf("filling units %0d and %0d", arc0_unit, arc1_unit));
+    steps(UNIT_CAPACITY);
+  endtask
+
+  task automatic retarget_open_round(input int unit);
+    logic [15:0] load_mask;
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    string when;
+    when = $sformatf("flits that missed unit %0d retargeted to unit %0d", missed_units[arc_of(unit)], unit);
+    load_mask = ~((16'h1 << missed_units[0]) | (16'h1 << missed_units[1]));
+    write_mask({16'h0, load_mask});
+    wait_past_snapshot();
+    write_mask({16'h0, load_mask & ~(16'h1 << unit)});
+    steps(8);
+
+    // flits on the lone live unit
+    read_counter(RETARGETS, first_count);
+    ready_task_bank = 0;
+    watched.delete();
+    for (int count = 0; count < RETARGET_OPEN_FLITS; count++) queue_ready_task(-1, 0, 1'b1);
+    ready_task_bank = -1;
+    wait_tagged(RETARGET_BOUND + 100, when);
+    read_counter(RETARGETS, second_count);
+    $display("mask_retarget_count: %s: %0d untargeted tasks at unit %0d, RETARGETS %0d to %0d", when,
+             count_tagged_at(unit), unit, first_count, second_count);
+    if (count_tagged_at(unit) != RETARGET_OPEN_FLITS || second_count != first_count + RETARGET_OPEN_FLITS)
+      fail($sformatf("%s: %0d of %0d flits reached the unit, RETARGETS went from %0d to %0d", when,
+                     count_tagged_at(unit), RETARGET_OPEN_FLITS, first_count, second_count));
+
+    // arc still open
+    steps(8);
+    place_one(0, unit, $sformatf("unit %0d empty after the retargets, unit %0d full", unit,
+                                 missed_units[arc_of(unit)]));
+  endtask
+
   task automatic test_mask_retarget_count();
     int allowances [UNITS];
     watchdog_cycles = 8000;
@@ -3929,6 +3987,17 @@ module tsu_tb;
     $display("mask_retarget_count: %0d untargeted tasks at unit 0 and %0d at unit 3 after the load",
              count_tagged_at(0), count_tagged_at(3));
     expect_exact(allowances, 0, "allowances of units 0 and 3 after the retargets");
+
+    // every unit in turn, the others of its arc masked or full
+    watchdog_cycles = 8000 + UNITS * 1400;
+    write_register(THRESHOLD, 32'd127);
+    for (int index = 0; index < UNITS; index++) begin
+      if (index == 0 || index == UNITS - 2) hold_missed_units(index == 0 ? 4 : 5, index == 0 ? 0 : 1);
+      retarget_open_round(RETARGET_OPEN_ORDER[index]);
+      if (failures != 0) break;
+    end
+    ready_percent = '{default: 100};
+    wait_drained(1000, "missed units released");
     write_mask(32'h0);
     check_mask_rule("end of test");
     finish_bench(RETARGETS_SOME);
