@@ -7,15 +7,15 @@ tsu,bench_masked_injections_per_cycle,2
 tsu,bench_mixed_injections_per_cycle,0.38
 tsu,bench_pending_wait_cycles,141
 tsu,bench_targeted_injections_per_cycle,2
-tsu,cell_area_um2,8979.36
+tsu,cell_area_um2,9140.19
 tsu,core_area_um2,30530.6
 tsu,die_area_um2,31623.2
 tsu,excepted_endpoints,0
 tsu,exceptions,2
-tsu,hold_slack_ns,0.003686
+tsu,hold_slack_ns,0.001959
 tsu,period_ns,1.176
-tsu,power_mw,151.904
-tsu,setup_slack_ns,0.099486
-tsu,synth_cells,45977
-tsu,timed_endpoints,61664
-tsu,wire_length_um,636083
+tsu,power_mw,152.236
+tsu,setup_slack_ns,0.064444
+tsu,synth_cells,46762
+tsu,timed_endpoints,62112
+tsu,wire_length_um,651578
