@@ -555,3 +555,81 @@ after placement counts cells, taps and macros over the core.
      - 
      - 54,992
      - 
+   * - bench-2.2
+     - 1fee122, then 24feaa2 to bdf839e
+     - single cases and every run of the bench: the two mends' cases fail before the mend and
+       pass after; a case for two surviving mutants of the on-way count, at every unit; lockstep on
+       all-targeted traffic (record bench-2.2)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-pre-2.2
+     - 482d3ff (RTL branch)
+     - the first layout of the mended RTL, sign-off's checks up to the grid, then stopped:
+       hold at SS -0.19 ps at one completion-port register (record signoff-2.2)
+     - +90.3
+     - 0
+     - -0.2 (SS)
+     - 0
+     - 
+     - 
+     - 
+   * - signoff-gates-2.2
+     - a1daa98
+     - fresh clone, make signoff: SIGNOFF PASS (30 passed), then make check-bus-plan failed on
+       station 10's task port, clocked +39.8 ps from the mean (record signoff-2.2)
+     - +90.3
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 55,978
+     - 
+   * - workload-rates-2.2
+     - 21023fb
+     - the workload with every consumer untargeted, ten seeds at STEER_MASK 0x0011 and 0:
+       1.990 and 1.975 to 1.980 injections a cycle, as on release 2.1 (record
+       workload-rates-2.2)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-2.2
+     - bdf839e
+     - fresh clone, make signoff with --record, SIGNOFF PASS (30 passed), static IR 1.93% at
+       FF, own checks pass (record signoff-2.2)
+     - +64.4
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 56,643
+     - 
+   * - release-2.2
+     - b06c2f0 (block of bdf839e)
+     - the clone of signoff-2.2 at the commit of its record, make signoff with --release,
+       SIGNOFF PASS (31 passed), own checks pass (record release-2.2)
+     - +64.4
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 56,643
+     - 
+   * - tt-2.2, ss-2.2
+     - block of signoff-2.2
+     - power and IR alone, 2.32% at TT and 2.86% at SS (record signoff-2.2)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 56,643
+     - 
