@@ -14,8 +14,43 @@ The figures in these notes are those of run signoff-1.1, the whole sign-off run 
 release 1.1 block, unless another run is named. That run judges the views, pin order, scan
 chains, spare map and DEF quoted here, so figures read from those files are given as its
 figures too. Section Release 1.2 gives the figures of run signoff-1.2 and of the ECO record
-eco-1.2, section Release 2.0 those of run signoff-2.0 and its hand-off views, and section
-Release 2.1 those of run signoff-2.1.
+eco-1.2, section Release 2.0 those of run signoff-2.0 and its hand-off views, section
+Release 2.1 those of run signoff-2.1, and section Release 2.2 those of run signoff-2.2.
+
+Release 2.2
+===========
+
+Release 2.2 replaces release 2.1 and, like it, is a drop-in for release 1.2 at the cluster:
+the outline, the pins, their order, the clocks, the modes and the port budgets are release
+1.2's, and sign-off's ``frozen`` check holds the pins, the pin order and the outline to
+release 1.2's routed block. Its sampler carries two mends and its layout is new, so every
+mask changes again. The figures are those of run signoff-2.2 and its hand-off views.
+
+What changes for the cluster, against release 2.1:
+
+- A unit with a little allowance left is offered again as soon as no take is on its way,
+  so its arc is spent and the fallback opens within a few cycles. In release 2.1 such a unit
+  could keep every untargeted record bouncing until the next allowance load, at any
+  STEER_MASK.
+- An arc with a masked unit closes to untargeted tasks once every unmasked unit holds 56
+  tasks or more, counting the untargeted tasks on their way to it. A reserved unit's
+  targeted work therefore goes on when the arc's unmasked units stop taking tasks with room
+  left, whatever they held when they stopped.
+- The Liberty models, the netlist, the SPEF and the spare map are new (``views/``); the
+  abstract and the pin table are release 2.1's. In the SS model the ``clk`` registers'
+  insertion is 261.3 to 344.2 ps (mean 295.0), against 266.6 to 348.1 ps (mean 295.4) in
+  release 2.1, and the ``aclk`` registers' 298.1 to 311.4 ps (mean 305.1). The ``aclk``
+  spread is 13.3, 9.5 and 7.6 ps at SS, TT and FF. The cluster's clock tree must be balanced
+  again to these figures.
+- Every input presents at most 17.6 fF in the SS model (``u10_task_ready``), and the AXI
+  inputs at most 1.1 fF.
+- Every port register is clocked within 21.0 ps of the mean arrival at SS, within the
+  30 ps that the port budgets assume.
+- The scan chains are new: 16 chains with 13,878 flops in all. Scan patterns must be
+  generated again from the release 2.2 netlist.
+
+What does not change: the outline, the pins and their order, the clocks, the modes, the port
+budgets, the power grid's straps and bumps, the register map and the reset behaviour.
 
 Release 2.1
 ===========
