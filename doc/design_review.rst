@@ -317,7 +317,10 @@ configuration.
        mask_lone_room, the same mask with unit 3 stopping at 30 tasks after a snapshot
        that gave it 48 of allowance, and again at THRESHOLD 127 with every unit but unit
        3 masked, each with 48 untargeted tasks released on one edge and 14 targeted tasks
-       for units 0 to 2 and 8 to 11 that must be delivered within 600 cycles. The
+       for units 0 to 2 and 8 to 11 that must be delivered within 600 cycles.
+       mask_retarget_count, which retargets untargeted flits from a full unit to each
+       unit in turn and then needs that unit to take an untargeted task, so a count of
+       tasks on their way left too high at any unit fails it. The
        reference model's single-open-unit tests, which must fail with a fallback that
        opens on one unit
    * - N4
