@@ -320,7 +320,7 @@ configuration.
        for units 0 to 2 and 8 to 11 that must be delivered within 600 cycles.
        mask_retarget_count, which retargets untargeted flits from a full unit to each
        unit in turn and then needs that unit to take an untargeted task, so a count of
-       tasks on their way left too high at any unit fails it. The
+       tasks on their way that does not return to 0 at a unit fails it. The
        reference model's single-open-unit tests, which must fail with a fallback that
        opens on one unit
    * - N4
