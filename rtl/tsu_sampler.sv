@@ -10,14 +10,16 @@
 // steer_spent says that no unit of the arc has allowance left and the arc has two unmasked units or more. In an arc
 // with a masked unit, a bank whose own ready queue for the arc is empty, while its queue for the other arc is not, also
 // takes the fallback offer, so that the injector of the arc that runs out first is not starved while the other arc
-// still holds allowance. An arc with a masked unit takes no untargeted record while every unmasked unit of it is nearly
-// full, counting the untargeted tasks already assigned to it and not yet ejected, since further records would only
+// still holds allowance. In an arc with a masked unit, a unit that is nearly full, counting the untargeted tasks
+// already assigned to it and not yet ejected, is left out of the offers, the fallback round and the retarget, and the
+// arc takes no untargeted record while every unmasked unit of it is nearly full, since further records would only
 // circle and keep the targeted work for its masked units out of the injector.
 //
 // STEER_MASK reaches the allowance load from the AXI slave, as THRESHOLD does. The fallback and the retarget read it
-// through a clk copy and a registered table of each start position's first two unmasked positions, which the offer
-// registers select when nothing is live, so the mask adds one 2:1 selection at their inputs and no logic inside the
-// offer loop. They follow a write three core cycles after the register changes.
+// through a clk copy and a registered vector of the arc's unmasked positions. When nothing is live the offer registers
+// take the first two of those positions that are not nearly full, picked from the bank's position beside the live
+// pick, so the mask adds one 2:1 selection at their inputs and no logic inside the offer loop. They follow a write
+// three core cycles after the register changes.
 module tsu_sampler (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -107,8 +109,6 @@ module tsu_sampler (
 
   logic [15:0]          mask_copy;
   logic [1:0][7:0]      open_position;
-  logic [1:0][7:0][2:0] table_first;
-  logic [1:0][7:0][2:0] table_second;
   logic [1:0]           table_one;
   logic [1:0]           table_two;
   logic [1:0]           table_all;
@@ -162,7 +162,7 @@ module tsu_sampler (
     end
   end
 
-  // mask copy and start table
+  // mask copy and unmasked positions
   // Neither has a reset: both follow the register at every edge, during a core reset too.
   always_ff @(posedge clk) begin
     mask_copy <= steer_mask;
@@ -175,16 +175,10 @@ module tsu_sampler (
       for (int position = 0; position < 8; position++) begin
         open[position] = ~mask_copy[unit_at(arc, 3'(position))];
       end
+      entry = pick(3'd0, open);
       open_position[arc] <= open;
-      for (int start = 0; start < 8; start++) begin
-        entry = pick(3'(start), open);
-        table_first[arc][start] <= entry[5:3];
-        table_second[arc][start] <= entry[2:0];
-        if (start == 0) begin
-          table_one[arc] <= entry[7];
-          table_two[arc] <= entry[6];
-        end
-      end
+      table_one[arc] <= entry[7];
+      table_two[arc] <= entry[6];
       table_all[arc] <= &open;
     end
   end
@@ -254,15 +248,15 @@ module tsu_sampler (
           end
         end
       end
-      live[unit] = ~missed_now[unit] & (allowance_next[unit] > {3'd0, in_flight[unit], 2'd0});
+      live[unit] = ~missed_now[unit] & ~nearly_full[unit] & (allowance_next[unit] > {3'd0, in_flight[unit], 2'd0});
     end
   end
 
-  // An arc is spent when no unit of it has allowance left after the takes seen so far. A bank take still on its
-  // way may spend a unit's last allowance, so the flag can come a cycle late, never early.
+  // An arc is spent when no unit of it that is not nearly full has allowance left after the takes seen so far. A
+  // bank take still on its way may spend a unit's last allowance, so the flag can come a cycle late, never early.
   always_comb begin
     for (int unit = 0; unit < 16; unit++) begin
-      left[unit] = allowance_next[unit] != 7'd0;
+      left[unit] = ~nearly_full[unit] & (allowance_next[unit] != 7'd0);
     end
   end
 
@@ -311,18 +305,19 @@ module tsu_sampler (
     end
   end
 
-  // nearly full arcs
-  // An arc with a masked unit and at least one unmasked unit is closed to untargeted records while every unmasked
-  // unit holds 56 tasks or more, counting those on their way. With a single unmasked unit, or a few, that stop
-  // taking tasks, the records placed by allowance or fallback would otherwise circle at the injector's limit and
-  // hold the arc's ready queues.
+  // nearly full units and arcs
+  // In an arc with a masked unit, a unit that holds 56 tasks or more, counting those on their way, gets no further
+  // untargeted record or retargeted flit, and the arc is closed to untargeted records while every unmasked unit is
+  // nearly full. Units that stop taking tasks would otherwise receive records by allowance or fallback that circle at
+  // the injector's limit and hold the arc's ready queues. The flag reads the count's next value, so that with the
+  // registered offers behind it no more than seven tasks reach a unit after the one that brings it to 56.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       nearly_full <= '0;
       arc_full <= 2'b00;
     end else begin
       for (int unit = 0; unit < 16; unit++) begin
-        nearly_full[unit] <= occupancy[unit] + 7'(on_way[unit]) >= 7'd56;
+        nearly_full[unit] <= ~table_all[~unit[2]] & (occupancy[unit] + 7'(on_way_next[unit]) >= 7'd56);
       end
       for (int arc = 0; arc < 2; arc++) begin
         logic all_full;
@@ -368,10 +363,14 @@ module tsu_sampler (
     logic       after_first_open;
     logic [2:0] bank1_start;
     logic [6:0] bank1_offer;
-    logic [2:0] table_own;
+    logic [7:0] room;
+    logic [7:0] room_offer;
+    logic [7:0] bank1_room_offer;
+    logic [2:0] room_own;
 
     for (genvar position = 0; position < 8; position++) begin : g_live
       assign arc_live[position] = live[unit_at(arc, 3'(position))];
+      assign room[position] = open_position[arc][position] & ~nearly_full[unit_at(arc, 3'(position))];
     end
 
     assign start = pointer[0][arc];
@@ -383,14 +382,19 @@ module tsu_sampler (
     // for good. With none live it does the same over the unmasked units.
     assign bank1_start = pointer[1][arc];
     assign bank1_offer = 7'(pick(bank1_start, arc_live));
-    assign table_own = table_first[arc][bank1_start];
+
+    // With none live, the offers go round the unmasked units that are not nearly full. These picks read registers
+    // only, so they settle beside the live pick.
+    assign room_offer = pick(start, room);
+    assign bank1_room_offer = pick(bank1_start, room);
+    assign room_own = bank1_room_offer[5:3];
 
     // With one unit live, the alternate is the position after it, which may be masked. Its bit is taken from the
     // live pick's one-hot, beside the position encoder, so it adds no level to the loop.
     always_comb begin
       for (int i = 0; i < 8; i++) begin
         rotated_live[i] = arc_live[start + 3'(i)];
-        rotated_open[i] = open_position[arc][start + 3'(i + 1)];
+        rotated_open[i] = room[start + 3'(i + 1)];
       end
       first_onehot = 8'd0;
       for (int i = 7; i >= 0; i--) begin
@@ -402,8 +406,9 @@ module tsu_sampler (
 
     assign after_first_open = |(first_onehot & rotated_open);
 
-    // With one unit live, bank 1 is offered bank 0's unit too. With none, the offers are the table's entry for
-    // their start, which at STEER_MASK 0 is the start and the position after it.
+    // With one unit live, bank 1 is offered bank 0's unit too. With none, the offers are the first two unmasked
+    // positions from their start that are not nearly full, at STEER_MASK 0 the start and the position after it,
+    // and with only one such position both banks are offered it.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         first_ok[arc] <= 1'b0;
@@ -416,8 +421,8 @@ module tsu_sampler (
         fallback_open[arc] <= open_position[arc][0] & open_position[arc][1];
       end else begin
         first_ok[arc] <= any_live;
-        first_position[arc] <= any_live ? next_offer[5:3] : table_first[arc][start];
-        second_position[arc] <= any_live ? next_offer[2:0] : table_second[arc][start];
+        first_position[arc] <= any_live ? next_offer[5:3] : room_offer[5:3];
+        second_position[arc] <= any_live ? next_offer[2:0] : room_offer[2:0];
         bank1_ok[arc] <= any_live;
         if (any_live) begin
           if (bank1_offer[5:3] != next_offer[5:3] || !steer_ready[0]) begin
@@ -426,21 +431,21 @@ module tsu_sampler (
             bank1_position[arc] <= bank1_offer[6] ? bank1_offer[2:0] : next_offer[5:3];
           end
         end else begin
-          bank1_position[arc] <= table_own != table_first[arc][start] || !steer_ready[0] ? table_own :
-                                 table_second[arc][bank1_start];
+          bank1_position[arc] <= room_own != room_offer[5:3] || !steer_ready[0] || !room_offer[6] ? room_own :
+                                 bank1_room_offer[2:0];
         end
-        first_eligible[arc] <= any_live | table_one[arc];
-        second_eligible[arc] <= any_live ? next_offer[6] | after_first_open : table_two[arc];
+        first_eligible[arc] <= any_live | room_offer[7];
+        second_eligible[arc] <= any_live ? next_offer[6] | after_first_open : room_offer[6];
         fallback_open[arc] <= table_two[arc];
       end
     end
 
     // fallback candidates of the retarget and the banks' refill
     always_ff @(posedge clk) begin
-      fallback_first[arc] <= table_first[arc][start];
-      fallback_second[arc] <= table_second[arc][start];
-      fallback_first_ok[arc] <= table_one[arc];
-      fallback_second_ok[arc] <= table_two[arc];
+      fallback_first[arc] <= room_offer[5:3];
+      fallback_second[arc] <= room_offer[2:0];
+      fallback_first_ok[arc] <= room_offer[7];
+      fallback_second_ok[arc] <= room_offer[6];
       steer_masked[arc] <= ~table_all[arc];
     end
   end
