@@ -2922,11 +2922,70 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // flits that miss a unit of a masked arc
+  // In an arc with a masked unit, a unit whose queue and untargeted tasks on their way reach 56 gets no more
+  // untargeted tasks, so an untargeted flit misses it only where targeted tasks, which the sampler does not count,
+  // fill it first. We stop the unit at 48 entries and turn its arc's injector off while each bank queues 8 targeted
+  // tasks for it and then its untargeted ones, which are assigned to the unit as they arrive. The injector then
+  // takes from the two banks in turn, so the 16 targeted tasks bring the queue to 64 before any untargeted flit
+  // comes. A bank's ready queue for the arc holds 12 records, which leaves room for 4 untargeted ones.
+  localparam int MISS_QUEUED = 48;
+  localparam int MISS_TARGETED = 16;
+
+  task automatic queue_behind_targeted(input int unit, input int untargeted [2]);
+    write_register(CONTROL, arc_of(unit) == 0 ? 32'h2 : 32'h1);
+    for (int bank = 0; bank < 2; bank++) begin
+      ready_task_bank = bank;
+      for (int count = 0; count < MISS_TARGETED / 2; count++) queue_ready_task(unit, 0, 1'b0);
+    end
+    watched.delete();
+    for (int bank = 0; bank < 2; bank++) begin
+      ready_task_bank = bank;
+      for (int count = 0; count < untargeted[bank]; count++) queue_ready_task(-1, 0, 1'b1);
+    end
+    ready_task_bank = -1;
+    wait_submissions();
+    write_register(CONTROL, CONTROL_RESET);
+  endtask
+
+  // targeted tasks for the unit that are released and not yet delivered
+  function automatic int held_at(int unit);
+    int count;
+    count = 0;
+    foreach (released[record])
+      if (record[63] && int'(record[62:59]) == unit) count++;
+    return count;
+  endfunction
+
+  // The unit is let go until it holds no more than the given queue and its two-entry output buffer, then stopped
+  // and topped up, because it may deliver one more after the stop.
+  task automatic hold_unit_at(input int unit, input int queued, input string when);
+    logic [31:0] ejections;
+    int start;
+    int missing;
+    start = cycle;
+    ready_percent[unit] = 100;
+    while (held_at(unit) > queued + 2) begin
+      step();
+      if (cycle - start > 300) begin
+        fail($sformatf("%s: unit %0d still holds %0d tasks after 300 cycles", when, unit, held_at(unit)));
+        break;
+      end
+    end
+    ready_percent[unit] = 0;
+    steps(4);
+    missing = queued + 2 - held_at(unit);
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < missing; count++) queue_ready_task(unit, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + missing, 200, when);
+  endtask
+
   // a retarget in an arc with a masked unit
   task automatic test_mask_retarget();
     logic [31:0] snapshot [4];
     logic [31:0] retargets;
-    int cleared_edge;
+    int enabled_edge;
     int latest;
     watchdog_cycles = 4000;
 
@@ -2943,26 +3002,24 @@ module tsu_tb;
     snapshot = '{32'h00080808, 32'h08080808, 32'h08080808, 32'h08080808};
     wait_snapshot(snapshot, 1300, "unit 3 alone with allowance in arc 1");
 
-    // unit 3 full, the others draining
+    // unit 3 stopped at 48 entries, the others draining
     for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = unit == 3 ? 0 : 100;
-    for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(3, 0, 1'b0);
+    for (int count = 0; count < MISS_QUEUED + 2; count++) queue_ready_task(3, 0, 1'b0);
     wait_submissions();
-    wait_ejections(15 * 10 + UNIT_CAPACITY, 600, "filling unit 3");
+    wait_ejections(15 * 10 + MISS_QUEUED + 2, 600, "unit 3 at 48 entries");
 
-    // The four flits placed on unit 3 miss it. Its alternate, unit 8, is masked, so each takes the first fallback
-    // candidate, an open unit of arc 1, within a lap of 18 cycles.
-    ready_task_bank = 0;
-    watched.delete();
-    cleared_edge = cycle;
-    for (int count = 0; count < 4; count++) queue_ready_task(-1, 0, 1'b1);
-    wait_submissions();
+    // Four flits from bank 0 take unit 3's allowance behind the targeted tasks that fill it, so all four miss it.
+    // Its alternate, unit 8, is masked, so each must be retargeted to an open unit of arc 1 within a lap of 18
+    // cycles.
+    queue_behind_targeted(3, '{4, 0});
+    enabled_edge = cycle;
     wait_tagged(RETARGET_BOUND + 40, "flits that missed unit 3");
     latest = 0;
     foreach (watched[record])
       if (delivered_at.exists(record) && delivered_at[record] > latest) latest = delivered_at[record];
     read_counter(RETARGETS, retargets);
-    $display("mask_retarget: flits that missed unit 3 delivered within %0d cycles of queueing, %0d retargets, %0d at unit 9",
-             latest - cleared_edge, retargets, count_tagged_at(9));
+    $display("mask_retarget: flits that missed unit 3 delivered %0d cycles after the enable, %0d retargets, %0d at unit 9",
+             latest - enabled_edge, retargets, count_tagged_at(9));
     if (count_tagged_in_arc(1) != 4 || count_tagged_at(3) != 0 || count_tagged_at(8) != 0)
       fail($sformatf("%0d of 4 flits that missed unit 3 retargeted within arc 1, %0d at unit 3, %0d at unit 8",
                      count_tagged_in_arc(1) - count_tagged_at(3) - count_tagged_at(8), count_tagged_at(3),
@@ -2970,8 +3027,9 @@ module tsu_tb;
     if (retargets != 4) fail($sformatf("RETARGETS reads %0d, expected 4, one for each flit that missed unit 3",
                                        retargets));
 
-    // The first retarget zeroed unit 3's allowance, so both arcs are spent and 4 more tasks take the fallback.
-    // A flit that the fallback sends to unit 3 is retargeted too.
+    // The first retarget zeroed unit 3's allowance, so both arcs are spent and 4 more tasks from bank 0 take the
+    // fallback. None may end at the full unit 3 or the masked unit 8.
+    ready_task_bank = 0;
     for (int count = 0; count < 4; count++) queue_ready_task(-1, 0, 1'b1);
     ready_task_bank = -1;
     wait_submissions();
@@ -3011,20 +3069,17 @@ module tsu_tb;
     snapshot = '{32'h28303030, 32'h30303030, 32'h30303030, 32'h30303030};
     wait_snapshot(snapshot, 2200, "unit 3 below the threshold");
 
-    // Unit 3 fills after the snapshot, so the tasks that its allowance takes all miss it. Its alternate, unit 8, is
+    // Unit 3 takes 8 more tasks after the snapshot and stops at 48 entries. Eight untargeted flits, four from each
+    // bank, take its allowance behind the targeted tasks that fill it, so they miss it. Its alternate, unit 8, is
     // masked, so they are retargeted to the open units 0 to 2.
-    for (int count = 0; count < UNIT_CAPACITY - 42; count++) queue_ready_task(3, 0, 1'b0);
+    for (int count = 0; count < MISS_QUEUED + 2 - 42; count++) queue_ready_task(3, 0, 1'b0);
     wait_submissions();
-    wait_ejections(15 * 50 + UNIT_CAPACITY, 600, "filling unit 3");
-    ready_task_bank = 0;
-    watched.delete();
-    for (int count = 0; count < 8; count++) queue_ready_task(-1, 0, 1'b1);
-    ready_task_bank = -1;
-    wait_submissions();
+    wait_ejections(15 * 50 + MISS_QUEUED + 2, 600, "unit 3 at 48 entries");
+    queue_behind_targeted(3, '{4, 4});
     steps(100);
     read_counter(RETARGETS, retargets);
     if (retargets == 0 || retargets > 8)
-      fail($sformatf("RETARGETS reads %0d after 8 untargeted tasks placed on the full unit 3", retargets));
+      fail($sformatf("RETARGETS reads %0d after 8 untargeted tasks placed on unit 3 ahead of its filling", retargets));
     circling = watched;
 
     // Every queue at or above the threshold. Nothing drains, so the next snapshot shows where the eight went.
@@ -3177,8 +3232,9 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
-  // queues at the threshold but one unit of arc 0 with the given allowance, which then fills
-  task automatic fill_light_unit(input int threshold, input int light, input int allowance, input string when);
+  // queues at the threshold but one unit with the given allowance, which then stops with the given queue
+  task automatic fill_light_unit(input int threshold, input int light, input int allowance, input int queued,
+                                 input string when);
     logic [31:0] snapshot [4];
     int allowances [UNITS];
     logic [31:0] ejections;
@@ -3187,28 +3243,24 @@ module tsu_tb;
     read_counter(EJECTIONS, ejections);
     set_allowances(threshold, allowances, when);
     for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = 0;
-    for (int count = 0; count < UNIT_CAPACITY - (threshold - allowance) - 2; count++) queue_ready_task(light, 0, 1'b0);
+    for (int count = 0; count < queued - (threshold - allowance); count++) queue_ready_task(light, 0, 1'b0);
     wait_submissions();
-    wait_ejections(longint'(ejections) + 16 * (threshold + 2) - allowance + UNIT_CAPACITY - (threshold - allowance) - 2,
-                   600, when);
+    wait_ejections(longint'(ejections) + 16 * (threshold + 2) - threshold + queued, 600, when);
   endtask
 
-  // THRESHOLD 48 and unit 5 masked, with unit 4 the only live unit of arc 0 and then full (design review case N1).
-  // A flit that misses unit 4 is offered unit 4 again and the masked alternate, unit 5, and must take the first
-  // fallback candidate instead.
+  // THRESHOLD 48 and unit 5 masked, with unit 4 the only live unit of arc 0 and stopped at 48 entries (design
+  // review case N1). One flit from bank 0 takes unit 4's allowance behind the targeted tasks that fill it. When it
+  // misses unit 4 it must go neither back to unit 4 nor to the masked alternate, unit 5, and must stay in arc 0.
   task automatic test_mask_retarget_skip();
     logic [31:0] first_count;
     logic [31:0] second_count;
     logic [63:0] record;
     watchdog_cycles = 6000;
     write_mask(32'h0020);
-    fill_light_unit(48, 4, 8, "unit 4 alone with allowance in arc 0");
+    fill_light_unit(48, 4, 8, MISS_QUEUED, "unit 4 alone with allowance in arc 0");
     for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = unit == 4 ? 0 : 100;
     read_counter(RETARGETS, first_count);
-    ready_task_bank = 0;
-    watched.delete();
-    queue_ready_task(-1, 0, 1'b1);
-    ready_task_bank = -1;
+    queue_behind_targeted(4, '{1, 0});
     wait_tagged(200, "the flit that missed unit 4");
     read_counter(RETARGETS, second_count);
     foreach (watched[key]) record = key;
@@ -3778,13 +3830,13 @@ module tsu_tb;
     if (count_tagged_at(unit) != 1) fail($sformatf("%s: the task did not reach unit %0d", when, unit));
   endtask
 
-  // With no allowance, a flit that misses bank 0's offer must take the second candidate, the next open unit after
-  // the offer, which these masks put where the offer's position plus one is masked. Arc 0 is open at units 5 and 12
+  // With no allowance, a flit that misses the unit at bank 0's position must be retargeted to the next open unit
+  // after it, which these masks put where that position plus one is masked. Arc 0 is open at units 5 and 12
   // (positions 1 and 4) and arc 1 at units 0 and 8 (positions 0 and 4), each with the other arc masked whole so that
   // every record takes the open arc. Bank 0 first takes unit 5 and unit 0, which leaves its positions at 2 in arc 0,
-  // two masked positions before unit 12, and at 1 in arc 1, where the unit after its offer, unit 8, wraps round to
-  // unit 0. Bank 1 takes unit 5 too, so that its next offer in arc 0 is unit 12. Units 12 and 8 are then full, and
-  // bank 1's next task in each arc misses bank 0's offer.
+  // two masked positions before unit 12, and at 1 in arc 1, where the open unit after unit 8 wraps round to unit 0.
+  // Bank 1 takes unit 5 too, so that its next offer in arc 0 is unit 12. Units 12 and 8 then stop at 48 entries,
+  // and bank 1's next task in each arc takes its unit behind the targeted tasks that fill it, so it misses.
   localparam logic [15:0] ARC0_OPEN_5_12 = 16'hefdf;
   localparam logic [15:0] ARC1_OPEN_0_8 = 16'hfefe;
 
@@ -3800,25 +3852,29 @@ module tsu_tb;
     steps(8);
     place_one(0, 0, "bank 0 in arc 1");
 
-    // units 12 and 8 full
+    // units 12 and 8 stopped at 48 entries
     ready_percent[12] = 0;
     ready_percent[8] = 0;
     read_counter(EJECTIONS, ejections);
-    for (int count = 0; count < UNIT_CAPACITY; count++) begin
+    for (int count = 0; count < MISS_QUEUED + 2; count++) begin
       queue_ready_task(12, 0, 1'b0);
       queue_ready_task(8, 0, 1'b0);
     end
     wait_submissions();
-    wait_ejections(longint'(ejections) + 2 * UNIT_CAPACITY, 600, "filling units 12 and 8");
+    wait_ejections(longint'(ejections) + 2 * (MISS_QUEUED + 2), 600, "units 12 and 8 at 48 entries");
 
     // one miss in each arc
     read_counter(RETARGETS, first_count);
     write_mask({16'h0, ARC0_OPEN_5_12});
     steps(8);
-    place_one(1, 5, "the flit that missed unit 12");
+    queue_behind_targeted(12, '{0, 1});
+    wait_tagged(RETARGET_BOUND + 60, "the flit that missed unit 12");
+    if (count_tagged_at(5) != 1) fail("the flit that missed unit 12 did not reach unit 5");
     write_mask({16'h0, ARC1_OPEN_0_8});
     steps(8);
-    place_one(1, 0, "the flit that missed unit 8");
+    queue_behind_targeted(8, '{0, 1});
+    wait_tagged(RETARGET_BOUND + 60, "the flit that missed unit 8");
+    if (count_tagged_at(0) != 1) fail("the flit that missed unit 8 did not reach unit 0");
     read_counter(RETARGETS, second_count);
     $display("mask_retarget_second: flits that missed units 12 and 8 retargeted, RETARGETS %0d to %0d", first_count,
              second_count);
@@ -3879,23 +3935,22 @@ module tsu_tb;
   endtask
 
   // STEER_MASK 0xFFF6 leaves units 0 and 3 alone open in arc 1 and masks arc 0 whole. In each round one of the two
-  // is the only live unit at a snapshot and then fills, so eight untargeted flits placed on it miss and are
-  // retargeted back to back to the other, which ejects them. Once both are empty, the next load gives each an
-  // allowance and arc 1 must take the untargeted records again. A count on the way that ends below the true one
-  // wraps and shows both units nearly full, which would close the arc for good. We keep to eight flits a round, so
-  // that a count that missed every one of them still ends at 56 or more and closes the arc at empty units.
+  // is the only live unit at a snapshot and stops at 48 entries. Eight untargeted flits, four from each bank, take
+  // its allowance behind the targeted tasks that fill it, so they miss and are retargeted back to back to the other,
+  // which ejects them. Once both are empty, the next load gives each an allowance and arc 1 must take the untargeted
+  // records again. A count on the way that ends below the true one wraps and shows both units nearly full, which
+  // would close the arc for good. We keep to eight flits a round, so that a count that missed every one of them
+  // still ends at 56 or more and closes the arc at empty units. Eight is also the most that fit, since the last one
+  // brings the stopped unit to 56 and the banks' queues then hold 12 records each.
   localparam logic [15:0] ARC1_OPEN_0_3 = 16'hfff6;
 
   task automatic retarget_count_round(input int full_unit, input int other_unit, input string when);
     logic [31:0] first_count;
     logic [31:0] second_count;
-    fill_light_unit(20, full_unit, 16, when);
+    fill_light_unit(20, full_unit, 16, MISS_QUEUED, when);
     for (int unit = 0; unit < UNITS; unit++) ready_percent[unit] = unit == full_unit ? 0 : 100;
     read_counter(RETARGETS, first_count);
-    ready_task_bank = 0;
-    watched.delete();
-    for (int count = 0; count < 8; count++) queue_ready_task(-1, 0, 1'b1);
-    ready_task_bank = -1;
+    queue_behind_targeted(full_unit, '{4, 4});
     wait_tagged(RETARGET_BOUND + 100, when);
     read_counter(RETARGETS, second_count);
     $display("mask_retarget_count: %s: %0d untargeted tasks at unit %0d, RETARGETS %0d to %0d", when,
@@ -3910,12 +3965,14 @@ module tsu_tb;
     wait_drained(1000, when);
   endtask
 
-  // In the rounds below, each arc has one unit stopped and full, and every other unit but the unit under test is
-  // masked. Flits placed by allowance on the full unit miss it and are retargeted to the unit under test, which
-  // ejects them. Its count on the way must then be back at 0, so that the arc stays open to untargeted records.
-  // Six flits a round, back to back, put four or more on their way to a unit two hops or more past the injector,
-  // and a count that lost up to eight still ends at 56 or more. At units 4 and 11, one hop past their injectors,
-  // no more than two are on their way at once. Units 4 and 0 are the full ones until they are tested themselves.
+  // In the rounds below, each arc has one unit stopped, and every other unit but the unit under test is masked.
+  // The stopped unit of the other arc is full, which closes that arc. The one in the arc under test is brought to
+  // 48 entries, and flits placed on it by allowance behind the targeted tasks that fill it miss it and are
+  // retargeted to the unit under test, which ejects them. Its count on the way must then be back at 0, so that the
+  // arc, whose stopped unit is full again, stays open to untargeted records. Six flits a round, three from each
+  // bank, back to back, put four or more on their way to a unit two hops or more past the injector, and a count
+  // that lost up to eight still ends at 56 or more. At units 4 and 11, one hop past their injectors, no more than
+  // two are on their way at once. Units 4 and 0 are the stopped ones until they are tested themselves.
   localparam int RETARGET_OPEN_ORDER [UNITS] = '{1, 2, 3, 8, 9, 10, 11, 5, 6, 7, 12, 13, 14, 15, 0, 4};
   localparam int RETARGET_OPEN_FLITS = 6;
 
@@ -3949,11 +4006,9 @@ module tsu_tb;
     steps(8);
 
     // flits on the lone live unit
+    hold_unit_at(missed_units[arc_of(unit)], MISS_QUEUED, when);
     read_counter(RETARGETS, first_count);
-    ready_task_bank = 0;
-    watched.delete();
-    for (int count = 0; count < RETARGET_OPEN_FLITS; count++) queue_ready_task(-1, 0, 1'b1);
-    ready_task_bank = -1;
+    queue_behind_targeted(missed_units[arc_of(unit)], '{RETARGET_OPEN_FLITS / 2, RETARGET_OPEN_FLITS / 2});
     wait_tagged(RETARGET_BOUND + 100, when);
     read_counter(RETARGETS, second_count);
     $display("mask_retarget_count: %s: %0d untargeted tasks at unit %0d, RETARGETS %0d to %0d", when,
