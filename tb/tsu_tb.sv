@@ -3840,11 +3840,32 @@ module tsu_tb;
   localparam logic [15:0] ARC0_OPEN_5_12 = 16'hefdf;
   localparam logic [15:0] ARC1_OPEN_0_8 = 16'hfefe;
 
+  // A full unit is offered only in an arc with every unit unmasked, so the second candidate also gets a round in
+  // each arc with the other arc masked whole. Bank 0 takes in the arc from the given position until it stands at
+  // position 5 beside bank 1, and the unit there is filled. Bank 1's next task misses it and must take the unit at
+  // position 6.
+  task automatic second_candidate_round(input int arc, input int position);
+    logic [31:0] ejections;
+    int full_unit;
+    full_unit = arc_unit(arc, 5);
+    write_mask(arc == 0 ? 32'h0f0f : 32'hf0f0);
+    steps(8);
+    for (int walk = position; walk < 5; walk++)
+      place_one(0, arc_unit(arc, walk), $sformatf("bank 0 at position %0d of arc %0d", walk, arc));
+    ready_percent[full_unit] = 0;
+    read_counter(EJECTIONS, ejections);
+    for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(full_unit, 0, 1'b0);
+    wait_submissions();
+    wait_ejections(longint'(ejections) + UNIT_CAPACITY, 600, $sformatf("filling unit %0d", full_unit));
+    place_one(1, arc_unit(arc, 6), $sformatf("the flit that missed unit %0d", full_unit));
+    ready_percent[full_unit] = 100;
+  endtask
+
   task automatic test_mask_retarget_second();
     logic [31:0] ejections;
     logic [31:0] first_count;
     logic [31:0] second_count;
-    watchdog_cycles = 3000;
+    watchdog_cycles = 4000;
     load_after_core_reset(32'h0, ARC0_OPEN_5_12);
     place_one(0, 5, "bank 0 in arc 0");
     place_one(1, 5, "bank 1 in arc 0");
@@ -3882,6 +3903,18 @@ module tsu_tb;
       fail($sformatf("RETARGETS went from %0d to %0d for two flits that missed, expected two more", first_count,
                      second_count));
     ready_percent = '{default: 100};
+    wait_drained(600, "units 12 and 8 released");
+
+    // each arc unmasked whole, bank 0 at position 2 of arc 0 and 1 of arc 1
+    read_counter(RETARGETS, first_count);
+    second_candidate_round(0, 2);
+    second_candidate_round(1, 1);
+    read_counter(RETARGETS, second_count);
+    $display("mask_retarget_second: flits that missed units 13 and 9 retargeted, RETARGETS %0d to %0d", first_count,
+             second_count);
+    if (second_count != first_count + 2)
+      fail($sformatf("RETARGETS went from %0d to %0d for two flits that missed in unmasked arcs, expected two more",
+                     first_count, second_count));
     wait_drained(600, "end of the second candidate case");
     write_mask(32'h0);
     check_mask_rule("end of test");
@@ -3966,49 +3999,40 @@ module tsu_tb;
   endtask
 
   // In the rounds below, each arc has one unit stopped, and every other unit but the unit under test is masked.
-  // The stopped unit of the other arc is full, which closes that arc. The one in the arc under test is brought to
-  // 48 entries, and flits placed on it by allowance behind the targeted tasks that fill it miss it and are
-  // retargeted to the unit under test, which ejects them. Its count on the way must then be back at 0, so that the
-  // arc, whose stopped unit is full again, stays open to untargeted records. Six flits a round, three from each
-  // bank, back to back, put four or more on their way to a unit two hops or more past the injector, and a count
-  // that lost up to eight still ends at 56 or more. At units 4 and 11, one hop past their injectors, no more than
-  // two are on their way at once. Units 4 and 0 are the stopped ones until they are tested themselves.
+  // The stopped unit of the other arc is full and alone unmasked there, so that arc is closed only if that unit is
+  // seen nearly full. The one in the arc under test is brought to 48 entries, and flits placed on it by allowance
+  // behind the targeted tasks that fill it miss it and are retargeted to the unit under test, which ejects them.
+  // Its count on the way must then be back at 0, so that the arc, whose stopped unit is full again, stays open to
+  // untargeted records. Six flits a round, three from each bank, back to back, put four or more on their way to a
+  // unit two hops or more past the injector, and a count that lost up to eight still ends at 56 or more. At units
+  // 4 and 11, one hop past their injectors, no more than two are on their way at once. Units 0 and 4 are the
+  // stopped units of their arcs for seven rounds each, and every unit closes the other arc in one round.
   localparam int RETARGET_OPEN_ORDER [UNITS] = '{1, 2, 3, 8, 9, 10, 11, 5, 6, 7, 12, 13, 14, 15, 0, 4};
+  localparam int RETARGET_MISSED [UNITS] = '{0, 0, 0, 0, 0, 0, 0, 4, 4, 4, 4, 4, 4, 4, 1, 5};
+  localparam int RETARGET_CLOSING [UNITS] = '{5, 6, 7, 12, 13, 14, 15, 1, 2, 3, 8, 9, 10, 11, 4, 0};
   localparam int RETARGET_OPEN_FLITS = 6;
 
-  int missed_units [2];
-
-  task automatic hold_missed_units(input int arc0_unit, input int arc1_unit);
-    logic [31:0] ejections;
-    ready_percent = '{default: 100};
-    missed_units = '{arc0_unit, arc1_unit};
-    read_counter(EJECTIONS, ejections);
-    for (int arc = 0; arc < 2; arc++) begin
-      ready_percent[missed_units[arc]] = 0;
-      for (int count = 0; count < UNIT_CAPACITY; count++) queue_ready_task(missed_units[arc], 0, 1'b0);
-    end
-    wait_submissions();
-    wait_ejections(longint'(ejections) + 2 * UNIT_CAPACITY, 800,
-                   $sformatf("filling units %0d and %0d", arc0_unit, arc1_unit));
-    steps(UNIT_CAPACITY);
-  endtask
-
-  task automatic retarget_open_round(input int unit);
+  task automatic retarget_open_round(input int unit, input int missed, input int closing);
     logic [15:0] load_mask;
     logic [31:0] first_count;
     logic [31:0] second_count;
     string when;
-    when = $sformatf("flits that missed unit %0d retargeted to unit %0d", missed_units[arc_of(unit)], unit);
-    load_mask = ~((16'h1 << missed_units[0]) | (16'h1 << missed_units[1]));
+    when = $sformatf("flits that missed unit %0d retargeted to unit %0d", missed, unit);
+
+    // every other unit running
+    for (int other = 0; other < UNITS; other++)
+      if (other != missed && other != closing) ready_percent[other] = 100;
+    hold_unit_at(closing, UNIT_CAPACITY - 2, $sformatf("unit %0d full", closing));
+    hold_unit_at(missed, MISS_QUEUED, when);
+    load_mask = ~((16'h1 << missed) | (16'h1 << closing));
     write_mask({16'h0, load_mask});
     wait_past_snapshot();
     write_mask({16'h0, load_mask & ~(16'h1 << unit)});
     steps(8);
 
     // flits on the lone live unit
-    hold_unit_at(missed_units[arc_of(unit)], MISS_QUEUED, when);
     read_counter(RETARGETS, first_count);
-    queue_behind_targeted(missed_units[arc_of(unit)], '{RETARGET_OPEN_FLITS / 2, RETARGET_OPEN_FLITS / 2});
+    queue_behind_targeted(missed, '{RETARGET_OPEN_FLITS / 2, RETARGET_OPEN_FLITS / 2});
     wait_tagged(RETARGET_BOUND + 100, when);
     read_counter(RETARGETS, second_count);
     $display("mask_retarget_count: %s: %0d untargeted tasks at unit %0d, RETARGETS %0d to %0d", when,
@@ -4019,8 +4043,8 @@ module tsu_tb;
 
     // arc still open
     steps(8);
-    place_one(0, unit, $sformatf("unit %0d empty after the retargets, unit %0d full", unit,
-                                 missed_units[arc_of(unit)]));
+    place_one(0, unit, $sformatf("unit %0d empty after the retargets, units %0d and %0d full", unit, missed,
+                                 closing));
   endtask
 
   task automatic test_mask_retarget_count();
@@ -4043,12 +4067,11 @@ module tsu_tb;
              count_tagged_at(0), count_tagged_at(3));
     expect_exact(allowances, 0, "allowances of units 0 and 3 after the retargets");
 
-    // every unit in turn, the others of its arc masked or full
+    // every unit in turn, the others of its arc masked or stopped
     watchdog_cycles = 8000 + UNITS * 1400;
     write_register(THRESHOLD, 32'd127);
     for (int index = 0; index < UNITS; index++) begin
-      if (index == 0 || index == UNITS - 2) hold_missed_units(index == 0 ? 4 : 5, index == 0 ? 0 : 1);
-      retarget_open_round(RETARGET_OPEN_ORDER[index]);
+      retarget_open_round(RETARGET_OPEN_ORDER[index], RETARGET_MISSED[index], RETARGET_CLOSING[index]);
       if (failures != 0) break;
     end
     ready_percent = '{default: 100};
