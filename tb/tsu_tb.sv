@@ -3861,6 +3861,55 @@ module tsu_tb;
     ready_percent[full_unit] = 100;
   endtask
 
+  // In an arc with a masked unit and nothing live, the second candidate is read only if the unit at bank 0's
+  // position has room again when the flit that missed it is back at the injector. Both banks take unit 10, which
+  // leaves them at position 7, and arc 1 is then opened at units 11 and 3 alone (positions 7 and 3). Unit 11 stops
+  // at 48 entries, and bank 1's flit, placed on it behind 16 targeted tasks, misses it. That flit is the 17th that
+  // the injector takes after the enable at edge E, so it passes unit 11 at E + 18 and is back at the injector at
+  // E + 35. Unit 11 takes its first task at E + 19 and its queue drains one a cycle from three edges later, so with
+  // the flit counted it is below 56 a few cycles before the flit returns. Any first take from E + 16 to E + 21
+  // works. An earlier one lets the flit in, and a later one leaves unit 3 as bank 0's offer. The flit must take the
+  // second candidate, unit 3, four positions after unit 11, and bank 0 must still stand at unit 11, which a
+  // retarget to its offer would have moved past unit 3.
+  localparam logic [15:0] ARC1_OPEN_10_11 = 16'hf3ff;
+  localparam logic [15:0] ARC1_OPEN_3_11 = 16'hf7f7;
+  localparam logic [15:0] ARC1_OPEN_3_8_11 = 16'hf6f7;
+  localparam int SECOND_FIRST_TAKE = 19;
+
+  task automatic masked_second_round();
+    int enable_edge;
+    int first_take;
+    write_mask({16'h0, ARC1_OPEN_10_11});
+    steps(8);
+    place_one(0, 10, "bank 0 at position 6 of arc 1");
+    place_one(1, 10, "bank 1 at position 6 of arc 1");
+    write_mask({16'h0, ARC1_OPEN_3_11});
+    steps(8);
+    hold_unit_at(11, MISS_QUEUED, "unit 11 at 48 entries");
+
+    // unit 11 let go just after the miss
+    queue_behind_targeted(11, '{0, 1});
+    enable_edge = axi_handshake_edge;
+    step_until(enable_edge + SECOND_FIRST_TAKE - 1);
+    ready_percent[11] = 100;
+    wait_tagged(RETARGET_BOUND + 60, "the flit that missed unit 11");
+    if (count_tagged_at(3) != 1) fail("the flit that missed unit 11 did not reach unit 3");
+    wait_drained(600, "unit 11 released");
+    first_take = 0;
+    foreach (delivery_unit[record])
+      if (delivery_unit[record] == 11 && delivered_at[record] > enable_edge &&
+          (first_take == 0 || delivered_at[record] < first_take))
+        first_take = delivered_at[record];
+    if (first_take != enable_edge + SECOND_FIRST_TAKE)
+      fail($sformatf("unit 11 took its first task at edge %0d, %0d after the enable, expected %0d", first_take,
+                     first_take - enable_edge, SECOND_FIRST_TAKE));
+
+    // bank 0 still at position 7
+    write_mask({16'h0, ARC1_OPEN_3_8_11});
+    steps(8);
+    place_one(0, 11, "bank 0 after the flit that missed unit 11 took unit 3");
+  endtask
+
   task automatic test_mask_retarget_second();
     logic [31:0] ejections;
     logic [31:0] first_count;
@@ -3916,6 +3965,17 @@ module tsu_tb;
       fail($sformatf("RETARGETS went from %0d to %0d for two flits that missed in unmasked arcs, expected two more",
                      first_count, second_count));
     wait_drained(600, "end of the second candidate case");
+
+    // arc 1 open at units 11 and 3 alone
+    read_counter(RETARGETS, first_count);
+    masked_second_round();
+    read_counter(RETARGETS, second_count);
+    $display("mask_retarget_second: flit that missed unit 11 in arc 1 open at units 11 and 3, RETARGETS %0d to %0d",
+             first_count, second_count);
+    if (second_count != first_count + 1)
+      fail($sformatf("RETARGETS went from %0d to %0d for the flit that missed unit 11, expected one more",
+                     first_count, second_count));
+    wait_drained(600, "end of the masked second candidate round");
     write_mask(32'h0);
     check_mask_rule("end of test");
     finish_bench(RETARGETS_SOME);
