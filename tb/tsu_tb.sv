@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of the task scheduling unit
-module tsu_tb;
+module tsu_tb #(
+  parameter int READY_DEPTH = 24
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -10,6 +12,7 @@ module tsu_tb;
   localparam int LATENCY_BOUND = 12;
   localparam int UNIT_CAPACITY = 66;
   localparam int SETTLE_CYCLES = 40;
+  localparam int QUEUE_DEPTH = READY_DEPTH / 2;
 
   // register map
   localparam logic [11:0] CONTROL = 12'h000;
@@ -100,7 +103,7 @@ module tsu_tb;
     .u``n``_cpl_data   (cpl_data[n]), \
     .u``n``_cpl_ready  (cpl_ready[n]),
 
-  tsu dut (
+  tsu #(.READY_DEPTH (READY_DEPTH)) dut (
     .clk         (clk),
     .aclk        (aclk),
     .rst_n       (rst_n),
@@ -2210,9 +2213,9 @@ module tsu_tb;
   localparam int PENDING_BOUND = BLOCK_CYCLES + 2 * SLOTS + 40;
 
   // Four consumers of one completion, all for one unit, must arrive in consumer order while both
-  // injectors drain their bank. The bank holds 11 ready tasks for each arc behind disabled
-  // injectors, so the pending map is empty, both queues have room and every consumer takes the
-  // direct path. Each trial offers the completion at another distance from the enabling write,
+  // injectors drain their bank. The bank holds one ready task fewer than a queue's depth for each
+  // arc behind disabled injectors, so the pending map is empty, both queues have room and every
+  // consumer takes the direct path. Each trial offers the completion at another distance from the enabling write,
   // so that in some trial the consumers meet the first takes of both injectors.
   task automatic drain_order_trial(input int bank, input int delay);
     int word;
@@ -2239,7 +2242,7 @@ module tsu_tb;
       queue_task(bank, slots[consumer], consumers[consumer], 1);
     end
     queue_context(bank, index, context_word(producer, slots[0], slots[1], slots[2], slots[3], 4));
-    for (int count = 0; count < 22; count++) begin
+    for (int count = 0; count < 2 * (QUEUE_DEPTH - 1); count++) begin
       slot = free_slots[bank].pop_front();
       queue_task(bank, slot, make_record(bank, slot, arc_unit(count % 2, count / 2), 0), 0);
     end
@@ -2257,18 +2260,21 @@ module tsu_tb;
                        delivered_at[consumers[consumer - 1]]));
   endtask
 
-  // Both injectors are disabled while each bank takes 12 tasks for one arc, which fill that
-  // arc's queue, and then five for the other arc, which arrive while it is full. Over the two
-  // calls of a round each queue takes 17 entries, five more than its depth, so in twelve rounds
-  // it fills with its newest entry at every place in turn.
+  // Both injectors are disabled while each bank fills one arc's queue and then takes five tasks
+  // for the other arc, which arrive while the first is full. Over the two calls of a round each
+  // queue takes five entries more than its depth, so in as many rounds as it has entries it fills
+  // with its newest entry at every place in turn. At a depth of 5 or 10 entries the rounds take
+  // seven more instead, because five more would bring the newest entry back to the same place.
+  localparam int QUEUE_EXTRA = QUEUE_DEPTH % 5 == 0 ? 7 : 5;
+
   task automatic full_queue_round(input int full_arc);
     int slot;
     int arc;
     write_register(CONTROL, 32'h0);
     for (int bank = 0; bank < 2; bank++) begin
-      for (int count = 0; count < 17; count++) begin
+      for (int count = 0; count < QUEUE_DEPTH + QUEUE_EXTRA; count++) begin
         slot = free_slots[bank].pop_front();
-        arc = count < 12 ? full_arc : 1 - full_arc;
+        arc = count < QUEUE_DEPTH ? full_arc : 1 - full_arc;
         queue_task(bank, slot, make_record(bank, slot, arc_unit(arc, count + bank), random_below(4)), 0);
       end
     end
@@ -2284,7 +2290,7 @@ module tsu_tb;
     int slot;
     write_register(CONTROL, 32'h1);
     for (int bank = 0; bank < 2; bank++) begin
-      for (int count = 0; count < 12; count++) begin
+      for (int count = 0; count < QUEUE_DEPTH; count++) begin
         slot = 8 * count + (count + 4) % 8;
         claim_slot(bank, slot);
         queue_task(bank, slot, make_record(bank, slot, arc_unit(1, count), 0), 0);
@@ -2340,7 +2346,7 @@ module tsu_tb;
     for (int bank = 0; bank < 2; bank++)
       for (int delay = 0; delay < 8; delay++)
         drain_order_trial(bank, delay);
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < QUEUE_DEPTH; round++) begin
       full_queue_round(0);
       full_queue_round(1);
     end
@@ -4004,10 +4010,13 @@ module tsu_tb;
   endtask
 
   // The load after a core reset with one arc masked gives allowances to the other alone, and the register is then
-  // cleared. The spent arc has every unit open, so it takes no refill. Completions release 16 untargeted tasks in
-  // bank 0 and 16 tasks targeted at the other arc in bank 1 back to back, so bank 0's queue for the other arc holds
-  // records while its queue for the spent arc is empty, and never fills. Every untargeted task must take the other
-  // arc's allowance. Each arc is spent in turn.
+  // cleared. The spent arc has every unit open, so it takes no refill. Completions release untargeted tasks in
+  // bank 0 and as many tasks targeted at the other arc in bank 1 back to back, so bank 0's queue for the other arc
+  // holds records while its queue for the spent arc is empty. Its injector takes from both banks in turn, so that
+  // queue grows to about half the tasks, and four tasks for every three of its entries (16 at READY_DEPTH 24) never
+  // fill it. Every untargeted task must take the other arc's allowance. Each arc is spent in turn.
+  localparam int REFILL_CONTEXTS = QUEUE_DEPTH / 3;
+
   task automatic refill_round(input int spent_arc);
     int slot;
     int producer;
@@ -4017,7 +4026,7 @@ module tsu_tb;
     write_mask(32'h0);
     watched.delete();
     for (int bank = 0; bank < 2; bank++)
-      for (int index = 0; index < 4; index++) begin
+      for (int index = 0; index < REFILL_CONTEXTS; index++) begin
         for (int consumer = 0; consumer < 4; consumer++) begin
           slot = free_slots[bank].pop_front();
           record = make_record(bank, slot, bank == 0 ? -1 : arc_unit(1 - spent_arc, index + consumer), 0);
