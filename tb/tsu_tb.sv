@@ -4289,6 +4289,116 @@ module tsu_tb #(
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Stopped units of a masked arc
+  // The stopped units are the only unmasked units of their arc. They are empty at the snapshot S, stop taking tasks
+  // at S + 8 and are sent the given numbers of targeted tasks, two of which wait in each output buffer. Completions
+  // queued for R make untargeted tasks ready, and at R + 200 the arc's masked units are sent 14 targeted tasks,
+  // which must reach them while the stopped units stay stopped. A stopped unit's queue and the untargeted tasks on
+  // their way to it come to 63 or below, so every untargeted task given to it finds an entry, no flit misses its
+  // unit and RETARGETS does not move. The units stay stopped until the next snapshot, which must show every
+  // stopped queue below 64, and only then take tasks again.
+  // Without the stall each of the 14 tasks is on the ring within about 20 cycles of its submission, and the
+  // records ahead of it in the arc's ready queues, at most READY_DEPTH, all find room, so 300 cycles leave a wide
+  // margin.
+  localparam int STOPPED_BOUND = 300;
+  localparam int STOPPED_RELEASE = 421;
+
+  task automatic read_occupancy(input int unit, output int occupancy);
+    logic [31:0] word;
+    read_register(OCCUPANCY0 + 12'(4 * (unit / 4)), word);
+    occupancy = int'(word[8 * (unit % 4) +: 8]);
+  endtask
+
+  task automatic stopped_units_round(input logic [15:0] stopped, input int fill [UNITS], input int masked_units [$],
+                                     input logic [15:0] later_mask, input int snapshot_edge, input string when);
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    int release_edge;
+    int occupancy;
+    int start;
+    release_edge = snapshot_edge + STOPPED_RELEASE;
+    $display("%s: snapshot S at edge %0d, completions from R = S + %0d", when, snapshot_edge, STOPPED_RELEASE);
+
+    // stop and fill
+    step_until(snapshot_edge + 7);
+    for (int unit = 0; unit < UNITS; unit++)
+      if (stopped[unit]) ready_percent[unit] = 0;
+    for (int count = 0; count < UNIT_CAPACITY; count++)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (stopped[unit] && count < fill[unit]) queue_ready_task(unit, 0, 1'b0);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (!stopped[unit]) continue;
+      read_occupancy(unit, occupancy);
+      if (occupancy != 0)
+        fail($sformatf("%s: case not placed, unit %0d holds %0d tasks at the snapshot", when, unit, occupancy));
+    end
+    if (later_mask != mask_value) write_mask({16'h0, later_mask});
+
+    // release, then targeted work for the masked units
+    step_until(release_edge - 30);
+    read_counter(RETARGETS, first_count);
+    step_until(release_edge + 199);
+    watched.delete();
+    for (int count = 0; count < 14; count++) queue_ready_task(masked_units[count % masked_units.size()], 0, 1'b1);
+    start = cycle;
+    wait_tagged(STOPPED_BOUND, $sformatf("%s: targeted tasks for the masked units", when));
+    $display("%s: %0d of %0d targeted tasks for the masked units delivered in %0d cycles", when,
+             count_tagged_delivered(), watched.size(), cycle - start);
+
+    // next snapshot, with the units still stopped
+    step_until(snapshot_after(cycle) + 3);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (!stopped[unit]) continue;
+      read_occupancy(unit, occupancy);
+      $display("%s: unit %0d holds %0d tasks at the snapshot while stopped", when, unit, occupancy);
+      if (occupancy > 63)
+        fail($sformatf("%s: queue reached 64, unit %0d holds %0d tasks at the snapshot while stopped, %s", when,
+                       unit, occupancy, "where its queue and the untargeted tasks on their way stay at 63 or below"));
+    end
+    read_counter(RETARGETS, second_count);
+    $display("%s: RETARGETS %0d before the release, %0d at the snapshot", when, first_count, second_count);
+    if (second_count != first_count)
+      fail($sformatf("%s: flits circled, RETARGETS went from %0d to %0d while the units were stopped", when,
+                     first_count, second_count));
+
+    // units resume
+    ready_percent = '{default: 100};
+    wait_drained(3000, when);
+    if (count_untargeted_in(mask_value) != 0)
+      fail($sformatf("%s: %0d untargeted tasks reached masked units", when, count_untargeted_in(mask_value)));
+  endtask
+
+  // STEER_MASK 0xFFF5 leaves units 1 and 3 the only unmasked units, both in arc 1. At THRESHOLD 55 both are empty at
+  // the snapshot, so each has an allowance of 55, and they stop with 18 and 42 tasks in their queues. 112 untargeted
+  // tasks of random cost wait for 28 completions, which come at R = S + 421. The case keeps to those edges but for
+  // two points: the 16 completion ports take the 28 completions on two edges, 16 at R and 12 at R + 1, and the
+  // targeted tasks pass the submission port one an edge, from S + 8 and from R + 200.
+  localparam logic [15:0] ARC1_PAIR = 16'hfff5;
+  localparam int PAIR_MASKED_UNITS [6] = '{0, 2, 8, 9, 10, 11};
+
+  task automatic test_mask_pair_room();
+    int fill [UNITS];
+    int masked_units [$];
+    int snapshot_edge;
+    watchdog_cycles = 8000;
+    write_register(THRESHOLD, 32'd55);
+    write_mask({16'h0, ARC1_PAIR});
+    preload_fours(0, 14, -1, -1, 1'b0);
+    preload_fours(1, 14, -1, -1, 1'b0);
+    wait_submissions();
+
+    fill = '{default: 0};
+    fill[1] = 20;
+    fill[3] = 44;
+    foreach (PAIR_MASKED_UNITS[index]) masked_units.push_back(PAIR_MASKED_UNITS[index]);
+    snapshot_edge = snapshot_after(cycle + 20);
+    release_contexts(preloaded, snapshot_edge + STOPPED_RELEASE);
+    preloaded.delete();
+    stopped_units_round(16'h000a, fill, masked_units, ARC1_PAIR, snapshot_edge, "units 1 and 3 stopped");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -4310,7 +4420,7 @@ module tsu_tb #(
       "mask_saturation", "mask_single", "mask_retarget", "mask_all", "mask_midwrite", "mask_reset", "mask_register",
       "mask_fallback_unit", "mask_retarget_skip", "mask_single_open", "mask_stall", "mask_reset_phase",
       "mask_remask", "mask_sustained", "mask_lone_stall", "mask_retarget_second", "mask_nearly_full",
-      "steer_parked_offer", "mask_lone_room", "mask_retarget_count": begin
+      "steer_parked_offer", "mask_lone_room", "mask_retarget_count", "mask_pair_room": begin
         second_name = name;
         second_busy = 1'b1;
         wait (!second_busy);
@@ -4341,6 +4451,7 @@ module tsu_tb #(
       "steer_parked_offer": test_steer_parked_offer();
       "mask_lone_room": test_mask_lone_room();
       "mask_retarget_count": test_mask_retarget_count();
+      "mask_pair_room": test_mask_pair_room();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
