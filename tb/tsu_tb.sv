@@ -195,6 +195,15 @@ module tsu_tb #(
     return int'(next_random() % limit);
   endfunction
 
+  // +seed=N restarts the random stream from N
+  function automatic void seed_random();
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+      if (random_state == 0) fail($sformatf("seed %0d leaves the random stream at 0", seed));
+    end
+  endfunction
+
   // ring geometry
   function automatic int arc_of(int unit);
     return unit[2] ? 0 : 1;
@@ -1268,16 +1277,12 @@ module tsu_tb #(
   task automatic test_workload();
     real injection_rate;
     real decrement_rate;
-    int seed;
     logic [15:0] mask;
     bit masked;
     int write_edge;
     int window_start;
     watchdog_cycles = 8000;
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
-      if (random_state == 0) fail($sformatf("seed %0d leaves the random stream at 0", seed));
-    end
+    seed_random();
     if ($test$plusargs("untargeted")) untargeted_percent = 100;
     masked = $value$plusargs("steer_mask=%h", mask);
     if (masked) begin
@@ -4399,6 +4404,91 @@ module tsu_tb #(
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Untargeted tasks of random cost in contexts of four consumers, the last context taking what is left
+  function automatic void preload_untargeted(int bank, int count);
+    int slot;
+    int index;
+    int producer;
+    int size;
+    int consumers [4];
+    for (int first = 0; first < count; first += 4) begin
+      size = count - first < 4 ? count - first : 4;
+      consumers = '{default: 0};
+      for (int consumer = 0; consumer < size; consumer++) begin
+        slot = free_slots[bank].pop_front();
+        queue_task(bank, slot, make_record(bank, slot, -1, random_below(4)), 1);
+        consumers[consumer] = slot;
+      end
+      index = free_contexts[bank].pop_front();
+      producer = random_below(1024);
+      queue_context(bank, index, context_word(producer, consumers[0], consumers[1], consumers[2], consumers[3], size));
+      preloaded.push_back('{bank, index, producer});
+    end
+  endfunction
+
+  // One to three units of one arc are left unmasked and stop, with the rest of the arc masked. The other arc is
+  // masked whole, or masked at the allowance load and unmasked just after it, which leaves it spent and open to the
+  // fallback. +seed=N draws the arc, the units, THRESHOLD (40 to 127), each stopped unit's queue (0 to 50 tasks) and
+  // the number of untargeted tasks released (48 to 120).
+  task automatic test_mask_stop_random();
+    int arc;
+    int unit;
+    int open_count;
+    int threshold;
+    int untargeted;
+    int snapshot_edge;
+    int fill [UNITS];
+    int masked_units [$];
+    bit other_open;
+    logic [15:0] stopped;
+    logic [15:0] load_mask;
+    logic [15:0] later_mask;
+    string units;
+    string queues;
+    watchdog_cycles = 8000;
+    seed_random();
+    arc = random_below(2);
+    open_count = 1 + random_below(3);
+    stopped = '0;
+    while ($countones(stopped) < open_count) stopped[arc_unit(arc, random_below(8))] = 1'b1;
+    other_open = random_below(2) == 1;
+    threshold = 40 + random_below(88);
+    untargeted = 48 + random_below(73);
+
+    // stopped units and their fill, masked units of the arc
+    fill = '{default: 0};
+    units = "";
+    queues = "";
+    for (int index = 0; index < 8; index++) begin
+      unit = arc_unit(arc, index);
+      if (stopped[unit]) begin
+        fill[unit] = 2 + random_below(51);
+        units = {units, units == "" ? "" : ",", $sformatf("%0d", unit)};
+        queues = {queues, queues == "" ? "" : ",", $sformatf("%0d", fill[unit] - 2)};
+      end else begin
+        masked_units.push_back(unit);
+      end
+    end
+    load_mask = ~stopped;
+    later_mask = load_mask;
+    if (other_open)
+      for (int index = 0; index < 8; index++) later_mask[arc_unit(1 - arc, index)] = 1'b0;
+    $display("mask_stop_random: depth=%0d arc=%0d units=%s other=%s threshold=%0d queues=%s untargeted=%0d",
+             READY_DEPTH, arc, units, other_open ? "open" : "masked", threshold, queues, untargeted);
+
+    write_register(THRESHOLD, 32'(threshold));
+    write_mask({16'h0, load_mask});
+    preload_untargeted(0, untargeted - untargeted / 2);
+    preload_untargeted(1, untargeted / 2);
+    wait_submissions();
+    snapshot_edge = snapshot_after(cycle + 20);
+    release_contexts(preloaded, snapshot_edge + STOPPED_RELEASE);
+    preloaded.delete();
+    stopped_units_round(stopped, fill, masked_units, later_mask, snapshot_edge, "mask_stop_random");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -4420,7 +4510,7 @@ module tsu_tb #(
       "mask_saturation", "mask_single", "mask_retarget", "mask_all", "mask_midwrite", "mask_reset", "mask_register",
       "mask_fallback_unit", "mask_retarget_skip", "mask_single_open", "mask_stall", "mask_reset_phase",
       "mask_remask", "mask_sustained", "mask_lone_stall", "mask_retarget_second", "mask_nearly_full",
-      "steer_parked_offer", "mask_lone_room", "mask_retarget_count", "mask_pair_room": begin
+      "steer_parked_offer", "mask_lone_room", "mask_retarget_count", "mask_pair_room", "mask_stop_random": begin
         second_name = name;
         second_busy = 1'b1;
         wait (!second_busy);
@@ -4452,6 +4542,7 @@ module tsu_tb #(
       "mask_lone_room": test_mask_lone_room();
       "mask_retarget_count": test_mask_retarget_count();
       "mask_pair_room": test_mask_pair_room();
+      "mask_stop_random": test_mask_stop_random();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
