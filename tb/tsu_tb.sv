@@ -4315,7 +4315,8 @@ module tsu_tb #(
   endtask
 
   task automatic stopped_units_round(input logic [15:0] stopped, input int fill [UNITS], input int masked_units [$],
-                                     input logic [15:0] later_mask, input int snapshot_edge, input string when);
+                                     input logic [15:0] later_mask, input int snapshot_edge, input int drain_limit,
+                                     input string when);
     logic [31:0] first_count;
     logic [31:0] second_count;
     int release_edge;
@@ -4368,7 +4369,7 @@ module tsu_tb #(
 
     // units resume
     ready_percent = '{default: 100};
-    wait_drained(3000, when);
+    wait_drained(drain_limit, when);
     if (count_untargeted_in(mask_value) != 0)
       fail($sformatf("%s: %0d untargeted tasks reached masked units", when, count_untargeted_in(mask_value)));
   endtask
@@ -4399,7 +4400,7 @@ module tsu_tb #(
     snapshot_edge = snapshot_after(cycle + 20);
     release_contexts(preloaded, snapshot_edge + STOPPED_RELEASE);
     preloaded.delete();
-    stopped_units_round(16'h000a, fill, masked_units, ARC1_PAIR, snapshot_edge, "units 1 and 3 stopped");
+    stopped_units_round(16'h000a, fill, masked_units, ARC1_PAIR, snapshot_edge, 3000, "units 1 and 3 stopped");
     check_mask_rule("end of test");
     finish_bench(RETARGETS_NONE);
   endtask
@@ -4437,6 +4438,7 @@ module tsu_tb #(
     int threshold;
     int untargeted;
     int snapshot_edge;
+    int drain_limit;
     int fill [UNITS];
     int masked_units [$];
     bit other_open;
@@ -4476,6 +4478,12 @@ module tsu_tb #(
     $display("mask_stop_random: depth=%0d arc=%0d units=%s other=%s threshold=%0d queues=%s untargeted=%0d",
              READY_DEPTH, arc, units, other_open ? "open" : "masked", threshold, queues, untargeted);
 
+    // With one unmasked unit and the other arc masked, the untargeted tasks left when the unit resumes go out by its
+    // allowance alone, at least (THRESHOLD - 8) / 4 of them at each load, so the drain can take many loads.
+    drain_limit = 3000;
+    if (open_count == 1 && !other_open) drain_limit += 1024 * (4 * untargeted / (threshold - 8) + 2);
+    watchdog_cycles = 5000 + drain_limit;
+
     write_register(THRESHOLD, 32'(threshold));
     write_mask({16'h0, load_mask});
     preload_untargeted(0, untargeted - untargeted / 2);
@@ -4484,7 +4492,7 @@ module tsu_tb #(
     snapshot_edge = snapshot_after(cycle + 20);
     release_contexts(preloaded, snapshot_edge + STOPPED_RELEASE);
     preloaded.delete();
-    stopped_units_round(stopped, fill, masked_units, later_mask, snapshot_edge, "mask_stop_random");
+    stopped_units_round(stopped, fill, masked_units, later_mask, snapshot_edge, drain_limit, "mask_stop_random");
     check_mask_rule("end of test");
     finish_bench(RETARGETS_NONE);
   endtask
