@@ -1,6 +1,6 @@
 # The project's own checks that run a tool, included by the root Makefile after tools.mk
 
-.PHONY: check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan workload-rates
+.PHONY: check-reset check-reset-netlist check-scan check-clock-ports check-bus-plan workload-rates stopped-units
 
 CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
@@ -21,6 +21,13 @@ check-reset-netlist: $(CHECK_NETLIST)
 # Workload rates with every consumer untargeted, ten seeds at two masks
 workload-rates:
 	env SIMULATE="$(SIMULATE) --timescale 1ns/1ps --top tsu_tb --seed $(CHECK_SEED)" python3 tests/workload_rates/run.py
+
+# Stopped units of masked arcs, mask_stop_random over the script's seeds at READY_DEPTH 24 and 8
+# Four runs go side by side, each on one thread. -G sets the testbench's READY_DEPTH.
+stopped-units: THREADS := 1
+stopped-units:
+	env SIMULATE="$(SIMULATE) --timescale 1ns/1ps --top tsu_tb --seed $(CHECK_SEED)" SIMULATE_PARAMETER="-G" \
+	    python3 tests/stopped_units/run.py
 
 # Scan shift through every stitched chain
 check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS)
