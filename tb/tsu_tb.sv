@@ -195,13 +195,15 @@ module tsu_tb #(
     return int'(next_random() % limit);
   endfunction
 
+  function automatic void start_stream(int seed);
+    random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+    if (random_state == 0) fail($sformatf("seed %0d leaves the random stream at 0", seed));
+  endfunction
+
   // +seed=N restarts the random stream from N
   function automatic void seed_random();
     int seed;
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
-      if (random_state == 0) fail($sformatf("seed %0d leaves the random stream at 0", seed));
-    end
+    if ($value$plusargs("seed=%d", seed)) start_stream(seed);
   endfunction
 
   // ring geometry
@@ -4381,6 +4383,7 @@ module tsu_tb #(
   // targeted tasks pass the submission port one an edge, from S + 8 and from R + 200.
   localparam logic [15:0] ARC1_PAIR = 16'hfff5;
   localparam int PAIR_MASKED_UNITS [6] = '{0, 2, 8, 9, 10, 11};
+  localparam int PAIR_COST_STREAM = 39;
 
   task automatic test_mask_pair_room();
     int fill [UNITS];
@@ -4389,6 +4392,10 @@ module tsu_tb #(
     watchdog_cycles = 8000;
     write_register(THRESHOLD, 32'd55);
     write_mask({16'h0, ARC1_PAIR});
+
+    // The drivers draw from the stream on every cycle, so the cost tags come from the start of a stream of their own,
+    // which makes the case the same alone and after other cases.
+    start_stream(PAIR_COST_STREAM);
     preload_fours(0, 14, -1, -1, 1'b0);
     preload_fours(1, 14, -1, -1, 1'b0);
     wait_submissions();
