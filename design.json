@@ -64,7 +64,7 @@
       "+test=pending +then=mask_reset_phase",
       "+test=errors +then=untargeted_spread:steer_parked_offer",
       "+test=backpressure +then=mask_reset:reset_one_edge",
-      "+test=mixed +then=mask_all:mask_lone_stall:mask_nearly_full"
+      "+test=mixed +then=mask_all:mask_lone_stall:mask_nearly_full:mask_pair_room"
     ]
   },
   "spec": "doc/specification.rst",
