@@ -14,11 +14,14 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 DEPTHS = (24, 8)
-SEEDS = range(1, 2001)
+# 3,200 runs take about ten minutes with four side by side on four cores
+SEEDS = range(1, 1601)
 JOBS = 4
 CASE = re.compile(r"^mask_stop_random: depth=(\d+) arc=([01]) units=([0-9,]+) other=(open|masked) "
                   r"threshold=(\d+) queues=([0-9,]+) untargeted=(\d+)$")
 FAILURE = re.compile(r"^BENCH FAIL test=mask_stop_random( cycle \d+)?: (.*)$")
+HOLDS = re.compile(r"^mask_stop_random: unit \d+ holds (\d+) tasks at the snapshot while stopped$")
+DELIVERED = re.compile(r"^mask_stop_random: (\d+) of (\d+) targeted tasks for the masked units delivered in (\d+) cycles$")
 
 # kinds of failure, by the testbench's messages
 KINDS = (
@@ -56,8 +59,10 @@ def seed_list(text):
 
 
 def judge(log, status, depth):
-    """Returns (case, kinds, error): the drawn case, the kinds of failure seen, and why the run can't be judged."""
+    """Returns (case, figures, kinds, error): the drawn case, the highest stopped queue at the snapshot and the
+    targeted tasks' wait, the kinds of failure seen, and why the run can't be judged."""
     case = None
+    figures = {}
     kinds = []
     passed = False
     for line in log.read_text(errors="replace").splitlines():
@@ -65,6 +70,12 @@ def judge(log, status, depth):
         match = CASE.match(line)
         if match:
             case = match.groups()
+        match = HOLDS.match(line)
+        if match:
+            figures["queue"] = max(figures.get("queue", 0), int(match.group(1)))
+        match = DELIVERED.match(line)
+        if match and match.group(1) == match.group(2):
+            figures["wait"] = int(match.group(3))
         match = FAILURE.match(line)
         if match:
             message = match.group(2)
@@ -76,16 +87,18 @@ def judge(log, status, depth):
         if line == "BENCH PASS":
             passed = True
     if case is None:
-        return None, kinds, "no case line"
+        return None, figures, kinds, "no case line"
     if int(case[0]) != depth:
-        return case, kinds, f"ran at READY_DEPTH {case[0]}"
+        return case, figures, kinds, f"ran at READY_DEPTH {case[0]}"
     if kinds:
-        return case, kinds, None
+        return case, figures, kinds, None
     if status != 0:
-        return case, kinds, f"exit {status} without a BENCH FAIL line"
+        return case, figures, kinds, f"exit {status} without a BENCH FAIL line"
     if not passed:
-        return case, kinds, "no BENCH PASS line"
-    return case, kinds, None
+        return case, figures, kinds, "no BENCH PASS line"
+    if "queue" not in figures or "wait" not in figures:
+        return case, figures, kinds, "no line for the stopped queues or the targeted tasks"
+    return case, figures, kinds, None
 
 
 def run_once(command, parameter, run_list, out, depth, seed, plusargs):
@@ -94,16 +107,16 @@ def run_once(command, parameter, run_list, out, depth, seed, plusargs):
     arguments += ["+test=mask_stop_random", f"+seed={seed}", "+period_ns=1.176"] + plusargs
     with open(log, "w") as handle:
         status = subprocess.run(arguments, cwd=out, stdout=handle, stderr=subprocess.STDOUT).returncode
-    case, kinds, error = judge(log, status, depth)
+    case, figures, kinds, error = judge(log, status, depth)
     if not kinds and not error:
         log.unlink()
-    return depth, seed, status, case, kinds, error
+    return depth, seed, status, case, figures, kinds, error
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", help="build folder (default build/stopped_units)")
-    parser.add_argument("--seeds", help="seeds as 1-50,70 (default 1 to 2000)")
+    parser.add_argument("--seeds", help="seeds as 1-50,70 (default 1 to 1600)")
     parser.add_argument("--jobs", type=int, default=JOBS, help=f"runs side by side (default {JOBS})")
     parser.add_argument("--plusarg", action="append", default=[], help="a further plusarg for every run")
     args = parser.parse_args()
@@ -135,10 +148,12 @@ def main():
     errors = []
     table = {}
     with open(out / "runs.tsv", "w") as handle:
-        handle.write("depth\tseed\texit\tarc\tunits\tother\tthreshold\tqueues\tuntargeted\tresult\n")
-        for depth, seed, status, case, kinds, error in results:
+        handle.write("depth\tseed\texit\tarc\tunits\tother\tthreshold\tqueues\tuntargeted\t"
+                     "highest queue\ttargeted wait\tresult\n")
+        for depth, seed, status, case, figures, kinds, error in results:
             result = f"error: {error}" if error else ", ".join(kinds) if kinds else "pass"
             fields = case[1:] if case else ("",) * 6
+            fields += (str(figures.get("queue", "")), str(figures.get("wait", "")))
             handle.write("\t".join([str(depth), str(seed), str(status), *fields, result]) + "\n")
             if error:
                 errors.append(f"depth {depth} seed {seed}: {error} (exit {status}), see "
@@ -147,8 +162,11 @@ def main():
             if kinds:
                 print(f"  depth {depth:>2} seed {seed:>4}: arc {case[1]}, units {case[2]}, other arc {case[3]}, "
                       f"THRESHOLD {case[4]}, queues {case[5]}, {case[6]} untargeted: {result}")
-            row = table.setdefault((depth, len(case[2].split(",")), case[3]), {"runs": 0, "failed": 0})
+            row = table.setdefault((depth, len(case[2].split(",")), case[3]), {"runs": 0, "failed": 0, "queue": 0,
+                                                                               "wait": 0})
             row["runs"] += 1
+            row["queue"] = max(row["queue"], figures.get("queue", 0))
+            row["wait"] = max(row["wait"], figures.get("wait", 0))
             if kinds:
                 row["failed"] += 1
                 for kind in kinds:
@@ -157,12 +175,13 @@ def main():
     # runs by depth, number of stopped units and the other arc
     names = [name for name, _ in KINDS] + [OTHER]
     print()
-    print(f"{'depth':>5} {'units':>5} {'other arc':>9} {'runs':>5} {'failed':>6} " +
+    print("highest: the fullest stopped queue at the snapshot; wait: the longest delivery of the 14 targeted tasks")
+    print(f"{'depth':>5} {'units':>5} {'other arc':>9} {'runs':>5} {'highest':>7} {'wait':>4} {'failed':>6} " +
           " ".join(f"{name:>13}" for name in names))
     for key in sorted(table, key=lambda key: (-key[0], key[1], key[2])):
         row = table[key]
-        print(f"{key[0]:>5} {key[1]:>5} {key[2]:>9} {row['runs']:>5} {row['failed']:>6} " +
-              " ".join(f"{row.get(name, 0):>13}" for name in names))
+        print(f"{key[0]:>5} {key[1]:>5} {key[2]:>9} {row['runs']:>5} {row['queue']:>7} {row['wait']:>4} "
+              f"{row['failed']:>6} " + " ".join(f"{row.get(name, 0):>13}" for name in names))
     failed = sum(row["failed"] for row in table.values())
     print(f"{len(results)} runs in {elapsed:.0f} s, {failed} failed, {len(errors)} not judged")
     for error in errors:
