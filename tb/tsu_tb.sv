@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of the task scheduling unit
-module tsu_tb;
+module tsu_tb #(
+  parameter int READY_DEPTH = 24
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -10,6 +12,7 @@ module tsu_tb;
   localparam int LATENCY_BOUND = 12;
   localparam int UNIT_CAPACITY = 66;
   localparam int SETTLE_CYCLES = 40;
+  localparam int QUEUE_DEPTH = READY_DEPTH / 2;
 
   // register map
   localparam logic [11:0] CONTROL = 12'h000;
@@ -100,7 +103,7 @@ module tsu_tb;
     .u``n``_cpl_data   (cpl_data[n]), \
     .u``n``_cpl_ready  (cpl_ready[n]),
 
-  tsu dut (
+  tsu #(.READY_DEPTH (READY_DEPTH)) dut (
     .clk         (clk),
     .aclk        (aclk),
     .rst_n       (rst_n),
@@ -190,6 +193,17 @@ module tsu_tb;
 
   function automatic int random_below(int limit);
     return int'(next_random() % limit);
+  endfunction
+
+  function automatic void start_stream(int seed);
+    random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+    if (random_state == 0) fail($sformatf("seed %0d leaves the random stream at 0", seed));
+  endfunction
+
+  // +seed=N restarts the random stream from N
+  function automatic void seed_random();
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) start_stream(seed);
   endfunction
 
   // ring geometry
@@ -1265,16 +1279,12 @@ module tsu_tb;
   task automatic test_workload();
     real injection_rate;
     real decrement_rate;
-    int seed;
     logic [15:0] mask;
     bit masked;
     int write_edge;
     int window_start;
     watchdog_cycles = 8000;
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
-      if (random_state == 0) fail($sformatf("seed %0d leaves the random stream at 0", seed));
-    end
+    seed_random();
     if ($test$plusargs("untargeted")) untargeted_percent = 100;
     masked = $value$plusargs("steer_mask=%h", mask);
     if (masked) begin
@@ -2210,9 +2220,9 @@ module tsu_tb;
   localparam int PENDING_BOUND = BLOCK_CYCLES + 2 * SLOTS + 40;
 
   // Four consumers of one completion, all for one unit, must arrive in consumer order while both
-  // injectors drain their bank. The bank holds 11 ready tasks for each arc behind disabled
-  // injectors, so the pending map is empty, both queues have room and every consumer takes the
-  // direct path. Each trial offers the completion at another distance from the enabling write,
+  // injectors drain their bank. The bank holds one ready task fewer than a queue's depth for each
+  // arc behind disabled injectors, so the pending map is empty, both queues have room and every
+  // consumer takes the direct path. Each trial offers the completion at another distance from the enabling write,
   // so that in some trial the consumers meet the first takes of both injectors.
   task automatic drain_order_trial(input int bank, input int delay);
     int word;
@@ -2239,7 +2249,7 @@ module tsu_tb;
       queue_task(bank, slots[consumer], consumers[consumer], 1);
     end
     queue_context(bank, index, context_word(producer, slots[0], slots[1], slots[2], slots[3], 4));
-    for (int count = 0; count < 22; count++) begin
+    for (int count = 0; count < 2 * (QUEUE_DEPTH - 1); count++) begin
       slot = free_slots[bank].pop_front();
       queue_task(bank, slot, make_record(bank, slot, arc_unit(count % 2, count / 2), 0), 0);
     end
@@ -2257,18 +2267,21 @@ module tsu_tb;
                        delivered_at[consumers[consumer - 1]]));
   endtask
 
-  // Both injectors are disabled while each bank takes 12 tasks for one arc, which fill that
-  // arc's queue, and then five for the other arc, which arrive while it is full. Over the two
-  // calls of a round each queue takes 17 entries, five more than its depth, so in twelve rounds
-  // it fills with its newest entry at every place in turn.
+  // Both injectors are disabled while each bank fills one arc's queue and then takes five tasks
+  // for the other arc, which arrive while the first is full. Over the two calls of a round each
+  // queue takes five entries more than its depth, so in as many rounds as it has entries it fills
+  // with its newest entry at every place in turn. At a depth of 5 or 10 entries the rounds take
+  // seven more instead, because five more would bring the newest entry back to the same place.
+  localparam int QUEUE_EXTRA = QUEUE_DEPTH % 5 == 0 ? 7 : 5;
+
   task automatic full_queue_round(input int full_arc);
     int slot;
     int arc;
     write_register(CONTROL, 32'h0);
     for (int bank = 0; bank < 2; bank++) begin
-      for (int count = 0; count < 17; count++) begin
+      for (int count = 0; count < QUEUE_DEPTH + QUEUE_EXTRA; count++) begin
         slot = free_slots[bank].pop_front();
-        arc = count < 12 ? full_arc : 1 - full_arc;
+        arc = count < QUEUE_DEPTH ? full_arc : 1 - full_arc;
         queue_task(bank, slot, make_record(bank, slot, arc_unit(arc, count + bank), random_below(4)), 0);
       end
     end
@@ -2284,7 +2297,7 @@ module tsu_tb;
     int slot;
     write_register(CONTROL, 32'h1);
     for (int bank = 0; bank < 2; bank++) begin
-      for (int count = 0; count < 12; count++) begin
+      for (int count = 0; count < QUEUE_DEPTH; count++) begin
         slot = 8 * count + (count + 4) % 8;
         claim_slot(bank, slot);
         queue_task(bank, slot, make_record(bank, slot, arc_unit(1, count), 0), 0);
@@ -2340,7 +2353,7 @@ module tsu_tb;
     for (int bank = 0; bank < 2; bank++)
       for (int delay = 0; delay < 8; delay++)
         drain_order_trial(bank, delay);
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < QUEUE_DEPTH; round++) begin
       full_queue_round(0);
       full_queue_round(1);
     end
@@ -4142,10 +4155,13 @@ module tsu_tb;
   endtask
 
   // The load after a core reset with one arc masked gives allowances to the other alone, and the register is then
-  // cleared. The spent arc has every unit open, so it takes no refill. Completions release 16 untargeted tasks in
-  // bank 0 and 16 tasks targeted at the other arc in bank 1 back to back, so bank 0's queue for the other arc holds
-  // records while its queue for the spent arc is empty, and never fills. Every untargeted task must take the other
-  // arc's allowance. Each arc is spent in turn.
+  // cleared. The spent arc has every unit open, so it takes no refill. Completions release untargeted tasks in
+  // bank 0 and as many tasks targeted at the other arc in bank 1 back to back, so bank 0's queue for the other arc
+  // holds records while its queue for the spent arc is empty. Its injector takes from both banks in turn, so that
+  // queue grows to about half the tasks, and four tasks for every three of its entries (16 at READY_DEPTH 24) never
+  // fill it. Every untargeted task must take the other arc's allowance. Each arc is spent in turn.
+  localparam int REFILL_CONTEXTS = QUEUE_DEPTH / 3;
+
   task automatic refill_round(input int spent_arc);
     int slot;
     int producer;
@@ -4155,7 +4171,7 @@ module tsu_tb;
     write_mask(32'h0);
     watched.delete();
     for (int bank = 0; bank < 2; bank++)
-      for (int index = 0; index < 4; index++) begin
+      for (int index = 0; index < REFILL_CONTEXTS; index++) begin
         for (int consumer = 0; consumer < 4; consumer++) begin
           slot = free_slots[bank].pop_front();
           record = make_record(bank, slot, bank == 0 ? -1 : arc_unit(1 - spent_arc, index + consumer), 0);
@@ -4418,6 +4434,214 @@ module tsu_tb;
     finish_bench(RETARGETS_NONE);
   endtask
 
+  // Stopped units of a masked arc
+  // The stopped units are the only unmasked units of their arc. They are empty at the snapshot S, stop taking tasks
+  // at S + 8 and are sent the given numbers of targeted tasks, two of which wait in each output buffer. Completions
+  // queued for R make untargeted tasks ready, and at R + 200 the arc's masked units are sent 14 targeted tasks,
+  // which must reach them while the stopped units stay stopped. A stopped unit's queue and the untargeted tasks on
+  // their way to it come to 63 or below, so every untargeted task given to it finds an entry, no flit misses its
+  // unit and RETARGETS does not move. The units stay stopped until the next snapshot, which must show every
+  // stopped queue below 64, and only then take tasks again.
+  // Without the stall each of the 14 tasks is on the ring within about 20 cycles of its submission, and the
+  // records ahead of it in the arc's ready queues, at most READY_DEPTH, all find room, so 300 cycles leave a wide
+  // margin.
+  localparam int STOPPED_BOUND = 300;
+  localparam int STOPPED_RELEASE = 421;
+
+  task automatic read_occupancy(input int unit, output int occupancy);
+    logic [31:0] word;
+    read_register(OCCUPANCY0 + 12'(4 * (unit / 4)), word);
+    occupancy = int'(word[8 * (unit % 4) +: 8]);
+  endtask
+
+  task automatic stopped_units_round(input logic [15:0] stopped, input int fill [UNITS], input int masked_units [$],
+                                     input logic [15:0] later_mask, input int snapshot_edge, input int drain_limit,
+                                     input string when);
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    int release_edge;
+    int occupancy;
+    int start;
+    release_edge = snapshot_edge + STOPPED_RELEASE;
+    $display("%s: snapshot S at edge %0d, completions from R = S + %0d", when, snapshot_edge, STOPPED_RELEASE);
+
+    // stop and fill
+    step_until(snapshot_edge + 7);
+    for (int unit = 0; unit < UNITS; unit++)
+      if (stopped[unit]) ready_percent[unit] = 0;
+    for (int count = 0; count < UNIT_CAPACITY; count++)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (stopped[unit] && count < fill[unit]) queue_ready_task(unit, 0, 1'b0);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (!stopped[unit]) continue;
+      read_occupancy(unit, occupancy);
+      if (occupancy != 0)
+        fail($sformatf("%s: case not placed, unit %0d holds %0d tasks at the snapshot", when, unit, occupancy));
+    end
+    if (later_mask != mask_value) write_mask({16'h0, later_mask});
+
+    // release, then targeted work for the masked units
+    step_until(release_edge - 30);
+    read_counter(RETARGETS, first_count);
+    step_until(release_edge + 199);
+    watched.delete();
+    for (int count = 0; count < 14; count++) queue_ready_task(masked_units[count % masked_units.size()], 0, 1'b1);
+    start = cycle;
+    wait_tagged(STOPPED_BOUND, $sformatf("%s: targeted tasks for the masked units", when));
+    $display("%s: %0d of %0d targeted tasks for the masked units delivered in %0d cycles", when,
+             count_tagged_delivered(), watched.size(), cycle - start);
+
+    // next snapshot, with the units still stopped
+    step_until(snapshot_after(cycle) + 3);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (!stopped[unit]) continue;
+      read_occupancy(unit, occupancy);
+      $display("%s: unit %0d holds %0d tasks at the snapshot while stopped", when, unit, occupancy);
+      if (occupancy > 63)
+        fail($sformatf("%s: queue reached 64, unit %0d holds %0d tasks at the snapshot while stopped, %s", when,
+                       unit, occupancy, "where its queue and the untargeted tasks on their way stay at 63 or below"));
+    end
+    read_counter(RETARGETS, second_count);
+    $display("%s: RETARGETS %0d before the release, %0d at the snapshot", when, first_count, second_count);
+    if (second_count != first_count)
+      fail($sformatf("%s: flits circled, RETARGETS went from %0d to %0d while the units were stopped", when,
+                     first_count, second_count));
+
+    // units resume
+    ready_percent = '{default: 100};
+    wait_drained(drain_limit, when);
+    if (count_untargeted_in(mask_value) != 0)
+      fail($sformatf("%s: %0d untargeted tasks reached masked units", when, count_untargeted_in(mask_value)));
+  endtask
+
+  // STEER_MASK 0xFFF5 leaves units 1 and 3 the only unmasked units, both in arc 1. At THRESHOLD 55 both are empty at
+  // the snapshot, so each has an allowance of 55, and they stop with 18 and 42 tasks in their queues. 112 untargeted
+  // tasks of random cost wait for 28 completions, which come at R = S + 421. The case keeps to those edges but for
+  // two points: the 16 completion ports take the 28 completions on two edges, 16 at R and 12 at R + 1, and the
+  // targeted tasks pass the submission port one an edge, from S + 8 and from R + 200.
+  localparam logic [15:0] ARC1_PAIR = 16'hfff5;
+  localparam int PAIR_MASKED_UNITS [6] = '{0, 2, 8, 9, 10, 11};
+  localparam int PAIR_COST_STREAM = 39;
+
+  task automatic test_mask_pair_room();
+    int fill [UNITS];
+    int masked_units [$];
+    int snapshot_edge;
+    watchdog_cycles = 8000;
+    write_register(THRESHOLD, 32'd55);
+    write_mask({16'h0, ARC1_PAIR});
+
+    // The drivers draw from the stream on every cycle, so the cost tags come from the start of a stream of their own,
+    // which makes the case the same alone and after other cases.
+    start_stream(PAIR_COST_STREAM);
+    preload_fours(0, 14, -1, -1, 1'b0);
+    preload_fours(1, 14, -1, -1, 1'b0);
+    wait_submissions();
+
+    fill = '{default: 0};
+    fill[1] = 20;
+    fill[3] = 44;
+    foreach (PAIR_MASKED_UNITS[index]) masked_units.push_back(PAIR_MASKED_UNITS[index]);
+    snapshot_edge = snapshot_after(cycle + 20);
+    release_contexts(preloaded, snapshot_edge + STOPPED_RELEASE);
+    preloaded.delete();
+    stopped_units_round(16'h000a, fill, masked_units, ARC1_PAIR, snapshot_edge, 3000, "units 1 and 3 stopped");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
+  // Untargeted tasks of random cost in contexts of four consumers, the last context taking what is left
+  function automatic void preload_untargeted(int bank, int count);
+    int slot;
+    int index;
+    int producer;
+    int size;
+    int consumers [4];
+    for (int first = 0; first < count; first += 4) begin
+      size = count - first < 4 ? count - first : 4;
+      consumers = '{default: 0};
+      for (int consumer = 0; consumer < size; consumer++) begin
+        slot = free_slots[bank].pop_front();
+        queue_task(bank, slot, make_record(bank, slot, -1, random_below(4)), 1);
+        consumers[consumer] = slot;
+      end
+      index = free_contexts[bank].pop_front();
+      producer = random_below(1024);
+      queue_context(bank, index, context_word(producer, consumers[0], consumers[1], consumers[2], consumers[3], size));
+      preloaded.push_back('{bank, index, producer});
+    end
+  endfunction
+
+  // One to three units of one arc are left unmasked and stop, with the rest of the arc masked. The other arc is
+  // masked whole, or masked at the allowance load and unmasked just after it, which leaves it spent and open to the
+  // fallback. +seed=N draws the arc, the units, THRESHOLD (40 to 127), each stopped unit's queue (0 to 50 tasks) and
+  // the number of untargeted tasks released (48 to 120).
+  task automatic test_mask_stop_random();
+    int arc;
+    int unit;
+    int open_count;
+    int threshold;
+    int untargeted;
+    int snapshot_edge;
+    int drain_limit;
+    int fill [UNITS];
+    int masked_units [$];
+    bit other_open;
+    logic [15:0] stopped;
+    logic [15:0] load_mask;
+    logic [15:0] later_mask;
+    string units;
+    string queues;
+    watchdog_cycles = 8000;
+    seed_random();
+    arc = random_below(2);
+    open_count = 1 + random_below(3);
+    stopped = '0;
+    while ($countones(stopped) < open_count) stopped[arc_unit(arc, random_below(8))] = 1'b1;
+    other_open = random_below(2) == 1;
+    threshold = 40 + random_below(88);
+    untargeted = 48 + random_below(73);
+
+    // stopped units and their fill, masked units of the arc
+    fill = '{default: 0};
+    units = "";
+    queues = "";
+    for (int index = 0; index < 8; index++) begin
+      unit = arc_unit(arc, index);
+      if (stopped[unit]) begin
+        fill[unit] = 2 + random_below(51);
+        units = {units, units == "" ? "" : ",", $sformatf("%0d", unit)};
+        queues = {queues, queues == "" ? "" : ",", $sformatf("%0d", fill[unit] - 2)};
+      end else begin
+        masked_units.push_back(unit);
+      end
+    end
+    load_mask = ~stopped;
+    later_mask = load_mask;
+    if (other_open)
+      for (int index = 0; index < 8; index++) later_mask[arc_unit(1 - arc, index)] = 1'b0;
+    $display("mask_stop_random: depth=%0d arc=%0d units=%s other=%s threshold=%0d queues=%s untargeted=%0d",
+             READY_DEPTH, arc, units, other_open ? "open" : "masked", threshold, queues, untargeted);
+
+    // With one unmasked unit and the other arc masked, the untargeted tasks left when the unit resumes go out by its
+    // allowance alone, at least (THRESHOLD - 8) / 4 of them at each load, so the drain can take many loads.
+    drain_limit = 3000;
+    if (open_count == 1 && !other_open) drain_limit += 1024 * (4 * untargeted / (threshold - 8) + 2);
+    watchdog_cycles = 5000 + drain_limit;
+
+    write_register(THRESHOLD, 32'(threshold));
+    write_mask({16'h0, load_mask});
+    preload_untargeted(0, untargeted - untargeted / 2);
+    preload_untargeted(1, untargeted / 2);
+    wait_submissions();
+    snapshot_edge = snapshot_after(cycle + 20);
+    release_contexts(preloaded, snapshot_edge + STOPPED_RELEASE);
+    preloaded.delete();
+    stopped_units_round(stopped, fill, masked_units, later_mask, snapshot_edge, drain_limit, "mask_stop_random");
+    check_mask_rule("end of test");
+    finish_bench(RETARGETS_NONE);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -4439,7 +4663,7 @@ module tsu_tb;
       "mask_saturation", "mask_single", "mask_retarget", "mask_all", "mask_midwrite", "mask_reset", "mask_register",
       "mask_fallback_unit", "mask_retarget_skip", "mask_single_open", "mask_stall", "mask_reset_phase",
       "mask_remask", "mask_sustained", "mask_lone_stall", "mask_retarget_second", "mask_nearly_full",
-      "steer_parked_offer", "mask_lone_room", "mask_retarget_count": begin
+      "steer_parked_offer", "mask_lone_room", "mask_retarget_count", "mask_pair_room", "mask_stop_random": begin
         second_name = name;
         second_busy = 1'b1;
         wait (!second_busy);
@@ -4470,6 +4694,8 @@ module tsu_tb;
       "steer_parked_offer": test_steer_parked_offer();
       "mask_lone_room": test_mask_lone_room();
       "mask_retarget_count": test_mask_retarget_count();
+      "mask_pair_room": test_mask_pair_room();
+      "mask_stop_random": test_mask_stop_random();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
