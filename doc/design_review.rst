@@ -263,13 +263,16 @@ configuration.
        the alternate is masked, while units 6, 7 and 12 to 15 are free.
      - serious
      - A retarget takes the first unmasked unit of its arc that is not the missed one,
-       from the two offers or else from two registered fallback candidates, the table's
-       first and second unmasked units from bank 0's position, each with a registered
-       eligible bit. It keeps the flit's unit only when the arc has no such unit, and then
-       counts no retarget and charges no allowance.
-     - mask_retarget_skip, this case, which expects one retarget to an unmasked unit of
-       arc 0 other than 4 and 5, RETARGETS up by one, unit 4's allowance at 0 and nothing
-       untargeted delivered to unit 5. The reference model's N1 and masked-retarget
+       from the two offers or else from two registered fallback candidates, the first
+       and second unmasked units from bank 0's position, each with a registered eligible
+       bit. It keeps the flit's unit only when the arc has no such unit, and then counts
+       no retarget and charges no allowance. A full unit of an arc with a masked unit is
+       also nearly full (finding N3), so it is no longer live and the offers and the
+       fallback candidates pass over it.
+     - mask_retarget_skip, this case with the flit placed on unit 4 below 56 entries,
+       behind targeted tasks that fill it, which expects one retarget to an unmasked unit
+       of arc 0 other than 4 and 5, RETARGETS up by one, unit 4's allowance at 0 and
+       nothing untargeted delivered to unit 5. The reference model's N1 and masked-retarget
        tests, which must fail on a retarget from the two offers alone
    * - N2
      - A core reset alone releases on the other ``aclk`` phase, so load cycles start on
@@ -301,11 +304,14 @@ configuration.
      - serious
      - The fallback opens only in an arc with at least two unmasked units. An arc with
        fewer takes untargeted work by allowance alone, so its one unmasked unit is never
-       offered to a bank beyond its allowance. An arc with a masked unit also takes no
-       untargeted record while every unmasked unit holds 56 tasks or more, counting the
-       untargeted tasks on their way to it, so an allowance that the lone unit can no
-       longer take does not fill I1's limit and the arc's ready queues ahead of the
-       targeted work, whatever the unit holds when it stops.
+       offered to a bank beyond its allowance. In an arc with a masked unit, a unit that
+       holds 56 tasks or more, counting the untargeted tasks on their way to it, is given
+       no untargeted task by allowance, fallback, refill or retarget, and the arc takes
+       no untargeted record while every unmasked unit is that full. Records that the
+       stopped units can no longer take therefore do not fill I1's limit and the arc's
+       ready queues ahead of the targeted work, with one, two or three unmasked units,
+       whatever they hold when they stop, and a stopped unit's queue and the tasks on
+       their way to it stay at 63 or below.
      - mask_single_open, both arcs spent under 0x0F07, which checks that neither bank
        falls back to arc 1 and that nothing untargeted reaches units 0 to 2 or 8 to 11.
        mask_stall, the same mask with unit 3 taking no tasks for 2,000 cycles, which
@@ -320,7 +326,14 @@ configuration.
        for units 0 to 2 and 8 to 11 that must be delivered within 600 cycles.
        mask_retarget_count, which retargets untargeted flits from a full unit to each
        unit in turn and then needs that unit to take an untargeted task, so a count of
-       tasks on their way that does not return to 0 at a unit fails it. The
+       tasks on their way that does not return to 0 at a unit fails it.
+       mask_pair_room, STEER_MASK 0xFFF5 at THRESHOLD 55 with units 1 and 3 stopping at 18
+       and 42 tasks and 112 untargeted tasks released on one edge, which needs the 14
+       targeted tasks for units 0, 2 and 8 to 11 within 300 cycles, both queues below 64
+       at the next snapshot and RETARGETS unchanged while the units are stopped.
+       mask_stop_random, the same checks with one to three unmasked units of either arc,
+       THRESHOLD 40 to 127 and 48 to 120 untargeted tasks, run by make stopped-units over
+       1,600 seeds at READY_DEPTH 24 and 8. The
        reference model's single-open-unit tests, which must fail with a fallback that
        opens on one unit
    * - N4

@@ -283,7 +283,8 @@ offered the first at or after its own position, or the next one when that is ban
 unit and bank 0 has a record at F. When only one unit of the arc can be offered with
 allowance, both banks are offered it. When none can, the offers carry no allowance and
 are the first unmasked units from the same positions, so that a bank placing alone still
-meets every unmasked unit of the arc in turn. The offers are registers, computed a cycle
+meets every unmasked unit of the arc in turn. In an arc with a masked unit they pass over
+the nearly full units that the next section defines. The offers are registers, computed a cycle
 ahead from the positions as they stand. A take moves its bank's position a cycle later,
 so a bank that places in one arc on consecutive cycles can be offered the same unit twice
 running. Each assignment spends the cost tag plus one from the chosen unit's allowance,
@@ -381,8 +382,9 @@ snapshot. The snapshot period counts from the core's reset, so after a core rese
 the load cycle can start on either phase of ``aclk``, and a write can then end on the
 load cycle's first edge. A load that read the ``clk`` copy would miss such a write.
 
-The fallback of a spent arc goes round that arc's unmasked units only, and it opens only
-in an arc with at least two unmasked units. A record placed beyond allowance needs a
+The fallback of a spent arc goes round that arc's unmasked units only, and past the
+nearly full ones given below, and it opens only in an arc with at least two unmasked
+units. A record placed beyond allowance needs a
 second unit to be retargeted to when its own is full, and with a single unit it would
 circle until that unit takes a task, holding its injector's flits and the targeted work
 behind them. An arc with one unmasked unit therefore takes untargeted records only by
@@ -395,25 +397,36 @@ with all 16 units masked, every untargeted record waits in the pending map until
 load gives an unmasked unit an allowance or a write leaves two units of an arc unmasked,
 while targeted records go on as usual.
 
-An arc with a masked unit and at least one unmasked unit takes no untargeted record, by
-allowance, fallback or refill, while every unmasked unit of the arc holds 56 tasks or
-more, counting the untargeted tasks on their way to it. A task is on its way from when it
-is assigned to the unit until the unit ejects it, so it may be in a bank's ready queue or
-on the ring. The sampler keeps this count for every unit. It adds a bank's take when the
-take is reported, a cycle after the record was placed, moves a retargeted task from the
-missed unit to the chosen one in the retarget's own cycle, and subtracts an ejection a
-cycle after it. It reads the occupancies every cycle, and the arc closes two cycles after
-the last unit's sum reaches 56 and opens again two cycles after one falls below. The
-banks can therefore place up to seven more records after the one that brings a unit to
-56. For a unit that has stopped taking tasks, its queue and the untargeted tasks on their
-way to it then come to at most 63, so each of those tasks finds an entry unless targeted
-tasks for the unit take the entries first. A closed arc counts as spent for the other
-arc's fallback. Without this, unmasked
-units that stop taking tasks, one or a few, would still receive untargeted records by
-their allowance, or by the fallback without end, and beyond the 10 flits that can circle
-those records would wait in the arc's ready queues ahead of the targeted work for the
-masked units. An arc with every unit unmasked never closes, because a marked flit there
-is retargeted to any unit with allowance or room.
+In an arc with a masked unit and at least one unmasked unit, a unit is nearly full while
+it holds 56 tasks or more, counting the untargeted tasks on their way to it. A task is on
+its way from when it is assigned to the unit until the unit ejects it, so it may be in a
+bank's ready queue or on the ring. A nearly full unit is given no untargeted task, by
+allowance, fallback, refill or retarget. It is not offered with allowance, the offers
+without allowance and the fallback candidates pass over it, and its allowance no longer
+keeps its arc from being spent, so the arc's other unmasked units take the records by the
+fallback. An arc with a masked unit and at least one unmasked unit takes no untargeted
+record, by allowance, fallback or refill, while every unmasked unit of the arc holds 56
+tasks or more, counting the untargeted tasks on their way to it. A closed arc counts as
+spent for the other arc's fallback.
+
+The sampler keeps the count of tasks on their way for every unit. It adds a bank's take
+when the take is reported, a cycle after the record was placed, moves a retargeted task
+from the missed unit to the chosen one in the retarget's own cycle, and subtracts an
+ejection a cycle after it. Every cycle it compares the occupancy plus the count's next
+value with 56, so a unit is flagged nearly full at the edge at which its sum reaches 56,
+and the offers, the retarget candidates and the arc's closing follow at the next edge.
+The flag clears in the same way when the sum falls below 56. The edge at which the sum
+reaches 56 can count two bank takes and a retarget together, and the takes placed at that
+edge and the next and a retarget in the cycle after it still follow the earlier offers, so
+a unit can be given up to seven more tasks after the one that brings it to 56. For a unit
+that has stopped taking tasks, its queue and the untargeted tasks on their way to it then
+come to at most 63, so each of those tasks finds an entry unless targeted tasks for the
+unit take the entries first. Without this, unmasked units that stop taking tasks, one or a
+few, would still receive untargeted records by their allowance, or by the fallback without
+end, and beyond the 10 flits that can circle those records would wait in the arc's ready
+queues ahead of the targeted work for the masked units. An arc with every unit unmasked
+has no nearly full unit and never closes, because a marked flit there is retargeted to any
+unit with allowance or room.
 
 In an arc where STEER_MASK names a unit and leaves at least two units unmasked, a bank
 whose ready queue for that arc is empty, while its queue for the other arc is not, places
@@ -434,12 +447,13 @@ then gets, beyond allowance, only what its injector needs besides the targeted r
 at most one task a cycle. An arc with one unmasked unit gets no refill, so that unit is
 still never offered beyond its allowance.
 
-A retarget takes the first unmasked unit of its arc that is not the missed one, from the
-offers or else from the fallback candidates, and keeps the flit's unit only when the arc
-has no such unit. The injector reads four registered candidates in the order of the
-table, each with a registered eligible bit, and takes the first one that is eligible and
-is not the missed unit. An offer with allowance counts as unmasked, because its unit was
-unmasked at the last load.
+A retarget takes the first unmasked unit of its arc that is not the missed one and not
+nearly full, from the offers or else from the fallback candidates, and keeps the flit's
+unit only when the arc has no such unit. The injector reads four registered candidates in
+the order of the table, each with a registered eligible bit, and takes the first one that
+is eligible and is not the missed unit. An offer with allowance counts as unmasked,
+because its unit was unmasked at the last load. In the table a nearly full unit counts as
+masked.
 
 .. list-table:: Retarget candidates of an arc, in order
    :header-rows: 1
@@ -478,7 +492,8 @@ unmasked at the last load.
      - the missed unit's goes to 0 until the next snapshot, and the chosen unit's is
        spent by the cost tag plus one, never below 0 (a fallback candidate usually has
        none to spend)
-   * - none, because the arc has no unmasked unit besides the missed one
+   * - none, because the arc has no unmasked unit besides the missed one that is not
+       nearly full
      - kept, bit cleared
      - unchanged
      - none charged, and the missed unit keeps its allowance
@@ -493,8 +508,8 @@ are eligible.
 The fallback, the refill and the retarget follow a write three core cycles after the
 register changes. The register is written at the ``aclk`` edge that ends the write's
 data handshake, which is also a ``clk`` edge (call it W), because the rising edges of
-the two clocks are aligned. The mask copy takes the new value at W + 1, the start table
-at W + 2, and the offer registers with their eligible bits, the fallback enables, the
+the two clocks are aligned. The mask copy takes the new value at W + 1, the registers of
+unmasked positions at W + 2, and the offer registers with their eligible bits, the fallback enables, the
 refill flags and the fallback candidates at W + 3. The fallback, refill and retarget
 decisions of the core cycle that starts at W + 3, for a record that enters a ready queue
 or a flit that leaves the injector's slot at W + 4, are the first to follow the new
@@ -504,31 +519,33 @@ from the later of that cycle and the new offers after the load.
 
 The mask reaches the offer loop (allowances, live vector, pick and offer registers, the
 block's worst loop) only through registers, so no ``aclk`` wire enters it. The sampler
-keeps a ``clk`` copy of the register and, from the copy, a registered start table. For
-each arc and each start position s it holds the first unmasked position at or after s,
-going round, and the next unmasked position after that one. With one unmasked position u
-the entry is u and the position after it, and with none it is s and s + 1. The table
-also holds whether the arc has one, two and all units unmasked, and the unmasked bits
-themselves. At STEER_MASK 0 the entry for s is s and s + 1. When a unit of the arc is
-live the offer registers take the live pick from their bank's position, and when none is
-they take the table's entry for that position, so the mask adds one 2:1 selection at
-their inputs and nothing inside the loop. The second candidate's eligible bit beside a lone live unit comes from the pick's one-hot and the
-table's unmasked bits, in parallel with the position encoder, so it adds no level to the
-loop either. The fallback enable of an arc is the table's bit for two unmasked units, and
-its refill flag, registered beside the fallback candidates, is set when the table's bit
-for all units unmasked is clear. A bank decides the refill from that flag, the fallback
+keeps a ``clk`` copy of the register and, from the copy, a register of each arc's
+unmasked positions and whether the arc has one, two and all units unmasked. When a unit of
+the arc is live the offer registers take the live pick from their bank's position. When
+none is, they take the first unmasked position at or after that position, going round,
+that is not nearly full, and the next such position after it. With one such position u
+the pick is u and the position after it, and with none it is the start s and s + 1. At
+STEER_MASK 0 it is s and s + 1. This pick reads only registers (the position, the unmasked
+positions and the nearly full flags), so it settles beside the live pick, and the mask
+adds one 2:1 selection at the offer registers' inputs and nothing inside the loop. With
+none live and one such position, both banks are offered it. The second candidate's
+eligible bit beside a lone live unit comes from the pick's one-hot and the unmasked
+positions that are not nearly full, in parallel with the position encoder, so it adds no
+level to the loop either. The fallback enable of an arc is the register's bit for two
+unmasked units, and its refill flag, registered beside the fallback candidates, is set
+when the bit for all units unmasked is clear. A bank decides the refill from that flag, the fallback
 enable and its own two queue counts, all of them registers.
 
 STEER_MASK is an ``aclk`` register. The AXI reset clears it together with CONTROL and
-THRESHOLD, and a core reset alone leaves it as it is. The copy and the table have no
-reset and follow the register at every ``clk`` edge, during a core reset too. At a core
+THRESHOLD, and a core reset alone leaves it as it is. The copy and the registers built
+from it have no reset and follow the register at every ``clk`` edge, during a core reset too. At a core
 reset bank 0's positions and offers start at position 0 and bank 1's at position 1,
 with the eligible bits and the
-fallback enable taken from the table's unmasked bits for those two positions. After an
+fallback enable taken from the unmasked bits for those two positions. After an
 AXI reset alone the register reads 0, and after the lag the fallback and the retarget
 work as at STEER_MASK 0. The allowances already loaded keep the old mask until the next
 load gives every unit an allowance by its occupancy again. After a core reset alone the
-kept value still drives the copy and the table, and the first allowance load after the
+kept value still drives the copy and the unmasked positions, and the first allowance load after the
 core leaves reset uses it.
 
 For example, THRESHOLD is 48 and STEER_MASK is 0x0F00, which reserves units 8 to 11, and
@@ -538,18 +555,21 @@ and a bank that falls back to arc 1 meets units 0 to 3 only, in turn. Units 8 to
 get no untargeted work at all, where without the mask they would take half of arc 1's.
 A flit for unit 3 that was placed before the mask was written finds that queue full and
 comes back to I1 marked. No unit has allowance, so the offers and the fallback
-candidates are all unmasked units, and the flit goes to the first of them that is not
-unit 3, one of units 0 to 2, with RETARGETS counting one. If that queue is full too, the
-flit is retargeted again on its next lap, never to units 8 to 11.
+candidates are the unmasked units that are not nearly full, which leaves out the full
+unit 3, and the flit goes to the first of them, one of units 0 to 2, with RETARGETS
+counting one. If targeted work has filled that queue in the meantime, the flit is
+retargeted again on its next lap, never to units 8 to 11.
 
 THRESHOLD is 48 and STEER_MASK is 0x0020, which reserves unit 5, and at a snapshot unit 4
 is the only unit of arc 0 below 48. Unit 4 is then the only live unit of its arc, so both
 banks are offered unit 4, and the second candidate is the position after it, masked unit
-5, which is not eligible. Targeted work fills unit 4, and an untargeted flit for unit 4
-misses it and comes back to I0 marked. Bank 0's offer is the missed unit and the second
-candidate is masked, so the injector takes the first fallback candidate. If bank 0's last
-take in arc 0 was unit 4, its position is unit 5, so the flit goes to unit 6, RETARGETS counts one, unit 4's
-allowance goes to 0, and unit 6 has none to spend. Nothing untargeted reaches unit 5.
+5, which is not eligible. Targeted tasks for unit 4 that were placed ahead of an
+untargeted flit for unit 4 fill its queue, so the flit misses it and comes back to I0
+marked. Unit 4 is then nearly full and no longer live, so no unit of arc 0 is live, and
+bank 0's offer is the first unmasked unit from its position that is not nearly full. If
+bank 0's last take in arc 0 was unit 4, its position is unit 5, so the flit goes to unit
+6, RETARGETS counts one, unit 4's allowance goes to 0, and unit 6 has none to spend.
+Nothing untargeted reaches unit 5.
 
 THRESHOLD is 48, STEER_MASK is 0x0F07, which leaves unit 3 the only unmasked unit of
 arc 1, and every queue is over THRESHOLD at a snapshot. Both arcs are spent. Arc 1 has
@@ -567,7 +587,7 @@ map. If unit 3 stops with 30 tasks in its queue and an allowance of 48, it is gi
 to 33 untargeted tasks, and they all fit in the 34 free entries. A flit placed before the load
 for one of the masked units is different. When it misses, unit 3 is the first unmasked
 unit that is not the missed one, so it is retargeted to unit 3 whatever unit 3's
-allowance, and it can then circle for unit 3 too.
+allowance, unless unit 3 is nearly full, and it can then circle for unit 3 too.
 
 Dependency banks
 ================
