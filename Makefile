@@ -71,8 +71,7 @@ bench:
 # task, and the steering and backpressure cases, which are about untargeted work, are left out. The comparison
 # ends at the first AXI reset alone, so the axi case, which has one near its end, runs last. Release 1.2's RTL is
 # taken from its commit at run time, with the prefix r12_ on its module names so that the two elaborate side by
-# side. The testbench's instance of the block, with its READY_DEPTH, becomes the pair, which runs at the block's
-# default depth.
+# side.
 LOCKSTEP_COMMIT := 9820b5b79e070491c48e996d9bb03aecf456ab7e
 LOCKSTEP_DIR := $(BUILD)/lockstep
 LOCKSTEP_CASES := workload latency order targeted credits core_reset pending errors mixed axi
@@ -84,7 +83,7 @@ lockstep-sources:
 	mkdir -p $(LOCKSTEP_DIR)/r12
 	git archive $(LOCKSTEP_COMMIT) rtl | tar -x -C $(LOCKSTEP_DIR)/r12
 	sed -i -E 's/\b(tsu[a-z0-9_]*)\b/r12_\1/g' $(LOCKSTEP_DIR)/r12/rtl/*.sv
-	sed 's/^  tsu #(\.READY_DEPTH (READY_DEPTH)) dut (/  tsu_lockstep dut (/' tb/tsu_tb.sv > $(LOCKSTEP_DIR)/tsu_tb.sv
+	sed 's/^  tsu dut (/  tsu_lockstep dut (/' tb/tsu_tb.sv > $(LOCKSTEP_DIR)/tsu_tb.sv
 	grep -q "^  tsu_lockstep dut (" $(LOCKSTEP_DIR)/tsu_tb.sv
 	printf '%s\n' $(abspath tests/reset_sim/icg_model.sv sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_64x64.sv \
 	    $(RTL_FILES) $(addprefix $(LOCKSTEP_DIR)/r12/,$(RTL_FILES)) tb/lockstep/tsu_lockstep.sv \

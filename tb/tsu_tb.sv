@@ -1,4 +1,6 @@
 // Self-checking top-level testbench of the task scheduling unit
+// READY_DEPTH must equal the block's own depth. The block is instantiated with its default, and the
+// stopped-units runs use a copy of this file whose instance passes the parameter on.
 module tsu_tb #(
   parameter int READY_DEPTH = 24
 );
@@ -103,7 +105,7 @@ module tsu_tb #(
     .u``n``_cpl_data   (cpl_data[n]), \
     .u``n``_cpl_ready  (cpl_ready[n]),
 
-  tsu #(.READY_DEPTH (READY_DEPTH)) dut (
+  tsu dut (
     .clk         (clk),
     .aclk        (aclk),
     .rst_n       (rst_n),

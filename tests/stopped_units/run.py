@@ -50,6 +50,22 @@ def sources():
     return files
 
 
+# The bench instantiates the block at its default depth, as sign-off wants it, so these runs take a copy of the
+# testbench whose instance passes the testbench's READY_DEPTH on.
+INSTANCE = "  tsu dut (\n"
+DEPTH_INSTANCE = "  tsu #(.READY_DEPTH (READY_DEPTH)) dut (\n"
+
+
+def depth_bench(files, out):
+    bench = ROOT / "tb/tsu_tb.sv"
+    text = bench.read_text()
+    if text.count(INSTANCE) != 1:
+        fail(f"{bench} has {text.count(INSTANCE)} instance lines '{INSTANCE.strip()}', expected one")
+    copy = out / "tsu_tb.sv"
+    copy.write_text(text.replace(INSTANCE, DEPTH_INSTANCE))
+    return [copy if path == bench else path for path in files]
+
+
 def seed_list(text):
     seeds = []
     for part in text.split(","):
@@ -133,7 +149,7 @@ def main():
     for old in out.glob("depth_*.log"):
         old.unlink()
     run_list = out / "run.f"
-    run_list.write_text("\n".join(str(path) for path in sources()) + "\n")
+    run_list.write_text("\n".join(str(path) for path in depth_bench(sources(), out)) + "\n")
 
     # every seed at each depth
     start = time.monotonic()
