@@ -17,6 +17,36 @@ figures too. Section Release 1.2 gives the figures of run signoff-1.2 and of the
 eco-1.2, section Release 2.0 those of run signoff-2.0 and its hand-off views, section
 Release 2.1 those of run signoff-2.1, and section Release 2.2 those of run signoff-2.2.
 
+Release 2.3
+===========
+
+Release 2.3 replaces release 2.2 and, like it, is a drop-in for release 1.2 at the cluster:
+the outline, the pins, their order, the clocks, the modes and the port budgets are release
+1.2's, and sign-off's ``frozen`` check holds the pins, the pin order and the outline to
+release 1.2's routed block. Its sampler carries one mend and its layout is new, so every
+mask changes again. The figures are those of run signoff-2.3 and its hand-off views.
+
+What changes for the cluster, against release 2.2:
+
+- In an arc with a masked unit, a unit that holds 56 tasks or more, counting the untargeted
+  tasks on their way to it, gets no further untargeted task while the arc's other unmasked
+  units take them. When two or three unmasked units of such an arc stop taking tasks, none
+  of them is given more than its queue can hold, and the reserved units' targeted work goes
+  on. A unit that is that full no longer keeps its arc from being spent.
+- The Liberty models, the netlist, the SPEF and the spare map are new (``views/``); the
+  abstract and the pin table are release 2.2's. In the SS model the ``clk`` registers'
+  insertion is 271.2 to 331.8 ps (mean 296.4), against 261.3 to 344.2 ps (mean 295.0) in
+  release 2.2, and the ``aclk`` registers' 319.2 to 334.8 ps (mean 326.7). The ``aclk``
+  spread is 15.6, 11.1 and 8.9 ps at SS, TT and FF. The cluster's clock tree must be
+  balanced again to these figures.
+- Every port register is clocked within 25.5 ps of the mean arrival at SS, within the
+  30 ps that the port budgets assume.
+- The scan chains are new: 16 chains with 13,782 flops in all. Scan patterns must be
+  generated again from the release 2.3 netlist.
+
+What does not change: the outline, the pins and their order, the clocks, the modes, the port
+budgets, the power grid's straps and bumps, the register map and the reset behaviour.
+
 Release 2.2
 ===========
 

@@ -633,3 +633,72 @@ after placement counts cells, taps and macros over the core.
      - 
      - 56,643
      - 
+   * - bench-2.3
+     - 0f85f66, then 4fa5518 to fb017c9
+     - single cases, every run of the bench and make stopped-units: mask_pair_room and 1,106 of
+       3,200 random runs fail before the mend, all pass after; five cases' new stimulus; two
+       surviving mutants caught by new rounds (record bench-2.3)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-pre-2.3
+     - 2ca8472 (working tree)
+     - make signoff without --record on the first layout of the mended RTL: 29 passed,
+       rebuilt failed on the stale views and record on the new figures (record signoff-2.3)
+     - +100.1
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0
+     - 56,186
+     - 
+   * - signoff-bench-2.3
+     - 1b4c501
+     - fresh clone, make signoff with --record, SIGNOFF FAIL: the design check refused the
+       bench's parameter override and mutants and gatesim could not build the bench on the
+       netlist (record signoff-2.3)
+     - +100.1
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0
+     - 56,186
+     - 
+   * - workload-rates-2.3
+     - 1b4c501
+     - the workload with every consumer untargeted, ten seeds at STEER_MASK 0x0011 and 0:
+       1.990 and 1.975 to 1.980 injections a cycle, as on release 2.2 (record
+       workload-rates-2.3)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-2.3
+     - 349f652
+     - fresh clone, make signoff with --record, SIGNOFF PASS (30 passed), static IR 1.92% at
+       FF, own checks pass (record signoff-2.3)
+     - +100.1
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0
+     - 56,186
+     - 
+   * - release-2.3
+     - 7df0c09 (block of 349f652)
+     - the clone of signoff-2.3 at the commit of its record, make signoff with --release,
+       SIGNOFF PASS (31 passed), own checks pass (record release-2.3)
+     - +100.1
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0
+     - 56,186
+     - 

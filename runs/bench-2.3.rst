@@ -83,8 +83,12 @@ mask_retarget_second adds a round in which unit 11 drains below 56 between a fli
 its return to I1, so the retarget takes the second candidate (commit ff310e3). The mutants
 check then caught 30 of 30 and 20 of 20.
 
-The testbench's READY_DEPTH is now a parameter of ``tsu_tb``, passed to the block. The
-pending case and refill_mask_zero follow it, and the 12 bench runs pass at every depth from
+The testbench has a READY_DEPTH parameter of its own, which the pending case and
+refill_mask_zero follow. The block is instantiated at its default depth, because sign-off's
+design check refuses a bench that overrides the design's parameters (a first whole run did,
+and its mutants check could not build the bench against the netlist), and ``make
+stopped-units`` runs a copy of the testbench whose instance passes the parameter on
+(commit fb017c9). With the parameter passed on, the 12 bench runs passed at every depth from
 8 to 24 on release 2.2's RTL, with unchanged results at 24. ``make lockstep`` compared
 28,743 cycles with 0 mismatches and its bad case still failed.
 
